@@ -1,0 +1,378 @@
+.. ----------------------------------------------------------------------------
+.. specification.rst  Arlberg-ICU block specification
+.. ----------------------------------------------------------------------------
+
+==========================
+Arlberg-ICU specification
+==========================
+
+1. Design
+=========
+
+Arlberg-ICU is the instanced-draw cull prepass of the geometry front end. The
+fetch unit sends it draw headers and per-instance object-to-view transforms.
+For every instance the block computes a conservative screen rectangle and a
+nearest depth, rejects the instance when it lies outside the view frustum or
+behind a 16-bit max-depth pyramid, and sends the IDs of the surviving
+instances to attribute fetch in draw and instance order. Draws flagged as
+fully visible skip the arithmetic and send every ID.
+
+The block is hardened flat as the single level ``arlberg_icu`` at 1.125 GHz
+(889 ps) and signed off at the slow corner (SS, 0.63 V, 100 C). It holds nine
+SRAM macros. Settings and counters are reached over an AHB-Lite slave on a
+500 MHz fabric clock that is asynchronous to the core clock.
+
+The port list, the register map and the outcome of every access that can
+meet another on one resource are given in the interface description
+(Arlberg-ICU interface, sections 1 to 5). This document defines the results.
+
+2. Data formats
+===============
+
+2.1 Beats
+---------
+
+A header and a record each take three beats of ``in_data``. Word k of a beat
+is ``in_data[32k+31:32k]``. The first three beats after reset form a header.
+A culled draw's header is followed by exactly ``count`` records, and the next
+beat after them starts the next header. A bypass header and a header with a
+count of 0 are followed directly by the next header.
+
+The table lists the words of each beat.
+
+====  ============================  =============================
+Beat  Header words 0, 1, 2, 3       Record words 0, 1, 2, 3
+====  ============================  =============================
+0     cx, cy, cz, ex                m00, m01, m02, m03
+1     ey, ez, s, A                  m10, m11, m12, m13
+2     Bs, near, far, control        m20, m21, m22, m23
+====  ============================  =============================
+
+Every word except ``control`` is an IEEE 754 binary32 value. (cx, cy, cz) is
+the centre and (ex, ey, ez) the half-extent of the mesh's object-space box.
+``s`` is the texel scale (the focal length in level-0 texels), A and Bs are the
+depth terms, with depth d = A + Bs * s / z, and ``near`` and ``far`` are the
+view-space depths of the clip planes. The record is the 3x4 object-to-view
+transform, so a view-space point is p'k = mk0 x + mk1 y + mk2 z + mk3.
+
+View space has x to the right, y up and z into the screen, so visible depths
+are positive. The control word has these fields.
+
+=======  ==========  ============================================================
+Bits     Field       Meaning
+=======  ==========  ============================================================
+16:0     count       Instance count, 0 to 65,536. Bit 16 set means 65,536.
+24:17    tag         Draw tag, returned in the draw's beats
+30:25    (reserved)  Ignored
+31       bypass      1 for a fully visible draw, which carries no records
+=======  ==========  ============================================================
+
+The instance ID of a record is its index in the draw, from 0, and is never
+sent. A bypass draw of count n has the IDs 0 to n-1.
+
+2.2 Survivor beats
+------------------
+
+``surv_data`` carries one beat per surviving instance and one end-of-draw
+beat per draw. The two kinds differ in bit 31.
+
+=====  ======================
+Bits   ID beat
+=====  ======================
+31     0
+30:24  0
+23:16  draw tag
+15:0   instance ID
+=====  ======================
+
+=====  ================================
+Bits   End-of-draw beat
+=====  ================================
+31     1
+30:25  0
+24:17  draw tag
+16:0   survivor count, 0 to 65,536
+=====  ================================
+
+Every draw, including an empty, zero-count or
+bypass draw, ends with exactly one end-of-draw beat, after all of its ID
+beats. The survivor count is the number of ID beats of that draw.
+
+3. Arithmetic
+=============
+
+3.1 Operands
+------------
+
+An operand is read from its source, then flushed, then modified. Flushing
+replaces a value whose exponent field is 0 by a zero of the same sign. The
+modifiers are none, negate (invert the sign bit), absolute value (clear the
+sign bit) and seed (replace the value by its reciprocal seed). Every operand
+of every operation (a, b and c) takes one modifier.
+
+3.2 Reciprocal seed
+-------------------
+
+seed(x) is defined on the flushed value x, with sign bit sgn, exponent field e
+and fraction f.
+
+================================  ==============================================
+x                                 seed(x)
+================================  ==============================================
+NaN                               0x7FC00000
+zero                              infinity of sign sgn
+infinity                          zero of sign sgn
+e = 253 or e = 254                zero of sign sgn
+otherwise                         sign sgn, exponent field 253 - e, fraction
+                                  {T[f[22:17]], 15'b0}
+================================  ==============================================
+
+The seed table T holds round(256 (2 / (1 + (i + 0.5) / 64) - 1)) for
+i = 0 to 63, with halves rounded up.
+
+.. code-block:: text
+
+   i =  0..7    252  244  237  229  222  215  209  202
+   i =  8..15   196  190  184  178  172  167  161  156
+   i = 16..23   151  146  141  136  132  127  123  118
+   i = 24..31   114  110  106  102   98   94   91   87
+   i = 32..39    84   80   77   73   70   67   64   61
+   i = 40..47    58   55   52   49   46   43   41   38
+   i = 48..55    35   33   30   28   25   23   21   18
+   i = 56..63    16   14   11    9    7    5    3    1
+
+One Newton step r = s0 + s0 (1 - z s0), with s0 = seed(z), then gives the
+reciprocal to about 16 bits, which the one-texel widening of section 5 covers.
+
+3.3 Fused multiply-add
+----------------------
+
+An operation computes a * b + c on the modified operands as binary32 with one
+rounding. The rules are applied in this order.
+
+1. If a, b or c is a NaN, the result is 0x7FC00000.
+2. If a * b is infinity times zero, or a * b and c are infinities of opposite
+   signs, the result is 0x7FC00000.
+3. If a * b or c is infinite, the result is that infinity.
+4. Otherwise v = a * b + c is formed exactly. If v is exactly zero, the
+   result is -0 when a * b and c are zeros of negative sign, and +0 in every
+   other case. The sign of a zero product is the exclusive OR of the signs of
+   a and b.
+5. If |v| < 2^-126 the result is a zero with the sign of v. The flush is
+   decided on the exact value, before rounding.
+6. Otherwise v is rounded to 24 significant bits, to nearest with ties to
+   even. A rounded magnitude of 2^128 or more gives an infinity with the sign
+   of v.
+
+NaN results are always 0x7FC00000, whatever the NaN inputs were.
+
+The paired form writes c + a * b to its first destination and c - a * b to
+its second, each by the rules above, with the second computed as if b were
+negated.
+
+4. Lane program
+===============
+
+Every instance runs the same 32 operations in one lane context. The context
+holds 16 words, w0 to w15. The record is loaded into w0 to w11 in row order
+(w0 = m00, w1 = m01, ..., w11 = m23) before operation 0, and w12 to w15 are
+undefined then. Header terms come from the instance's draw, and the
+constants are +0.0, 1.0, 24.0 and 16.0 (half the level-0 width and height).
+
+In the table, ``|x|`` is the absolute-value modifier, ``-x`` negation and
+``seed(x)`` the seed modifier. ``sel(q : n, p)`` is an operand b that is word n
+when operand a is negative (sign bit set) and word p otherwise. A paired
+operation lists both destinations.
+
+====  ==========  ===========================================  ====================
+Op    Dest        Operation                                    Result
+====  ==========  ===========================================  ====================
+0     w11         w8 * cx + w11                                centre z, step 1
+1     w12         |w8| * ex + 0                                extent z, step 1
+2     w11         w9 * cy + w11                                centre z, step 2
+3     w12         |w9| * ey + w12                              extent z, step 2
+4     w11         w10 * cz + w11                               centre z (zc)
+5     w12         |w10| * ez + w12                             extent z (ze)
+6     w3          w0 * cx + w3                                 centre x, step 1
+7     w8, w9      w11 +/- w12 * 1.0                            zmax, zmin
+8     w13         |w0| * ex + 0                                extent x, step 1
+9     w10         -w9 * seed(w9) + 1.0                         Newton error, zmin
+10    w3          w1 * cy + w3                                 centre x, step 2
+11    w11         -w8 * seed(w8) + 1.0                         Newton error, zmax
+12    w13         |w1| * ey + w13                              extent x, step 2
+13    w10         seed(w9) * w10 + seed(w9)                    1 / zmin
+14    w3          w2 * cz + w3                                 centre x (xc)
+15    w11         seed(w8) * w11 + seed(w8)                    1 / zmax
+16    w13         |w2| * ez + w13                              extent x (xe)
+17    w10         w10 * s + 0                                  s / zmin (qn)
+18    w7          w4 * cx + w7                                 centre y, step 1
+19    w11         w11 * s + 0                                  s / zmax (qf)
+20    w14         |w4| * ex + 0                                extent y, step 1
+21    w0, w1      w3 +/- w13 * 1.0                             xhi, xlo
+22    w7          w5 * cy + w7                                 centre y, step 2
+23    w14         |w5| * ey + w14                              extent y, step 2
+24    w7          w6 * cz + w7                                 centre y (yc)
+25    w14         |w6| * ez + w14                              extent y (ye)
+26    w2          w1 * sel(w1 : w10, w11) + 24.0               ulo
+27    w4, w5      w7 +/- w14 * 1.0                             yhi, ylo
+28    w3          w0 * sel(w0 : w11, w10) + 24.0               uhi
+29    w6          w5 * sel(w5 : w10, w11) + 16.0               vlo
+30    w12         w4 * sel(w4 : w11, w10) + 16.0               vhi
+31    w15         Bs * w10 + A                                 d, nearest depth
+====  ==========  ===========================================  ====================
+
+At the end the context holds zmax in w8, zmin in w9, ulo in w2, uhi in w3,
+vlo in w6, vhi in w12 and d in w15. No operation reads the result of the
+operation just before it in the same context (section 9.4 gives the reason).
+The reference model checks this rule on the table.
+
+The texel coordinates are u = 24 + s x / z and v = 16 + s y / z, so level-0
+texel (0, 0) lies at the lower left of the viewport and u grows to the right
+and v upwards. A left edge with a negative x takes the larger factor s / zmin
+and one with a positive x the smaller s / zmax, and the right and upper edges
+the reverse, so the rectangle covers the box over its whole depth range.
+
+5. Cull rules
+=============
+
+5.1 Verdict
+-----------
+
+An instance is visible unless a rule below culls it. The rules are taken in
+order, and the first that applies decides. Comparisons are IEEE comparisons
+on binary32 values (-0 equals +0). The settings are those sampled with the
+draw's header (section 8).
+
+1. ``cull_disable`` is 1: visible.
+2. Any of zmax, zmin, ulo, uhi, vlo, vhi and d is a NaN: visible.
+3. zmin < near: culled when ``frustum_enable`` is 1 and zmax < near, and
+   visible otherwise. A box that crosses the near plane is always visible.
+4. ``frustum_enable`` is 1 and zmin > far: culled.
+5. ``frustum_enable`` is 1 and the widened rectangle (5.2) lies outside the
+   viewport, that is xh < 0, xl > 47, yh < 0 or yl > 31: culled.
+6. ``hiz_enable`` is 1 and the Hi-Z test (section 6.4) culls: culled.
+7. Otherwise visible.
+
+5.2 Widened rectangle
+---------------------
+
+For a value u, F(u) is floor(u) limited to the range -2 to 64, with
+F(-infinity) = -2 and F(+infinity) = 64. The widened rectangle in level-0
+texels is xl = F(ulo) - 1, xh = F(uhi) + 1, yl = F(vlo) - 1 and
+yh = F(vhi) + 1.
+
+5.3 Depth
+---------
+
+The nearest depth is converted to 16 bits as D = 0 for d <= 0 (either zero
+included), D = 65,535 for d >= 1.0, and D = floor(65,536 d) otherwise.
+
+6. Hi-Z pyramid
+===============
+
+6.1 Levels
+----------
+
+The pyramid holds 16-bit maximum depths in four levels. Level 0 covers the
+viewport at 48 x 32 texels, and each level halves both sizes. Level 3 is
+stored 8 texels wide, and its columns 6 and 7 are loaded but never read.
+
+=====  ==========  ============  ===============  =========
+Level  Texels      Stored width  Words per bank   Base word
+=====  ==========  ============  ===============  =========
+0      48 x 32     48            192              0
+1      24 x 16     24            48               192
+2      12 x 8      12            12               240
+3      6 x 4       8             4                252
+=====  ==========  ============  ===============  =========
+
+6.2 Banks and words
+-------------------
+
+Texel (x, y) of level L lies in bank 2 (y mod 2) + (x mod 2), in word
+base(L) + (y div 2) (W(L) / 4) + (x div 4), where W(L) is the stored width,
+and in bits 15:0 of the word when (x div 2) is even and bits 31:16 when it is
+odd. Any 2 x 2 footprint therefore reads each bank once.
+
+6.3 Loading
+-----------
+
+A load is 512 beats on the Hi-Z stream. Each beat carries four horizontally
+adjacent texels x = 4k to 4k + 3 of one row, texel 4k + j in
+``hz_data[16j+15:16j]``. Beats run through level 0, then 1, 2 and 3, each
+level in rows y = 0 upwards and each row from x = 0. A beat writes one full
+word into each of the two banks of its row's parity: {texel 4k+2, texel 4k}
+into bank 2 (y mod 2) and {texel 4k+3, texel 4k+1} into bank 2 (y mod 2) + 1.
+
+``hz_last`` marks the last beat of a load. The beat index counts from 0 and
+restarts after every beat that carries ``hz_last``, and after a core reset.
+Beat index 0 clears the pyramid-valid flag. A beat with ``hz_last`` and index
+511 sets it, and a beat with ``hz_last`` at any other index leaves it clear.
+Beats with an index of 512 or more are accepted and not written. A core reset
+clears the flag and keeps the pyramid contents.
+
+6.4 Test
+--------
+
+The test uses the widened rectangle, limited to the viewport:
+x0 = max(xl, 0), x1 = min(xh, 47), y0 = max(yl, 0) and y1 = min(yh, 31). The
+instance passes as visible when x0 > x1 or y0 > y1, when no level fits, or
+when the pyramid-valid flag is clear in the cycle of the test's read.
+
+The level is the smallest L from 0 to 3 for which
+(x1 >> L) - (x0 >> L) <= 1 and (y1 >> L) - (y0 >> L) <= 1. The footprint is
+the four texels (xb + i, yb + j) for i, j in 0 and 1, with
+xb = min(x0 >> L, 48 / 2^L - 2) and yb = min(y0 >> L, 32 / 2^L - 2). The
+instance is culled when D > M + depth_bias, where M is the largest of the
+four texels and the sum is formed without overflow.
+
+The order of a load and the instance stream is free. A test that reads in the
+same cycle as a load write takes the banks, and the write waits.
+
+7. Survivor stream
+==================
+
+7.1 Order
+---------
+
+The survivor stream holds, for each draw in the order of the headers, the IDs
+of its visible instances in increasing order, then its end-of-draw beat. A
+bypass draw sends every ID from 0 to count - 1. A draw with a count of 0 sends
+only its end-of-draw beat, with a survivor count of 0.
+
+7.2 Bypass latency
+------------------
+
+The bypass latency of a bypass draw with a count of at least 1 is counted
+from the later of two cycles: the cycle in which the last beat of its header
+is in the input register (the cycle after the beat's transfer on
+``in_data``), and the cycle after the previous draw's end-of-draw beat
+transfers on the survivor port. It ends in the cycle in which the draw's
+first ID beat is valid on ``surv_data``. With ``surv_ready`` held high it is
+at most 7 cycles. The implementation gives 5.
+
+7.3 Throughput
+--------------
+
+With ``LANES`` lanes the block retires one instance every 32 / ``LANES``
+cycles when draws have enough instances, ``surv_ready`` is high and the input
+keeps pace. A draw holds one of the four draw-table slots from its header
+until its last instance has retired, so back-to-back draws of few instances
+run slower, as section 9.3 states.
+
+8. Settings and counters
+========================
+
+Settings are written over AHB-Lite in the fabric domain and cross to the core
+by a request and acknowledge handshake with the data held. They are sampled
+into the draw table with each header, so a setting changes results from a
+draw boundary on. Which draw first sees a new setting is free.
+
+Counters count in the core domain and are read over AHB-Lite as a snapshot
+that a counter read requests. The register map is in the interface
+description.
+
+9. Implementation
+=================
+
+(Derived sizes, units and pipeline; see the sections below as they land.)

@@ -1,0 +1,23 @@
+// ----------------------------------------------------------------------------
+// icu_ram_pyramid.sv  Wrapper for one fakeram7_256x32 macro
+// ----------------------------------------------------------------------------
+
+module icu_ram_pyramid (
+  input  logic         clk,
+  input  logic         ce,
+  input  logic         we,
+  input  logic [7:0]   addr,
+  input  logic [31:0] wdata,
+  output logic [31:0] rdata
+);
+
+  fakeram7_256x32 u_macro (
+    .clk     (clk),
+    .ce_in   (ce),
+    .we_in   (we & ce),
+    .addr_in (addr),
+    .wd_in   (wdata),
+    .rd_out  (rdata)
+  );
+
+endmodule
