@@ -61,7 +61,8 @@ are positive. The control word has these fields.
 =======  ==========  ============================================================
 Bits     Field       Meaning
 =======  ==========  ============================================================
-16:0     count       Instance count, 0 to 65,536. Bit 16 set means 65,536.
+16:0     count       Instance count, 0 to 65,536. Bit 16 set means 65,536,
+                     and bits 15:0 are then ignored.
 24:17    tag         Draw tag, returned in the draw's beats
 30:25    (reserved)  Ignored
 31       bypass      1 for a fully visible draw, which carries no records
@@ -142,7 +143,11 @@ i = 0 to 63, with halves rounded up.
    i = 56..63    16   14   11    9    7    5    3    1
 
 One Newton step r = s0 + s0 (1 - z s0), with s0 = seed(z), then gives the
-reciprocal to about 16 bits, which the one-texel widening of section 5 covers.
+reciprocal with a relative error below 7e-5 (about 14 bits). The one-texel
+widening of section 5 covers that error in the rectangle. In the depth it can
+make D up to about 5 codes too large close to the near plane, and 1 code at
+depth, so a strictly conservative Hi-Z test needs a ``depth_bias`` of at
+least 5.
 
 3.3 Fused multiply-add
 ----------------------
@@ -223,8 +228,11 @@ Op    Dest        Operation                                    Result
 
 At the end the context holds zmax in w8, zmin in w9, ulo in w2, uhi in w3,
 vlo in w6, vhi in w12 and d in w15. No operation reads the result of the
-operation just before it in the same context (section 9.4 gives the reason).
-The reference model checks this rule on the table.
+operation just before it in the same context (section 9.4 gives the reason),
+no word of w12 to w15 is read before it is written, and operation 31 writes
+none of w0 to w11, because the next instance's record is loaded before
+operation 31's result is written. The reference model checks these rules on
+the table.
 
 The texel coordinates are u = 24 + s x / z and v = 16 + s y / z, so level-0
 texel (0, 0) lies at the lower left of the viewport and u grows to the right
@@ -240,7 +248,8 @@ the reverse, so the rectangle covers the box over its whole depth range.
 
 An instance is visible unless a rule below culls it. The rules are taken in
 order, and the first that applies decides. Comparisons are IEEE comparisons
-on binary32 values (-0 equals +0). The settings are those sampled with the
+on binary32 values (-0 equals +0, and any comparison with a NaN is false).
+``near`` and ``far`` are compared as sent, without a flush. The settings are those sampled with the
 draw's header (section 8).
 
 1. ``cull_disable`` is 1: visible.
@@ -308,7 +317,8 @@ into bank 2 (y mod 2) and {texel 4k+3, texel 4k+1} into bank 2 (y mod 2) + 1.
 restarts after every beat that carries ``hz_last``, and after a core reset.
 Beat index 0 clears the pyramid-valid flag. A beat with ``hz_last`` and index
 511 sets it, and a beat with ``hz_last`` at any other index leaves it clear.
-Beats with an index of 512 or more are accepted and not written. A core reset
+Beats with an index of 512 or more are accepted and not written, and the
+index stays at 512 until ``hz_last``. A core reset
 clears the flag and keeps the pyramid contents.
 
 6.4 Test
@@ -375,4 +385,87 @@ description.
 9. Implementation
 =================
 
-(Derived sizes, units and pipeline; see the sections below as they land.)
+9.1 Units
+---------
+
+The block is one in-order pipeline. Headers go to a four-slot draw table and
+records to a 256-record buffer. Issue starts each instance in a lane context,
+the lanes run the program, the cull unit and the Hi-Z unit decide, retire
+groups the verdicts by four, and the compactor packs the survivors into the
+survivor buffer, from which replay sends them.
+
+The table lists the units and their storage.
+
+=====================  ===========================  ============================
+Unit                   Modules                      Storage
+=====================  ===========================  ============================
+Input parser           icu_input                    Port register and skid
+Record buffer          icu_record_buffer            3 x fakeram_256x128
+Draw table             icu_draw_table               Flops, 4 slots
+Issue                  icu_issue                    Phase and decision registers
+Lanes (x LANES)        icu_lane, icu_fma,           Flops, 4 contexts x 16 words
+                       icu_seed, icu_program
+Cull unit              icu_cull                     Pipeline registers
+Hi-Z unit              icu_hiz                      4 x fakeram7_256x32
+Retire and bypass      icu_retire                   Group register
+Compactor              icu_compactor                Two staging words
+Survivor buffer        icu_survivor_buffer,         2 x fakeram_256x64
+and replay             icu_replay, icu_eod_queue
+Registers              icu_regs, icu_counters,      Settings, counters,
+                       icu_settings_sync            snapshot
+=====================  ===========================  ============================
+
+9.2 Issue and lane timing
+-------------------------
+
+A lane holds four contexts and issues, in cycle t, the next operation of
+context (t mod 4). An instance whose operation 0 issues in cycle t is
+decided in cycle t-3, reads its record from the three record macros in cycle
+t-2, and loads the record into context words w0 to w11 at the end of cycle
+t-1. Operation k issues in cycle t + 4k and writes its destination at the end
+of cycle t + 4k + 4. The context is free again for an instance whose
+operation 0 issues in cycle t + 128.
+
+The results leave through two ports. Port A presents zmax, zmin, ulo, uhi,
+vlo and vhi in cycle t + 127, before a following instance's record load
+overwrites w0 to w11 at the end of that cycle. Port B presents d in cycle
+t + 129, after operation 31 has written w15. Every instance has the same
+latency and at most one instance starts per cycle, so at most one result
+reaches the cull unit per cycle, in issue order.
+
+9.3 Rate against draw size
+--------------------------
+
+(Measured figures follow the first full testbench run.)
+
+9.4 Lane pipeline
+-----------------
+
+The lane has five stages: operand select with the seed, two multiplier
+stages, the add, and normalize with round and write. An operation's result is
+written one cycle after the same context's next operation has read its
+operands, so the program never reads the result of the operation just before
+it in a context, and the lane has no forwarding, hazard logic or stall.
+
+9.5 Clocks, resets and modes
+----------------------------
+
+``core_clk`` (889 ps) clocks everything except the AHB-Lite slave and its
+registers, which run on ``fab_clk`` (2.0 ns). The clocks are asynchronous.
+Settings cross by a request and acknowledge handshake with the data held,
+and counters cross back as a snapshot. Every crossing uses a two-flop
+synchronizer.
+
+Each reset is asserted asynchronously and released by a two-flop
+synchronizer in its own domain. The crossing endpoints of each domain are
+reset by a third pair of synchronizers fed by both reset pins, so they stay in
+reset while either domain is. A reset must reach both sides of every
+crossing. The slower clock takes two cycles to pass it through a
+synchronizer and one more for the logic behind it, and one cycle is allowed
+for the asynchronous input's sampling, so the minimum length is four
+``fab_clk`` cycles, 8 ns. The same 8 ns holds nine ``core_clk`` cycles.
+
+In ``shift`` mode both clocks run at 200 MHz, ``scan_en`` and ``test_mode``
+are 1, every clock gate is enabled through its test input and the
+synchronized resets are held inactive. Eight chains cover every flop except
+the reset synchronizers.

@@ -1,0 +1,154 @@
+.. ----------------------------------------------------------------------------
+.. design_review.rst  Plan review findings and their cover
+.. ----------------------------------------------------------------------------
+
+=============================
+Arlberg-ICU plan review table
+=============================
+
+1. Findings
+===========
+
+The plan was reviewed against the requirements before design work, from
+ordinary operation, from limits and mode changes, and from budgets. A second
+review added four cases (R-1 to R-4). Each row gives the failing case, its
+severity, the fix taken into the plan and this specification, and the test or
+run that covers it. Testbench runs are named by their ``+test`` argument.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Cover
+   * - DR-1
+     - A header with a count of 0 never retires an instance, so its slot is
+       never freed; four such headers stop ``in_ready`` for good.
+     - Serious
+     - A zero-count draw retires at the head of the draw table with an
+       end-of-draw beat of count 0 and frees its slot.
+     - ``test=corner`` (zero-count draws between normal and bypass draws)
+   * - DR-2
+     - A bypass draw of 2,000 to 4,096 IDs overruns the 2,048-ID buffer, and
+       short draws behind it overflow a four-entry end-of-draw queue.
+     - Serious
+     - End-of-draw entries are reserved with the header, the queue has eight
+       entries, and the bypass generator takes buffer credits like issue.
+     - ``test=corner`` (4,096-ID bypass draw, then five one-instance draws)
+   * - DR-3
+     - The last IDs of a draw wait in a half-full staging word until a later
+       draw fills it.
+     - Serious
+     - Replay reads per ID over the macros and the staging words.
+     - ``test=corner`` (six visible instances, then idle input, with a bound)
+   * - DR-4
+     - A bypass draw behind a culled draw cannot reach the port seven cycles
+       after its header, because survivors leave in order.
+     - Serious
+     - The latency counts from the later of the header's last beat in the
+       input register and the cycle after the previous end beat.
+     - ``test=bypass`` prints ``bypass_latency_cycles``
+   * - DR-5
+     - Four slots cap the rate of back-to-back small draws.
+     - Serious
+     - No further slots. The specification states the rate against draw
+       size.
+     - ``test=bypass`` measures draws of 1, 2 and 4 instances
+   * - DR-6
+     - The header was described as twelve FP32 words and a control word.
+     - Minor
+     - Eleven FP32 words and one control word.
+     - Specification section 2.1 and the model
+   * - DR-7
+     - A core reset in mid-load shifts every later texel, because loads were
+       framed only by counting beats.
+     - Serious
+     - ``hz_last`` frames a load, and the valid flag sets only on ``hz_last``
+       with beat 512.
+     - ``test=hiz`` (reset mid-load, short and long loads)
+   * - DR-8
+     - A handshake can complete on the edge that starts a reset.
+     - Serious
+     - ``in_ready``, ``hz_ready`` and ``surv_valid`` are gated by the
+       asynchronously asserted reset after their port registers.
+     - ``test=reset`` and the four-state reset simulation
+   * - DR-9
+     - The pattern ``h*`` for AHB-Lite also matched ``hz_*``.
+     - Serious
+     - The AHB-Lite budget names its ports one by one.
+     - Early sign-off on the placed layout (sdc check)
+   * - DR-10
+     - A registered AHB-Lite read cannot complete without a wait state.
+     - Serious
+     - Writes take no wait state and reads one.
+     - ``test=ahb``
+   * - DR-11
+     - Two of three record macros in a row face the back of a neighbour.
+     - Serious
+     - Macros 0 and 1 mirrored about a shared logic column, macro 2 back to
+       back with macro 1.
+     - Floorplan script and placement picture
+   * - DR-12
+     - The cell budget undercounted the lanes and the header-term ports.
+     - Serious
+     - ``LANES`` is set from the first synthesis to come nearest 50,000
+       cells.
+     - First synthesis run record
+   * - DR-13
+     - Add, normalize, round and write do not fit one cycle.
+     - Serious
+     - Five-stage lane, and the program never reads the result of the
+       operation just before it in a context.
+     - Model program check, placed timing of the lane
+   * - DR-14
+     - Budgets assumed too little clock-to-output and setup.
+     - Minor
+     - Restated budgets and 100 ps margin on macro read paths.
+     - Placed timing at the slow corner
+   * - DR-15
+     - Cell area was underestimated.
+     - Minor
+     - The outline is sized from the first synthesis.
+     - First synthesis run record
+   * - DR-16
+     - Macro inputs fail hold at the fast corner.
+     - Minor
+     - Macro clock pins are balanced sinks of the register tree, and hold
+       cells are budgeted near the macro pins.
+     - Hold at the fast corner after the clock tree
+   * - DR-17
+     - M7 was both a signal layer and the power via layer.
+     - Minor
+     - M8 straps over M6 straps, joined through M7 pads outside the reserved
+       bands, and no M7 straps.
+     - Static drop at sign-off and the M7 reservation check
+   * - R-1
+     - A normal draw issued behind a long bypass draw reaches retire while
+       the bypass draw still generates, and its IDs are lost or interleaved.
+     - Serious
+     - Issue starts no instance of a draw while an older bypass or
+       zero-count draw is still in the draw table.
+     - ``test=corner`` (four-draw sequence with a 4,000-ID bypass draw)
+   * - R-2
+     - A counter read waiting for a snapshot hangs the bus when the core is
+       reset.
+     - Serious
+     - A counter read during a core reset, or met by one, ends with an ERROR
+       response within eight fabric cycles.
+     - ``test=ahb``
+   * - R-3
+     - A reset of the block or of the fetch unit alone loses the framing of
+       the instance stream for good.
+     - Serious
+     - No fix in the block. The interface requires both resets together and
+       a header as the first beat after them.
+     - Interface description, section 6
+   * - R-4
+     - The AHB-Lite slave can accept a transfer while it is still in reset.
+     - Serious
+     - ``hreadyout`` is low from the fabric reset until the slave accepts
+       transfers, and the interconnect must include it in ``hready``.
+     - ``test=reset``

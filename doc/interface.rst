@@ -1,0 +1,183 @@
+.. ----------------------------------------------------------------------------
+.. interface.rst  Ports, registers and shared resources
+.. ----------------------------------------------------------------------------
+
+=======================
+Arlberg-ICU interface
+=======================
+
+1. Ports
+========
+
+The block has two clocks and five interfaces. Every port is registered next
+to its pins, and each valid and ready pair has a skid buffer. A stream
+transfer happens on a rising edge of ``core_clk`` with valid and ready both
+high. The block's valid outputs never depend on the same cycle's ready
+inputs, and its data outputs hold while valid waits for ready.
+
+The table lists the ports.
+
+==================  ===  =====  ==========  ===================================
+Port                Dir  Bits   Clock       Use
+==================  ===  =====  ==========  ===================================
+core_clk            in   1                  Core clock, 1.125 GHz
+core_rst_n          in   1      async       Core reset, active low
+fab_clk             in   1                  Fabric clock, 500 MHz
+fab_rst_n           in   1      async       Fabric reset, active low
+in_valid            in   1      core_clk    Instance stream valid (west)
+in_ready            out  1      core_clk    Instance stream ready
+in_data             in   128    core_clk    Header and record beats
+hz_valid            in   1      core_clk    Hi-Z load valid (north)
+hz_ready            out  1      core_clk    Hi-Z load ready
+hz_data             in   64     core_clk    Four texels
+hz_last             in   1      core_clk    Last beat of a load
+surv_valid          out  1      core_clk    Survivor valid (east)
+surv_ready          in   1      core_clk    Survivor ready
+surv_data           out  32     core_clk    ID or end-of-draw beat
+hsel                in   1      fab_clk     AHB-Lite select (south)
+haddr               in   12     fab_clk     AHB-Lite address
+htrans              in   2      fab_clk     AHB-Lite transfer type
+hwrite              in   1      fab_clk     AHB-Lite write
+hsize               in   3      fab_clk     AHB-Lite size, ignored
+hwdata              in   32     fab_clk     AHB-Lite write data
+hready              in   1      fab_clk     AHB-Lite ready in
+hreadyout           out  1      fab_clk     AHB-Lite ready out
+hresp               out  1      fab_clk     AHB-Lite response
+hrdata              out  32     fab_clk     AHB-Lite read data
+scan_en             in   1      both        Scan shift enable
+scan_in             in   8      both        Scan chain inputs
+scan_out            out  8      both        Scan chain outputs
+test_mode           in   1                  Test mode, holds resets inactive
+==================  ===  =====  ==========  ===================================
+
+The beat formats are defined in the specification, sections 2.1 and 2.2.
+
+2. Registers
+============
+
+The AHB-Lite slave decodes ``haddr[11:2]`` as word registers. Sizes are
+ignored and every access is taken as a word. Reads of unmapped addresses
+return 0, and writes to read-only or unmapped addresses are ignored, all with
+an OKAY response.
+
+The table lists the registers.
+
+======  ==============  ====  ===========  ====================================
+Offset  Name            Type  Reset        Content
+======  ==============  ====  ===========  ====================================
+0x000   ID              RO    0x49435501   Block identifier
+0x004   CONTROL         RW    0x00000003   Bit 0 hiz_enable, bit 1
+                                           frustum_enable, bit 2 cull_disable
+0x008   DEPTH_BIAS      RW    0x00000000   Bits 15:0, added to the pyramid
+                                           depth in the Hi-Z compare
+0x00C   STATUS          RO    ...          Bit 0 settings update in flight,
+                                           bit 1 core in reset
+0x100   DRAWS           SN    0            Headers accepted
+0x104   INSTANCES       SN    0            Instances started in the lanes
+0x108   BYPASS_IDS      SN    0            IDs generated for bypass draws
+0x10C   FRUSTUM_CULLED  SN    0            Instances culled by rules 3 to 5
+0x110   HIZ_CULLED      SN    0            Instances culled by rule 6
+0x114   SURVIVORS       SN    0            ID beats sent
+0x118   HIZ_LOADS       SN    0            Loads that set the pyramid-valid
+                                           flag
+0x11C   STALL_CYCLES    SN    0            Core cycles with ``surv_valid``
+                                           high and ``surv_ready`` low
+0x120   PYRAMID         SN    0            Bit 0 pyramid-valid flag
+======  ==============  ====  ===========  ====================================
+
+Type SN is a read-only register read through a snapshot. Each read of an SN
+register requests a new snapshot of all counters from the core and waits for
+it. Counters are 32 bits wide, wrap, and are cleared only by the core reset.
+STATUS bit 0 is also 1 during a reset of either domain and until the
+settings resent after it have been taken, so STATUS reads 0x00000003 while
+the core is held in reset.
+
+3. AHB-Lite timing
+==================
+
+A write completes with no wait state. Its data is taken in the data phase
+and is visible to a read whose address phase is in that data phase or later.
+A read of an RW, RO or unmapped register takes one wait state. A read of an
+SN register waits for its snapshot and ends four to eight fabric cycles
+after its address phase.
+
+A read of an SN register while the core is in reset, or one that waits when
+a core reset starts, ends with an ERROR response (one cycle with
+``hreadyout`` low and ``hresp`` high, then one with both high) within eight
+fabric cycles. A stopped core clock without a reset makes the read wait.
+
+``hreadyout`` is low while the fabric reset is asserted and stays low until
+the slave can take a transfer. The interconnect must include ``hreadyout``
+in the ``hready`` that it sends to the block and to the master from reset
+onwards, so that no transfer is offered to the block while its slave is in
+reset. The AHB-Lite master must be reset with the fabric reset. A transfer
+whose data phase is cut by the fabric reset is dropped.
+
+4. Shared resources
+===================
+
+The table gives the outcome wherever two requests can meet on one address or
+resource.
+
+==========================================  ====================================
+Meeting                                     Outcome
+==========================================  ====================================
+Record-buffer read and write, same cycle    The read goes first. The write
+                                            waits a cycle, and the input skid
+                                            holds the beat.
+Hi-Z test read and load write, same cycle   The test read goes first. The load
+                                            write waits, and ``hz_ready`` may
+                                            fall for a cycle.
+Hi-Z load and instance stream               The order is free. An instance
+                                            tested while the flag is clear
+                                            passes Hi-Z as visible.
+Survivor write and replay read, one macro   The write goes first and replay
+                                            waits a cycle.
+Settings write and header acceptance        Which draw first sees a new
+                                            setting is free. Every draw whose
+                                            header arrives after the update
+                                            has crossed sees it.
+Two settings writes during one update       The last value written is sent
+                                            after the update in flight.
+Write then read of one register             The read returns the written
+                                            value.
+Counter increment and snapshot, same cycle  The snapshot holds the count
+                                            before the increment.
+==========================================  ====================================
+
+5. Resets
+=========
+
+Each reset is asserted asynchronously and released through a two-flop
+synchronizer of its own clock. A reset must be held low for at least 8 ns
+(four ``fab_clk`` cycles and nine ``core_clk`` cycles) with both clocks
+running, so that both domains' crossing endpoints see it.
+
+The table gives what each reset does.
+
+=======================  ============================  ========================
+Item                     Core reset alone              Fabric reset alone
+=======================  ============================  ========================
+Pipelines, draw table    Cleared, in-flight draws      Kept
+                         dropped
+Stream ports             ``in_ready``, ``hz_ready``    Kept
+                         and ``surv_valid`` low at
+                         once
+Pyramid                  Flag cleared, contents kept   Kept
+Counters                 Cleared                       Kept
+Settings, core copy      Reset values, then the        Replaced by the reset
+                         fabric's values once both     values through the
+                         are out of reset              crossing
+Settings registers       Kept                          Reset values
+AHB-Lite slave           SN reads end with ERROR       ``hreadyout`` low
+=======================  ============================  ========================
+
+6. Integration rules
+====================
+
+The fetch unit and the block must be reset together, and the first beat
+after the reset is a header. Nothing in ``in_data`` marks a header, so a reset
+of either side alone loses the framing of the instance stream. The
+depth-summary block restarts its load after a core reset, and a load cut by
+a reset leaves the pyramid-valid flag clear until a whole load ends with
+``hz_last``.

@@ -1,0 +1,738 @@
+#!/usr/bin/env python3
+# ----------------------------------------------------------------------------
+# test_icu_model.py  Self tests of the reference model
+# ----------------------------------------------------------------------------
+
+import math
+import random
+import sys
+from fractions import Fraction
+from pathlib import Path
+
+sys.path.insert(0, str(Path(__file__).resolve().parent))
+
+import icu_model as m
+
+try:
+    import numpy
+except ImportError:
+    numpy = None
+
+
+# ----------------------------------------------------------------------------
+# Helpers
+# ----------------------------------------------------------------------------
+
+SPECIFICATION = Path(__file__).resolve().parents[1] / 'doc' / 'specification.rst'
+
+PRINTED_SEED_TABLE = (
+    252, 244, 237, 229, 222, 215, 209, 202,
+    196, 190, 184, 178, 172, 167, 161, 156,
+    151, 146, 141, 136, 132, 127, 123, 118,
+    114, 110, 106, 102,  98,  94,  91,  87,
+     84,  80,  77,  73,  70,  67,  64,  61,
+     58,  55,  52,  49,  46,  43,  41,  38,
+     35,  33,  30,  28,  25,  23,  21,  18,
+     16,  14,  11,   9,   7,   5,   3,   1,
+)
+
+NEGATIVE_ZERO = 0x80000000
+POSITIVE_INF  = 0x7F800000
+NEGATIVE_INF  = 0xFF800000
+LARGEST       = 0x7F7FFFFF
+SMALLEST      = 0x00800000
+
+
+def bits(value):
+    value = Fraction(value)
+    word = m.from_float(float(value))
+    assert Fraction(m.to_float(word)) == value, f'{value} is not a binary32 value'
+    return word
+
+
+def power(exponent):
+    return bits(Fraction(2) ** exponent)
+
+
+def reference_fma(a, b, c):
+    # Independent of the model: floats classify, fractions add, round() breaks ties to even
+    fa, fb, fc = (m.to_float(m.flush(x)) for x in (a, b, c))
+    if math.isnan(fa) or math.isnan(fb) or math.isnan(fc):
+        return m.QNAN
+    product_sign = math.copysign(1.0, fa) * math.copysign(1.0, fb)
+    product_infinite = math.isinf(fa) or math.isinf(fb)
+    if product_infinite and (fa == 0.0 or fb == 0.0):
+        return m.QNAN
+    if product_infinite and math.isinf(fc) and product_sign != math.copysign(1.0, fc):
+        return m.QNAN
+    if product_infinite:
+        return m.from_float(product_sign * math.inf)
+    if math.isinf(fc):
+        return m.from_float(fc)
+
+    value = Fraction(fa) * Fraction(fb) + Fraction(fc)
+    if value == 0:
+        both_negative = fa * fb == 0 and fc == 0 and product_sign < 0 and math.copysign(1.0, fc) < 0
+        return NEGATIVE_ZERO if both_negative else 0
+    sign = 0x80000000 if value < 0 else 0
+    magnitude = abs(value)
+    if magnitude < Fraction(1, 2 ** 126):
+        return sign
+
+    exponent = magnitude.numerator.bit_length() - magnitude.denominator.bit_length()
+    while Fraction(2) ** exponent > magnitude:
+        exponent -= 1
+    while Fraction(2) ** (exponent + 1) <= magnitude:
+        exponent += 1
+    significand = round(magnitude / Fraction(2) ** (exponent - 23))
+    if significand == 2 ** 24:
+        significand //= 2
+        exponent += 1
+    if exponent > 127:
+        return sign | POSITIVE_INF
+    return sign | ((exponent + 127) << 23) | (significand - 2 ** 23)
+
+
+def random_word(rng):
+    roll = rng.random()
+    if roll < 0.03:
+        return rng.choice((0, NEGATIVE_ZERO, POSITIVE_INF, NEGATIVE_INF, m.QNAN, 0xFFC00001))
+    if roll < 0.06:
+        return rng.randrange(0x800000) | rng.choice((0, NEGATIVE_ZERO))
+    if roll < 0.10:
+        return rng.randrange(1 << 32)
+    exponent = rng.randint(90, 164)
+    return (rng.randrange(2) << 31) | (exponent << 23) | rng.randrange(1 << 23)
+
+
+def results_from(zmax=10.0, zmin=9.0, ulo=20.0, uhi=22.0, vlo=10.0, vhi=12.0, d=0.5):
+    values = dict(zmax=zmax, zmin=zmin, ulo=ulo, uhi=uhi, vlo=vlo, vhi=vhi, d=d)
+    return {name: (value if isinstance(value, int) else m.from_float(value))
+            for name, value in values.items()}
+
+
+def terms_from(near=1.0, far=100.0):
+    return [m.from_float(v) for v in (0, 0, 0, 1, 1, 1, 24, 1.0, -0.25, near, far)]
+
+
+def flat_pyramid(depth):
+    return m.Pyramid.from_levels([[[depth] * width for _ in range(height)]
+                                  for width, height, _, _ in m.LEVELS])
+
+
+def identity_record(x=0.0, y=0.0, z=10.0):
+    return [m.from_float(v) for v in (1, 0, 0, x, 0, 1, 0, y, 0, 0, 1, z)]
+
+
+# ----------------------------------------------------------------------------
+# Fused multiply-add
+# ----------------------------------------------------------------------------
+
+def test_fma_simple_values():
+    assert m.fma(bits(2), bits(3), bits(1)) == bits(7)
+    assert m.fma(bits(-1.5), bits(4), bits(0.5)) == bits(-5.5)
+    assert m.fma_paired(bits(2), bits(3), bits(1)) == (bits(7), bits(-5))
+    assert m.fma_paired(bits(1), bits(1), bits(1)) == (bits(2), 0)
+
+
+def test_fma_ties_to_even():
+    # 1 + 2^-24 lies halfway between 1 and the next value up, whose last bit is odd
+    assert m.fma(power(-12), power(-12), bits(1)) == 0x3F800000
+    assert m.fma(power(-12), power(-12), 0x3F800001) == 0x3F800002
+    assert m.fma(power(-12), power(-12), bits(-2)) == 0xC0000000
+    assert m.fma(power(-12), power(-12), bits(-1)) == 0xBF7FFFFF
+    assert m.fma(bits(1 + Fraction(1, 2 ** 23)), power(-24), bits(1)) == 0x3F800001
+
+
+def test_fma_single_rounding():
+    # (1 + 2^-23) + 2^-24 (1 - 2^-36) rounds down once, but up when first rounded to double
+    a = bits(1 + Fraction(1, 2 ** 18))
+    b = bits((1 - Fraction(1, 2 ** 18)) / 2 ** 24)
+    c = 0x3F800001
+    assert m.fma(a, b, c) == 0x3F800001
+    double = m.to_float(a) * m.to_float(b) + m.to_float(c)
+    assert m.from_float(double) == 0x3F800002
+
+
+def test_fma_cancellation_and_zero_signs():
+    assert m.fma(bits(1), bits(2), bits(-2)) == 0
+    assert m.fma(bits(-1), bits(2), bits(2)) == 0
+    assert m.fma(NEGATIVE_ZERO, bits(1), NEGATIVE_ZERO) == NEGATIVE_ZERO
+    assert m.fma(NEGATIVE_ZERO, bits(-1), NEGATIVE_ZERO) == 0
+    assert m.fma(0, bits(1), NEGATIVE_ZERO) == 0
+    assert m.fma(bits(-3), 0, NEGATIVE_ZERO) == NEGATIVE_ZERO
+    assert m.fma_paired(bits(1), bits(2), bits(2)) == (bits(4), 0)
+
+    # (1 + 2^-23)(1 - 2^-24) - 1 leaves 2^-24 - 2^-47 exactly
+    a = bits(1 + Fraction(1, 2 ** 23))
+    b = bits(1 - Fraction(1, 2 ** 24))
+    assert m.fma(a, b, bits(-1)) == bits(Fraction(1, 2 ** 24) - Fraction(1, 2 ** 47))
+
+
+def test_fma_flushes_inputs():
+    assert m.fma(0x00000001, power(127), 0) == 0
+    assert m.fma(0x80000001, bits(1), NEGATIVE_ZERO) == NEGATIVE_ZERO
+    assert m.fma(bits(3), bits(5), 0x007FFFFF) == bits(15)
+    assert m.fma(POSITIVE_INF, 0x00000001, bits(1)) == m.QNAN
+    assert m.fma(bits(2), bits(3), 0x807FFFFF) == bits(6)
+
+
+def test_fma_flushes_before_rounding():
+    # 2^-126 - 2^-151 rounds to 2^-126 but is flushed on its exact value
+    assert m.fma(power(-75), bits(-Fraction(1, 2 ** 76)), SMALLEST) == 0
+    assert m.fma(power(-75), power(-76), SMALLEST | 0x80000000) == NEGATIVE_ZERO
+    assert m.fma(power(-63), power(-63), 0) == SMALLEST
+    assert m.fma(power(-64), power(-63), 0) == 0
+    assert m.fma(bits(-Fraction(1, 2 ** 64)), power(-63), 0) == NEGATIVE_ZERO
+
+
+def test_fma_overflow():
+    assert m.fma(power(127), bits(2), 0) == POSITIVE_INF
+    assert m.fma(power(127), bits(-2), 0) == NEGATIVE_INF
+    assert m.fma(LARGEST, bits(1), LARGEST) == POSITIVE_INF
+    assert m.fma(power(103), bits(1), LARGEST) == POSITIVE_INF
+    assert m.fma(power(102), bits(1), LARGEST) == LARGEST
+    assert m.fma(power(103), bits(-1), LARGEST | 0x80000000) == NEGATIVE_INF
+
+
+def test_fma_nan_and_infinity():
+    assert m.fma(0x7F800001, bits(1), bits(1)) == m.QNAN
+    assert m.fma(bits(1), 0xFFC12345, bits(1)) == m.QNAN
+    assert m.fma(bits(1), bits(1), 0x7FFFFFFF) == m.QNAN
+    assert m.fma(POSITIVE_INF, 0, bits(1)) == m.QNAN
+    assert m.fma(NEGATIVE_ZERO, NEGATIVE_INF, POSITIVE_INF) == m.QNAN
+    assert m.fma(POSITIVE_INF, bits(1), NEGATIVE_INF) == m.QNAN
+    assert m.fma(POSITIVE_INF, bits(-1), NEGATIVE_INF) == NEGATIVE_INF
+    assert m.fma(POSITIVE_INF, bits(2), bits(5)) == POSITIVE_INF
+    assert m.fma(NEGATIVE_INF, bits(-2), LARGEST) == POSITIVE_INF
+    assert m.fma(bits(1), bits(2), NEGATIVE_INF) == NEGATIVE_INF
+    assert m.fma_paired(POSITIVE_INF, bits(1), POSITIVE_INF) == (POSITIVE_INF, m.QNAN)
+
+
+def test_fma_against_fraction_reference():
+    rng = random.Random(11)
+    for _ in range(20000):
+        a, b = random_word(rng), random_word(rng)
+        if rng.random() < 0.5:
+            # addend close to the product, for cancellation
+            c = m.fma(a, b, 0) ^ rng.choice((0, 0x80000000))
+            c = (c + rng.randint(-40, 40)) & 0xFFFFFFFF if rng.random() < 0.7 else c
+        else:
+            c = random_word(rng)
+        assert m.fma(a, b, c) == reference_fma(a, b, c), (hex(a), hex(b), hex(c))
+
+
+def test_fma_against_float64():
+    # Where the double sum is exact, one narrowing to binary32 is the single rounding
+    rng = random.Random(12)
+    checked = 0
+    while checked < 5000:
+        a = (rng.randrange(2) << 31) | (rng.randint(100, 150) << 23) | rng.randrange(1 << 23)
+        b = (rng.randrange(2) << 31) | (rng.randint(100, 150) << 23) | rng.randrange(1 << 23)
+        c = (rng.randrange(2) << 31) | (rng.randint(60, 170) << 23) | rng.randrange(1 << 23)
+        fa, fb, fc = m.to_float(a), m.to_float(b), m.to_float(c)
+        double = fa * fb + fc
+        if Fraction(double) != Fraction(fa) * Fraction(fb) + Fraction(fc):
+            continue
+        if double != 0.0 and abs(double) < 2.0 ** -126:
+            expected = 0x80000000 if double < 0 else 0
+        elif numpy is not None:
+            with numpy.errstate(over='ignore'):
+                expected = int(numpy.float32(double).view(numpy.uint32))
+        else:
+            expected = m.from_float(double)
+        assert m.fma(a, b, c) == expected, (hex(a), hex(b), hex(c))
+        checked += 1
+
+
+# ----------------------------------------------------------------------------
+# Reciprocal seed
+# ----------------------------------------------------------------------------
+
+def test_seed_table_matches_printed_table():
+    assert m.SEED_TABLE == PRINTED_SEED_TABLE
+
+
+def test_seed_special_values():
+    assert m.seed(bits(1)) == 0x3F7E0000
+    assert m.seed(bits(-1)) == 0xBF7E0000
+    assert m.seed(bits(9)) == bits(Fraction(113, 1024))
+    assert m.seed(0) == POSITIVE_INF
+    assert m.seed(NEGATIVE_ZERO) == NEGATIVE_INF
+    assert m.seed(0x00000001) == POSITIVE_INF
+    assert m.seed(0x80400000) == NEGATIVE_INF
+    assert m.seed(POSITIVE_INF) == 0
+    assert m.seed(NEGATIVE_INF) == NEGATIVE_ZERO
+    assert m.seed(0x7F800001) == m.QNAN
+    assert m.seed(0xFFC00000) == m.QNAN
+    assert m.seed(253 << 23) == 0
+    assert m.seed(0x80000000 | (254 << 23) | 0x7FFFFF) == NEGATIVE_ZERO
+    assert m.seed(252 << 23) == (1 << 23) | (252 << 15)
+    assert m.seed((1 << 23) | 0x7FFFFF) == (252 << 23) | (1 << 15)
+
+
+def test_newton_reciprocal_accuracy():
+    worst = 0.0
+    for fraction in range(0, 1 << 23, 509):
+        z = (127 << 23) | fraction
+        s0 = m.seed(z)
+        error = m.fma(z ^ 0x80000000, s0, m.ONE_BITS)
+        reciprocal = m.fma(s0, error, s0)
+        worst = max(worst, abs(1.0 - m.to_float(z) * m.to_float(reciprocal)))
+    assert worst < 2.0 ** -13
+
+
+# ----------------------------------------------------------------------------
+# Lane program
+# ----------------------------------------------------------------------------
+
+def test_program_is_hazard_free():
+    assert len(m.PROGRAM) == 32
+    assert m.check_program() == []
+
+
+def test_hazard_check_reports_swapped_operations():
+    # op 7 moved up reads w12 straight after op 5 writes it
+    swapped = list(m.PROGRAM)
+    swapped[6], swapped[7] = swapped[7], swapped[6]
+    problems = m.check_program(swapped)
+    assert 'op 6 reads w12, the result of op 5' in problems
+
+    # op 3 moved ahead of op 1 reads w12 before anything writes it
+    swapped = list(m.PROGRAM)
+    swapped[1], swapped[3] = swapped[3], swapped[1]
+    problems = m.check_program(swapped)
+    assert 'op 1 reads w12 before it is written' in problems
+
+    # a last operation that lands in the next record
+    changed = list(m.PROGRAM)
+    changed[31] = changed[31]._replace(dest=(5,))
+    assert 'op 31 writes record word w5 after the next load' in m.check_program(changed)
+
+
+def test_program_matches_specification_table():
+    if not SPECIFICATION.exists():
+        return
+    rows = []
+    for line in SPECIFICATION.read_text().splitlines():
+        fields = [f.strip() for f in line.split('  ') if f.strip()]
+        if len(fields) == 4 and fields[0].isdigit() and fields[1].startswith('w'):
+            rows.append(fields)
+    assert len(rows) == 32
+    for operation, (number, dest, text, result) in zip(m.PROGRAM, rows):
+        assert int(number) == operation.number
+        assert dest == ', '.join(f'w{d}' for d in operation.dest), number
+        assert text == m.format_operation(operation), number
+        assert result == operation.result, number
+
+
+def test_program_on_identity_transform():
+    # Unit box at z = 10, s = 24, d = 1 - 0.25 s / z
+    record = identity_record()
+    terms = [m.from_float(v) for v in (0, 0, 0, 1, 1, 1, 24, 1.0, -0.25, 1, 100)]
+    results = m.run_program(record, terms)
+
+    # seed(9) = 113/1024, Newton error 7/1024, 1/9 ~ 116503/2^20, qn = 349509/2^17
+    qn = Fraction(349509, 2 ** 17)
+    assert m.run_program(record, terms)['words'][10] == bits(qn)
+    assert results['zmax'] == bits(11)
+    assert results['zmin'] == bits(9)
+    assert results['ulo'] == bits(24 - qn)
+    assert results['uhi'] == bits(24 + qn)
+    assert results['vlo'] == bits(16 - qn)
+    assert results['vhi'] == bits(16 + qn)
+    assert results['d'] == bits(1 - qn / 4)
+
+    words = results['words']
+    assert words[0] == bits(1) and words[1] == bits(-1)
+    assert words[4] == bits(1) and words[5] == bits(-1)
+    assert words[7] == 0 and words[13] == bits(1) and words[14] == bits(1)
+
+    # the far factor s / zmax from seed(11) = 185/2048, error 13/2048
+    qf = 24 * (Fraction(185, 2048) + Fraction(185, 2048) * Fraction(13, 2048))
+    assert words[11] == bits(qf)
+
+
+def test_program_uses_far_factor_on_the_near_side():
+    # box left of the axis, so its right edge takes s / zmax
+    record = identity_record(x=-5.0)
+    terms = [m.from_float(v) for v in (0, 0, 0, 1, 1, 1, 24, 1.0, -0.25, 1, 100)]
+    results = m.run_program(record, terms)
+    words = results['words']
+    assert results['uhi'] == m.fma(bits(-4), words[11], bits(24))
+    assert results['ulo'] == m.fma(bits(-6), words[10], bits(24))
+
+
+def test_program_against_float64():
+    rng = random.Random(13)
+    for _ in range(300):
+        camera = m.random_camera(rng)
+        extent = [rng.uniform(0.1, 5.0) for _ in range(3)]
+        centre = [rng.uniform(-1.0, 1.0) for _ in range(3)]
+        terms = m.header_terms(centre, extent, camera)
+        record = m.random_instance(rng, 'visible', terms, camera)
+        results = m.run_program(record, terms)
+
+        matrix = [[m.to_float(record[4 * k + j]) for j in range(4)] for k in range(3)]
+        ce = [m.to_float(t) for t in terms[0:6]]
+        view = [sum(matrix[k][j] * ce[j] for j in range(3)) + matrix[k][3] for k in range(3)]
+        half = [sum(abs(matrix[k][j]) * ce[3 + j] for j in range(3)) for k in range(3)]
+        zmin, zmax = view[2] - half[2], view[2] + half[2]
+        scale = m.to_float(terms[6])
+        assert math.isclose(m.to_float(results['zmin']), zmin, rel_tol=1e-5, abs_tol=1e-5)
+        assert math.isclose(m.to_float(results['zmax']), zmax, rel_tol=1e-5, abs_tol=1e-5)
+
+        xlo, xhi = view[0] - half[0], view[0] + half[0]
+        ulo = 24 + scale * xlo / (zmin if xlo < 0 else zmax)
+        uhi = 24 + scale * xhi / (zmax if xhi < 0 else zmin)
+        assert abs(m.to_float(results['ulo']) - ulo) < 0.01 * max(1.0, abs(ulo - 24))
+        assert abs(m.to_float(results['uhi']) - uhi) < 0.01 * max(1.0, abs(uhi - 24))
+        d = m.to_float(terms[7]) + m.to_float(terms[8]) * scale / zmin
+        assert abs(m.to_float(results['d']) - d) < 1e-3
+
+
+# ----------------------------------------------------------------------------
+# Cull rules
+# ----------------------------------------------------------------------------
+
+def test_texel_floor_and_depth_code():
+    assert m.texel_floor(NEGATIVE_INF) == -2
+    assert m.texel_floor(POSITIVE_INF) == 64
+    assert m.texel_floor(bits(100.5)) == 64
+    assert m.texel_floor(bits(-5)) == -2
+    assert m.texel_floor(bits(-0.5)) == -1
+    assert m.texel_floor(NEGATIVE_ZERO) == 0
+    assert m.texel_floor(bits(3.75)) == 3
+    assert m.texel_floor(bits(64)) == 64
+
+    assert m.depth_code(0) == 0
+    assert m.depth_code(NEGATIVE_ZERO) == 0
+    assert m.depth_code(bits(-0.5)) == 0
+    assert m.depth_code(NEGATIVE_INF) == 0
+    assert m.depth_code(bits(0.5)) == 32768
+    assert m.depth_code(0x3F7FFFFF) == 65535
+    assert m.depth_code(bits(1)) == 65535
+    assert m.depth_code(POSITIVE_INF) == 65535
+    assert m.depth_code(bits(Fraction(1, 65536))) == 1
+    assert m.depth_code(bits(Fraction(1, 65536)) - 1) == 0
+
+
+def outcome(settings=None, pyramid=None, near=1.0, **results):
+    settings = settings or m.Settings()
+    return m.verdict(results_from(**results), terms_from(near=near), settings, pyramid)
+
+
+def test_verdict_rule_1_cull_disable():
+    settings = m.Settings(cull_disable=True)
+    assert outcome(settings, zmax=0.5, zmin=0.2) == (True, 'cull_disable')
+    assert outcome(settings, d=m.QNAN) == (True, 'cull_disable')
+
+
+def test_verdict_rule_2_nan():
+    for name in m.RESULT_WORDS:
+        results = dict(zmin=500.0)
+        results[name] = 0xFFC00000
+        assert outcome(**results) == (True, 'nan'), name
+
+
+def test_verdict_rule_3_near_plane():
+    assert outcome(zmax=0.9, zmin=0.5) == (False, 'behind_near')
+    assert outcome(zmax=1.5, zmin=0.5) == (True, 'near_plane')
+    assert outcome(zmax=1.0, zmin=0.5) == (True, 'near_plane')
+    assert outcome(m.Settings(frustum_enable=False), zmax=0.9, zmin=0.5) == (True, 'near_plane')
+
+    # crossing boxes skip the Hi-Z test
+    assert outcome(pyramid=flat_pyramid(0), zmax=1.5, zmin=0.5, d=0.9) == (True, 'near_plane')
+
+    # -0 equals +0
+    assert outcome(near=0.0, zmax=1.0, zmin=NEGATIVE_ZERO) == (True, 'visible')
+
+
+def test_verdict_rule_4_far_plane():
+    assert outcome(zmax=120.0, zmin=100.5) == (False, 'beyond_far')
+    assert outcome(zmax=120.0, zmin=100.0) == (True, 'visible')
+    assert outcome(m.Settings(frustum_enable=False), zmax=120.0, zmin=100.5) == (True, 'visible')
+
+
+def test_verdict_rule_5_viewport():
+    culled = (False, 'outside_viewport')
+    visible = (True, 'visible')
+    cases = (
+        (dict(uhi=-1.5), culled),
+        (dict(uhi=-1.0), visible),
+        (dict(uhi=NEGATIVE_INF, ulo=NEGATIVE_INF), culled),
+        (dict(ulo=49.0, uhi=50.0), culled),
+        (dict(ulo=48.99, uhi=50.0), visible),
+        (dict(vhi=-1.01), culled),
+        (dict(vhi=-1.0), visible),
+        (dict(vlo=33.0, vhi=34.0), culled),
+        (dict(vlo=32.5, vhi=34.0), visible),
+        (dict(ulo=POSITIVE_INF, uhi=POSITIVE_INF), culled),
+    )
+    for change, expected in cases:
+        assert outcome(**change) == expected, change
+    assert outcome(m.Settings(frustum_enable=False), flat_pyramid(0), uhi=-1.5) == visible
+
+
+def test_verdict_rule_6_hiz():
+    code = m.depth_code(bits(0.5))
+    assert outcome(pyramid=flat_pyramid(code - 1), d=0.5) == (False, 'hiz')
+    assert outcome(pyramid=flat_pyramid(code), d=0.5) == (True, 'visible')
+    assert outcome(pyramid=None, d=0.5) == (True, 'visible')
+    assert outcome(m.Settings(hiz_enable=False), flat_pyramid(0), d=0.5) == (True, 'visible')
+    assert outcome(m.Settings(depth_bias=1), flat_pyramid(code - 1), d=0.5) == (True, 'visible')
+
+    # the bias sum does not wrap
+    assert outcome(m.Settings(depth_bias=0xFFFF), flat_pyramid(0xFFFF), d=1.0) == (True, 'visible')
+    assert outcome(m.Settings(depth_bias=0xFFFF), flat_pyramid(0), d=1.0) == (True, 'visible')
+    assert outcome(m.Settings(depth_bias=0xFFFE), flat_pyramid(0), d=1.0) == (False, 'hiz')
+
+    # a rectangle too wide for every level passes
+    assert outcome(pyramid=flat_pyramid(0), ulo=-10.0, uhi=60.0, d=0.9) == (True, 'visible')
+
+
+def test_hiz_footprint_levels():
+    assert m.hiz_footprint((10, 11, 4, 5)) == (0, 10, 4)
+    assert m.hiz_footprint((8, 11, 4, 5)) == (1, 4, 2)
+    assert m.hiz_footprint((9, 12, 4, 5)) == (2, 2, 1)
+    assert m.hiz_footprint((47, 49, 31, 33)) == (0, 46, 30)
+    assert m.hiz_footprint((-3, 0, -3, 0)) == (0, 0, 0)
+    assert m.hiz_footprint((32, 65, 16, 31)) == (3, 4, 2)
+    assert m.hiz_footprint((32, 65, 0, 31)) is None
+    assert m.hiz_footprint((16, 47, 0, 3)) is None
+    assert m.hiz_footprint((48, 50, 4, 5)) is None
+    assert m.hiz_footprint((10, 11, -3, -1)) is None
+
+
+def test_hiz_reads_the_footprint_texels():
+    # widened rectangle 16..23 x 4..11 selects level 2 at texel (4, 1)
+    results = results_from(ulo=17.5, uhi=22.5, vlo=5.5, vhi=10.25, d=0.5)
+    code = m.depth_code(results['d'])
+    assert m.hiz_footprint(m.widened_rectangle(results)) == (2, 4, 1)
+
+    levels = [[[0xFFFF] * width for _ in range(height)] for width, height, _, _ in m.LEVELS]
+    for i in (0, 1):
+        for j in (0, 1):
+            levels[2][1 + j][4 + i] = code - 1
+    pyramid = m.Pyramid.from_levels(levels)
+    assert m.verdict(results, terms_from(), m.Settings(), pyramid) == (False, 'hiz')
+
+    levels[2][2][5] = code
+    pyramid = m.Pyramid.from_levels(levels)
+    assert m.verdict(results, terms_from(), m.Settings(), pyramid) == (True, 'visible')
+
+
+# ----------------------------------------------------------------------------
+# Hi-Z pyramid
+# ----------------------------------------------------------------------------
+
+def direct_bank_words(pyramid):
+    banks = [[None] * m.BANK_WORDS for _ in range(4)]
+    for level, (_, height, stored, _) in enumerate(m.LEVELS):
+        for y in range(height):
+            for x in range(stored):
+                bank, word, upper = m.texel_address(level, x, y)
+                previous = banks[bank][word] or 0
+                value = pyramid.texel(level, x, y)
+                if upper:
+                    banks[bank][word] = (previous & 0xFFFF) | (value << 16)
+                else:
+                    banks[bank][word] = (previous & 0xFFFF0000) | value
+    return banks
+
+
+def test_pyramid_levels_are_maxima():
+    pyramid = m.Pyramid.random(random.Random(21))
+    for level in range(1, 4):
+        width, height = m.LEVELS[level][0], m.LEVELS[level][1]
+        for y in range(height):
+            for x in range(width):
+                below = [pyramid.texel(level - 1, 2 * x + i, 2 * y + j)
+                         for i in (0, 1) for j in (0, 1)]
+                assert pyramid.texel(level, x, y) == max(below)
+    assert all(pyramid.texel(3, x, y) == 0xFFFF for x in (6, 7) for y in range(4))
+
+
+def test_pyramid_beats():
+    pyramid = m.Pyramid.random(random.Random(22))
+    beats = pyramid.beats()
+    assert len(beats) == 512
+    assert [index for index, (_, last) in enumerate(beats) if last] == [511]
+    assert m.BEAT_POSITIONS[384] == (1, 0, 0)
+    assert m.BEAT_POSITIONS[480] == (2, 0, 0)
+    assert m.BEAT_POSITIONS[504] == (3, 0, 0)
+    assert beats[13][0] & 0xFFFF == pyramid.texel(0, 4, 1)
+    assert beats[13][0] >> 48 == pyramid.texel(0, 7, 1)
+
+
+def test_pyramid_round_trip():
+    pyramid = m.Pyramid.random(random.Random(23))
+    banks = pyramid.bank_words()
+    assert banks == direct_bank_words(pyramid)
+    for level, (_, height, stored, _) in enumerate(m.LEVELS):
+        for y in range(height):
+            for x in range(stored):
+                assert m.bank_texel(banks, level, x, y) == pyramid.texel(level, x, y)
+    assert m.Pyramid.from_bank_words(banks).levels == pyramid.levels
+
+
+def test_footprint_reads_each_bank_once():
+    for level, (width, height, _, _) in enumerate(m.LEVELS):
+        for yb in range(height - 1):
+            for xb in range(width - 1):
+                banks = sorted(m.texel_address(level, xb + i, yb + j)[0]
+                               for i in (0, 1) for j in (0, 1))
+                assert banks == [0, 1, 2, 3]
+
+
+def test_loader_valid_flag():
+    pyramid = m.Pyramid.random(random.Random(24))
+    beats = pyramid.beats()
+    loader = m.HizLoader()
+    for data, last in beats:
+        loader.beat(data, last)
+    assert loader.valid and loader.pyramid().levels == pyramid.levels
+
+    # short load
+    for data, _ in beats[:300]:
+        loader.beat(data, False)
+    loader.beat(beats[300][0], True)
+    assert not loader.valid and loader.pyramid() is None
+
+    # long load: beats past 511 are not written
+    other = m.Pyramid.random(random.Random(25))
+    for data, _ in other.beats():
+        loader.beat(data, False)
+    loader.beat(0, False)
+    loader.beat(0, True)
+    assert not loader.valid and m.Pyramid.from_bank_words(loader.banks).levels == other.levels
+
+    # reset in mid-load, then a good load
+    for data, _ in beats[:200]:
+        loader.beat(data, False)
+    loader.reset()
+    for data, last in beats:
+        loader.beat(data, last)
+    assert loader.valid and loader.pyramid().levels == pyramid.levels
+
+
+# ----------------------------------------------------------------------------
+# Draws and survivor stream
+# ----------------------------------------------------------------------------
+
+def test_beat_layout():
+    terms = [0x100 + i for i in range(11)]
+    draw = m.Draw(tag=0xA5, count=1, bypass=False, terms=terms, records=[list(range(12))])
+    header = draw.header_beats()
+    assert header[0] == 0x103 << 96 | 0x102 << 64 | 0x101 << 32 | 0x100
+    assert header[2] & 0xFFFFFFFF == 0x108
+    assert header[2] >> 96 == 1 | 0xA5 << 17
+    assert draw.record_beats(0)[1] == 7 << 96 | 6 << 64 | 5 << 32 | 4
+
+    big = m.Draw(tag=3, count=65536, bypass=True, terms=terms)
+    assert big.header_beats()[2] >> 96 == 0x80000000 | 3 << 17 | 1 << 16
+
+    assert m.id_beat(0xA5, 0x1234) == 0x00A51234
+    assert m.end_beat(0xA5, 65536) == 0x80000000 | 0xA5 << 17 | 0x10000
+    assert m.end_beat(0, 0) == 0x80000000
+
+
+def test_input_beats():
+    terms = terms_from()
+    draws = [
+        m.Draw(1, 2, False, terms, [identity_record(), identity_record()]),
+        m.Draw(2, 7, True, terms),
+        m.Draw(3, 0, False, terms),
+        m.Draw(4, 1, False, terms, [identity_record()]),
+    ]
+    beats = m.input_beats(draws)
+    assert len(beats) == 3 * (1 + 2) + 3 + 3 + 3 * (1 + 1)
+    assert beats[9:12] == draws[1].header_beats()
+    assert beats[15:18] == draws[3].header_beats()
+
+
+def test_survivor_stream_bypass_and_zero_count():
+    terms = terms_from()
+    draws = [
+        m.Draw(5, 4, True, terms),
+        m.Draw(6, 0, False, terms),
+        m.Draw(7, 0, True, terms),
+    ]
+    expected = [m.id_beat(5, i) for i in range(4)]
+    expected += [m.end_beat(5, 4), m.end_beat(6, 0), m.end_beat(7, 0)]
+    assert m.survivor_stream(draws, m.Settings(), flat_pyramid(0)) == expected
+
+
+def test_survivor_stream_culled_draw():
+    terms = terms_from(near=1.0, far=100.0)
+    nan_record = identity_record(z=500.0)
+    nan_record[1] = 0x7F800001
+    records = [
+        identity_record(z=10.0),
+        identity_record(z=-5.0),
+        identity_record(x=-200.0),
+        identity_record(z=500.0),
+        nan_record,
+        identity_record(z=1.2),
+    ]
+    draw = m.Draw(9, len(records), False, terms, records)
+    reasons = [reason for _, reason in m.draw_verdicts(draw, m.Settings(), None)]
+    assert reasons == ['visible', 'behind_near', 'outside_viewport',
+                       'beyond_far', 'nan', 'near_plane']
+    expected = [m.id_beat(9, 0), m.id_beat(9, 4), m.id_beat(9, 5), m.end_beat(9, 3)]
+    assert m.survivor_stream([draw]) == expected
+
+    # a near pyramid hides the visible one, and cull_disable brings every one back
+    hidden = m.survivor_stream([draw], m.Settings(), flat_pyramid(0))
+    assert hidden == [m.id_beat(9, 4), m.id_beat(9, 5), m.end_beat(9, 2)]
+    every = m.survivor_stream([draw], [m.Settings(cull_disable=True)], [None])
+    assert every == [m.id_beat(9, i) for i in range(6)] + [m.end_beat(9, 6)]
+
+
+def test_random_draw_mix():
+    rng = random.Random(31)
+    pyramid = m.Pyramid.random(rng)
+    counts = {}
+    total = 0
+    for tag in range(4):
+        draw = m.random_draw(rng, tag, 256, pyramid=pyramid)
+        scale, a_term, bs_term, near, far = (m.to_float(t) for t in draw.terms[6:11])
+        assert 24 <= scale <= 60 and 0.1 <= near <= 1 and 50 <= far <= 200
+        assert abs(a_term + bs_term * scale / near) < 1e-4
+        assert abs(a_term + bs_term * scale / far - 1) < 1e-4
+        for _, reason in m.draw_verdicts(draw, m.Settings(), pyramid):
+            counts[reason] = counts.get(reason, 0) + 1
+            total += 1
+    visible = sum(counts.get(r, 0) for r in m.VISIBLE_REASONS) / total
+    assert 0.25 <= visible <= 0.5, counts
+    for reason in m.CULLED_REASONS + ('nan', 'near_plane', 'visible'):
+        assert counts.get(reason, 0) > 0, reason
+
+    every = m.random_draw(rng, 8, 50, visible_fraction=1.0, nan_rate=0.0, near_rate=0.0,
+                          pyramid=pyramid)
+    assert all(reason == 'visible' for _, reason in m.draw_verdicts(every, m.Settings(), pyramid))
+
+    bypass = m.random_draw(rng, 9, 100, bypass=True)
+    assert bypass.bypass and bypass.records == [] and bypass.count == 100
+
+
+# ----------------------------------------------------------------------------
+# Runner
+# ----------------------------------------------------------------------------
+
+def run_all():
+    tests = [(name, test) for name, test in globals().items()
+             if name.startswith('test_') and callable(test)]
+    failed = 0
+    for name, test in tests:
+        try:
+            test()
+        except Exception as error:
+            failed += 1
+            print(f'FAIL {name}: {type(error).__name__} {error}')
+    print(f'{len(tests) - failed} passed, {failed} failed')
+    return failed
+
+
+if __name__ == '__main__':
+    sys.exit(1 if run_all() else 0)
