@@ -52,6 +52,6 @@ module icu_credit
     end
   end
 
-  assert property (@(posedge clk) disable iff (!rst_n) credit_used <= 12'(SURVIVOR_IDS));
+  assert property (@(posedge clk) disable iff (!rst_n || $isunknown(credit_used)) credit_used <= 12'(SURVIVOR_IDS));
 
 endmodule

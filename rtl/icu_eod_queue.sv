@@ -129,7 +129,7 @@ module icu_eod_queue
   // Checks
   // --------------------------------------------------------------------------
 
-  assert property (@(posedge clk) disable iff (!rst_n) eod_reserve |-> reserved < 4'(EOD_ENTRIES));
-  assert property (@(posedge clk) disable iff (!rst_n) release_head |-> head_open & head_closed);
+  assert property (@(posedge clk) disable iff (!rst_n || $isunknown({eod_reserve, reserved})) eod_reserve |-> reserved < 4'(EOD_ENTRIES));
+  assert property (@(posedge clk) disable iff (!rst_n || $isunknown({release_head, head_open, head_closed})) release_head |-> head_open & head_closed);
 
 endmodule

@@ -1,0 +1,390 @@
+# ----------------------------------------------------------------------------
+# make_cases.py  Testbench vectors from the reference model
+# ----------------------------------------------------------------------------
+
+import pathlib
+import random
+import sys
+
+ROOT = pathlib.Path(__file__).resolve().parent.parent
+sys.path.insert(0, str(ROOT / 'model'))
+
+import icu_model as model
+
+CASES   = ROOT / 'tests' / 'cases'
+COMMAND = 'python3 tests/make_cases.py'
+BANNER  = f'// Made by {COMMAND} from model/icu_model.py\n'
+
+# Check modes, numbered as in the testbench
+CHECK_A      = 0
+CHECK_EITHER = 3
+CHECK_LOAD   = 4
+
+NO_PYRAMID   = 0xFF
+DRAW_WORDS   = 20
+
+DEFAULT = model.Settings()
+
+
+# ----------------------------------------------------------------------------
+# Conditions and candidates
+# ----------------------------------------------------------------------------
+
+def settings(control=0b011, depth_bias=0):
+    return model.Settings(hiz_enable=bool(control & 1), frustum_enable=bool(control & 2),
+                          cull_disable=bool(control & 4), depth_bias=depth_bias)
+
+
+def control_bits(setting):
+    return int(setting.hiz_enable) | int(setting.frustum_enable) << 1 | int(setting.cull_disable) << 2
+
+
+def settings_word(condition):
+    setting, pyramid = condition
+    index = NO_PYRAMID if pyramid is None else pyramid
+    return index << 24 | control_bits(setting) << 16 | setting.depth_bias
+
+
+class CaseSet:
+
+    def __init__(self, name, pyramids):
+        self.name     = name
+        self.pyramids = pyramids
+        self.input    = []
+        self.draws    = []
+        self.expected = []
+        self.segments = []
+        self.lists    = {}
+        self.tag      = 0
+
+    def next_tag(self):
+        tag = self.tag
+        self.tag = (self.tag + 1) & 0xFF
+        return tag
+
+    def begin_segment(self):
+        self.segments.append([len(self.draws), 0])
+
+    def place(self, beats):
+        key = tuple(beats)
+        if key not in self.lists:
+            self.lists[key] = len(self.expected)
+            self.expected.extend(beats)
+        return self.lists[key], len(beats)
+
+    def outcome(self, draw, condition):
+        setting, pyramid = condition
+        pyramid = None if pyramid is None else self.pyramids[pyramid]
+        stream = model.survivor_stream([draw], setting, pyramid)
+        reasons = [reason for _, reason in model.draw_verdicts(draw, setting, pyramid)]
+        frustum = sum(reason in model.FRUSTUM_REASONS for reason in reasons)
+        hiz = reasons.count('hiz')
+        return stream, frustum, hiz
+
+    # A is the main expectation. B is the other settings or pyramid state,
+    # C the stream without Hi-Z, and D the IDs that both A and B keep.
+    def add(self, draw, check, a, b=None, c=None):
+        b = a if b is None else b
+        c = (a[0], None) if c is None else c
+        stream_a, frustum_a, hiz_a = self.outcome(draw, a)
+        stream_b, frustum_b, hiz_b = self.outcome(draw, b)
+        stream_c, frustum_c, hiz_c = self.outcome(draw, c)
+        kept = sorted(set(stream_a[:-1]) & set(stream_b[:-1]))
+        stream_d = kept + [model.end_beat(draw.tag, len(kept))]
+
+        beats = model.input_beats([draw])
+        words = [len(self.input), len(beats), check, draw.control()]
+        for stream in (stream_a, stream_b, stream_c, stream_d):
+            words.extend(self.place(stream))
+        words += [settings_word(a), settings_word(b)]
+        words += [frustum_a, hiz_a, frustum_b, hiz_b, frustum_c, hiz_c]
+        assert len(words) == DRAW_WORDS
+
+        self.input.extend(beats)
+        self.draws.append(words)
+        self.segments[-1][1] += 1
+        return stream_a, stream_b, stream_c
+
+    def write(self):
+        def lines(path, values, width):
+            with open(CASES / f'{self.name}_{path}.hex', 'w') as file:
+                file.write(BANNER)
+                for value in values:
+                    file.write(f'{value:0{width}x}\n')
+
+        lines('input', self.input, 32)
+        lines('draws', [sum(w << (32 * i) for i, w in enumerate(words)) for words in self.draws],
+              8 * DRAW_WORDS)
+        lines('expected', self.expected, 8)
+        lines('segments', [count << 32 | first for first, count in self.segments], 16)
+        lines('sizes', [len(self.draws), len(self.input), len(self.expected), len(self.segments)], 8)
+        return len(self.draws), len(self.input), len(self.expected)
+
+
+# ----------------------------------------------------------------------------
+# Draw helpers
+# ----------------------------------------------------------------------------
+
+def culled(cases, rng, count, pyramid, **options):
+    return model.random_draw(rng, cases.next_tag(), count, pyramid=pyramid, **options)
+
+
+def bypass(cases, rng, count):
+    return model.random_draw(rng, cases.next_tag(), count, bypass=True)
+
+
+def mixed(cases, rng, small, large, pyramid):
+    roll = rng.random()
+    if roll < 0.10:
+        return culled(cases, rng, 0, pyramid)
+    if roll < 0.15:
+        return bypass(cases, rng, 0)
+    if roll < 0.30:
+        return bypass(cases, rng, rng.randint(1, 700))
+    return culled(cases, rng, rng.randint(small, large), pyramid)
+
+
+# ----------------------------------------------------------------------------
+# Sets
+# ----------------------------------------------------------------------------
+
+def workload(pyramids):
+    cases = CaseSet('workload', pyramids)
+    rng = random.Random(4101)
+    at_p0 = (DEFAULT, 0)
+    cases.begin_segment()
+    window = None
+    while window is None or window < 4096:
+        draw = culled(cases, rng, rng.randint(64, 512), pyramids[0])
+        cases.add(draw, CHECK_A, at_p0)
+        window = 0 if window is None else window + draw.count
+    return cases
+
+
+def idle(pyramids):
+    cases = CaseSet('idle', pyramids)
+    rng = random.Random(4102)
+    condition = (settings(0b011, 0x0040), 0)
+    cases.begin_segment()
+    for draw in (culled(cases, rng, 8, pyramids[0]), culled(cases, rng, 0, pyramids[0]),
+                 bypass(cases, rng, 12), culled(cases, rng, 20, pyramids[0])):
+        cases.add(draw, CHECK_A, condition)
+    return cases
+
+
+def backpressure(pyramids):
+    cases = CaseSet('backpressure', pyramids)
+    rng = random.Random(4103)
+    at_p0 = (DEFAULT, 0)
+
+    cases.begin_segment()
+    for _ in range(40):
+        cases.add(mixed(cases, rng, 1, 150, pyramids[0]), CHECK_A, at_p0)
+
+    cases.begin_segment()
+    for _ in range(15):
+        cases.add(culled(cases, rng, rng.randint(10, 80), pyramids[0]), CHECK_LOAD, at_p0, at_p0)
+
+    cases.begin_segment()
+    for _ in range(15):
+        cases.add(mixed(cases, rng, 1, 100, pyramids[0]), CHECK_A, at_p0)
+    return cases
+
+
+def bypass_latency(pyramids):
+    cases = CaseSet('bypass', pyramids)
+    rng = random.Random(4104)
+    at_p0 = (DEFAULT, 0)
+    sequences = (
+        [('bypass', 16)],
+        [('culled', 1), ('bypass', 16)],
+        [('culled', 256), ('bypass', 16)],
+        [('bypass', 100), ('bypass', 8)],
+    )
+    for sequence in sequences:
+        cases.begin_segment()
+        for kind, count in sequence:
+            draw = bypass(cases, rng, count) if kind == 'bypass' else culled(cases, rng, count, pyramids[0])
+            cases.add(draw, CHECK_A, at_p0)
+
+    for size in (1, 2, 4, 8):
+        cases.begin_segment()
+        for _ in range(32):
+            cases.add(culled(cases, rng, size, pyramids[0]), CHECK_A, at_p0)
+    return cases
+
+
+def corner(pyramids):
+    cases = CaseSet('corner', pyramids)
+    rng = random.Random(4105)
+    at_p0 = (DEFAULT, 0)
+
+    def add(draws):
+        cases.begin_segment()
+        for draw in draws:
+            cases.add(draw, CHECK_A, at_p0)
+
+    def c(count):
+        return culled(cases, rng, count, pyramids[0])
+
+    def b(count):
+        return bypass(cases, rng, count)
+
+    # Zero-count draws between normal draws, more in a row than draw slots
+    add([c(20), c(0), c(10), b(0), c(0), c(0), c(0), c(0), c(0), c(8), b(5), c(0), c(12), b(0), b(0)])
+
+    # Long bypass draw, then one-instance draws
+    add([b(4096), c(1), c(1), c(1), c(1), c(1)])
+
+    # Normal draws behind bypass draws larger than the survivor buffer
+    add([b(4000), c(64), b(3000), c(100)])
+
+    # Six visible instances
+    while True:
+        draw = culled(cases, rng, 6, pyramids[0], visible_fraction=1.0, nan_rate=0.0, near_rate=0.0)
+        stream, _, _ = cases.outcome(draw, at_p0)
+        if len(stream) == 7:
+            break
+    add([draw])
+
+    # Largest count
+    add([b(65536), c(1), c(3)])
+    return cases
+
+
+def hiz(pyramids):
+    cases = CaseSet('hiz', pyramids)
+    rng = random.Random(4106)
+
+    # A pyramid index of None means the flag is clear
+    def segment(draws, check, before, after='same', target=0):
+        cases.begin_segment()
+        for _ in range(draws):
+            draw = culled(cases, rng, rng.randint(8, 32), pyramids[target])
+            cases.add(draw, check, (DEFAULT, before), None if after == 'same' else (DEFAULT, after))
+
+    segment(6, CHECK_A, None)              # no load since reset
+    segment(6, CHECK_A, 0)                 # first pyramid
+    segment(16, CHECK_LOAD, 0, 1, 1)       # second pyramid loaded during traffic
+    segment(6, CHECK_A, 1, target=1)
+    segment(16, CHECK_LOAD, 1, None, 1)    # short load
+    segment(16, CHECK_LOAD, None, 0)       # good load after the short ones
+    segment(16, CHECK_LOAD, 0, None)       # long load
+    segment(6, CHECK_A, 1, target=1)       # good load after the long one
+    segment(16, CHECK_LOAD, 1, 0)          # core reset in mid-load
+    segment(8, CHECK_A, None)              # rest of the cut load
+    segment(16, CHECK_LOAD, None, 0)       # good load after the cut one
+    segment(16, CHECK_LOAD, 0, 1, 1)       # core reset in mid-load
+    segment(16, CHECK_LOAD, None, 1, 1)    # new load after the reset
+    segment(4, CHECK_A, 1, target=1)
+    return cases
+
+
+def settings_changes(pyramids):
+    cases = CaseSet('settings', pyramids)
+    rng = random.Random(4107)
+    states = [settings(0b011, 0), settings(0b001, 0), settings(0b111, 0), settings(0b011, 0),
+              settings(0b011, 0x0200), settings(0b011, 0xFFFF), settings(0b010, 0xFFFF),
+              settings(0b000, 0xFFFF)]
+    final = settings(0b011, 0x0010)
+
+    def segment(draws, check, old, new=None):
+        cases.begin_segment()
+        for _ in range(draws):
+            draw = culled(cases, rng, rng.randint(16, 48), pyramids[0])
+            cases.add(draw, check, (old, 0), None if new is None else (new, 0))
+
+    segment(4, CHECK_A, states[0])
+    for old, new in zip(states, states[1:]):
+        segment(8, CHECK_EITHER, old, new)
+        segment(3, CHECK_A, new)
+    segment(4, CHECK_A, final)
+    return cases
+
+
+def ahb(pyramids):
+    cases = CaseSet('ahb', pyramids)
+    rng = random.Random(4108)
+    cases.begin_segment()
+    for _ in range(8):
+        cases.add(mixed(cases, rng, 1, 60, pyramids[0]), CHECK_A, (DEFAULT, 0))
+    cases.begin_segment()
+    for _ in range(3):
+        cases.add(culled(cases, rng, rng.randint(10, 30), pyramids[0]), CHECK_A, (settings(0b010), 0))
+    return cases
+
+
+def reset(pyramids):
+    cases = CaseSet('reset', pyramids)
+    rng = random.Random(4109)
+    at_p0 = (DEFAULT, 0)
+
+    # Traffic cut by resets, with the same pyramid reloaded meanwhile
+    cases.begin_segment()
+    for _ in range(24):
+        if rng.random() < 0.15:
+            draw = bypass(cases, rng, rng.randint(50, 300))
+        else:
+            draw = culled(cases, rng, rng.randint(10, 60), pyramids[0])
+        cases.add(draw, CHECK_LOAD, at_p0, at_p0)
+
+    # First draws after a core reset, while the pyramid is reloaded
+    cases.begin_segment()
+    for _ in range(8):
+        cases.add(culled(cases, rng, rng.randint(10, 40), pyramids[0]), CHECK_LOAD, (DEFAULT, None), at_p0)
+
+    # Check draw whose stream differs with the pyramid, with cull_disable and
+    # without the pyramid
+    cases.begin_segment()
+    while True:
+        draw = culled(cases, rng, 12, pyramids[0], visible_fraction=0.3)
+        streams = cases.outcome(draw, at_p0)[0], cases.outcome(draw, (settings(0b111), 0))[0], \
+            cases.outcome(draw, (DEFAULT, None))[0]
+        if len(set(map(tuple, streams))) == 3:
+            break
+    cases.add(draw, CHECK_A, at_p0, (settings(0b111), 0), (DEFAULT, None))
+
+    # Fabric reset during traffic with a depth bias that the reset clears
+    cases.begin_segment()
+    for _ in range(16):
+        draw = culled(cases, rng, rng.randint(10, 60), pyramids[0])
+        cases.add(draw, CHECK_EITHER, (settings(0b011, 0xFFFF), 0), at_p0)
+
+    cases.begin_segment()
+    for _ in range(3):
+        cases.add(culled(cases, rng, rng.randint(10, 40), pyramids[0]), CHECK_A, at_p0)
+
+    # Enough work to fill the survivor buffer and the record buffer
+    cases.begin_segment()
+    cases.add(bypass(cases, rng, 3000), CHECK_A, at_p0)
+    for _ in range(6):
+        cases.add(culled(cases, rng, 100, pyramids[0]), CHECK_A, at_p0)
+    return cases
+
+
+# ----------------------------------------------------------------------------
+# Main
+# ----------------------------------------------------------------------------
+
+def write_pyramids(pyramids):
+    with open(CASES / 'pyramids.hex', 'w') as file:
+        file.write(BANNER)
+        for pyramid in pyramids:
+            for data, last in pyramid.beats():
+                file.write(f'{int(last):x}{data:016x}\n')
+
+
+def main():
+    CASES.mkdir(parents=True, exist_ok=True)
+    pyramid_rng = random.Random(4100)
+    pyramids = [model.Pyramid.random(pyramid_rng), model.Pyramid.random(pyramid_rng)]
+    write_pyramids(pyramids)
+    for build in (workload, idle, backpressure, bypass_latency, corner, hiz, settings_changes, ahb, reset):
+        cases = build(pyramids)
+        draws, beats, expected = cases.write()
+        print(f'{cases.name:13s} {draws:5d} draws {beats:6d} input beats {expected:6d} expected beats')
+    return 0
+
+
+if __name__ == '__main__':
+    sys.exit(main())
