@@ -1,0 +1,18 @@
+# ----------------------------------------------------------------------------
+# tools.mk  Tool commands for synthesis and layout
+# ----------------------------------------------------------------------------
+
+# Synthesis
+SYNTHESIS      = gatesyn tools/synth.tcl
+
+# Place and route, run by OpenROAD-flow-scripts as its OPENROAD_EXE
+LAYOUT_EXE     = /usr/local/bin/laypnr
+LAYOUT         = $(LAYOUT_EXE) -exit -no_init -threads $(THREADS)
+
+# Placement checks for ci-flow: the run record fails the run on a failed
+# check, and --no-guess on a constraint that matches nothing
+PLACE_CHECK    = $(LAYOUT_EXE) --run-record $(CHECK_RECORD) --no-guess -exit -no_init \
+                 -threads $(THREADS) tools/check_place.tcl
+
+# Pictures, from a DEF (the layout tool's database is its own)
+PICTURE        = QT_QPA_PLATFORM=offscreen openroad -exit -no_init
