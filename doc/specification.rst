@@ -359,7 +359,8 @@ is in the input register (the cycle after the beat's transfer on
 ``in_data``), and the cycle after the previous draw's end-of-draw beat
 transfers on the survivor port. It ends in the cycle in which the draw's
 first ID beat is valid on ``surv_data``. With ``surv_ready`` held high it is
-at most 7 cycles. The implementation gives 5.
+at most 7 cycles. The implementation gives 4 after an idle port and less
+after a draw (testbench run ``bypass``).
 
 7.3 Throughput
 --------------
@@ -436,7 +437,23 @@ reaches the cull unit per cycle, in issue order.
 9.3 Rate against draw size
 --------------------------
 
-(Measured figures follow the first full testbench run.)
+A draw holds its slot from its header until its last verdict has been
+grouped, about 128 + 32/``LANES`` (n - 1) + 15 cycles for n instances, and
+a slot freed in one cycle takes a new header two cycles later. Four slots
+therefore keep the full rate for draws of about eight instances and more.
+
+The table gives the rate of back-to-back draws of n instances at the chosen
+three lanes, from testbench run ``bypass``, against the full rate of
+32/3 = 10.67 cycles per instance.
+
+============  ======================
+Instances n   Cycles per instance
+============  ======================
+1             33.58
+2             17.44
+4             10.59
+8             10.78
+============  ======================
 
 9.4 Lane pipeline
 -----------------

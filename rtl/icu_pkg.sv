@@ -5,7 +5,7 @@
 package icu_pkg;
 
   // Sizing
-  parameter int LANES         = 4;
+  parameter int LANES         = 3;
   parameter int CONTEXTS      = 4;
   parameter int PROGRAM_OPS   = 32;
   parameter int DRAW_SLOTS    = 4;

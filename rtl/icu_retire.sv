@@ -107,15 +107,27 @@ module icu_retire (
   end
 
   // Survivor lanes in increasing order
-  always_comb begin
-    verdict_count = '0;
-    verdict_lanes = '0;
-    for (int lane = 0; lane < 4; lane++) begin
-      if (verdict_mask[lane]) begin
-        verdict_lanes[2*verdict_count[1:0] +: 2] = 2'(lane);
-        verdict_count = verdict_count + 3'd1;
-      end
+  // Survivor j is the lane whose mask bit is set with j set bits below it.
+  // Written without a loop-carried part-select, which tools read apart.
+  logic [1:0] below [4];
+
+  assign below[0] = 2'd0;
+  assign below[1] = 2'(verdict_mask[0]);
+  assign below[2] = 2'(verdict_mask[0]) + 2'(verdict_mask[1]);
+  assign below[3] = 2'(verdict_mask[0]) + 2'(verdict_mask[1]) + 2'(verdict_mask[2]);
+
+  assign verdict_count = 3'(below[3]) + 3'(verdict_mask[3]);
+
+  for (genvar survivor = 0; survivor < 4; survivor++) begin : g_survivor
+    logic [3:0] pick;
+
+    for (genvar lane = 0; lane < 4; lane++) begin : g_pick
+      assign pick[lane] = verdict_mask[lane] & (below[lane] == 2'(survivor));
     end
+
+    assign verdict_lanes[2*survivor +: 2] = ({2{pick[1]}} & 2'd1)
+                                          | ({2{pick[2]}} & 2'd2)
+                                          | ({2{pick[3]}} & 2'd3);
   end
 
   // Survivors of the draw so far

@@ -1,0 +1,29 @@
+# ----------------------------------------------------------------------------
+# cts.tcl  Clock tree plan
+# ----------------------------------------------------------------------------
+
+set block [ord::get_db_block]
+
+# The platform estimates clock wires at 51 ohm/um. The clock nets are routed
+# on M4 and above, and M5 (19 ohm/um) is the better estimate.
+set_wire_rc -clock -layer M5
+
+# The SRAM clock pins leave the tree while it is built, so that they do not
+# form a tree of their own with a different latency. post_cts.tcl hangs
+# them on the register tree.
+set ::macro_clock_pins {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set pin [$inst findITerm clk]
+    lappend ::macro_clock_pins [list [$inst getName] [[$pin getNet] getName]]
+    $pin disconnect
+  }
+}
+
+# Tree cells, rules and skew bound
+set ::env(CTS_ARGS) [list \
+  -buf_list {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R} \
+  -root_buf BUFx16f_ASAP7_75t_R \
+  -apply_ndr half \
+  -max_skew 30 \
+  -repair_clock_nets]

@@ -1,0 +1,175 @@
+# ----------------------------------------------------------------------------
+# floorplan.tcl  Macro placement, keep-outs, M7 reservation and pins
+# ----------------------------------------------------------------------------
+
+set block [ord::get_db_block]
+set tech  [ord::get_db_tech]
+
+proc um {value} {
+  ord::microns_to_dbu $value
+}
+
+proc instances_of {master_name} {
+  set names {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] eq $master_name} {
+      lappend names [$inst getName]
+    }
+  }
+  lsort -dictionary $names
+}
+
+proc place_fixed {name x y orientation} {
+  place_macro -macro_name $name -location [list $x $y] -orientation $orientation
+  [[ord::get_db_block] findInst $name] setPlacementStatus FIRM
+}
+
+set core        [$block getCoreArea]
+set die         [$block getDieArea]
+set core_x0     [ord::dbu_to_microns [$core xMin]]
+set core_y0     [ord::dbu_to_microns [$core yMin]]
+set core_x1     [ord::dbu_to_microns [$core xMax]]
+set core_y1     [ord::dbu_to_microns [$core yMax]]
+set die_x1      [ord::dbu_to_microns [$die xMax]]
+set die_y1      [ord::dbu_to_microns [$die yMax]]
+set core_width  [expr {$core_x1 - $core_x0}]
+set core_height [expr {$core_y1 - $core_y0}]
+
+# ----------------------------------------------------------------------------
+# Record buffer, west
+# ----------------------------------------------------------------------------
+
+# Macro 0 and macro 1 face each other across the parser and draw-table
+# column; macro 2 stands back to back with macro 1 and faces the issue unit.
+# Every fakeram has its pins on its west edge in R0.
+set record_width  16.72
+set record_height 84.0
+set record_column 24.0
+set record_y      [expr {$core_y1 - $record_height}]
+lassign [instances_of fakeram_256x128] record_0 record_1 record_2
+
+place_fixed $record_0 $core_x0 $record_y MY
+place_fixed $record_1 [expr {$core_x0 + $record_width + $record_column}] $record_y R0
+place_fixed $record_2 [expr {$core_x0 + 2 * $record_width + $record_column}] $record_y MY
+
+set record_east [expr {$core_x0 + 3 * $record_width + $record_column}]
+
+# ----------------------------------------------------------------------------
+# Hi-Z pyramid, north
+# ----------------------------------------------------------------------------
+
+# Two mirrored pairs, each facing a shared pin channel, with the hz_* pins
+# between the pairs.
+set bank_width    8.36
+set bank_height   42.0
+set bank_channel  8.0
+set bank_gap      14.0
+set bank_y        [expr {$core_y1 - $bank_height}]
+set pyramid_width [expr {4 * $bank_width + 2 * $bank_channel + $bank_gap}]
+set pyramid_x     [expr {max($record_east + 12.0, $core_x0 + 0.55 * $core_width - $pyramid_width / 2)}]
+lassign [instances_of fakeram7_256x32] bank_0 bank_1 bank_2 bank_3
+
+set pair_width [expr {2 * $bank_width + $bank_channel}]
+foreach {west east} [list $bank_0 $bank_1 $bank_2 $bank_3] pair_x [list $pyramid_x [expr {$pyramid_x + $pair_width + $bank_gap}]] {
+  place_fixed $west $pair_x $bank_y MY
+  place_fixed $east [expr {$pair_x + $bank_width + $bank_channel}] $bank_y R0
+}
+
+set hz_pin_x0 [expr {$pyramid_x + $pair_width + 1.0}]
+
+# ----------------------------------------------------------------------------
+# Survivor buffer, east
+# ----------------------------------------------------------------------------
+
+set survivor_width  16.72
+set survivor_height 42.0
+set survivor_x      [expr {$core_x1 - $survivor_width}]
+set survivor_y      [expr {$core_y0 + $core_height / 2 - $survivor_height}]
+lassign [instances_of fakeram_256x64] survivor_0 survivor_1
+
+place_fixed $survivor_0 $survivor_x $survivor_y R0
+place_fixed $survivor_1 $survivor_x [expr {$survivor_y + $survivor_height}] R0
+
+# ----------------------------------------------------------------------------
+# Keep-outs and M7 reservation
+# ----------------------------------------------------------------------------
+
+# The tap step cuts the rows 1.08 um around each macro (MACRO_ROWS_HALO_X and
+# _Y), which gives the macros their halo.
+
+# A third of the M7 tracks is left to the top level as vertical bands spread
+# over the width. Each band is a routing obstruction over the whole height,
+# so no wire, via or pin of the block lands in it.
+set m7          [$tech findLayer M7]
+set m7_pitch    0.064
+set m7_offset   0.016
+set m7_tracks   [expr {int(floor(($die_x1 - $m7_offset) / $m7_pitch)) + 1}]
+set band_count  [expr {max(3, int(round($die_x1 / 30.0)))}]
+set band_tracks [expr {int(ceil($m7_tracks / 3.0 / $band_count))}]
+set band_period [expr {double($m7_tracks) / $band_count}]
+
+for {set band 0} {$band < $band_count} {incr band} {
+  set first [expr {int(round(($band + 0.5) * $band_period - $band_tracks / 2.0))}]
+  set x0 [expr {$m7_offset + $first * $m7_pitch - $m7_pitch / 2}]
+  set x1 [expr {$x0 + $band_tracks * $m7_pitch}]
+  odb::dbObstruction_create $block $m7 [um $x0] 0 [um $x1] [um $die_y1]
+}
+puts "M7 reservation: $band_count bands of $band_tracks tracks, [expr {$band_count * $band_tracks}] of $m7_tracks"
+
+# ----------------------------------------------------------------------------
+# Pins
+# ----------------------------------------------------------------------------
+
+# Pins go on M4 on the west and east edges and on M5 on the north and south
+# edges, four tracks apart, in bus order.
+set pin_step 0.192
+
+proc ports_in_order {patterns} {
+  set names {}
+  foreach pattern $patterns {
+    set matched {}
+    foreach port [get_ports $pattern] {
+      lappend matched [get_full_name $port]
+    }
+    lappend names {*}[lsort -dictionary $matched]
+  }
+  return $names
+}
+
+proc pin_row {names edge start step} {
+  set die [[ord::get_db_block] getDieArea]
+  set die_x1 [ord::dbu_to_microns [$die xMax]]
+  set die_y1 [ord::dbu_to_microns [$die yMax]]
+  set position $start
+  foreach name $names {
+    switch $edge {
+      west  { place_pin -pin_name $name -layer M4 -location [list 0 $position] -pin_size {0.3 0.024} -force_to_die_boundary }
+      east  { place_pin -pin_name $name -layer M4 -location [list $die_x1 $position] -pin_size {0.3 0.024} -force_to_die_boundary }
+      south { place_pin -pin_name $name -layer M5 -location [list $position 0] -pin_size {0.024 0.3} -force_to_die_boundary }
+      north { place_pin -pin_name $name -layer M5 -location [list $position $die_y1] -pin_size {0.024 0.3} -force_to_die_boundary }
+    }
+    set position [expr {$position + $step}]
+  }
+}
+
+# Instance stream, west, below the record buffer
+set in_pins [ports_in_order {in_valid in_ready in_data*}]
+set in_span [expr {[llength $in_pins] * $pin_step}]
+pin_row $in_pins west [expr {($core_y0 + $record_y - $in_span) / 2}] $pin_step
+
+# Hi-Z load stream, north, between the pyramid pairs
+pin_row [ports_in_order {hz_valid hz_ready hz_last hz_data*}] north $hz_pin_x0 $pin_step
+
+# Survivor port, east, below the survivor buffer
+set surv_pins [ports_in_order {surv_valid surv_ready surv_data*}]
+pin_row $surv_pins east [expr {$survivor_y - 2.0 - [llength $surv_pins] * $pin_step}] $pin_step
+
+# Scan and test, south-west
+pin_row [ports_in_order {scan_en test_mode scan_in* scan_out*}] south [expr {$core_x0 + 0.08 * $core_width}] $pin_step
+
+# Core clock and reset, south, in the middle
+pin_row [ports_in_order {core_clk core_rst_n}] south [expr {$core_x0 + 0.5 * $core_width}] 1.0
+
+# Fabric clock, reset and AHB-Lite, south-east
+set ahb_pins [ports_in_order {fab_clk fab_rst_n hsel hready htrans* hwrite hsize* haddr* hwdata* hreadyout hresp hrdata*}]
+pin_row $ahb_pins south [expr {$core_x0 + 0.68 * $core_width}] $pin_step
