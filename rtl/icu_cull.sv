@@ -112,6 +112,57 @@ module icu_cull
   endfunction
 
   // --------------------------------------------------------------------------
+  // Entry: register the merged lane results
+  // --------------------------------------------------------------------------
+
+  // The lanes' result multiplexers and the merge across lanes take most of a
+  // cycle, so the results are registered before any rule logic.
+  logic         entry_valid;
+  logic [191:0] entry_values;
+  logic [1:0]   entry_slot;
+  logic [15:0]  entry_id;
+  logic         entry_last;
+  logic         entry_depth_valid;
+  logic [31:0]  entry_depth;
+  logic         entry_clock;
+  logic         entry_depth_clock;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      entry_valid       <= 1'b0;
+      entry_depth_valid <= 1'b0;
+    end else begin
+      entry_valid       <= result_valid;
+      entry_depth_valid <= depth_valid;
+    end
+  end
+
+  icu_clock_gate u_entry_gate (
+    .clk_in      (clk),
+    .enable      (result_valid),
+    .test_enable (scan_en),
+    .clk_out     (entry_clock)
+  );
+
+  always_ff @(posedge entry_clock) begin
+    entry_values <= result_values;
+    entry_slot   <= result_slot;
+    entry_id     <= result_id;
+    entry_last   <= result_last;
+  end
+
+  icu_clock_gate u_entry_depth_gate (
+    .clk_in      (clk),
+    .enable      (depth_valid),
+    .test_enable (scan_en),
+    .clk_out     (entry_depth_clock)
+  );
+
+  always_ff @(posedge entry_depth_clock) begin
+    entry_depth <= depth;
+  end
+
+  // --------------------------------------------------------------------------
   // Stage 1: register the result, texel floors and NaN flag
   // --------------------------------------------------------------------------
 
@@ -133,7 +184,7 @@ module icu_cull
   always_comb begin
     result_nan = 1'b0;
     for (int word = 0; word < 6; word++) begin
-      result_nan = result_nan | is_nan(result_values[32*word +: 31]);
+      result_nan = result_nan | is_nan(entry_values[32*word +: 31]);
     end
   end
 
@@ -141,27 +192,27 @@ module icu_cull
     if (!rst_n)
       s1_valid <= 1'b0;
     else
-      s1_valid <= result_valid;
+      s1_valid <= entry_valid;
   end
 
   icu_clock_gate u_s1_gate (
     .clk_in      (clk),
-    .enable      (result_valid),
+    .enable      (entry_valid),
     .test_enable (scan_en),
     .clk_out     (s1_clock)
   );
 
   always_ff @(posedge s1_clock) begin
-    s1_slot      <= result_slot;
-    s1_id        <= result_id;
-    s1_last      <= result_last;
-    s1_zmax      <= result_values[31:0];
-    s1_zmin      <= result_values[63:32];
+    s1_slot      <= entry_slot;
+    s1_id        <= entry_id;
+    s1_last      <= entry_last;
+    s1_zmax      <= entry_values[31:0];
+    s1_zmin      <= entry_values[63:32];
     s1_nan       <= result_nan;
-    s1_ulo_floor <= texel_floor(result_values[95:64]);
-    s1_uhi_floor <= texel_floor(result_values[127:96]);
-    s1_vlo_floor <= texel_floor(result_values[159:128]);
-    s1_vhi_floor <= texel_floor(result_values[191:160]);
+    s1_ulo_floor <= texel_floor(entry_values[95:64]);
+    s1_uhi_floor <= texel_floor(entry_values[127:96]);
+    s1_vlo_floor <= texel_floor(entry_values[159:128]);
+    s1_vhi_floor <= texel_floor(entry_values[191:160]);
   end
 
   // --------------------------------------------------------------------------
@@ -308,7 +359,7 @@ module icu_cull
   logic      hiz_test;
 
   assign s2_settings = slot_settings[s2_slot];
-  assign depth_nan   = is_nan(depth[30:0]);
+  assign depth_nan   = is_nan(entry_depth[30:0]);
 
   assign frustum_decides = s2_settings.frustum_enable & (s2_zmin_beyond_far | s2_outside);
 
@@ -393,13 +444,13 @@ module icu_cull
 
   icu_clock_gate u_depth_gate (
     .clk_in      (clk),
-    .enable      (depth_valid),
+    .enable      (entry_depth_valid),
     .test_enable (scan_en),
     .clk_out     (depth_clock)
   );
 
   always_ff @(posedge depth_clock) begin
-    s3_depth <= depth_code(depth);
+    s3_depth <= depth_code(entry_depth);
   end
 
   // --------------------------------------------------------------------------
