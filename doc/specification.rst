@@ -486,3 +486,124 @@ In ``shift`` mode both clocks run at 200 MHz, ``scan_en`` and ``test_mode``
 are 1, every clock gate is enabled through its test input and the
 synchronized resets are held inactive. Eight chains cover every flop except
 the reset synchronizers.
+
+9.6 Size and lane count
+-----------------------
+
+The first synthesis of the full design counted 73,465 cells at four lanes,
+against 50,000 in the requirements, with a lane at about 14,600 cells and the
+rest at about 15,000. Three lanes gave 57,722 cells, the nearest value to
+50,000 in the accepted range of three to five, so ``LANES`` is 3 and the
+block retires an instance every 10.67 cycles. The table gives the cells of
+each unit from a synthesis that keeps the hierarchy, which adds about 10% to
+the flat count.
+
+=====================  ===========  ===========
+Unit                   Cells        Area (um2)
+=====================  ===========  ===========
+Lane (each of 3)       16,220       2,400
+Draw table             5,342        845
+Survivor back end      2,711        1,792
+Cull and Hi-Z units    2,654        1,748
+Registers              2,146        315
+Input parser           824          126
+Issue                  318          41
+Record buffer          169          4,149
+Top-level glue         257          22
+=====================  ===========  ===========
+
+Areas include the macros of each unit. A lane's cost is about two thirds
+context words, their write multiplexers and the operand and result reads,
+and one third the FMA, of which the paired second result takes about 1,800
+cells.
+
+9.7 Timing budgets
+------------------
+
+At the slow corner a register-to-register path has 889 ps less 27 ps of
+uncertainty, about 91 ps of scan-flop clock-to-output and setup together with
+their 5% derate, which leaves about 685 ps of logic. A clock-gate enable has
+about 630 ps, because the gate's setup is about 60 ps and its clock arrives
+early. A macro read leaves about 550 ps after the 218 ps clock-to-output of
+its typical view and the 10% that sign-off adds, and the design keeps at
+least 100 ps of that as margin, since the silicon delay may be near 310 ps.
+
+The port budgets count from the mean clock arrival at the port registers.
+
+==================  ==========  ===========  ============
+Interface           Clock       Input delay  Output delay
+==================  ==========  ===========  ============
+Instance stream     core_clk    356 ps       356 ps
+Hi-Z load           core_clk    489 ps       489 ps
+Survivor port       core_clk    400 ps       400 ps
+AHB-Lite            fab_clk     1.0 ns       1.0 ns
+Scan (shift only)   both        1.0 ns       1.0 ns
+==================  ==========  ===========  ============
+
+Every port is registered next to its pins. The only logic between a port
+register and its pin is the AND of ``in_ready``, ``hz_ready`` and
+``surv_valid`` with the synchronized core reset. Crossings between the
+clocks and the asynchronous reset inputs are bounded by one core period,
+without a hold check.
+
+10. Floorplan
+=============
+
+10.1 Outline
+------------
+
+The outline is sized from the synthesized netlist by the flow's own outline
+script, at 52% utilization of cells and macros and a 1.4:1 core. At three
+lanes the cells take 9,064 um2 and the nine macros 7,022 um2, so the core is
+208.3 x 148.8 um and the die 214.3 x 153.1 um.
+
+10.2 Macros and regions
+-----------------------
+
+Every fakeram has its pins on one long edge, which faces west in the R0
+orientation. The macros are placed from the data flow, each pin edge facing
+the logic that uses it.
+
+================  ===========================================================
+Region            Placement
+================  ===========================================================
+West              Record macros 0 (MY) and 1 (R0) face each other across a
+                  24 um column for the parser and the draw table. Macro 2
+                  (MY) stands back to back with macro 1 and faces the issue
+                  unit and the lanes. ``in_*`` pins on the west edge below
+                  them.
+Centre            The lanes, west to east, fed by the record broadcast.
+North             Pyramid banks at the top edge in two mirrored pairs, each
+                  pair facing a shared 8 um pin channel; ``hz_*`` pins
+                  between the pairs.
+East              Survivor macros at the east edge, pins west, with the
+                  ``surv_*`` pins below them.
+South             AHB-Lite, scan and test pins, clocks and resets.
+================  ===========================================================
+
+10.3 Routing layers and the M7 reservation
+------------------------------------------
+
+Signals use M1 to M7. A third of the M7 tracks is left to the top level as
+seven vertical bands of 160 tracks (10.24 um), spread evenly over the width,
+which carry no wire, via or pin of the block and stay open in the LEF
+abstract. Pins sit on M4 on the west and east edges and on M5 on the north
+and south edges.
+
+10.4 Power grid
+---------------
+
+The grid has M1 and M2 rails, M5 and M6 straps, and M8 and M9 straps with
+the supply pins on M9. M6 and M8 are both horizontal, so the M8 straps lie
+over the M6 straps at the same pitch and join them by via stacks through M7
+pads outside the reserved bands. There are no M7 straps. The static drop
+limit is 3% per rail, with 1.5 mW for each 256x128 macro, 0.8 mW for each
+256x64 and 0.5 mW for each 256x32.
+
+10.5 Clock tree
+---------------
+
+The core clock enters at the south edge. Clock gates sit at the leaves of
+the tree, and the macro clock pins are sinks of the register tree, balanced
+with the flops around them, so that hold into the macros is met by a few
+cells near their pins rather than by a separate macro tree.
