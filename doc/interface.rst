@@ -13,7 +13,9 @@ The block has two clocks and five interfaces. Every port is registered next
 to its pins, and each valid and ready pair has a skid buffer. A stream
 transfer happens on a rising edge of ``core_clk`` with valid and ready both
 high. The block's valid outputs never depend on the same cycle's ready
-inputs, and its data outputs hold while valid waits for ready.
+inputs, and its data outputs hold while valid waits for ready. ``in_ready``
+and ``hz_ready`` fall only in the cycle after a transfer or when the core
+reset asserts, because only a taken beat can fill their skid buffers.
 
 The table lists the ports.
 

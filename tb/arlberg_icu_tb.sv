@@ -37,6 +37,14 @@ module arlberg_icu_tb;
   localparam int  STRANDED_BOUND     = 300;
   localparam int  IDLE_CYCLES        = 2000;
   localparam int  SWEEP_STEPS        = 24;
+  localparam int  FULL_BUFFER_BEATS  = 3*256;
+  localparam int  STALL_CONFIRM      = 200;
+
+  // Cycles per instance times LANES, 32 at the full rate and 64 at the
+  // half-rate run's offered rate, with 1.25% for the draw boundaries in the
+  // measured window
+  localparam real FULL_RATE_LIMIT    = 32.4;
+  localparam real HALF_RATE_LIMIT    = 64.8;
 
   // Draw descriptor words
   localparam int  WORD_INPUT_OFFSET  = 0;
@@ -430,6 +438,8 @@ module arlberg_icu_tb;
 
   int          ready_mode;
   int          ready_percent;
+  int          ready_period;
+  int          ready_high;
   int          ready_burst_left;
   bit          ready_burst_high;
 
@@ -694,9 +704,14 @@ module arlberg_icu_tb;
   // Core-domain ports
   // ==========================================================================
 
-  bit  idle_window;
-  bit  core_checks_on;
-  real core_reset_time;
+  bit   idle_window;
+  bit   core_checks_on;
+  real  core_reset_time;
+  bit   ports_known;
+  logic last_in_ready;
+  logic last_hz_ready;
+  bit   last_input_fire;
+  bit   last_hz_fire;
 
   function automatic void input_transfer();
     int draw;
@@ -765,6 +780,20 @@ module arlberg_icu_tb;
                              survivor_held_data, surv_data, surv_valid));
     survivor_held      = (core_rst_n === 1'b1) && (surv_valid === 1'b1) && (surv_ready === 1'b0);
     survivor_held_data = surv_data;
+
+    // Only a beat can fill a skid buffer, so a ready output falls only in
+    // the cycle after a transfer
+    if (ports_known && core_rst_n === 1'b1) begin
+      if (last_in_ready === 1'b1 && !last_input_fire && in_ready === 1'b0)
+        report_error("in_ready fell after a cycle without a transfer");
+      if (last_hz_ready === 1'b1 && !last_hz_fire && hz_ready === 1'b0)
+        report_error("hz_ready fell after a cycle without a transfer");
+    end
+    ports_known     = (core_rst_n === 1'b1);
+    last_in_ready   = in_ready;
+    last_hz_ready   = hz_ready;
+    last_input_fire = input_fire;
+    last_hz_fire    = hz_fire;
 
     input_accepted = input_fire;
     if (input_fire)
@@ -846,6 +875,7 @@ module arlberg_icu_tb;
         surv_ready       = ready_burst_high;
       end
       3: surv_ready = 1'b0;
+      4: surv_ready = (core_cycle % ready_period) < ready_high;
       default: surv_ready = 1'b1;
     endcase
   endfunction
@@ -1340,9 +1370,15 @@ module arlberg_icu_tb;
              end_cycle[last] - end_cycle[first], end_cycle[last] - header_last_cycle[first]);
     if (half) begin
       $display("FIGURE half_cycles_per_instance %0.3f", cycles_per_instance);
+      if (cycles_per_instance * LANES > HALF_RATE_LIMIT)
+        report_error($sformatf("half rate: %0.3f cycles per instance, the offered rate allows %0.3f",
+                               cycles_per_instance, HALF_RATE_LIMIT / LANES));
     end else begin
       $display("FIGURE cycles_per_instance %0.3f", cycles_per_instance);
       $display("FIGURE lanes %0d", LANES);
+      if (cycles_per_instance * LANES > FULL_RATE_LIMIT)
+        report_error($sformatf("workload: %0.3f cycles per instance, the full rate of %0d lanes allows %0.3f",
+                               cycles_per_instance, LANES, FULL_RATE_LIMIT / LANES));
     end
     $display("FIGURE %s_start_ns %0.3f", prefix, end_time_ns[first]);
     $display("FIGURE %s_end_ns %0.3f", prefix, end_time_ns[last]);
@@ -1406,6 +1442,8 @@ module arlberg_icu_tb;
   endtask
 
   task automatic run_backpressure();
+    int patterns [4][2];
+    patterns = '{'{1, 2}, '{1, 3}, '{2, 3}, '{3, 5}};
     load_cases("backpressure");
     hz_gap_percent = 50;
     load_pyramid(0, "backpressure pyramid");
@@ -1431,10 +1469,52 @@ module arlberg_icu_tb;
     input_gap_percent = 10;
     send_segment(2, CHECK_DEFAULT, "backpressure random ready");
 
-    ready_mode        = 0;
+    // Periodic surv_ready, which falls in every state of the survivor port's
+    // skid, with a reload on Hi-Z gaps during the second pattern
+    ready_mode        = 4;
     input_gap_percent = 0;
-    hz_gap_percent    = 0;
+    foreach (patterns[i]) begin
+      ready_high   = patterns[i][0];
+      ready_period = patterns[i][1];
+      if (i == 1) begin
+        arm_load_window();
+        queue_segment(3 + i, CHECK_LOAD);
+        queue_pyramid(0, 0, PYRAMID_BEATS);
+        wait_drain("periodic ready with a reload");
+      end else begin
+        send_segment(3 + i, CHECK_DEFAULT, $sformatf("surv_ready high %0d of %0d cycles", ready_high, ready_period));
+      end
+    end
+    ready_mode = 0;
+    check_counters("periodic ready");
+
+    fill_record_buffer(7, "full record buffer");
+    hz_gap_percent = 0;
     check_counters("backpressure");
+  endtask
+
+  // surv_ready stays low until the survivor credits stop issue and the
+  // record buffer fills, which stops the input. The buffer must have taken
+  // 256 records by then.
+  task automatic fill_record_buffer(int segment, string where);
+    int quiet;
+    int start_beats;
+    ready_mode  = 3;
+    start_beats = input_records_accepted;
+    queue_segment(segment, CHECK_DEFAULT);
+    quiet = 0;
+    for (int i = 0; i < 20000 && quiet < STALL_CONFIRM; i++) begin
+      @(posedge core_clk);
+      quiet = (in_valid === 1'b1 && in_ready !== 1'b1) ? quiet + 1 : 0;
+    end
+    $display("%s: input stopped after %0d record beats", where, input_records_accepted - start_beats);
+    if (quiet < STALL_CONFIRM)
+      report_error($sformatf("%s: the input never stopped with surv_ready low", where));
+    else if (input_records_accepted - start_beats < FULL_BUFFER_BEATS)
+      report_error($sformatf("%s: the input stopped after %0d record beats, before 256 records", where,
+                             input_records_accepted - start_beats));
+    ready_mode = 0;
+    wait_drain(where);
   endtask
 
   // ==========================================================================
@@ -1467,6 +1547,22 @@ module arlberg_icu_tb;
     $display("FIGURE bypass_latency_cycles %0d", worst);
     if (worst > BYPASS_LATENCY_MAX)
       report_error($sformatf("bypass latency %0d cycles exceeds %0d", worst, BYPASS_LATENCY_MAX));
+
+    // surv_valid does not depend on surv_ready, so the first ID beat comes
+    // as early with surv_ready held low
+    last                    = segment_last(0);
+    first_valid_cycle[last] = -1;
+    ready_mode              = 3;
+    queue_segment(0, CHECK_DEFAULT);
+    for (int i = 0; i < 100 && first_valid_cycle[last] < 0; i++)
+      @(posedge core_clk);
+    wait_core_cycles(20);
+    ready_mode = 0;
+    wait_drain("bypass draw with surv_ready low");
+    $display("bypass latency with surv_ready low: %0d cycles", latency[last]);
+    if (latency[last] < 0 || latency[last] > BYPASS_LATENCY_MAX)
+      report_error($sformatf("bypass latency with surv_ready low %0d cycles, limit %0d", latency[last],
+                             BYPASS_LATENCY_MAX));
 
     // Back-to-back small draws, rate between the first and the last end beat
     for (int segment = 4; segment < segment_total; segment++) begin
@@ -1509,6 +1605,11 @@ module arlberg_icu_tb;
 
     // Largest count
     send_segment(4, CHECK_DEFAULT, "65,536-ID bypass draw");
+
+    // Infinite products in paired operations, a rounding tie, huge depths and
+    // special words, then instance pairs on either side of a verdict change
+    send_segment(5, CHECK_DEFAULT, "special values");
+    send_segment(6, CHECK_DEFAULT, "boundary pairs");
     check_counters("corner");
   endtask
 
@@ -2092,6 +2193,9 @@ module arlberg_icu_tb;
     load_end_cycle         = NEVER;
     ready_mode             = 0;
     ready_percent          = 0;
+    ready_period           = 2;
+    ready_high             = 1;
+    ports_known            = 0;
     ready_burst_left       = 0;
     ready_burst_high       = 0;
     head_failed            = 0;

@@ -2,6 +2,7 @@
 # make_cases.py  Testbench vectors from the reference model
 # ----------------------------------------------------------------------------
 
+import math
 import pathlib
 import random
 import sys
@@ -145,6 +146,175 @@ def mixed(cases, rng, small, large, pyramid):
 
 
 # ----------------------------------------------------------------------------
+# Arithmetic edge instances
+# ----------------------------------------------------------------------------
+
+# Translation words m03, m13 and m23 of a record
+TRANSLATION_WORDS = (3, 7, 11)
+
+# Copies of a constructed instance. Records that arrive every three cycles
+# fill the four contexts of one lane before the next, so twenty reach five
+# lanes.
+LANE_COPIES = 20
+
+SPECIAL_WORDS = (model.INFINITY, model.INFINITY | model.SIGN, 0x7F7FFFFF, 0xFF7FFFFF, 0x7149F2CA,
+                 0xF149F2CA, 0x00000001, 0x80000000, 0x00000000, model.QNAN, 0x0DA24260)
+
+
+def f32(value):
+    return model.from_float(value)
+
+
+def order_key(word):
+    return -(word & model.MAGNITUDE) if word & model.SIGN else word
+
+
+def order_word(key):
+    return model.SIGN | -key if key < 0 else key
+
+
+def is_visible(record, terms, setting, pyramid):
+    return model.verdict(model.run_program(record, terms), terms, setting, pyramid)[0]
+
+
+# Finds two adjacent binary32 values of one record word across which the
+# verdict changes, first by steps that grow away from the current value and
+# then by bisection on the ordered bit patterns.
+def boundary_pair(rng, record, index, terms, setting, pyramid):
+    value = model.to_float(record[index])
+    start = is_visible(record, terms, setting, pyramid)
+    size = max(abs(value), 0.25)
+    trial = list(record)
+    for power in range(-12, 6):
+        for sign in rng.sample((1.0, -1.0), 2):
+            trial[index] = f32(value + sign * size * 2.0 ** power)
+            if is_visible(trial, terms, setting, pyramid) == start:
+                continue
+            low, high = sorted((order_key(record[index]), order_key(trial[index])))
+            low_visible = is_visible([*record[:index], order_word(low), *record[index + 1:]], terms, setting,
+                                     pyramid)
+            while high - low > 1:
+                middle = (low + high) // 2
+                trial[index] = order_word(middle)
+                if is_visible(trial, terms, setting, pyramid) == low_visible:
+                    low = middle
+                else:
+                    high = middle
+            return [[*record[:index], order_word(key), *record[index + 1:]] for key in (low, high)]
+    return None
+
+
+def boundary_draw(cases, rng, instances, pyramid):
+    source = culled(cases, rng, instances, pyramid)
+    records = []
+    for record in source.records:
+        pair = boundary_pair(rng, record, rng.choice(TRANSLATION_WORDS), source.terms, DEFAULT, pyramid)
+        if pair is not None:
+            records.extend(pair)
+    return model.Draw(source.tag, len(records), False, source.terms, records)
+
+
+def random_rotation(rng):
+    q = [rng.gauss(0.0, 1.0) for _ in range(4)]
+    norm = math.sqrt(sum(x * x for x in q))
+    r, i, j, k = (x / norm for x in q)
+    return [[1 - 2 * (j * j + k * k), 2 * (i * j - k * r), 2 * (i * k + j * r)],
+            [2 * (i * j + k * r), 1 - 2 * (i * i + k * k), 2 * (j * k - i * r)],
+            [2 * (i * k - j * r), 2 * (j * k + i * r), 1 - 2 * (i * i + j * j)]]
+
+
+def camera_terms(extent, scale=30.0, near=0.5, far=100.0):
+    a_term = far / (far - near)
+    bs_term = near * far / ((near - far) * scale)
+    return [0, 0, 0, *(f32(e) for e in extent), f32(scale), f32(a_term), f32(bs_term), f32(near), f32(far)]
+
+
+# Boxes at a depth of about one that reach a near plane at 1e-6, so that
+# zmin = zc - ze cancels some twenty bits. The box lies right of the viewport
+# and is culled unless it crosses the plane, and each pair sits on either side
+# of that change.
+def cancellation_draw(cases, rng, instances, pyramid):
+    extent = [rng.uniform(0.5, 2.0) for _ in range(3)]
+    terms = camera_terms(extent, near=1.0e-6)
+    records = []
+    while len(records) < 2 * instances:
+        rotation = random_rotation(rng)
+        record = []
+        for row in rotation:
+            record += [*(f32(m) for m in row), 0]
+        xe, _, ze = (sum(abs(m) * e for m, e in zip(row, extent)) for row in rotation)
+        record[3] = f32(xe + 2.0 * ze + 1.0)
+        record[7] = f32(rng.uniform(-0.5, 0.5))
+        record[11] = f32(ze + 1.0e-6)
+        pair = boundary_pair(rng, record, 11, terms, DEFAULT, pyramid)
+        if pair is not None:
+            records.extend(pair)
+    return model.Draw(cases.next_tag(), len(records), False, terms, records)
+
+
+# The extent along x or y overflows to infinity in its first step, so the
+# paired operation that forms the rectangle edges has an infinite product.
+# A positive extent gives a rectangle across the viewport, which is visible,
+# and a negative one an inverted rectangle, which is culled.
+def overflow_draw(cases, axis, extent_sign):
+    extent = [1.0, 1.0, 1.0]
+    extent[axis] = extent_sign * 1.0e30
+    terms = camera_terms(extent)
+    records = []
+    for copy in range(LANE_COPIES):
+        record = [f32(1.0), 0, 0, f32(0.5 * copy), 0, f32(1.0), 0, f32(-0.25 * copy), 0, 0, f32(1.0), f32(10.0 + copy)]
+        record[5 * axis] = f32((-1.0) ** copy * 1.0e10)
+        records.append(record)
+    draw = model.Draw(cases.next_tag(), len(records), False, terms, records)
+    results = model.run_program(records[0], terms)
+    assert model.is_infinite(results['words'][13 + axis]), 'extent did not overflow'
+    return draw
+
+
+# |m20| * ex is an exact tie that rounds to even, and zmin = m23 - ze then
+# equals near, so one unit more in ze would make the box cross the near plane.
+# The box lies right of the viewport and is culled.
+def tie_draw(cases):
+    m20 = 0x3F800003
+    ex = f32(1.5)
+    ze = model.fma(m20, ex, 0)
+    zmin = model.fma(ze, f32(-1.0), f32(2.0))
+    terms = camera_terms([1.5, 1.0, 1.0], near=model.to_float(zmin))
+    record = [f32(1.0), 0, 0, f32(40.0), 0, f32(1.0), 0, 0, m20, 0, 0, f32(2.0)]
+    assert model.run_program(record, terms)['zmin'] == zmin
+    assert not is_visible(record, terms, DEFAULT, None)
+    crossing = list(terms)
+    crossing[model.TERM_INDEX['near']] = zmin + 1
+    assert is_visible(record, crossing, DEFAULT, None)
+    return model.Draw(cases.next_tag(), LANE_COPIES, False, terms, [record] * LANE_COPIES)
+
+
+# Depths at the largest exponents, for the seed of a huge depth and for
+# depth sums that overflow
+def huge_depth_draw(cases, rng):
+    terms = camera_terms([1.0, 1.0, 1.0])
+    records = []
+    for depth in (1.0e38, 3.0e38, 2.0e37, 8.6e37):
+        records.append([f32(1.0), 0, 0, 0, 0, f32(1.0), 0, 0, 0, 0, f32(1.0), f32(depth)])
+    records.append([f32(1.0), 0, 0, 0, 0, f32(1.0), 0, 0, 0, 0, f32(3.0e38), f32(3.0e38)])
+    records.append([f32(1.0), 0, 0, 0, 0, f32(1.0), 0, 0, 0, 0, f32(-3.0e38), f32(3.0e38)])
+    rng.shuffle(records)
+    return model.Draw(cases.next_tag(), len(records), False, terms, records)
+
+
+# Random instances with one or two words replaced by infinities, the largest
+# finite values, subnormals, zeros or a NaN
+def special_word_draw(cases, rng, count, pyramid, header):
+    draw = culled(cases, rng, count, pyramid, nan_rate=0.0)
+    if header:
+        draw.terms[rng.randrange(len(model.TERM_NAMES))] = rng.choice(SPECIAL_WORDS)
+    for record in draw.records:
+        for _ in range(rng.randint(1, 2)):
+            record[rng.randrange(model.RECORD_WORDS)] = rng.choice(SPECIAL_WORDS)
+    return draw
+
+
+# ----------------------------------------------------------------------------
 # Sets
 # ----------------------------------------------------------------------------
 
@@ -188,6 +358,19 @@ def backpressure(pyramids):
     cases.begin_segment()
     for _ in range(15):
         cases.add(mixed(cases, rng, 1, 100, pyramids[0]), CHECK_A, at_p0)
+
+    # One segment for each periodic surv_ready pattern
+    patterns = random.Random(4112)
+    for _ in range(4):
+        cases.begin_segment()
+        for _ in range(6):
+            cases.add(mixed(cases, patterns, 1, 60, pyramids[0]), CHECK_A, at_p0)
+
+    # Enough bypass IDs to use every survivor credit, then more records than
+    # the record buffer holds
+    cases.begin_segment()
+    cases.add(bypass(cases, patterns, 2500), CHECK_A, at_p0)
+    cases.add(culled(cases, patterns, 400, pyramids[0]), CHECK_A, at_p0)
     return cases
 
 
@@ -249,6 +432,21 @@ def corner(pyramids):
 
     # Largest count
     add([b(65536), c(1), c(3)])
+
+    # Infinite products in paired operations, a tie, huge depths and special
+    # words, then a bypass draw of one group
+    special = random.Random(4110)
+    draws = [overflow_draw(cases, axis, sign) for axis in (0, 1) for sign in (1.0, -1.0)]
+    draws += [tie_draw(cases), huge_depth_draw(cases, special)]
+    draws += [special_word_draw(cases, special, 24, pyramids[0], header) for header in (False, False, True, True)]
+    add(draws + [b(3)])
+
+    # Pairs of instances one unit apart in a translation word, on either
+    # side of a change of verdict, the last with a deep cancellation
+    boundary = random.Random(4111)
+    cancellation = random.Random(4113)
+    add([boundary_draw(cases, boundary, 16, pyramids[0]) for _ in range(12)]
+        + [cancellation_draw(cases, cancellation, 12, pyramids[0]) for _ in range(2)])
     return cases
 
 
