@@ -55,7 +55,12 @@ set_dont_touch [get_cells -hierarchical -filter "ref_name =~ ICG*"]
 # Synthesis
 # ----------------------------------------------------------------------------
 
-synthesize
+# The inner stages guide the equivalence check and leave the netlist as it is.
+if {[info exists ::env(SYNTH_STAGES)]} {
+  synthesize -stages $::env(SYNTH_STAGES)
+} else {
+  synthesize
+}
 
 file mkdir $report_dir
 report_results

@@ -16,3 +16,10 @@ PLACE_CHECK    = $(LAYOUT_EXE) --run-record $(CHECK_RECORD) --no-guess -exit -no
 
 # Pictures, from a DEF (the layout tool's database is its own)
 PICTURE        = QT_QPA_PLATFORM=offscreen openroad -exit -no_init
+
+# Four-state simulation for the project's checks
+SIMULATE       = tools/simulate.sh
+
+# Equivalence of the placed netlist with the RTL, from a synthesis that also
+# writes its inner stages
+EQUIVALENCE    = python3 tools/equivalence.py --synthesis "$(SYNTHESIS)"
