@@ -38,7 +38,38 @@ ORFS       = $(PIN) $(MAKE) -f $(FLOW_HOME)/Makefile \
              ICU_BUILD=$(abspath $(BUILD)) THREADS=$(THREADS) \
              -o $(abspath $(RESULTS))/1_2_yosys.v -o $(abspath $(RESULTS))/1_2_yosys.sdc
 
-.PHONY: synth floorplan place place-report cts cts-report route final views ci-flow early picture clean-flow
+.PHONY: FORCE synth floorplan place place-report cts cts-report route final views ci-flow early picture layout-picture clean-flow
+
+# ----------------------------------------------------------------------------
+# Content stamps
+# ----------------------------------------------------------------------------
+
+# A step is redone when the content of its inputs changes, not their dates.
+# Each stamp holds the checksums of one step's inputs and is written only
+# when they differ, so a checkout or a touch restarts nothing. The layout
+# stages take their stamps in flow/config.mk.
+STAMPS            = $(FLOW_DIR)/stamps
+STAMP_synth       = $(RTL) $(SDC_FUNC) tools/synth.tcl tools/tools.mk
+STAMP_constraints = $(SDC_FUNC)
+STAMP_outline     = flow/die_size.tcl
+STAMP_floorplan   = flow/config.mk flow/floorplan.tcl flow/scan.tcl
+STAMP_pdn         = flow/pdn.tcl flow/pdn_pads.tcl
+STAMP_place       = flow/scan.tcl
+STAMP_cts         = flow/cts.tcl flow/post_cts.tcl $(SDC_FUNC)
+STAMP_route       = flow/global_route.tcl
+STAMP_final       = flow/final_rc.tcl
+LAYOUT_STAMPS     = $(foreach step,floorplan pdn place cts route final,$(STAMPS)/$(step).sha256)
+
+define replace_if_changed
+	if cmp -s $(1) $(2); then rm $(1); else mv $(1) $(2); fi
+endef
+
+$(STAMPS)/%.sha256: FORCE
+	@mkdir -p $(@D)
+	@sha256sum $(STAMP_$*) > $@.new
+	@$(call replace_if_changed,$@.new,$@)
+
+FORCE:
 
 # ----------------------------------------------------------------------------
 # Synthesis
@@ -46,35 +77,35 @@ ORFS       = $(PIN) $(MAKE) -f $(FLOW_HOME)/Makefile \
 
 synth: $(NETLIST)
 
-$(NETLIST): $(RTL) $(SDC_FUNC) tools/synth.tcl
+# A netlist that comes out unchanged keeps its date, so the layout goes on.
+$(NETLIST): $(STAMPS)/synth.sha256
 	mkdir -p $(SYNTH_DIR)
 	SYNTH_TOP=$(TOP) SYNTH_SOURCES="$(RTL)" SYNTH_SDC=$(SDC_FUNC) \
 	SYNTH_NETLIST=$@.new SYNTH_REPORTS=$(SYNTH_DIR)/reports SYNTH_THREADS=$(THREADS) \
 	SYNTH_CELL_LIBS="$(SLOW_LIBS)" SYNTH_MACRO_LIBS="$(MACRO_LIBS)" \
 	$(PIN) $(SYNTHESIS) > $(SYNTH_DIR)/synth.log 2>&1
-	mv $@.new $@
+	$(call replace_if_changed,$@.new,$@)
 
-# A new netlist or constraint file restarts the layout at its first stage.
+# A changed netlist or constraint file restarts the layout at its first stage.
 $(RESULTS)/1_2_yosys.v: $(NETLIST)
 	mkdir -p $(RESULTS)
-	cp $< $@
-	rm -f $(RESULTS)/1_synth.odb
+	cmp -s $< $@ || { cp $< $@; rm -f $(RESULTS)/1_synth.odb; }
 
-$(RESULTS)/1_2_yosys.sdc: $(SDC_FUNC)
+$(RESULTS)/1_2_yosys.sdc: $(STAMPS)/constraints.sha256
 	mkdir -p $(RESULTS)
-	cp $< $@
-	rm -f $(RESULTS)/1_synth.odb
+	cmp -s $(SDC_FUNC) $@ || { cp $(SDC_FUNC) $@; rm -f $(RESULTS)/1_synth.odb; }
 
 # ----------------------------------------------------------------------------
 # Layout
 # ----------------------------------------------------------------------------
 
-$(FLOW_DIR)/die.mk: $(NETLIST) flow/die_size.tcl
+$(FLOW_DIR)/die.mk: $(NETLIST) $(STAMPS)/outline.sha256
 	mkdir -p $(FLOW_DIR)
-	DIE_LEFS="$(CELL_LEFS)" DIE_NETLIST=$(NETLIST) DIE_TOP=$(TOP) DIE_OUT=$@ \
+	DIE_LEFS="$(CELL_LEFS)" DIE_NETLIST=$(NETLIST) DIE_TOP=$(TOP) DIE_OUT=$@.new \
 	$(LAYOUT) flow/die_size.tcl > $(FLOW_DIR)/die.log 2>&1
+	$(call replace_if_changed,$@.new,$@)
 
-LAYOUT_INPUTS = $(RESULTS)/1_2_yosys.v $(RESULTS)/1_2_yosys.sdc $(FLOW_DIR)/die.mk
+LAYOUT_INPUTS = $(RESULTS)/1_2_yosys.v $(RESULTS)/1_2_yosys.sdc $(FLOW_DIR)/die.mk $(LAYOUT_STAMPS)
 
 floorplan: $(LAYOUT_INPUTS)
 	$(ORFS) floorplan
@@ -91,17 +122,20 @@ route: $(LAYOUT_INPUTS)
 final: $(LAYOUT_INPUTS)
 	$(ORFS) finish
 
-# Each corner's Liberty view comes from a session of its own: with both
-# corners loaded, the fast view takes the slow clock-to-output.
+# Each corner's Liberty view and parasitics come from a session of its own:
+# with both corners loaded, the fast view takes the slow clock-to-output.
+VIEW_SETTINGS = VIEWS_TOP=$(TOP) VIEWS_DIR=$(VIEWS) VIEWS_ODB=$(RESULTS)/6_final.odb VIEWS_SDC=$(SDC_FUNC) \
+                VIEWS_RULES=$(PLATFORM)/rcx_patterns.rules
+
 views: final
 	mkdir -p $(VIEWS)
-	$(ORFS) do-generate_abstract CORNERS=slow
-	$(ORFS) do-generate_abstract CORNERS=fast
-	cp $(RESULTS)/6_final.gds  $(VIEWS)/$(TOP).gds
-	cp $(RESULTS)/6_final.v    $(VIEWS)/$(TOP).v
-	cp $(RESULTS)/6_final.sdc  $(VIEWS)/$(TOP).sdc
-	cp $(RESULTS)/6_final.spef $(VIEWS)/$(TOP).spef
-	cp $(RESULTS)/$(TOP).lef $(RESULTS)/$(TOP)_slow.lib $(RESULTS)/$(TOP)_fast.lib $(VIEWS)/
+	$(VIEW_SETTINGS) VIEWS_CORNER=slow VIEWS_LIBS="$(SLOW_LIBS) $(MACRO_LIBS)" \
+	$(PIN) $(LAYOUT) flow/views.tcl > $(VIEWS)/slow.log 2>&1
+	$(VIEW_SETTINGS) VIEWS_CORNER=fast VIEWS_LIBS="$(FAST_LIBS) $(MACRO_LIBS)" \
+	$(PIN) $(LAYOUT) flow/views.tcl > $(VIEWS)/fast.log 2>&1
+	cp $(RESULTS)/6_final.gds $(VIEWS)/$(TOP).gds
+	cp $(RESULTS)/6_final.v   $(VIEWS)/$(TOP).v
+	cp $(RESULTS)/6_final.sdc $(VIEWS)/$(TOP).sdc
 
 clean-flow:
 	rm -rf $(FLOW_DIR)/results $(FLOW_DIR)/logs $(FLOW_DIR)/reports $(FLOW_DIR)/objects
@@ -136,3 +170,135 @@ picture: $(PLACED_DEF)
 	PICTURE_LEFS="$(CELL_LEFS)" PICTURE_DEF=$(PLACED_DEF) PICTURE_OUT=$(FLOW_DIR)/placement.png \
 	$(PICTURE) flow/picture.tcl > $(FLOW_DIR)/picture.log 2>&1
 	convert $(FLOW_DIR)/placement.png -resize 800x -colors 32 runs/placement.png
+
+layout-picture: final
+	PICTURE_LEFS="$(CELL_LEFS)" PICTURE_DEF=$(RESULTS)/6_final.def PICTURE_OUT=$(FLOW_DIR)/layout.png \
+	$(PICTURE) flow/picture.tcl > $(FLOW_DIR)/layout_picture.log 2>&1
+	convert $(FLOW_DIR)/layout.png -resize 640x -colors 24 runs/layout.png
+
+# ----------------------------------------------------------------------------
+# Project checks
+# ----------------------------------------------------------------------------
+
+# The checks read the flow's databases and write only below $(CHECKS). Each
+# prints one PASS or FAIL line with its figure and fails when it cannot run.
+# They run on cores of their own, beside the flow's.
+CHECKS        = $(BUILD)/checks
+CHECK_THREADS = 4
+CHECK_CPUS   ?= 8-11
+CHECK_PIN     = taskset -c $(CHECK_CPUS)
+CHECK_LAYOUT  = $(CHECK_PIN) $(LAYOUT_EXE) -exit -no_init -threads $(CHECK_THREADS)
+CHECK_TIMER   = $(CHECK_PIN) openroad -exit -no_init -threads $(CHECK_THREADS)
+
+SNAPSHOT      = $(CHECKS)/place
+PLACED_ODB    = $(RESULTS)/3_place.odb
+FINAL_ODB     = $(RESULTS)/6_final.odb
+ROUTED_ODB    = $(RESULTS)/5_route.odb
+FINAL_DEF     = $(RESULTS)/6_final.def
+CELL_MODELS   = $(CHECKS)/models/cells.f
+RAM_MODELS    = $(sort $(wildcard tests/models/fakeram*.sv))
+RTL_MODELS    = $(sort $(wildcard tests/models/*.sv))
+BENCH         = rtl/icu_pkg.sv tb/$(TOP)_tb.sv
+TECH_LEF      = $(PLATFORM)/lef/asap7_tech_1x_201209.lef
+
+# Inputs of each check; check-selftest gives corrupted ones.
+SCAN_NETLIST        ?= $(SNAPSHOT)/$(TOP).v
+RESET_X_RTL         ?= $(RTL)
+RESET_X_NETLIST     ?= $(SNAPSHOT)/$(TOP).v
+POWER_NETLIST       ?= $(SNAPSHOT)/$(TOP).v
+POWER_DEF           ?= $(SNAPSHOT)/$(TOP).def
+POWER_DIR           ?= $(CHECKS)/power
+POWER_STEPS         ?= simulate report
+GATING_NETLIST      ?= $(SNAPSHOT)/$(TOP).v
+GATING_DEF          ?= $(SNAPSHOT)/$(TOP).def
+M7_DEF              ?=
+M7_ABSTRACT         ?= $(VIEWS)/$(TOP).lef
+FLOORPLAN_DEF       ?= $(SNAPSHOT)/$(TOP).def
+EQUIVALENCE_NETLIST ?= $(SNAPSHOT)/$(TOP).v
+
+.PHONY: checks check-scan check-reset-x check-power check-power-routed check-gating check-m7 check-floorplan \
+        equivalence check-selftest
+
+# The placed database is copied out as DEF and netlist once per placement,
+# so that every check sees the same layout while the flow goes on.
+$(SNAPSHOT)/stamp: $(wildcard $(PLACED_ODB))
+	@test -f $(PLACED_ODB) || { echo "no placed database $(PLACED_ODB); run make place"; exit 1; }
+	mkdir -p $(SNAPSHOT)
+	EXPORT_ODB=$(PLACED_ODB) EXPORT_DEF=$(SNAPSHOT)/$(TOP).def EXPORT_NETLIST=$(SNAPSHOT)/$(TOP).v \
+	$(CHECK_LAYOUT) scripts/export_layout.tcl > $(SNAPSHOT)/export.log 2>&1
+	touch $@
+
+$(CHECKS)/final/stamp: $(wildcard $(FINAL_ODB))
+	@test -f $(FINAL_ODB) || { echo "no routed database $(FINAL_ODB); run make final"; exit 1; }
+	mkdir -p $(@D)
+	EXPORT_ODB=$(FINAL_ODB) EXPORT_DEF=$(@D)/$(TOP).def EXPORT_NETLIST=$(@D)/$(TOP).v \
+	$(CHECK_LAYOUT) scripts/export_layout.tcl > $(@D)/export.log 2>&1
+	touch $@
+
+$(CELL_MODELS): scripts/cell_models.py
+	python3 scripts/cell_models.py --kit-models $(PLATFORM)/verilog/stdcell --out $(@D) > /dev/null
+
+check-scan: $(SNAPSHOT)/stamp $(CELL_MODELS)
+	@$(CHECK_PIN) python3 scripts/check_scan.py --netlist $(SCAN_NETLIST) --cell-models $(CELL_MODELS) \
+	  --ram-models $(RAM_MODELS) --harness scripts/scan_shift_tb.sv --simulator $(SIMULATE) \
+	  --threads $(CHECK_THREADS) --out $(CHECKS)/scan
+
+check-reset-x: $(SNAPSHOT)/stamp $(CELL_MODELS)
+	@$(CHECK_PIN) python3 scripts/check_reset_x.py --rtl $(RESET_X_RTL) --rtl-models $(RTL_MODELS) \
+	  $(if $(RESET_X_NETLIST),--netlist $(RESET_X_NETLIST) --cell-models $(CELL_MODELS) --ram-models $(RAM_MODELS)) \
+	  --harness scripts/reset_x_tb.sv --simulator $(SIMULATE) --threads $(CHECK_THREADS) --out $(CHECKS)/reset_x
+
+# Activity comes from the placed netlist running the bench's workload, half
+# and idle runs, and power from the slow corner with placement parasitics.
+check-power: $(SNAPSHOT)/stamp $(CELL_MODELS)
+	@$(CHECK_PIN) python3 scripts/check_power.py --steps $(POWER_STEPS) --netlist $(POWER_NETLIST) \
+	  --def $(POWER_DEF) --cell-models $(CELL_MODELS) --ram-models $(RAM_MODELS) --bench $(BENCH) \
+	  --wrapper scripts/power_window.sv --simulator $(SIMULATE) --threads $(CHECK_THREADS) \
+	  --timer "$(CHECK_TIMER)" --power-script scripts/report_power.tcl --lefs $(CELL_LEFS) \
+	  --libs $(SLOW_LIBS) $(MACRO_LIBS) --sdc $(SDC_FUNC) --corner slow --out $(POWER_DIR)
+
+# The same on the routed netlist, whose clock tree the placed one lacks
+check-power-routed: $(CHECKS)/final/stamp
+	@$(MAKE) --no-print-directory check-power POWER_NETLIST=$(CHECKS)/final/$(TOP).v \
+	  POWER_DEF=$(CHECKS)/final/$(TOP).def POWER_DIR=$(CHECKS)/power_routed
+
+check-gating: $(SNAPSHOT)/stamp
+	@python3 scripts/check_gating.py --netlist $(GATING_NETLIST) --def $(GATING_DEF) \
+	  --synthesized $(NETLIST) --lefs $(CELL_LEFS)
+
+# The routed layout is read when the flow has one, else the placed one.
+check-m7: $(SNAPSHOT)/stamp
+	@def="$(M7_DEF)"; \
+	if [ -z "$$def" ] && [ -f $(FINAL_DEF) ]; then def=$(FINAL_DEF); fi; \
+	if [ -z "$$def" ] && [ -f $(ROUTED_ODB) ]; then \
+	  mkdir -p $(CHECKS)/route; def=$(CHECKS)/route/$(TOP).def; \
+	  EXPORT_ODB=$(ROUTED_ODB) EXPORT_DEF=$$def EXPORT_NETLIST=$(CHECKS)/route/$(TOP).v \
+	  $(CHECK_LAYOUT) scripts/export_layout.tcl > $(CHECKS)/route/export.log 2>&1 || exit 1; \
+	fi; \
+	python3 scripts/check_m7.py --def $${def:-$(SNAPSHOT)/$(TOP).def} --technology-lef $(TECH_LEF) \
+	  --reservation-def $(SNAPSHOT)/$(TOP).def --abstract $(M7_ABSTRACT) --macro $(TOP)
+
+check-floorplan: $(SNAPSHOT)/stamp
+	@FLOORPLAN_LEFS="$(CELL_LEFS)" FLOORPLAN_DEF=$(FLOORPLAN_DEF) FLOORPLAN_CONFIG=flow/config.mk \
+	FLOORPLAN_NETLIST=$(NETLIST) $(CHECK_TIMER) scripts/check_floorplan.tcl > $(CHECKS)/floorplan.log 2>&1; \
+	status=$$?; grep -E '^(  (pass|FAIL)  |floorplan (PASS|FAIL))' $(CHECKS)/floorplan.log; \
+	if ! grep -qE '^floorplan (PASS|FAIL)' $(CHECKS)/floorplan.log; then \
+	  echo "floorplan FAIL: no result, see $(CHECKS)/floorplan.log"; exit 1; fi; exit $$status
+
+equivalence: $(SNAPSHOT)/stamp
+	@$(CHECK_PIN) $(EQUIVALENCE) --top $(TOP) --rtl $(RTL) --sdc $(SDC_FUNC) --cell-libs $(SLOW_LIBS) \
+	  --macro-libs $(MACRO_LIBS) --netlist $(EQUIVALENCE_NETLIST) --synthesized $(NETLIST) \
+	  --threads $(CHECK_THREADS) --out $(CHECKS)/equivalence
+
+# Every check runs, and the target fails if one of them did.
+checks:
+	@failed=""; \
+	for check in check-floorplan check-gating check-m7 check-scan check-reset-x equivalence check-power; do \
+	  $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "checks FAIL:$$failed"; exit 1; fi; echo "checks PASS"
+
+check-selftest: $(SNAPSHOT)/stamp $(CELL_MODELS)
+	@python3 scripts/selftest.py --make "$(MAKE) --no-print-directory" --equivalence-target equivalence \
+	  --netlist $(SNAPSHOT)/$(TOP).v --def $(SNAPSHOT)/$(TOP).def --rtl $(RTL) \
+	  --power-dir $(CHECKS)/power --out $(CHECKS)/selftest

@@ -57,7 +57,11 @@ set core_scan_inputs   [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] s
 set fabric_scan_inputs [get_ports scan_in[7]]
 set scan_outputs       [get_ports scan_out[*]]
 
-set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+# The hand-off timing views leave the input drivers out, so that the top
+# level times its own cells into these ports (ICU_VIEWS is set then).
+if {![info exists ::env(ICU_VIEWS)]} {
+  set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+}
 set_load 4 [all_outputs]
 
 # ----------------------------------------------------------------------------

@@ -91,13 +91,17 @@ export SETUP_SLACK_MARGIN     = 0
 # Routing and reports
 # ----------------------------------------------------------------------------
 
+export PRE_GLOBAL_ROUTE_TCL   = $(PROJECT_DIR)/flow/global_route.tcl
 export PRE_FINAL_REPORT_TCL   = $(PROJECT_DIR)/flow/final_rc.tcl
 
-# Stage databases also depend on the project's hooks, and the layout starts
-# again from the floorplan when a setting here changes.
+# Stage databases also depend on the content of the project's hooks and
+# settings, by the stamps that the Makefile keeps; the layout starts again
+# from the first stage whose inputs changed.
+STAMPS        = $(ICU_BUILD)/flow/stamps
 STAGE_RESULTS = $(WORK_HOME)/results/$(PLATFORM)/$(DESIGN_NICKNAME)/$(FLOW_VARIANT)
-$(STAGE_RESULTS)/2_1_floorplan.odb:      $(FOOTPRINT_TCL) $(POST_FLOORPLAN_TCL) $(ICU_BUILD)/flow/die.mk \
-                                         $(PROJECT_DIR)/flow/config.mk
-$(STAGE_RESULTS)/2_4_floorplan_pdn.odb:  $(PDN_TCL) $(POST_PDN_TCL)
-$(STAGE_RESULTS)/3_3_place_gp.odb:       $(POST_GLOBAL_PLACE_TCL)
-$(STAGE_RESULTS)/4_1_cts.odb:            $(PRE_CTS_TCL) $(POST_CTS_TCL) $(ICU_SDC)
+$(STAGE_RESULTS)/2_1_floorplan.odb:     $(wildcard $(STAMPS)/floorplan.sha256) $(ICU_BUILD)/flow/die.mk
+$(STAGE_RESULTS)/2_4_floorplan_pdn.odb: $(wildcard $(STAMPS)/pdn.sha256)
+$(STAGE_RESULTS)/3_3_place_gp.odb:      $(wildcard $(STAMPS)/place.sha256)
+$(STAGE_RESULTS)/4_1_cts.odb:           $(wildcard $(STAMPS)/cts.sha256)
+$(STAGE_RESULTS)/5_1_grt.odb:           $(wildcard $(STAMPS)/route.sha256)
+$(STAGE_RESULTS)/6_1_fill.odb:          $(wildcard $(STAMPS)/final.sha256)

@@ -54,6 +54,13 @@ place_fixed $record_2 [expr {$core_x0 + 2 * $record_width + $record_column}] $re
 
 set record_east [expr {$core_x0 + 3 * $record_width + $record_column}]
 
+# The wires of the record column and of macro 2's pins turn east at the
+# macro row's south-east corner, where the global route overflowed by a
+# track or two. No cell stands in a 4 um square there.
+set corner_size 4.0
+create_blockage -region [list $record_east [expr {$record_y - $corner_size}] \
+  [expr {$record_east + $corner_size}] $record_y] -soft
+
 # ----------------------------------------------------------------------------
 # Hi-Z pyramid, north
 # ----------------------------------------------------------------------------
@@ -81,14 +88,17 @@ set hz_pin_x0 [expr {$pyramid_x + $pair_width + 1.0}]
 # Survivor buffer, east
 # ----------------------------------------------------------------------------
 
+# The two macros stand 2.16 um apart: abutted, their M4 shapes at the seam
+# broke the spacing rule in detailed routing.
 set survivor_width  16.72
 set survivor_height 42.0
 set survivor_x      [expr {$core_x1 - $survivor_width}]
-set survivor_y      [expr {$core_y0 + $core_height / 2 - $survivor_height}]
+set survivor_y      [expr {$core_y0 + round(($core_height / 2 - $survivor_height) / 0.27) * 0.27}]
+set survivor_gap    2.16
 lassign [instances_of fakeram_256x64] survivor_0 survivor_1
 
-place_fixed $survivor_0 $survivor_x $survivor_y R0
-place_fixed $survivor_1 $survivor_x [expr {$survivor_y + $survivor_height}] R0
+place_fixed $survivor_0 $survivor_x [expr {$survivor_y - $survivor_gap / 2}] R0
+place_fixed $survivor_1 $survivor_x [expr {$survivor_y + $survivor_height + $survivor_gap / 2}] R0
 
 # ----------------------------------------------------------------------------
 # Keep-outs and M7 reservation

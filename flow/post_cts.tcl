@@ -72,7 +72,7 @@ foreach entry $::macro_clock_pins {
     }
   }
 
-  set buffer [odb::dbInst_create $block [$nearest getMaster] clock_sram_$count]
+  set buffer [odb::dbInst_create $block [$nearest getMaster] clock_sram_buffer_$count]
   set net [odb::dbNet_create $block clock_sram_$count]
   $net setSigType CLOCK
   [$buffer getFirstInput] connect [[$nearest getFirstInput] getNet]
@@ -91,6 +91,11 @@ puts "SRAM clock pins on the register tree: $count"
 
 set ::clock_tree_built 1
 source $::env(ICU_SDC)
+
+# The repairs see the scan and test nets too. With scan_en and test_mode
+# held by case analysis, the test enables of the lanes' clock gates kept
+# edges of 406 ps, over the 320 ps limit that sign-off checks in both modes.
+unset_case_analysis [get_ports {scan_en test_mode}]
 estimate_parasitics -placement
 
 # ----------------------------------------------------------------------------

@@ -157,6 +157,30 @@ if {![llength [scan_flops]]} {
       default  { error "scan flop [$flop getName] has no clock from a port" }
     }
   }
+  proc chain_order {group} {
+    set members [dict create]
+    foreach entry $group {
+      dict lappend members [[[lindex $entry 2] findITerm CLK] getNet] $entry
+    }
+    set middle [lindex [lsort -integer [lmap entry $group { lindex $entry 0 }]] [expr {[llength $group] / 2}]]
+    set west {}
+    set east {}
+    dict for {net entries} $members {
+      set x [expr {[tcl::mathop::+ {*}[lmap entry $entries { lindex $entry 0 }]] / [llength $entries]}]
+      set y [expr {[tcl::mathop::+ {*}[lmap entry $entries { lindex $entry 1 }]] / [llength $entries]}]
+      if {$x < $middle} {
+        lappend west [list $y [lsort -integer -index 1 $entries]]
+      } else {
+        lappend east [list $y [lsort -integer -decreasing -index 1 $entries]]
+      }
+    }
+    set order {}
+    foreach branch [concat [lsort -integer -index 0 $west] [lsort -integer -decreasing -index 0 $east]] {
+      lappend order {*}[lmap entry [lindex $branch 1] { lindex $entry 2 }]
+    }
+    return $order
+  }
+
   set total [expr {[llength $core_flops] + [llength $fabric_flops]}]
   set core_flops [lsort -integer -index 0 $core_flops]
 
@@ -171,11 +195,10 @@ if {![llength [scan_flops]]} {
       incr start $length
     }
 
-    # Up the west half of the group and down the east half
-    set half [expr {[llength $group] / 2}]
-    set up   [lsort -integer -index 1 [lrange $group 0 [expr {$half - 1}]]]
-    set down [lsort -integer -decreasing -index 1 [lrange $group $half end]]
-    set order [lmap entry [concat $up $down] { lindex $entry 2 }]
+    # Up the west half of the group and down the east half. The flops of
+    # one clock gate follow each other, since a link between two gates'
+    # branches sees their skew and needed a hold buffer in most cases.
+    set order [chain_order $group]
     if {$chain == $chain_count - 1 && [llength $fabric_flops]} {
       set fabric_order [lmap entry [lsort -integer -index 1 $fabric_flops] { lindex $entry 2 }]
       set order [concat $fabric_order [list lockup] $order]
@@ -259,7 +282,7 @@ if {![llength [scan_flops]]} {
       set group [lrange $members $first [expr {$first + 31}]]
       set x [expr {[tcl::mathop::+ {*}[lmap m $group { lindex $m 0 }]] / [llength $group]}]
       set y [expr {[tcl::mathop::+ {*}[lmap m $group { lindex $m 1 }]] / [llength $group]}]
-      set buffer [add_cell BUFx4_ASAP7_75t_R scan_en_leaf_$leaf $x $y]
+      set buffer [add_cell BUFx4_ASAP7_75t_R scan_en_leaf_buffer_$leaf $x $y]
       set net [odb::dbNet_create $block scan_en_leaf_$leaf]
       [$buffer findITerm Y] connect $net
       foreach member $group {
@@ -277,7 +300,7 @@ if {![llength [scan_flops]]} {
     set group [lrange $leaves $first [expr {$first + 15}]]
     set x [expr {[tcl::mathop::+ {*}[lmap m $group { lindex $m 0 }]] / [llength $group]}]
     set y [expr {[tcl::mathop::+ {*}[lmap m $group { lindex $m 1 }]] / [llength $group]}]
-    set buffer [add_cell BUFx8_ASAP7_75t_R scan_en_branch_$branch $x $y]
+    set buffer [add_cell BUFx8_ASAP7_75t_R scan_en_branch_buffer_$branch $x $y]
     set net [odb::dbNet_create $block scan_en_branch_$branch]
     [$buffer findITerm A] connect $root_net
     [$buffer findITerm Y] connect $net

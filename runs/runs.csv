@@ -1,0 +1,15 @@
+run,date,change,stage_reached,setup_wns_ps,setup_tns_ps,hold_wns_ps,overflow_tracks,drc_markers,area_um2,figures_from,record
+place_1,2026-12-22,entry register in the cull unit; floorplan as found,placement,-37.2,-178.1,-10.0,40,,17743,placement estimate,route_overflow.rst
+place_2,2026-12-23,lane registers in 28 um regions,placement,-349.6,-71146.1,-9.6,612272,,,placement estimate,place_lane_columns.rst
+place_3,2026-12-23,lane fan-in cones in 28 um regions,placement,-120.0,-1314.9,,24593,,,placement estimate,place_lane_columns.rst
+place_4,2026-12-23,lane fan-in cones in 37 um regions,placement,-203.0,-4176.5,,12063,,,placement estimate,place_lane_columns.rst
+route_1,2026-12-23,no regions,detailed route,9.0,0.0,10.0,95,1,18673,global route,route_overflow.rst
+route_2,2026-12-23,record macros in the middle of the west edge,detailed route,13.4,0.0,10.0,458,0,,global route,route_overflow.rst
+place_5,2026-12-23,density of 30% south of the record buffer,placement,-52.4,-690.3,,604,,,placement estimate,route_overflow.rst
+route_3,2026-12-23,survivor macros apart; 15% of tracks kept back,detailed route,10.0,0.0,10.0,10,0,,global route,route_overflow.rst
+route_4,2026-12-23,halo of 2.16 um on the pin sides,detailed route,22.4,0.0,10.0,8,2,,global route,route_overflow.rst
+route_5,2026-12-23,10% of tracks kept back,detailed route,12.2,0.0,10.0,0,2,,global route,route_overflow.rst
+final_1,2026-12-23,scan chains ordered by clock gate,GDS,22.6,0.0,6.8,0,2,18325,sign-off (whole),signoff_full_1.rst
+final_2,2026-12-23,buffer names; signal wires from M2; views SDC,GDS,20.0,0.0,4.1,0,0,18388,sign-off (--only),route_test_enable.rst
+final_3,2026-12-23,soft blockage at the record row's south-east corner,GDS,12.7,0.0,,1,0,,flow extraction,route_test_enable.rst
+final_4,2026-12-23,case analysis lifted for the repairs after the tree,GDS,14.6,0.0,1.5,0,0,18301,sign-off (whole),signoff_full_2.rst
