@@ -302,3 +302,32 @@ check-selftest: $(SNAPSHOT)/stamp $(CELL_MODELS)
 	@python3 scripts/selftest.py --make "$(MAKE) --no-print-directory" --equivalence-target equivalence \
 	  --netlist $(SNAPSHOT)/$(TOP).v --def $(SNAPSHOT)/$(TOP).def --rtl $(RTL) \
 	  --power-dir $(CHECKS)/power --out $(CHECKS)/selftest
+
+# ----------------------------------------------------------------------------
+# Continuous integration and full sign-off
+# ----------------------------------------------------------------------------
+
+.PHONY: ci signoff
+
+# Function checks, the flow through global placement with its own checks,
+# equivalence of the placed netlist, and the early sign-off on it.
+CI_STEPS = ci-function ci-flow equivalence early check-floorplan
+
+.PHONY: ci-function
+ci-function:
+	signoff run signoff/$(TOP).toml --only lock,design,bench,mutants,coverage -j $(THREADS) \
+	  --out $(BUILD)/signoff/ci
+
+ci:
+	@passed=0; failed=0; \
+	for step in $(CI_STEPS); do \
+	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); \
+	  else failed=$$((failed + 1)); echo "ci step $$step FAIL"; fi; \
+	done; \
+	echo "ci: $$passed passed, $$failed failed"; test $$failed -eq 0
+
+# Every level from a clean checkout to GDS and views, then the whole sign-off
+# and the project's own checks.
+signoff: final views picture layout-picture
+	signoff run signoff/$(TOP).toml -j $(THREADS) --out $(BUILD)/signoff/full
+	$(MAKE) --no-print-directory checks check-power-routed

@@ -449,8 +449,8 @@ three lanes, from testbench run ``bypass``, against the full rate of
 ============  ======================
 Instances n   Cycles per instance
 ============  ======================
-1             33.58
-2             17.44
+1             33.81
+2             17.58
 4             10.59
 8             10.78
 ============  ======================

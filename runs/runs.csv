@@ -13,3 +13,4 @@ final_1,2026-12-23,scan chains ordered by clock gate,GDS,22.6,0.0,6.8,0,2,18325,
 final_2,2026-12-23,buffer names; signal wires from M2; views SDC,GDS,20.0,0.0,4.1,0,0,18388,sign-off (--only),route_test_enable.rst
 final_3,2026-12-23,soft blockage at the record row's south-east corner,GDS,12.7,0.0,,1,0,,flow extraction,route_test_enable.rst
 final_4,2026-12-23,case analysis lifted for the repairs after the tree,GDS,14.6,0.0,1.5,0,0,18301,sign-off (whole),signoff_full_2.rst
+signoff_3,2026-12-23,unread inputs and crossings listed,sign-off,14.6,0.0,1.5,0,0,18174,sign-off (whole),signoff_full_3.rst
