@@ -546,6 +546,13 @@ register and its pin is the AND of ``in_ready``, ``hz_ready`` and
 clocks and the asynchronous reset inputs are bounded by one core period,
 without a hold check.
 
+9.8 RTL freeze
+--------------
+
+The RTL is frozen at commit 08d1266. The whole sign-off of the routed layout
+built from it passed, with mutants and coverage of the testbench over it. A
+later RTL change needs a reason from a report, a review or a failing test.
+
 10. Floorplan
 =============
 

@@ -19,7 +19,11 @@ the routed layout of commit 5963b06 (run `signoff_3` in `runs/runs.csv`,
 record `runs/signoff_full_3.rst`, figures in `runs/signoff.csv`), but two of
 the project's own checks miss their targets: half-load standard-cell power
 and an unknown `scan_out` after reset on the placed netlist. Both are listed
-in `signoff/pending`. The RTL is not frozen yet.
+in `signoff/pending`.
+
+The RTL is frozen at commit 08d1266, the last change to `rtl/`, which the
+whole sign-off above passed. A later RTL change needs a reason from a report,
+a review or a failing test.
 
 The table gives each target of the requirements against the measured figure
 and the run that measured it. Sign-off figures come from the whole sign-off
