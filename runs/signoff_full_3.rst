@@ -76,6 +76,17 @@ whole run.
    SIGNOFF PASS arlberg_icu: 28 passed; not applicable: frozen, antenna, rebuilt,
    levels, faults, record
 
+The worst path of each kind, from the slack check:
+
+::
+
+   setup/func/SS: 0.01462 ns (at least 0), hz_valid to u_cull.u_hiz.u_loader.port_valid$_DFF_P_/D
+   recovery/func/SS: 0.7322 ns (at least 0), core_rst_n to u_core_reset.stage2$_DFF_PN0_/RESETN
+   output_setup/func/SS: 0.14943 ns (at least 0), u_core_reset.stage2$_DFF_PN0_/QN to hz_ready
+   hold/func/FF: 0.001527 ns (at least 0), u_input.beat_data[46]$_DFF_P_/QN to u_record_buffer.g_row[1].u_ram.u_macro/wd_in[46]
+   setup/shift/SS: 0.51202 ns (at least 0), u_regs.u_counters.snapshot_counts[160]$_DFF_P_/QN to u_regs.read_data[0]$_DFFE_PP_/D
+   hold/shift/FF: 0.001527 ns (at least 0), u_input.beat_data[46]$_DFF_P_/QN to u_record_buffer.g_row[1].u_ram.u_macro/wd_in[46]
+
 The table gives the main figures before and after.
 
 ===========================  ==================  ==================
