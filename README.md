@@ -55,6 +55,10 @@ same commit.
 | Mutants | 26 of 30, 14 of 20 | 29 of 30, 19 of 20 | sign-off, mutants | met |
 | Coverage | 90% lines and branches | 99.9% lines, 99.8% branches | sign-off, coverage | met |
 
+Known weaknesses: hold at the fast corner has only 1.5 ps of margin, on a
+write-data input of record macro 1, whose timing view is typical-only; the
+two scan outputs and the half-load power above are open.
+
 Full-load power with the workload's activity is 66.6 mW at the typical
 corner, of which 36.9 mW are the macros (sign-off, power; an estimate, as the
 macros have a typical view only).
