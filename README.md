@@ -57,7 +57,7 @@ same commit.
 
 Known weaknesses: hold at the fast corner has only 1.5 ps of margin, on a
 write-data input of record macro 1, whose timing view is typical-only; the
-two scan outputs and the half-load power above are open.
+unknown scan outputs after reset and the half-load power above are open.
 
 Full-load power with the workload's activity is 66.6 mW at the typical
 corner, of which 36.9 mW are the macros (sign-off, power; an estimate, as the
