@@ -51,14 +51,14 @@ ORFS       = $(PIN) $(MAKE) -f $(FLOW_HOME)/Makefile \
 STAMPS            = $(FLOW_DIR)/stamps
 STAMP_synth       = $(RTL) $(SDC_FUNC) tools/synth.tcl tools/tools.mk
 STAMP_constraints = $(SDC_FUNC)
-STAMP_outline     = flow/die_size.tcl
-STAMP_floorplan   = flow/config.mk flow/floorplan.tcl flow/scan.tcl
+STAMP_floorplan   = flow/config.mk flow/parasitics.tcl flow/floorplan.tcl flow/scan.tcl
 STAMP_pdn         = flow/pdn.tcl flow/pdn_pads.tcl
 STAMP_place       = flow/scan.tcl
 STAMP_cts         = flow/cts.tcl flow/post_cts.tcl $(SDC_FUNC)
 STAMP_route       = flow/global_route.tcl
+STAMP_eco         = flow/eco.tcl
 STAMP_final       = flow/final_rc.tcl
-LAYOUT_STAMPS     = $(foreach step,floorplan pdn place cts route final,$(STAMPS)/$(step).sha256)
+LAYOUT_STAMPS     = $(foreach step,floorplan pdn place cts route eco final,$(STAMPS)/$(step).sha256)
 
 define replace_if_changed
 	if cmp -s $(1) $(2); then rm $(1); else mv $(1) $(2); fi
@@ -99,13 +99,7 @@ $(RESULTS)/1_2_yosys.sdc: $(STAMPS)/constraints.sha256
 # Layout
 # ----------------------------------------------------------------------------
 
-$(FLOW_DIR)/die.mk: $(NETLIST) $(STAMPS)/outline.sha256
-	mkdir -p $(FLOW_DIR)
-	DIE_LEFS="$(CELL_LEFS)" DIE_NETLIST=$(NETLIST) DIE_TOP=$(TOP) DIE_OUT=$@.new \
-	$(LAYOUT) flow/die_size.tcl > $(FLOW_DIR)/die.log 2>&1
-	$(call replace_if_changed,$@.new,$@)
-
-LAYOUT_INPUTS = $(RESULTS)/1_2_yosys.v $(RESULTS)/1_2_yosys.sdc $(FLOW_DIR)/die.mk $(LAYOUT_STAMPS)
+LAYOUT_INPUTS = $(RESULTS)/1_2_yosys.v $(RESULTS)/1_2_yosys.sdc $(LAYOUT_STAMPS)
 
 floorplan: $(LAYOUT_INPUTS)
 	$(ORFS) floorplan
@@ -122,20 +116,41 @@ route: $(LAYOUT_INPUTS)
 final: $(LAYOUT_INPUTS)
 	$(ORFS) finish
 
-# Each corner's Liberty view and parasitics come from a session of its own:
-# with both corners loaded, the fast view takes the slow clock-to-output.
-VIEW_SETTINGS = VIEWS_TOP=$(TOP) VIEWS_DIR=$(VIEWS) VIEWS_ODB=$(RESULTS)/6_final.odb VIEWS_SDC=$(SDC_FUNC) \
-                VIEWS_RULES=$(PLATFORM)/rcx_patterns.rules
+# ----------------------------------------------------------------------------
+# Hand-off views
+# ----------------------------------------------------------------------------
 
-views: final
-	mkdir -p $(VIEWS)
-	$(VIEW_SETTINGS) VIEWS_CORNER=slow VIEWS_LIBS="$(SLOW_LIBS) $(MACRO_LIBS)" \
-	$(PIN) $(LAYOUT) flow/views.tcl > $(VIEWS)/slow.log 2>&1
-	$(VIEW_SETTINGS) VIEWS_CORNER=fast VIEWS_LIBS="$(FAST_LIBS) $(MACRO_LIBS)" \
-	$(PIN) $(LAYOUT) flow/views.tcl > $(VIEWS)/fast.log 2>&1
-	cp $(RESULTS)/6_final.gds $(VIEWS)/$(TOP).gds
-	cp $(RESULTS)/6_final.v   $(VIEWS)/$(TOP).v
-	cp $(RESULTS)/6_final.sdc $(VIEWS)/$(TOP).sdc
+# The views come from the flow's routed database, or from the results folder
+# that VIEWS_RESULTS names, which then is taken as it stands.
+VIEWS_RESULTS ?= $(RESULTS)
+VIEWS_LOGS     = $(VIEWS)/logs
+VIEWS_PYTHON  ?= $(or $(PYTHON_EXE),python3)
+VIEWS_RUN      = VIEWS_TOP=$(TOP) VIEWS_DIR=$(VIEWS) VIEWS_ODB=$(VIEWS_RESULTS)/6_final.odb \
+                 VIEWS_RULES=$(PLATFORM)/rcx_patterns.rules
+
+# Every model is written in a session of its own. With both corners loaded,
+# the fast model took the slow clock-to-output.
+define views_model
+	$(VIEWS_RUN) VIEWS_CORNER=$(1) VIEWS_MODE=$(2) VIEWS_SDC=$(3) VIEWS_EXTRACT=$(4) VIEWS_ABSTRACT=$(5) \
+	VIEWS_LIBS="$(if $(filter slow,$(1)),$(SLOW_LIBS),$(FAST_LIBS)) $(MACRO_LIBS)" \
+	$(PIN) $(LAYOUT) flow/views.tcl > $(VIEWS_LOGS)/$(2)_$(1).log 2>&1 \
+	  || { tail -20 $(VIEWS_LOGS)/$(2)_$(1).log; exit 1; }
+endef
+
+views: $(if $(filter $(RESULTS),$(VIEWS_RESULTS)),final)
+	rm -rf $(VIEWS)
+	mkdir -p $(VIEWS_LOGS)
+	$(call views_model,slow,func,$(SDC_FUNC),1,1)
+	$(call views_model,slow,shift,$(SDC_SHIFT),0,0)
+	$(call views_model,fast,func,$(SDC_FUNC),1,0)
+	$(call views_model,fast,shift,$(SDC_SHIFT),0,0)
+	cp $(VIEWS_RESULTS)/6_final.gds $(VIEWS)/$(TOP).gds
+	cp $(VIEWS_RESULTS)/6_final.v   $(VIEWS)/$(TOP).v
+	cp $(SDC_FUNC)  $(VIEWS)/$(TOP)_func.sdc
+	cp $(SDC_SHIFT) $(VIEWS)/$(TOP)_shift.sdc
+	$(PIN) $(VIEWS_PYTHON) scripts/check_views.py --views $(VIEWS) --top $(TOP) --lefs $(CELL_LEFS) \
+	  --slow-libs $(SLOW_LIBS) $(MACRO_LIBS) --fast-libs $(FAST_LIBS) $(MACRO_LIBS) \
+	  --timer "openroad -exit -no_init" --jobs $(THREADS) --out $(VIEWS_LOGS)/check
 
 clean-flow:
 	rm -rf $(FLOW_DIR)/results $(FLOW_DIR)/logs $(FLOW_DIR)/reports $(FLOW_DIR)/objects

@@ -6,6 +6,7 @@
 # Clocks
 # ----------------------------------------------------------------------------
 
+# The tester drives both clocks from one edge at 200 MHz.
 create_clock -name core_clk -period 5000 [get_ports core_clk]
 create_clock -name fab_clk  -period 5000 [get_ports fab_clk]
 
@@ -103,10 +104,25 @@ set_output_delay {*}$fab_outside  -min 0    $ahb_outputs
 set_max_delay 889 -ignore_clock_latency -from [get_ports {core_rst_n fab_rst_n}]
 set_false_path -hold -from [get_ports {core_rst_n fab_rst_n}]
 
-# The tester drives the two shift clocks from separate pins with no fixed
-# phase, and chain 7 crosses between them through a lockup latch, so the
-# paths between the clocks are bounded by one core period without hold.
-set_max_delay 889 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks fab_clk]
-set_max_delay 889 -ignore_clock_latency -from [get_clocks fab_clk] -to [get_clocks core_clk]
-set_false_path -hold -from [get_clocks core_clk] -to [get_clocks fab_clk]
-set_false_path -hold -from [get_clocks fab_clk] -to [get_clocks core_clk]
+# Both shift clocks come from one tester edge, so the paths between them are
+# timed. Chain 7 crosses from the fabric flops into the core flops through a
+# lockup latch, which is open while the fabric clock is low and gives that
+# crossing half a period of hold. The functional crossings end on the data
+# pins of synchronizers and of handshake registers, which take their scan
+# input while the chains shift; these keep the bound of the functional mode.
+set core_data_pins   {}
+set fabric_data_pins {}
+foreach pin [all_registers -clock core_clk -edge_triggered -data_pins] {
+  if {[get_property $pin lib_pin_name] eq "D"} {
+    lappend core_data_pins $pin
+  }
+}
+foreach pin [all_registers -clock fab_clk -edge_triggered -data_pins] {
+  if {[get_property $pin lib_pin_name] eq "D"} {
+    lappend fabric_data_pins $pin
+  }
+}
+set_max_delay 889 -ignore_clock_latency -from [get_clocks core_clk] -to $fabric_data_pins
+set_max_delay 889 -ignore_clock_latency -from [get_clocks fab_clk] -to $core_data_pins
+set_false_path -hold -from [get_clocks core_clk] -to $fabric_data_pins
+set_false_path -hold -from [get_clocks fab_clk] -to $core_data_pins

@@ -145,7 +145,7 @@ run that covers it. Testbench runs are named by their ``+test`` argument.
      - Serious
      - No fix in the block. The interface requires both resets together and
        a header as the first beat after them.
-     - Interface description, section 6
+     - Interface description, section 7
    * - R-4
      - The AHB-Lite slave can accept a transfer while it is still in reset.
      - Serious

@@ -6,73 +6,373 @@
 Arlberg-ICU integration notes
 ================================
 
-1. Hand-off
-===========
+1. Block
+========
 
-The block is delivered as one hard macro, ``arlberg_icu``, with the views
-below. ``make views`` builds them from a clean checkout into
-``build/views``.
+Arlberg-ICU is delivered as one hard macro, ``arlberg_icu``, of
+215.082 x 153.630 um with nine SRAM macros inside. The chip places eight
+copies, one in each geometry front end. Each copy takes its instance stream
+from the fetch unit on its west edge, its Hi-Z load from the depth-summary
+block on its north edge and sends survivors to attribute fetch on its east
+edge. AHB-Lite, scan, test pins, clocks and resets enter on the south edge.
 
-============================  ================================================
-View                          Content
-============================  ================================================
-``arlberg_icu.gds``           Layout with the nine SRAM macros merged
-``arlberg_icu.lef``           Abstract with pins, obstructions and the open
-                              M7 bands
-``arlberg_icu_slow.lib``      Timing model at SS, 0.63 V, 100 C
-``arlberg_icu_fast.lib``      Timing model at FF, for hold
-``arlberg_icu.v``             Routed netlist
-``arlberg_icu.spef``          Extracted parasitics
-``arlberg_icu.sdc``           Functional constraints as used at sign-off
-============================  ================================================
-
-Each timing model is written in a session with its own corner alone, from
-constraints without the driving-cell lines, so the fast model carries the
-fast clock-to-output.
+Figures marked (R) in this document come from the routed layout of run
+``final_4`` and its whole sign-off, run ``signoff_3`` in the runs table, and
+will change with the release layout. The other figures are set by the
+specification or the constraints.
 
 2. Clocks and resets
 ====================
 
-``core_clk`` runs at 1.125 GHz and ``fab_clk`` at 500 MHz, asynchronous to
-each other. Both enter on the south edge. In ``shift`` mode both run at
-200 MHz. The resets are active low and asserted asynchronously, and each
-must be held low for at least 8 ns with both clocks running. The fetch unit
-must be reset together with the block, and its first beat after the reset is
-a header (interface description, section 6). The AHB-Lite master must be
-reset with the fabric reset, and the interconnect must include ``hreadyout``
-in ``hready`` from reset onwards.
+2.1 Clocks
+----------
 
-3. Timing at the boundary
-=========================
+The two clocks are asynchronous to each other in functional mode. Every
+crossing between them ends in a two-flop synchronizer or carries data held
+under a handshake.
 
-The port budgets of the specification, section 9.7, count from the mean
-clock arrival at the port registers. The fetch unit abuts the west edge, so
-the instance stream has 356 ps outside. The depth-summary block is across
-the front end, so the Hi-Z load has 489 ps outside. Attribute fetch has
-400 ps outside on the survivor port. The minimum input and output delay is
-0 on every port.
+The table gives the clocks and their latency from the clock pin to the
+registers, as the timing models state it.
+
+==========  ==========  ===================  ===================  ===============
+Clock       Period      Insertion, slow (R)  Insertion, fast (R)  Mode
+==========  ==========  ===================  ===================  ===============
+core_clk    889 ps      301 to 394 ps        167 to 211 ps        func
+fab_clk     2.0 ns      98 to 123 ps         55 to 63 ps          func
+core_clk    5.0 ns      as in func           as in func           shift
+fab_clk     5.0 ns      as in func           as in func           shift
+==========  ==========  ===================  ===================  ===============
+
+In ``shift`` mode the tester drives ``core_clk`` and ``fab_clk`` from one
+edge at 200 MHz, so the two clocks are synchronous there. The top level must
+bring both clock pins from that one tester source.
+
+2.2 Resets
+----------
+
+``core_rst_n`` and ``fab_rst_n`` are active low, asserted asynchronously and
+released inside the block by a two-flop synchronizer in their own domain.
+Each must be held low for at least 8 ns with both clocks running, which is
+four ``fab_clk`` cycles and nine ``core_clk`` cycles, so that both sides of
+every crossing see it. In ``shift`` mode ``test_mode`` holds the synchronized
+resets inactive.
+
+The top level must observe these rules:
+
+- The fetch unit and the block are reset together. The first beat on
+  ``in_data`` after the reset is a header, because nothing in the stream
+  marks a header and a reset of one side alone loses the framing.
+- The AHB-Lite master is reset with ``fab_rst_n``.
+- The interconnect includes ``hreadyout`` in the ``hready`` that it sends to
+  the block and to the master from reset on. ``hreadyout`` is low during the
+  fabric reset and until the slave can take a transfer.
+- The depth-summary block restarts its load after a core reset. A load cut
+  by a reset leaves the pyramid-valid flag clear until a whole load ends.
+
+3. Port timing
+==============
+
+3.1 Budgets
+-----------
+
+The constraints give every interface a share of the clock period outside the
+block. Input and output delays count from the mean clock arrival at the port
+registers, and the minimum delay is 0 on every port.
+
+The table lists the budgets.
+
+==================  ==========  ===========  ============
+Interface           Clock       Input delay  Output delay
+==================  ==========  ===========  ============
+Instance stream     core_clk    356 ps       356 ps
+Hi-Z load           core_clk    489 ps       489 ps
+Survivor port       core_clk    400 ps       400 ps
+AHB-Lite            fab_clk     1.0 ns       1.0 ns
+Scan, func mode     both        444 ps       444 ps
+Scan, shift mode    both        1.0 ns       1.0 ns
+==================  ==========  ===========  ============
+
+The resets are bounded by one core period without a hold check, and the
+models give them a recovery time to each clock. ``scan_en`` and
+``test_mode`` are held by case analysis in both modes, so no model times
+them. The 22 AHB-Lite inputs that the slave does not read (``haddr[1:0]``,
+``htrans[0]``, ``hsize`` and ``hwdata[31:16]``) have no arc either.
+
+3.2 Timing at the pins
+----------------------
+
+The next table gives, for each interface, the worst figures of the timing
+models at a 20 ps slew and a 4 fF load (R). They count from the clock edge at
+the block's clock pin, as a top level that reads the models sees them. For an
+input, the time left outside is the period less 27 ps of uncertainty and the
+setup time at the pin. For an output, it is the period less the uncertainty
+and the latest clock-to-output. The hold column is the time for which an
+input must stay after the edge, and the earliest column the earliest change
+of an output.
+
+==================  ====  ======  =========  ==========  ==========  =========  ==========  ==========
+Interface           Dir   Clock   Slow:      Slow:       Slow: hold  Fast:      Fast:       Fast: hold
+                                  setup or   left        or          setup or   left        or
+                                  latest     outside     earliest    latest     outside     earliest
+==================  ====  ======  =========  ==========  ==========  =========  ==========  ==========
+Instance stream     in    core    73         789         220         34         828         132
+Instance stream     out   core    626        236         579         343        519         325
+Hi-Z load           in    core    -9         871         230         -30        892         133
+Hi-Z load           out   core    527        335         439         296        566         250
+Survivor port       in    core    10         852         198         -11        873         124
+Survivor port       out   core    526        336         438         283        579         242
+AHB-Lite            in    fab     278        1,695       64          127        1,846       39
+AHB-Lite            out   fab     366        1,607       240         188        1,785       128
+Scan (func)         in    core    -85        947         272         -64        926         147
+Scan (func)         out   core    576        286         441         306        556         241
+Scan 7 (func)       in    fab     11         1,962       51          7          1,966       27
+==================  ====  ======  =========  ==========  ==========  =========  ==========  ==========
+
+All figures are in ps. The input hold times lie below the block's own
+smallest insertion delay at each corner (301 ps slow, 167 ps fast), so a
+neighbour whose registers are clocked with the block's registers meets hold
+with that difference plus its own clock-to-output. The instance stream has
+the least, 35 ps at the fast corner.
+
+3.3 Skew between port registers
+-------------------------------
+
+The port budgets hold only if the port registers are clocked together. The
+table gives the largest distance of a port register's clock arrival from the
+mean of its clock at each corner (R).
+
+==========  ==============  ========  ========  ========  ==========
+Clock       Port registers  SS        TT        FF        Limit
+==========  ==============  ========  ========  ========  ==========
+core_clk    379             17.6 ps   13.6 ps   12.6 ps   44.5 ps
+fab_clk     66              0.4 ps    0.5 ps    0.6 ps    100 ps
+==========  ==============  ========  ========  ========  ==========
+
+The mean arrivals are 345.6 ps (SS), 245.6 ps (TT) and 189.4 ps (FF) for
+``core_clk``, and 138.5, 96.1 and 72.4 ps for ``fab_clk``.
+
+3.4 Hold margin and typical-only macro views
+--------------------------------------------
+
+The SRAM macros have a typical Liberty view only. Sign-off times them at
+every corner with that view and a derate of 10% (late 1.10, early 0.90). The
+worst hold path of the block runs from the input parser's beat register to
+the write data of record macro 1 and has 1.5 ps of slack at the fast corner
+(R). This margin rests on the typical-only view and is an estimate. Timing
+across the hierarchy can read hold inside a block a few picoseconds worse
+than the block alone, so the top level must time the block flat at the fast
+corner, with the routed netlist and its SPEF, before it relies on the
+models' hold figures near the record macros.
 
 4. Physical
 ===========
 
-The block uses M1 to M7 for signals and M8 and M9 for power. Its supply pins
-are M9 straps. A third of the M7 tracks, in seven vertical bands spread over
-the width, carry nothing of the block and are free for the command
-processor's buses to the raster blocks. Pins are on M4 on the west and east
+4.1 Pins
+--------
+
+Signal pins are 24 nm wide and 0.3 um deep, on M4 on the west and east
 edges and on M5 on the north and south edges.
 
-The chip carries eight copies. The block's share of the static drop limit is
-3% per rail, measured with its own supply pins as sources, so the top level
-must keep its own drop within the chip's budget less that share.
+The table gives the side of each group.
+
+========================================================  ======  =====
+Ports                                                     Side    Layer
+========================================================  ======  =====
+``in_valid``, ``in_ready``, ``in_data``                   West    M4
+``surv_valid``, ``surv_ready``, ``surv_data``             East    M4
+``hz_valid``, ``hz_ready``, ``hz_data``, ``hz_last``      North   M5
+AHB-Lite, scan, ``test_mode``, clocks, resets             South   M5
+========================================================  ======  =====
+
+4.2 Reserved M7 bands
+---------------------
+
+A third of the M7 tracks is left to the top level for the command
+processor's buses to the raster blocks. The block draws no wire, via or pin
+in seven vertical bands that run over the whole height (0 to 153.630 um).
+Each band is 10.304 um wide, holding 160 tracks of 64 nm, and the bands
+repeat every 30.72 um.
+
+The table gives the x range of each band from the block's origin.
+
+====  =================
+Band  x (um)
+====  =================
+1     10.224 to 20.528
+2     40.944 to 51.248
+3     71.664 to 81.968
+4     102.384 to 112.688
+5     133.104 to 143.408
+6     163.824 to 174.128
+7     194.544 to 204.848
+====  =================
+
+The LEF abstract obstructs M1 to M6 and M8 over the whole block less a
+spacing around each pin, and M7 over everything outside the bands, so that
+33.5% of M7 is open. The top level must route nothing of its own on M1 to
+M6 over the block.
+
+4.3 Supply pins and static drop
+-------------------------------
+
+M8 and M9 carry power only. The supply pins are the block's M9 straps, 1.6 um
+wide and running north to south from y = 1.8 um to 151.5 um. ``VSS`` straps
+start at x = 4.224 um and ``VDD`` straps at x = 15.024 um, each net
+repeating every 21.6 um, ten straps of each. The top level's M9 straps must
+land on these shapes. M9 is obstructed elsewhere over the block.
+
+The static drop limit is 3% per rail for the whole supply path. The block's
+share was measured with ideal supplies at its own M9 pins, with the
+workload's activity at the typical corner and 1.5 mW for each 256x128
+macro, 0.8 mW for each 256x64 and 0.5 mW for each 256x32. The macro power is
+stated, not modelled, so these figures are estimates.
+
+The table gives the drop for each rail (R).
+
+=====  ==============  =======  ==================================
+Rail   Drop            Share    Worst point
+=====  ==============  =======  ==================================
+VDD    12.4 mV         1.77%    Pyramid bank 2 (132.1, 130.7 um)
+VSS    14.8 mV         2.11%    Pyramid bank 2 (132.1, 130.3 um)
+=====  ==============  =======  ==================================
+
+The chip's grid drop from the bumps to these pins adds to the block's own,
+so the top level must keep its share within 3% less the block's figure, that
+is 1.23% on VDD and 0.89% on VSS for this layout. The shares are fixed
+between the levels with the release figures.
 
 5. Test
 =======
 
-Eight scan chains (``scan_in[i]`` to ``scan_out[i]``) cover every flop
-except the reset synchronizers, stitched by location and balanced in length.
-A chain that crosses from the fabric clock to the core clock does so through
-a lockup latch. In ``shift`` mode ``scan_en`` and ``test_mode`` are 1, every
-clock gate is enabled through its test input, and the synchronized resets
-are held inactive. The chains invert where the kit's scan flop has only an
-inverted output, and the scan-shift check derives the expected pattern from
-the chain order.
+Eight scan chains cover every flop except the reset synchronizers, 13,846
+flops in all (R). Each chain runs from ``scan_in[i]`` to ``scan_out[i]``.
+In ``shift`` mode ``scan_en`` and ``test_mode`` are 1, every clock gate is
+enabled through its test input and the synchronized resets are held
+inactive.
+
+The table gives the chains (R).
+
+=======  =======  ===========  ==================================
+Chain    Flops    scan_out     Clocks
+=======  =======  ===========  ==================================
+0 to 5   1,731    Inverted     core_clk
+6        1,730    True         core_clk
+7        1,730    True         fab_clk, then core_clk
+=======  =======  ===========  ==================================
+
+Chain 7 starts with the fabric-domain flops and crosses into the core domain
+through a lockup latch. Because the tester drives both clocks from one edge
+in ``shift`` mode, the crossing is timed as a synchronous path through that
+latch. The latch is open while ``fab_clk`` is low, which gives the crossing
+half a shift period of hold. The project's scan-shift check on the placed netlist of the same
+layout passed 1,795 shifts at 200 MHz through every chain with each pattern
+intact.
+
+6. Hand-off views
+=================
+
+6.1 Views
+---------
+
+``make views`` builds the views from the routed database into
+``build/views`` and then opens each of them in a fresh session of the
+timing tool, or of KLayout for the GDS. It fails when a view cannot be read
+or misses its content (ports, pin sides, supply layer, open M7 share,
+arcs, annotated nets or port delays).
+
+The table lists the views.
+
+================================  ========  =======  ============================================
+View                              Corner    Mode     Content and how it is made
+================================  ========  =======  ============================================
+``arlberg_icu.gds``               (none)    (all)    The flow's final GDS, with the cells
+                                                     merged and the SRAM macros placed
+``arlberg_icu.lef``               (none)    (all)    Abstract written from the routed database,
+                                                     with pins, M9 supply pins and obstructions
+                                                     as section 4 states
+``arlberg_icu_func_slow.lib``     SS        func     Timing model of the routed database with
+                                                     its slow SPEF
+``arlberg_icu_func_fast.lib``     FF        func     As above, fast corner
+``arlberg_icu_shift_slow.lib``    SS        shift    Timing model under the shift constraints
+``arlberg_icu_shift_fast.lib``    FF        shift    As above, fast corner
+``arlberg_icu.v``                 (none)    (all)    Routed netlist
+``arlberg_icu_slow.spef``         SS        (all)    Parasitics extracted from the routed
+                                                     database
+``arlberg_icu_fast.spef``         FF        (all)    As above
+``arlberg_icu_func.sdc``          (both)    func     Functional constraints as signed off
+``arlberg_icu_shift.sdc``         (both)    shift    Shift constraints as signed off
+================================  ========  =======  ============================================
+
+6.2 Timing models
+-----------------
+
+A model is written for each mode at each corner, because the modes hold
+``scan_en`` and ``test_mode`` at different values and clock the scan chains
+differently, and a Liberty cell carries no mode. The top level loads the
+``func`` models for functional timing and the ``shift`` models for scan
+shift. The cell is ``arlberg_icu`` in each, and the library is named after
+the file.
+
+Each model is written in a session of its own, with one corner's libraries
+loaded. With both corners loaded, a fast model would take the slow
+clock-to-output and hide hold misses at the top level. The constraints used
+for a model are those of its mode without the ``set_driving_cell`` lines, so
+that the arcs do not include a driver that the top level times itself. The
+models include the clock tree and the derates of the constraints, the 10% on
+the SRAM macros too.
+
+6.3 Parasitics
+--------------
+
+The kit has one set of extraction rules, so the wires have the same
+resistance and capacitance at both corners. Each SPEF comes from its own
+extraction, which the models of that corner read. The two files differ only
+in the order in which the extraction splits a few coupling capacitances,
+not in the corner. A corner shows in the cells' Liberty, not in the SPEF.
+
+6.4 What the views leave out
+----------------------------
+
+- The kit has no layout for its SRAM macros, so the GDS places the three
+  macro cells as references with no shapes. The top level's merge must
+  supply them.
+- The LEF abstract carries no antenna data and no shapes below the
+  obstructions.
+- The models leave out timing exceptions with ``-through`` or ``-to``, so
+  they may be tighter than the block. They have no arcs for ``scan_en``,
+  ``test_mode`` and the unread AHB-Lite inputs, and no power data.
+- The SPEF carries no wire for the 102 cell outputs without a load.
+- The SDC files call the sign-off tool's procedure ``at_mean_arrival`` and
+  need it on the path. They time the block alone, with the interfaces'
+  driver and load.
+
+7. Power
+========
+
+The power figures are measured on the routed netlist with the activity of
+the testbench's workload, half-load and idle runs. The release run fills
+the table below, and until then every entry is a placeholder.
+
+The table gives the block's power.
+
+================  ====================  =====================  =========  ==========
+Load              Standard cells        Macros (share)         Corner     Run
+================  ====================  =====================  =========  ==========
+Full              [release] mW          [release] mW ([r] %)   [release]  [release]
+Half              [release] mW          [release] mW ([r] %)   [release]  [release]
+Idle              [release] mW          [release] mW ([r] %)   [release]  [release]
+================  ====================  =====================  =========  ==========
+
+The limits are a standard-cell power at half load of at most 60% of full
+load, and at idle of at most 15%.
+
+The chip's front ends hold eight blocks. The table gives their power at full
+load, eight times the block's figure.
+
+===============================  ====================
+Item                             Eight blocks
+===============================  ====================
+Standard cells                   [release] mW
+Macros                           [release] mW
+Total                            [release] mW
+===============================  ====================

@@ -174,7 +174,22 @@ Settings registers       Kept                          Reset values
 AHB-Lite slave           SN reads end with ERROR       ``hreadyout`` low
 =======================  ============================  ========================
 
-6. Integration rules
+6. Scan
+=======
+
+The block has eight scan chains, each from ``scan_in[i]`` to ``scan_out[i]``.
+Shift runs with ``scan_en`` and ``test_mode`` at 1 and both clocks driven
+from one tester edge at 200 MHz. The tester applies ``scan_in`` after the
+falling edge and samples ``scan_out`` before the next rising edge. Each
+flop's scan output is its inverted state, so a chain of odd length returns
+``scan_in`` inverted. ``scan_out`` is 0 whenever ``scan_en`` is 0.
+
+Chain 7 begins with the fabric-domain flops and continues into core flops
+through a lockup latch. Both clocks must therefore run in phase during
+shift. A tester that drives them from separate, unrelated edges breaks that
+chain.
+
+7. Integration rules
 ====================
 
 The fetch unit and the block must be reset together, and the first beat

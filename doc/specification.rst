@@ -482,10 +482,23 @@ synchronizer and one more for the logic behind it, and one cycle is allowed
 for the asynchronous input's sampling, so the minimum length is four
 ``fab_clk`` cycles, 8 ns. The same 8 ns holds nine ``core_clk`` cycles.
 
-In ``shift`` mode both clocks run at 200 MHz, ``scan_en`` and ``test_mode``
-are 1, every clock gate is enabled through its test input and the
-synchronized resets are held inactive. Eight chains cover every flop except
-the reset synchronizers.
+In ``shift`` mode the tester drives ``core_clk`` and ``fab_clk`` from one
+edge at 200 MHz, so the two clocks are in phase and the paths between them
+are timed. ``scan_en`` and ``test_mode`` are 1, every clock gate is enabled
+through its test input and the synchronized resets are held inactive. Eight
+chains cover every flop except the reset synchronizers. Chain 7 starts with
+the fabric flops and goes on into core flops through a lockup latch, which is
+transparent while ``fab_clk`` is low. The core flop behind it therefore takes
+the fabric flop's data half a period after its launch, which gives that
+crossing 2.5 ns of hold against the skew between the two trees. The
+functional crossings end on data inputs that are unused while the chains
+shift, so they keep the functional mode's bound of one core period.
+
+Each ``scan_out`` bit leaves through an AND with ``scan_en``. Most chains end
+on flops without a reset, whose value after reset is unknown, and a chain
+that had to end on a flop with a reset would tie the chain order to the few
+such flops near each port. The gate costs one cell per chain, holds every
+``scan_out`` bit low outside shift, and adds no flop to the shift path.
 
 9.6 Size and lane count
 -----------------------
@@ -559,10 +572,25 @@ later RTL change needs a reason from a report, a review or a failing test.
 10.1 Outline
 ------------
 
-The outline is sized from the synthesized netlist by the flow's own outline
-script, at 52% utilization of cells and macros and a 1.4:1 core. At three
-lanes the cells take 9,064 um2 and the nine macros 7,022 um2, so the core is
-208.3 x 148.8 um and the die 214.3 x 153.1 um.
+The outline was derived once, from the netlist synthesized at RTL freeze,
+and is fixed in the flow's settings since then, so that a later netlist
+change cannot move the die. The core holds the cells and macros at 52%
+utilization and is 1.4 times as wide as tall, in whole rows and sites. The
+margins of 8 rows and 56 sites give the die the same ratio.
+
+The derivation is given in the following table.
+
+==========================  ====================  =====================
+Item                        Value                 Derivation
+==========================  ====================  =====================
+Cell area                   9,150.1 um2           freeze synthesis
+Macro area                  7,022.4 um2           nine fakerams
+Core area needed            31,101 um2            (cells + macros) / 0.52
+Core height                 149.310 um            553 rows of 0.27 um
+Core width                  209.034 um            3,871 sites of 0.054 um
+Die                         215.082 x 153.630 um  core + 2 x (3.024, 2.160)
+Die area                    33,043 um2            limit 33,100 um2
+==========================  ====================  =====================
 
 10.2 Macros and regions
 -----------------------

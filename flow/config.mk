@@ -15,6 +15,9 @@ include $(PROJECT_DIR)/tools/tools.mk
 export DESIGN_NAME     = arlberg_icu
 export DESIGN_NICKNAME = arlberg_icu
 export PLATFORM        = asap7
+
+# Every stage estimates wires from the extraction rules, as sign-off extracts
+export LAYER_PARASITICS_FILE = $(PROJECT_DIR)/flow/parasitics.tcl
 export FLOW_VARIANT    = base
 export WORK_HOME       = $(ICU_BUILD)/flow
 export OPENROAD_EXE    = $(LAYOUT_EXE)
@@ -54,8 +57,11 @@ export ICU_SDC             = $(PROJECT_DIR)/constraints/func.sdc
 # Floorplan
 # ----------------------------------------------------------------------------
 
-# DIE_AREA and CORE_AREA, from flow/die_size.tcl on the synthesized netlist
--include $(ICU_BUILD)/flow/die.mk
+# Outline fixed at RTL freeze (specification, section on the floorplan): a
+# 1.4:1 core that held the freeze's cells and macros at 52%, with margins of
+# 8 rows and 56 sites. A later netlist never moves the die.
+export DIE_AREA        = 0 0 215.082 153.630
+export CORE_AREA       = 3.024 2.160 212.058 151.470
 
 export FOOTPRINT_TCL       = $(PROJECT_DIR)/flow/floorplan.tcl
 export POST_FLOORPLAN_TCL  = $(PROJECT_DIR)/flow/scan.tcl
@@ -92,6 +98,9 @@ export SETUP_SLACK_MARGIN     = 0
 # ----------------------------------------------------------------------------
 
 export PRE_GLOBAL_ROUTE_TCL   = $(PROJECT_DIR)/flow/global_route.tcl
+
+# ECO stage on the routed database, ahead of the fill cells
+export PRE_FILLCELL_TCL       = $(PROJECT_DIR)/flow/eco.tcl
 export PRE_FINAL_REPORT_TCL   = $(PROJECT_DIR)/flow/final_rc.tcl
 
 # Stage databases also depend on the content of the project's hooks and
@@ -99,9 +108,10 @@ export PRE_FINAL_REPORT_TCL   = $(PROJECT_DIR)/flow/final_rc.tcl
 # from the first stage whose inputs changed.
 STAMPS        = $(ICU_BUILD)/flow/stamps
 STAGE_RESULTS = $(WORK_HOME)/results/$(PLATFORM)/$(DESIGN_NICKNAME)/$(FLOW_VARIANT)
-$(STAGE_RESULTS)/2_1_floorplan.odb:     $(wildcard $(STAMPS)/floorplan.sha256) $(ICU_BUILD)/flow/die.mk
+$(STAGE_RESULTS)/2_1_floorplan.odb:     $(wildcard $(STAMPS)/floorplan.sha256)
 $(STAGE_RESULTS)/2_4_floorplan_pdn.odb: $(wildcard $(STAMPS)/pdn.sha256)
 $(STAGE_RESULTS)/3_3_place_gp.odb:      $(wildcard $(STAMPS)/place.sha256)
 $(STAGE_RESULTS)/4_1_cts.odb:           $(wildcard $(STAMPS)/cts.sha256)
 $(STAGE_RESULTS)/5_1_grt.odb:           $(wildcard $(STAMPS)/route.sha256)
+$(STAGE_RESULTS)/5_3_fillcell.odb:      $(wildcard $(STAMPS)/eco.sha256)
 $(STAGE_RESULTS)/6_1_fill.odb:          $(wildcard $(STAMPS)/final.sha256)

@@ -4,10 +4,6 @@
 
 set block [ord::get_db_block]
 
-# The platform estimates clock wires at 51 ohm/um. The clock nets are routed
-# on M4 and above, and M5 (19 ohm/um) is the better estimate.
-set_wire_rc -clock -layer M5
-
 # The SRAM clock pins leave the tree while it is built, so that they do not
 # form a tree of their own with a different latency. post_cts.tcl hangs
 # them on the register tree.

@@ -91,6 +91,7 @@ puts "SRAM clock pins on the register tree: $count"
 
 set ::clock_tree_built 1
 source $::env(ICU_SDC)
+source $::env(LAYER_PARASITICS_FILE)
 
 # The repairs see the scan and test nets too. With scan_en and test_mode
 # held by case analysis, the test enables of the lanes' clock gates kept

@@ -17,7 +17,7 @@ if {[info exists ::env(REPORT_AFTER_TREE)]} {
   set ::clock_tree_built 1
 }
 read_sdc $::env(REPORT_SDC)
-source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
+source [file join [file dirname [info script]] parasitics.tcl]
 estimate_parasitics -placement
 
 # ----------------------------------------------------------------------------

@@ -233,21 +233,26 @@ if {![llength [scan_flops]]} {
       set previous_flop $flop
     }
 
-    # The output port is driven through a buffer of its own
+    # The output port is driven through an AND with scan_en. Most chains
+    # end on flops without a reset, so the gate holds scan_out low outside
+    # shift and the port is known from reset on.
     set out_net [port_net "scan_out\[$chain\]"]
     set driver [driver_of $out_net]
-    if {$driver ne "" && [string match BUF* [[[$driver getInst] getMaster] getName]]} {
-      set buffer [$driver getInst]
-      [$buffer findITerm A] disconnect
-    } else {
-      if {$driver ne ""} {
-        $driver disconnect
+    if {$driver ne ""} {
+      set old_driver [$driver getInst]
+      $driver disconnect
+      if {[string match BUF* [[$old_driver getMaster] getName]] || [string match TIE* [[$old_driver getMaster] getName]]} {
+        foreach iterm [$old_driver getITerms] {
+          $iterm disconnect
+        }
+        odb::dbInst_destroy $old_driver
       }
-      lassign [centre $previous_flop] x y
-      set buffer [add_cell BUFx2_ASAP7_75t_R scan_out_buffer_$chain $x $y]
-      [$buffer findITerm Y] connect $out_net
     }
-    [$buffer findITerm A] connect $net
+    lassign [centre $previous_flop] x y
+    set gate [add_cell AND2x2_ASAP7_75t_R scan_out_gate_$chain $x $y]
+    [$gate findITerm A] connect $net
+    [$gate findITerm B] connect [port_net $scan_port]
+    [$gate findITerm Y] connect $out_net
     puts "Scan chain $chain: [llength [lindex $chains $chain]] cells"
   }
 

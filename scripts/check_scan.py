@@ -19,8 +19,18 @@ def fail(message):
     sys.exit(1)
 
 
+def from_scan_enable(design, net):
+    """Whether a net carries the scan_en port, through buffers only."""
+    while net != "scan_en":
+        driver = design.drivers.get(net)
+        if driver is None or not is_buffer(design.cells[driver[0]]):
+            return False
+        net = design.pins[driver[0]]["A"]
+    return True
+
+
 def next_stage(design, net):
-    """Scan inputs, lockup latches and ports reached from a net through buffers and inverters."""
+    """Scan inputs, lockup latches and ports reached from a net through buffers, inverters and the output gates."""
     found = []
     frontier = [(net, 0)]
     seen = set()
@@ -41,6 +51,10 @@ def next_stage(design, net):
                 frontier.append((design.pins[name]["Y"], inverted))
             elif pin == "A" and is_inverter(cell):
                 frontier.append((design.pins[name]["Y"], inverted ^ 1))
+            elif pin in ("A", "B") and cell.startswith("AND2") and \
+                    from_scan_enable(design, design.pins[name]["B" if pin == "A" else "A"]):
+                # The output gate, which passes the chain while scan_en is high
+                frontier.append((design.pins[name]["Y"], inverted))
     return found
 
 

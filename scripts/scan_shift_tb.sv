@@ -58,7 +58,7 @@ module scan_shift_tb;
     .test_mode  (1'b1)
   );
 
-  // Both shift clocks at 200 MHz, in phase
+  // Both shift clocks from one tester edge at 200 MHz
   initial begin
     core_clk = 1'b0;
     fab_clk  = 1'b0;

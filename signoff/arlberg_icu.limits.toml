@@ -91,3 +91,10 @@ max = 32.4
 [[goal]]
 figure = "bench_bypass_latency_cycles"
 max = 7
+
+# Outline, fixed at RTL freeze: a 1.4:1 die that holds the cells and macros
+# at 52% starting utilization (33,043 um2 at the freeze's synthesis)
+
+[[goal]]
+figure = "die_area_um2"
+max = 33100
