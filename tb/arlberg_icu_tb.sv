@@ -39,6 +39,8 @@ module arlberg_icu_tb;
   localparam int  SWEEP_STEPS        = 24;
   localparam int  FULL_BUFFER_BEATS  = 3*256;
   localparam int  STALL_CONFIRM      = 200;
+  localparam int  BYPASS_ROUNDS      = 18;
+  localparam real BYPASS_WINDOW_NS   = 2000.0;
 
   // Cycles per instance times LANES, 32 at the full rate and 64 at the
   // half-rate run's offered rate, with 1.25% for the draw boundaries in the
@@ -1291,6 +1293,11 @@ module arlberg_icu_tb;
       report_error($sformatf("%s: load did not end with beat 511", where));
   endtask
 
+  task automatic send_draw(int draw, string where);
+    queue_draw(draw, CHECK_DEFAULT);
+    wait_drain(where);
+  endtask
+
   task automatic send_segment(int segment, int mode, string where);
     new_settings_seen = 0;
     queue_segment(segment, mode);
@@ -1521,6 +1528,59 @@ module arlberg_icu_tb;
   // Bypass latency and small draws
   // ==========================================================================
 
+  // Bypass draws back to back, with no other draw in flight. The window
+  // runs from the first end beat to the transfer of the last header, so the
+  // input offers bypass headers throughout.
+  task automatic bypass_stream();
+    int  draws[$];
+    real start_ns;
+    real end_ns;
+    for (int draw = 0; draw < int'(size_memory[0]); draw++)
+      if (draw_bypass(draw))
+        draws.push_back(draw);
+    for (int round = 0; round < BYPASS_ROUNDS; round++)
+      foreach (draws[i])
+        queue_draw(draws[i], CHECK_DEFAULT);
+    wait_ends(1);
+    start_ns = $realtime;
+    while (send_queue.size() > 0 || input_draw >= 0)
+      @(posedge core_clk);
+    end_ns = $realtime;
+    wait_drain("bypass stream");
+    $display("bypass stream: %0d draws, window of %0.3f ns", BYPASS_ROUNDS * draws.size(), end_ns - start_ns);
+    $display("FIGURE bypass_start_ns %0.3f", start_ns);
+    $display("FIGURE bypass_end_ns %0.3f", end_ns);
+    if (end_ns - start_ns < BYPASS_WINDOW_NS)
+      report_error($sformatf("bypass stream window of %0.3f ns, shorter than %0.3f ns", end_ns - start_ns,
+                             BYPASS_WINDOW_NS));
+  endtask
+
+  // Each bypass draw starts at every lane of the two survivor staging words.
+  // Draws with one survivor move the write pointer, which counts every ID
+  // sent since the core reset, one lane at a time.
+  task automatic bypass_alignments();
+    int single;
+    int draws[$];
+    single = -1;
+    for (int draw = 0; draw < int'(size_memory[0]); draw++) begin
+      if (draw_bypass(draw))
+        draws.push_back(draw);
+      else if (single < 0 && draw_count(draw) == 1 && candidate_length(draw, CHECK_A) == 2)
+        single = draw;
+    end
+    if (single < 0) begin
+      report_error("bypass set has no one-survivor draw");
+      return;
+    end
+    for (int lane = 0; lane < 8; lane++) begin
+      while (expect_survivors % 8 != lane)
+        send_draw(single, "one-survivor draw");
+      foreach (draws[i])
+        send_draw(draws[i], $sformatf("bypass draw of %0d IDs from staging lane %0d", draw_count(draws[i]),
+                                      lane));
+    end
+  endtask
+
   task automatic run_bypass();
     int    worst;
     string names [4];
@@ -1529,6 +1589,7 @@ module arlberg_icu_tb;
     real   per_draw;
     load_cases("bypass");
     load_pyramid(0, "bypass pyramid");
+    bypass_stream();
 
     // Segments 0 to 3 end in a bypass draw, after nothing, after a
     // one-instance draw, after a 256-instance draw and after a bypass draw.
@@ -1574,6 +1635,7 @@ module arlberg_icu_tb;
                draw_count(first), per_draw, per_draw / real'(draw_count(first)));
       $display("FIGURE draw_%0d_cycles_per_instance %0.3f", draw_count(first), per_draw / real'(draw_count(first)));
     end
+    bypass_alignments();
     check_counters("bypass");
   endtask
 
@@ -2267,3 +2329,4 @@ module arlberg_icu_tb;
   end
 
 endmodule
+
