@@ -277,6 +277,15 @@ check-power-routed: $(CHECKS)/final/stamp
 	@$(MAKE) --no-print-directory check-power POWER_NETLIST=$(CHECKS)/final/$(TOP).v \
 	  POWER_DEF=$(CHECKS)/final/$(TOP).def POWER_DIR=$(CHECKS)/power_routed
 
+# Power of the routed netlist by unit and group, from the activity that
+# check-power-routed recorded
+.PHONY: power-breakdown
+power-breakdown: $(CHECKS)/final/stamp
+	@$(CHECK_PIN) python3 scripts/power_breakdown.py --netlist $(CHECKS)/final/$(TOP).v \
+	  --def $(CHECKS)/final/$(TOP).def --power-dir $(CHECKS)/power_routed --windows workload half idle bypass \
+	  --timer "$(CHECK_TIMER)" --power-script scripts/report_power_units.tcl --lefs $(CELL_LEFS) \
+	  --libs $(SLOW_LIBS) $(MACRO_LIBS) --sdc $(SDC_FUNC) --out $(CHECKS)/power_breakdown
+
 check-gating: $(SNAPSHOT)/stamp
 	@python3 scripts/check_gating.py --netlist $(GATING_NETLIST) --def $(GATING_DEF) \
 	  --synthesized $(NETLIST) --lefs $(CELL_LEFS)

@@ -12,10 +12,13 @@ import subprocess
 import sys
 
 from netlist import Netlist
+from power_breakdown import attribute, clock_nets, group_of, read_instances
 
 CHECK = "power"
-RUNS = ("workload", "half", "idle")
+RUNS = ("workload", "half", "idle", "bypass")
 LIMITS = {"idle": 0.15, "half": 0.60}
+LANE_WINDOWS = ("idle", "bypass")
+LANES = ("lane 0", "lane 1", "lane 2")
 SCOPE = "power_window.bench.dut"
 ACTIVITY = re.compile(r"^\((\S+) (\(T0 \d+\) \(T1 \d+\) \(TX \d+\) \(TC \d+\))\)$")
 GROUPS = ("Sequential", "Combinational", "Clock", "Macro", "Pad", "Total")
@@ -93,7 +96,7 @@ def write_pin_activity(design, duration, activity, path):
 def simulate_runs(args, out):
     design = Netlist(args.netlist)
     windows = {}
-    for run in RUNS:
+    for run in args.runs:
         # First pass: the bench must pass on the netlist and print its window.
         code, lines = simulate(args, "arlberg_icu_tb", [f"+test={run}", f"+period_ns={args.period_ns}"],
                                out / f"{run}.log")
@@ -131,7 +134,8 @@ def simulate_runs(args, out):
 def report_power(args, out, design):
     environment = dict(os.environ, POWER_LEFS=" ".join(args.lefs), POWER_LIBS=" ".join(args.libs),
                        POWER_DEF=str(pathlib.Path(args.def_file).resolve()), POWER_SDC=args.sdc,
-                       POWER_DIR=str(out.resolve()), POWER_WINDOWS=" ".join(RUNS), POWER_SCOPE="dut")
+                       POWER_DIR=str(out.resolve()), POWER_WINDOWS=" ".join(args.runs), POWER_SCOPE="dut",
+                       POWER_INSTANCE_WINDOWS=" ".join(run for run in args.runs if run in LANE_WINDOWS))
     log = out / "power.log"
     with open(log, "w") as stream:
         result = subprocess.run(shlex.split(args.timer) + [args.power_script], stdout=stream,
@@ -157,13 +161,30 @@ def report_power(args, out, design):
             power[run]["unannotated" if connected else "open"] += 1
 
     results = {}
-    for run in RUNS:
+    for run in args.runs:
         groups = power.get(run, {})
         if set(groups) != set(GROUPS) | {"unannotated", "open"}:
             raise ValueError(f"{run}: no complete power report, see {log}")
         results[run] = (groups["Total"] - groups["Macro"] - groups["Pad"], groups["Macro"], groups["unannotated"],
                         groups["open"])
     return results
+
+
+def lane_power(design, path, clock_ports):
+    """Standard-cell power of the lanes, with their fan-in logic and clock
+    branches, as the power breakdown attributes it."""
+    clock = clock_nets(design, [port for port in clock_ports if port in design.ports])
+    units, sources = attribute(design)
+    total = 0.0
+    for name, (dynamic, leakage) in read_instances(path).items():
+        if name not in design.cells or group_of(design, name, clock) == "macro":
+            continue
+        owners = units[name]
+        if len(owners) > 1 and group_of(design, name, clock) != "clock" and len(sources.get(name, ())) == 1:
+            owners = sources[name]
+        if len(owners) == 1 and next(iter(owners)) in LANES:
+            total += dynamic + leakage
+    return total
 
 
 def main():
@@ -184,12 +205,17 @@ def main():
     parser.add_argument("--libs", nargs="+", default=[])
     parser.add_argument("--sdc")
     parser.add_argument("--corner", default="slow")
+    parser.add_argument("--runs", nargs="+", default=list(RUNS), choices=RUNS)
+    parser.add_argument("--clocks", nargs="+", default=["core_clk", "fab_clk"])
     parser.add_argument("--root", default=".")
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
 
     out = pathlib.Path(args.out)
     out.mkdir(parents=True, exist_ok=True)
+    missing = [run for run in ("workload", *LIMITS) if run not in args.runs]
+    if missing:
+        fail(f"the runs must include {', '.join(missing)}")
 
     if "simulate" in args.steps:
         cells = pathlib.Path(args.cell_models).read_text().split()
@@ -205,20 +231,25 @@ def main():
             fail(str(error))
 
     if "report" in args.steps:
-        for run in RUNS:
+        for run in args.runs:
             if not (out / f"{run}.saif").is_file():
                 fail(f"no activity for {run} in {out}")
         if not args.def_file or not pathlib.Path(args.def_file).is_file():
             fail(f"no placed DEF at {args.def_file}")
 
         try:
-            power = report_power(args, out, Netlist(args.netlist))
+            design = Netlist(args.netlist)
+            power = report_power(args, out, design)
+            lanes = {run: lane_power(design, out / f"{run}_instances.tsv", args.clocks)
+                     for run in args.runs if run in LANE_WINDOWS}
         except (OSError, ValueError) as error:
             fail(str(error))
 
         for run, (cells, macros, unannotated, open_outputs) in power.items():
             print(f"  {run:9s} standard cells {cells * 1e3:8.3f} mW   macros {macros * 1e3:8.3f} mW   "
                   f"connected pins without activity {unannotated}, open outputs {open_outputs}")
+        for run, value in lanes.items():
+            print(f"  {run:9s} lanes {value * 1e3:8.3f} mW")
         full = power["workload"][0]
         if full <= 0:
             fail("no full-load power")

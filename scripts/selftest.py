@@ -54,12 +54,12 @@ def reset_x_input(args, out):
 def power_input(args, out):
     """The idle window's activity replaced by the full-load window's."""
     good = pathlib.Path(args.power_dir)
-    if not all((good / f"{run}.saif").is_file() for run in ("workload", "half", "idle")):
+    if not all((good / f"{run}.saif").is_file() for run in ("workload", "half", "idle", "bypass")):
         subprocess.run(shlex.split(args.make) + ["check-power", "POWER_STEPS=simulate"], check=True)
     bad = out / "power"
     shutil.rmtree(bad, ignore_errors=True)
     bad.mkdir(parents=True)
-    for run in ("workload", "half"):
+    for run in ("workload", "half", "bypass"):
         shutil.copy(good / f"{run}.saif", bad / f"{run}.saif")
     shutil.copy(good / "workload.saif", bad / "idle.saif")
     return {"POWER_DIR": bad, "POWER_STEPS": "report"}, "idle activity taken from the full-load window"
