@@ -58,7 +58,10 @@ module icu_lane
   // ==========================================================================
 
   // The control registers are clocked while any of them is set, when a load
-  // arrives and in reset, so an idle lane stops this clock as well.
+  // arrives and in reset, so an idle lane stops this clock as well. Every
+  // other clock gate of the lane, and the FMA's, hangs below this one: their
+  // enables all come from control registers, which are clear while it is
+  // off, so an idle lane's whole branch of the tree stands still.
   logic active;
   logic control_clock;
 
@@ -209,12 +212,26 @@ module icu_lane
       load_context <= '0;
     end else begin
       fetch_valid  <= issue_next;
-      read_context <= (fetch_context_next & {CONTEXTS{busy_next_context & !load_request}}) | result_select_next;
+      if (issue_next | (|result_select_next))
+        read_context <= (fetch_context_next & {CONTEXTS{busy_next_context & !load_request}}) | result_select_next;
       load_context <= fetch_context_next & {CONTEXTS{load_request}};
     end
   end
 
-  always_ff @(posedge control_clock) begin
+  // In a cycle with neither a read nor a result, the read context and the
+  // fetch registers hold, so that the read multiplexer and the operand
+  // selects stay still while a lane runs below its full rate. Clearing them
+  // instead swung the 32-bit read path to zero and back between issues.
+  logic fetch_clock;
+
+  icu_clock_gate u_gate_fetch (
+    .clk_in      (control_clock),
+    .enable      (issue_next),
+    .test_enable (scan_en),
+    .clk_out     (fetch_clock)
+  );
+
+  always_ff @(posedge fetch_clock) begin
     fetch_context    <= fetch_context_next;
     term_slot        <= load_request ? load_slot : slot_next_context;
     fetch_index      <= program_index;
@@ -237,7 +254,7 @@ module icu_lane
   logic        load_last_held;
 
   icu_clock_gate u_gate_load (
-    .clk_in      (clk),
+    .clk_in      (control_clock),
     .enable      (load_request),
     .test_enable (scan_en),
     .clk_out     (load_clock)
@@ -325,7 +342,7 @@ module icu_lane
   logic [4:0]  s1_index;
 
   icu_clock_gate u_gate_operand (
-    .clk_in      (clk),
+    .clk_in      (control_clock),
     .enable      (fetch_valid),
     .test_enable (scan_en),
     .clk_out     (operand_clock)
@@ -358,14 +375,14 @@ module icu_lane
     logic        last;
 
     icu_clock_gate u_gate_counter (
-      .clk_in      (clk),
+      .clk_in      (control_clock),
       .enable      (fetch_valid & fetch_context[c]),
       .test_enable (scan_en),
       .clk_out     (counter_clock)
     );
 
     icu_clock_gate u_gate_instance (
-      .clk_in      (clk),
+      .clk_in      (control_clock),
       .enable      (load_context[c]),
       .test_enable (scan_en),
       .clk_out     (instance_clock)
@@ -463,7 +480,7 @@ module icu_lane
   logic [31:0]         second_result;
 
   icu_fma u_fma (
-    .clk           (clk),
+    .clk           (control_clock),
     .scan_en       (scan_en),
     .stage_valid   ({s4_valid, s3_valid, s2_valid, s1_valid}),
     .paired        (s1_paired),
@@ -483,21 +500,21 @@ module icu_lane
   logic [4:0] s4_index;
 
   icu_clock_gate u_gate_s2 (
-    .clk_in      (clk),
+    .clk_in      (control_clock),
     .enable      (s1_valid),
     .test_enable (scan_en),
     .clk_out     (s2_clock)
   );
 
   icu_clock_gate u_gate_s3 (
-    .clk_in      (clk),
+    .clk_in      (control_clock),
     .enable      (s2_valid),
     .test_enable (scan_en),
     .clk_out     (s3_clock)
   );
 
   icu_clock_gate u_gate_s4 (
-    .clk_in      (clk),
+    .clk_in      (control_clock),
     .enable      (s3_valid),
     .test_enable (scan_en),
     .clk_out     (s4_clock)
@@ -582,7 +599,7 @@ module icu_lane
   );
 
   icu_clock_gate u_gate_s5 (
-    .clk_in      (clk),
+    .clk_in      (control_clock),
     .enable      (s4_valid),
     .test_enable (scan_en),
     .clk_out     (s5_clock)
@@ -624,7 +641,7 @@ module icu_lane
       end
 
       icu_clock_gate u_gate_word (
-        .clk_in      (clk),
+        .clk_in      (control_clock),
         .enable      (word_enable),
         .test_enable (scan_en),
         .clk_out     (word_clock)
