@@ -220,6 +220,7 @@ TECH_LEF      = $(PLATFORM)/lef/asap7_tech_1x_201209.lef
 SCAN_NETLIST        ?= $(SNAPSHOT)/$(TOP).v
 RESET_X_RTL         ?= $(RTL)
 RESET_X_NETLIST     ?= $(SNAPSHOT)/$(TOP).v
+RESET_X_DIR         ?= $(CHECKS)/reset_x
 POWER_NETLIST       ?= $(SNAPSHOT)/$(TOP).v
 POWER_DEF           ?= $(SNAPSHOT)/$(TOP).def
 POWER_DIR           ?= $(CHECKS)/power
@@ -261,7 +262,12 @@ check-scan: $(SNAPSHOT)/stamp $(CELL_MODELS)
 check-reset-x: $(SNAPSHOT)/stamp $(CELL_MODELS)
 	@$(CHECK_PIN) python3 scripts/check_reset_x.py --rtl $(RESET_X_RTL) --rtl-models $(RTL_MODELS) \
 	  $(if $(RESET_X_NETLIST),--netlist $(RESET_X_NETLIST) --cell-models $(CELL_MODELS) --ram-models $(RAM_MODELS)) \
-	  --harness scripts/reset_x_tb.sv --simulator $(SIMULATE) --threads $(CHECK_THREADS) --out $(CHECKS)/reset_x
+	  --harness scripts/reset_x_tb.sv --simulator $(SIMULATE) --threads $(CHECK_THREADS) --out $(RESET_X_DIR)
+
+# The same on the routed netlist, with its clock tree and repairs
+.PHONY: check-reset-x-routed
+check-reset-x-routed: $(CHECKS)/final/stamp
+	@$(MAKE) --no-print-directory check-reset-x RESET_X_NETLIST=$(CHECKS)/final/$(TOP).v RESET_X_DIR=$(CHECKS)/reset_x_routed
 
 # Activity comes from the placed netlist running the bench's workload, half
 # and idle runs, and power from the slow corner with placement parasitics.
@@ -314,10 +320,32 @@ equivalence: $(SNAPSHOT)/stamp
 	  --macro-libs $(MACRO_LIBS) --netlist $(EQUIVALENCE_NETLIST) --synthesized $(NETLIST) \
 	  --threads $(CHECK_THREADS) --out $(CHECKS)/equivalence
 
+# Quiet lanes: every bench run with the quiet-lane assertions, bound into
+# the RTL, and on the routed netlist reaching the clock gates and registers
+# by their names. QUIET_GATE_RUNS picks netlist runs by label (reset2 being
+# the second reset run), all when empty.
+QUIET_RTL       ?= $(RTL)
+QUIET_NETLIST   ?= $(CHECKS)/final/$(TOP).v
+QUIET_GATE_RUNS ?=
+QUIET_CHECK      = $(CHECK_PIN) python3 scripts/check_quiet_lanes.py --design design.json \
+                   --package rtl/icu_pkg.sv --bench $(BENCH) --checker tb/icu_lane_quiet.sv \
+                   --simulator $(SIMULATE) --threads $(CHECK_THREADS)
+
+.PHONY: check-quiet-lanes check-quiet-lanes-netlist
+
+check-quiet-lanes:
+	@$(QUIET_CHECK) --rtl $(QUIET_RTL) --rtl-models $(RTL_MODELS) --out $(CHECKS)/quiet_lanes
+
+check-quiet-lanes-netlist: $(CHECKS)/final/stamp $(CELL_MODELS)
+	@$(QUIET_CHECK) --netlist $(QUIET_NETLIST) --cell-models $(CELL_MODELS) --ram-models $(RAM_MODELS) \
+	  --gate-checker tb/icu_lane_quiet_gates.sv $(if $(QUIET_GATE_RUNS),--runs $(QUIET_GATE_RUNS)) \
+	  --out $(CHECKS)/quiet_lanes_netlist
+
 # Every check runs, and the target fails if one of them did.
 checks:
 	@failed=""; \
-	for check in check-floorplan check-gating check-m7 check-scan check-reset-x equivalence check-power; do \
+	for check in check-floorplan check-gating check-m7 check-scan check-reset-x check-reset-x-routed \
+	             check-quiet-lanes check-quiet-lanes-netlist equivalence check-power check-power-routed; do \
 	  $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "checks FAIL:$$failed"; exit 1; fi; echo "checks PASS"
@@ -335,7 +363,7 @@ check-selftest: $(SNAPSHOT)/stamp $(CELL_MODELS)
 
 # Function checks, the flow through global placement with its own checks,
 # equivalence of the placed netlist, and the early sign-off on it.
-CI_STEPS = ci-function ci-flow equivalence early check-floorplan
+CI_STEPS = ci-function check-quiet-lanes ci-flow equivalence early check-floorplan
 
 .PHONY: ci-function
 ci-function:
@@ -354,4 +382,4 @@ ci:
 # and the project's own checks.
 signoff: final views picture layout-picture
 	signoff run signoff/$(TOP).toml -j $(THREADS) --out $(BUILD)/signoff/full
-	$(MAKE) --no-print-directory checks check-power-routed
+	$(MAKE) --no-print-directory checks

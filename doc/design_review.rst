@@ -152,3 +152,72 @@ run that covers it. Testbench runs are named by their ``+test`` argument.
      - ``hreadyout`` is low from the fabric reset until the slave accepts
        transfers, and the interconnect must include it in ``hready``.
      - ``test=reset``
+
+2. Review of the first full pass
+================================
+
+The routed layout of commit 5963b06 passed the whole sign-off, and its own
+checks and sign-off reports were then reviewed for the faults that sign-off
+does not catch. The table gives each finding in the same form as above.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Cover
+   * - F-1
+     - After reset, ``scan_out[5:0]`` are unknown on the placed netlist,
+       because chains 0 to 5 end on flops without a reset.
+     - Serious
+     - Each ``scan_out`` bit leaves through an AND with ``scan_en``
+       (specification, section 9.5).
+     - ``make check-reset-x`` and ``check-reset-x-routed``;
+       ``make check-scan``
+   * - F-2
+     - Standard-cell power at half load is 61.5% of full load on the routed
+       netlist, over the 60% limit. Lanes 0 and 1, at 75% of their rate,
+       swing their read path to zero between issues and keep their clock
+       branch running.
+     - Serious
+     - Lane read path held between issues, every lane gate below the
+       lane's control gate, a gate for each event counter (specification,
+       section 9.8).
+     - ``make check-power-routed`` and ``make power-breakdown``; half-load
+       power run record
+   * - F-3
+     - Hold at the fast corner is +1.5 ps at sign-off on a write-data input
+       of record macro 1, while the flow repaired to 10 ps. The flow's wire
+       estimate put 80 ps on that wire where extraction found 35, so the
+       repairs never saw the path.
+     - Serious
+     - Every stage estimates wires from the extraction rules with the
+       sign-off via resistances, SRAM inputs are repaired to 10 ps more hold
+       slack, and an ECO stage repairs the routed database on extracted
+       parasitics.
+     - Sign-off slack; SRAM inputs at least 10 ps of hold at FF
+   * - F-4
+     - ``shift`` declared the two clocks asynchronous and cut hold between
+       them, which hid the chain 7 crossing through its lockup latch.
+     - Serious
+     - Both shift clocks come from one tester edge at 200 MHz. The crossing
+       is timed through the latch, and only the functional data pins keep
+       the asynchronous bound (interface description, section 6).
+     - Sign-off slack in ``shift``; ``make check-scan``
+   * - F-5
+     - The requirement that idle lanes and bypass draws leave every lane
+       quiet had no check.
+     - Minor
+     - Assertions on every lane's operand gates and multiplier inputs, on
+       the RTL in every testbench run and on the netlist where the names
+       survive; a bypass window in the power check.
+     - ``make check-quiet-lanes``; bypass window of ``make check-power``
+   * - F-6
+     - One mutant of 30 and one of 20 survived the bench.
+     - Minor
+     - A sweep of bypass draws over every staging lane kills the control
+       mutant. The other is equivalent to the design.
+     - Sign-off mutants; closure run record

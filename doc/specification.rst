@@ -464,6 +464,15 @@ written one cycle after the same context's next operation has read its
 operands, so the program never reads the result of the operation just before
 it in a context, and the lane has no forwarding, hazard logic or stall.
 
+Every register of a lane is clocked through a clock gate. The lane's
+control gate is open while any control register is set, while a record load
+arrives and in reset. Every other gate of the lane and of its FMA hangs
+below it, so a lane without a busy context stops its whole branch of the
+clock tree. The operand registers and the multiplier inputs load only in a
+cycle with an issue, and the read context and the fetch registers hold
+between issues, so the read multiplexer stays still while a lane runs below
+its full rate. Bypass draws never reach a lane.
+
 9.5 Clocks, resets and modes
 ----------------------------
 
@@ -562,9 +571,20 @@ without a hold check.
 9.8 RTL freeze
 --------------
 
-The RTL is frozen at commit 08d1266. The whole sign-off of the routed layout
-built from it passed, with mutants and coverage of the testbench over it. A
-later RTL change needs a reason from a report, a review or a failing test.
+The RTL was frozen at commit 08d1266, whose routed layout passed the whole
+sign-off, with mutants and coverage of the testbench over it. A later RTL
+change needs a reason from a report, a review or a failing test, and the
+outline stays as derived in section 10.1.
+
+The table lists the changes since the freeze.
+
+==========  ============================================  ====================
+Commit      Change                                        Reason
+==========  ============================================  ====================
+96c48c7     Lane read path held between issues, every     Half-load power run
+            lane gate below the control gate, a gate      record, breakdown
+            for each event counter                        by unit
+==========  ============================================  ====================
 
 10. Floorplan
 =============
@@ -639,6 +659,7 @@ limit is 3% per rail, with 1.5 mW for each 256x128 macro, 0.8 mW for each
 ---------------
 
 The core clock enters at the south edge. Clock gates sit at the leaves of
-the tree, and the macro clock pins are sinks of the register tree, balanced
+the tree, except in the lanes, where each lane's gates hang below its
+control gate, and the macro clock pins are sinks of the register tree, balanced
 with the flops around them, so that hold into the macros is met by a few
 cells near their pins rather than by a separate macro tree.

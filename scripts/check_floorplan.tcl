@@ -267,9 +267,10 @@ foreach macro $macros {
   set text_of($name) $text
 }
 
-# A pair of banks that face each other across a narrow pin channel faces its
-# logic too, because the logic reaches the pins through that channel.
-set channel [ord::microns_to_dbu 10.0]
+# A pair of macros that face each other across a pin channel or the record
+# column faces its logic too, because the logic reaches the pins through
+# that gap. The widest such gap of the plan is the 24 um record column.
+set channel [ord::microns_to_dbu 24.5]
 foreach name [array names share_of] {
   set text $text_of($name)
   if {$share_of($name) > 0.5} {
@@ -302,6 +303,28 @@ result [expr {![llength $turned]}] \
 # Scan chains
 # ----------------------------------------------------------------------------
 
+# Whether a net carries the scan_en port, through buffers only
+proc from_scan_enable {net} {
+  while {$net ne "NULL"} {
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getName] eq "scan_en"} {
+        return 1
+      }
+    }
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} {
+      return 0
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+  return 0
+}
+
 proc chain_successor {net} {
   set frontier [list $net]
   set found {}
@@ -326,6 +349,13 @@ proc chain_successor {net} {
       } elseif {$pin eq "D" && [string match DLL* $master]} {
         lappend found [list latch $inst]
       } elseif {$pin eq "A" && [regexp {^(BUF|HB|INV|CKINV)} $master]} {
+        set output [[$inst findITerm Y] getNet]
+        if {$output ne "NULL"} {
+          lappend frontier $output
+        }
+      } elseif {$pin in {A B} && [string match AND2* $master] &&
+                [from_scan_enable [[$inst findITerm [expr {$pin eq "A" ? "B" : "A"}]] getNet]]} {
+        # The output gate, which passes the chain while scan_en is high
         set output [[$inst findITerm Y] getNet]
         if {$output ne "NULL"} {
           lappend frontier $output
