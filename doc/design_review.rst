@@ -183,9 +183,11 @@ does not catch. The table gives each finding in the same form as above.
        swing their read path to zero between issues and keep their clock
        branch running.
      - Serious
-     - Lane read path held between issues, every lane gate below the
-       lane's control gate, a gate for each event counter (specification,
-       section 9.8).
+     - Lane read path held between issues, a gate for each event counter,
+       and gates on the data registers of retire and replay (specification,
+       section 9.8). A lane gate above the context-word gates was tried and
+       taken out again: its branch of the tree cost more at full load than
+       it saved at half load (closure run record, section 5).
      - ``make check-power-routed`` and ``make power-breakdown``; half-load
        power run record
    * - F-3
@@ -214,7 +216,8 @@ does not catch. The table gives each finding in the same form as above.
      - Assertions on every lane's operand gates and multiplier inputs, on
        the RTL in every testbench run and on the netlist where the names
        survive; a bypass window in the power check.
-     - ``make check-quiet-lanes``; bypass window of ``make check-power``
+     - ``make check-quiet-lanes`` and ``check-quiet-lanes-netlist``;
+       bypass window of ``make check-power``
    * - F-6
      - One mutant of 30 and one of 20 survived the bench.
      - Minor

@@ -466,12 +466,14 @@ it in a context, and the lane has no forwarding, hazard logic or stall.
 
 Every register of a lane is clocked through a clock gate. The lane's
 control gate is open while any control register is set, while a record load
-arrives and in reset. Every other gate of the lane and of its FMA hangs
-below it, so a lane without a busy context stops its whole branch of the
-clock tree. The operand registers and the multiplier inputs load only in a
-cycle with an issue, and the read context and the fetch registers hold
-between issues, so the read multiplexer stays still while a lane runs below
-its full rate. Bypass draws never reach a lane.
+arrives and in reset. The operand registers and the multiplier inputs load
+only in a cycle with an issue, and the read context and the fetch registers
+hold between issues, so the read multiplexer stays still while a lane runs
+below its full rate. Bypass draws never reach a lane. The other gates of a
+lane take the core clock directly rather than hang below the control gate.
+Below that gate, the tree builder gave one lane 169 buffers for 136 sinks,
+and the lanes' clock power at full load rose by 0.85 mW, more than the
+stopped branch saved at half load.
 
 9.5 Clocks, resets and modes
 ----------------------------
@@ -584,6 +586,8 @@ Commit      Change                                        Reason
 96c48c7     Lane read path held between issues, every     Half-load power run
             lane gate below the control gate, a gate      record, breakdown
             for each event counter                        by unit
+next        Lane gates back on the core clock; gates on   Closure run record,
+            the data registers of retire and replay       section 5
 ==========  ============================================  ====================
 
 10. Floorplan
@@ -659,7 +663,6 @@ limit is 3% per rail, with 1.5 mW for each 256x128 macro, 0.8 mW for each
 ---------------
 
 The core clock enters at the south edge. Clock gates sit at the leaves of
-the tree, except in the lanes, where each lane's gates hang below its
-control gate, and the macro clock pins are sinks of the register tree, balanced
+the tree, and the macro clock pins are sinks of the register tree, balanced
 with the flops around them, so that hold into the macros is met by a few
 cells near their pins rather than by a separate macro tree.

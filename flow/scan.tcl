@@ -317,4 +317,8 @@ if {![llength [scan_flops]]} {
   puts "Scan enable: $leaf leaf and $branch branch buffers"
 
   global_connect
+
+  # The scan_out gates, and any port that the flow's buffering missed, get
+  # a buffer at their pins.
+  source [file join [file dirname [info script]] port_buffers.tcl]
 }

@@ -58,10 +58,10 @@ module icu_lane
   // ==========================================================================
 
   // The control registers are clocked while any of them is set, when a load
-  // arrives and in reset, so an idle lane stops this clock as well. Every
-  // other clock gate of the lane, and the FMA's, hangs below this one: their
-  // enables all come from control registers, which are clear while it is
-  // off, so an idle lane's whole branch of the tree stands still.
+  // arrives and in reset, so an idle lane stops this clock as well. The other
+  // gates of the lane take the core clock: with them below this one, the
+  // tree builder put up to 169 buffers under a lane's control gate, which
+  // cost more at full and half load than the stopped branch saved.
   logic active;
   logic control_clock;
 
@@ -254,7 +254,7 @@ module icu_lane
   logic        load_last_held;
 
   icu_clock_gate u_gate_load (
-    .clk_in      (control_clock),
+    .clk_in      (clk),
     .enable      (load_request),
     .test_enable (scan_en),
     .clk_out     (load_clock)
@@ -342,7 +342,7 @@ module icu_lane
   logic [4:0]  s1_index;
 
   icu_clock_gate u_gate_operand (
-    .clk_in      (control_clock),
+    .clk_in      (clk),
     .enable      (fetch_valid),
     .test_enable (scan_en),
     .clk_out     (operand_clock)
@@ -375,14 +375,14 @@ module icu_lane
     logic        last;
 
     icu_clock_gate u_gate_counter (
-      .clk_in      (control_clock),
+      .clk_in      (clk),
       .enable      (fetch_valid & fetch_context[c]),
       .test_enable (scan_en),
       .clk_out     (counter_clock)
     );
 
     icu_clock_gate u_gate_instance (
-      .clk_in      (control_clock),
+      .clk_in      (clk),
       .enable      (load_context[c]),
       .test_enable (scan_en),
       .clk_out     (instance_clock)
@@ -480,7 +480,7 @@ module icu_lane
   logic [31:0]         second_result;
 
   icu_fma u_fma (
-    .clk           (control_clock),
+    .clk           (clk),
     .scan_en       (scan_en),
     .stage_valid   ({s4_valid, s3_valid, s2_valid, s1_valid}),
     .paired        (s1_paired),
@@ -500,21 +500,21 @@ module icu_lane
   logic [4:0] s4_index;
 
   icu_clock_gate u_gate_s2 (
-    .clk_in      (control_clock),
+    .clk_in      (clk),
     .enable      (s1_valid),
     .test_enable (scan_en),
     .clk_out     (s2_clock)
   );
 
   icu_clock_gate u_gate_s3 (
-    .clk_in      (control_clock),
+    .clk_in      (clk),
     .enable      (s2_valid),
     .test_enable (scan_en),
     .clk_out     (s3_clock)
   );
 
   icu_clock_gate u_gate_s4 (
-    .clk_in      (control_clock),
+    .clk_in      (clk),
     .enable      (s3_valid),
     .test_enable (scan_en),
     .clk_out     (s4_clock)
@@ -599,7 +599,7 @@ module icu_lane
   );
 
   icu_clock_gate u_gate_s5 (
-    .clk_in      (control_clock),
+    .clk_in      (clk),
     .enable      (s4_valid),
     .test_enable (scan_en),
     .clk_out     (s5_clock)
@@ -641,7 +641,7 @@ module icu_lane
       end
 
       icu_clock_gate u_gate_word (
-        .clk_in      (control_clock),
+        .clk_in      (clk),
         .enable      (word_enable),
         .test_enable (scan_en),
         .clk_out     (word_clock)

@@ -105,7 +105,16 @@ module icu_replay (
     end
   end
 
-  always_ff @(posedge clk) begin
+  logic request_clock;
+
+  icu_clock_gate u_request_gate (
+    .clk_in      (clk),
+    .enable      (fetch_new),
+    .test_enable (scan_en),
+    .clk_out     (request_clock)
+  );
+
+  always_ff @(posedge request_clock) begin
     if (fetch_new) begin
       request_word <= fetch_index[8:0];
       request_slot <= slot_head ^ (slots_used == 2'd1);
@@ -133,6 +142,7 @@ module icu_replay (
   logic        push;
   logic [31:0] beat;
   logic        pop;
+  logic        pointer_clock;
 
   assign draw_done = head_closed & (sent_count == head_count);
   assign send_end  = ~skid_valid & head_open & draw_done;
@@ -144,7 +154,15 @@ module icu_replay (
 
   assign release_head = send_end;
 
-  always_ff @(posedge clk) begin
+  // Open in reset as well, so that the synchronous reset reaches the pointers
+  icu_clock_gate u_pointer_gate (
+    .clk_in      (clk),
+    .enable      (push | ~rst_n),
+    .test_enable (scan_en),
+    .clk_out     (pointer_clock)
+  );
+
+  always_ff @(posedge pointer_clock) begin
     if (!rst_n) begin
       read_pointer <= '0;
       sent_count   <= '0;
@@ -234,10 +252,11 @@ module icu_replay (
     end
   end
 
-  // The skid takes every beat while it is empty, since only its flag counts
+  // The skid takes every beat pushed, since only its flag counts. push
+  // implies an empty skid and keeps surv_ready out of the enable.
   icu_clock_gate u_skid_gate (
     .clk_in      (clk),
-    .enable      (~skid_valid),
+    .enable      (push),
     .test_enable (scan_en),
     .clk_out     (skid_clock)
   );

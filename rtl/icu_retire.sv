@@ -58,6 +58,7 @@ module icu_retire (
   logic [1:0]  verdict_slot_q;
   logic [15:0] verdict_id_q;
   logic        verdict_last_q;
+  logic        verdict_clock;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -67,7 +68,14 @@ module icu_retire (
     end
   end
 
-  always_ff @(posedge clk) begin
+  icu_clock_gate u_verdict_gate (
+    .clk_in      (clk),
+    .enable      (verdict_valid),
+    .test_enable (scan_en),
+    .clk_out     (verdict_clock)
+  );
+
+  always_ff @(posedge verdict_clock) begin
     if (verdict_valid) begin
       verdict_visible_q <= verdict_visible;
       verdict_slot_q    <= verdict_slot;
@@ -90,13 +98,22 @@ module icu_retire (
   logic [7:0]  verdict_lanes;
   logic [16:0] draw_survivors;
   logic        draw_end;
+  logic        count_clock;
 
   assign verdict_lane  = verdict_id_q[1:0];
   assign verdict_close = verdict_valid_q & (verdict_lane == 2'd3 | verdict_last_q);
   assign verdict_mask  = {1'b0, pending_mask} | ({3'b000, verdict_visible_q} << verdict_lane);
   assign draw_end      = verdict_valid_q & verdict_last_q;
 
-  always_ff @(posedge clk) begin
+  // Open in reset as well, so that the synchronous reset reaches the counts
+  icu_clock_gate u_count_gate (
+    .clk_in      (clk),
+    .enable      (verdict_valid_q | ~rst_n),
+    .test_enable (scan_en),
+    .clk_out     (count_clock)
+  );
+
+  always_ff @(posedge count_clock) begin
     if (!rst_n) begin
       pending_mask <= '0;
     end else if (verdict_close) begin
@@ -131,7 +148,7 @@ module icu_retire (
   end
 
   // Survivors of the draw so far
-  always_ff @(posedge clk) begin
+  always_ff @(posedge count_clock) begin
     if (!rst_n) begin
       draw_survivors <= '0;
     end else if (draw_end) begin
@@ -162,6 +179,8 @@ module icu_retire (
   logic        head_done;
   logic        retire_now;
   logic [16:0] draw_count;
+  logic        head_clock;
+  logic        bypass_clock;
 
   logic [13:0] bypass_group;
   logic [13:0] bypass_final;
@@ -226,13 +245,29 @@ module icu_retire (
     end
   end
 
-  always_ff @(posedge clk) begin
+  icu_clock_gate u_head_gate (
+    .clk_in      (clk),
+    .enable      (head_new),
+    .test_enable (scan_en),
+    .clk_out     (head_clock)
+  );
+
+  always_ff @(posedge head_clock) begin
     if (head_new) begin
       draw_count <= head_count;
     end
   end
 
-  always_ff @(posedge clk) begin
+  // The group number is read only while the generator runs, and its first
+  // cycle starts it from zero, so it is clocked only then.
+  icu_clock_gate u_bypass_gate (
+    .clk_in      (clk),
+    .enable      (bypass_run),
+    .test_enable (scan_en),
+    .clk_out     (bypass_clock)
+  );
+
+  always_ff @(posedge bypass_clock) begin
     bypass_group <= bypass_emit ? bypass_base + 14'd1 : bypass_base;
   end
 
@@ -273,15 +308,27 @@ module icu_retire (
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge head_clock) begin
     if (head_new) begin
       open_index <= retire_seq;
       open_tag   <= head_tag;
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (draw_end | head_done) begin
+  logic close_load;
+  logic close_clock;
+
+  assign close_load = draw_end | head_done;
+
+  icu_clock_gate u_close_gate (
+    .clk_in      (clk),
+    .enable      (close_load),
+    .test_enable (scan_en),
+    .clk_out     (close_clock)
+  );
+
+  always_ff @(posedge close_clock) begin
+    if (close_load) begin
       close_index <= close_seq;
       close_count <= head_done ? draw_count : draw_survivors + 17'(verdict_visible_q);
     end
