@@ -586,7 +586,7 @@ Commit      Change                                        Reason
 96c48c7     Lane read path held between issues, every     Half-load power run
             lane gate below the control gate, a gate      record, breakdown
             for each event counter                        by unit
-next        Lane gates back on the core clock; gates on   Closure run record,
+3b1a20c     Lane gates back on the core clock; gates on   Closure run record,
             the data registers of retire and replay       section 5
 ==========  ============================================  ====================
 

@@ -38,6 +38,10 @@ CLOCKS = {"core_clk", "fab_clk"}
 # Both modes bound the reset inputs by a maximum delay, not an input delay.
 RESETS = {"core_rst_n", "fab_rst_n"}
 
+# Ports that a mode holds constant: each scan_out bit leaves through an AND
+# with scan_en, which func holds at 0 by case analysis.
+CONSTANT = {"func": re.compile(r"scan_out\[\d+\]$"), "shift": None}
+
 
 # ----------------------------------------------------------------------------
 # Sessions
@@ -146,19 +150,28 @@ def liberty_arcs(path):
     return arcs
 
 
-def judge_liberty(path, top, ports, unread, cells):
+def judge_liberty(path, top, ports, unread, cells, mode):
     faults = []
+    held = CONSTANT[mode]
+    constant = {name for name in ports if held and held.match(name)}
     if top not in cells:
         faults.append(f"no cell {top}")
     arcs = liberty_arcs(path)
     if set(arcs) != ports:
         faults.append(f"{len(ports - set(arcs))} ports missing, {len(set(arcs) - ports)} extra")
-    bare = sorted(name for name in ports & set(arcs) if not arcs[name] and name not in UNTIMED | unread)
+    bare = sorted(name for name in ports & set(arcs)
+                  if not arcs[name] and name not in UNTIMED | unread | constant)
     if bare:
         faults.append(f"{len(bare)} ports without an arc, e.g. {', '.join(bare[:3])}")
+    # A port that the mode holds constant must have no arc: one would mean
+    # that the scan_en gate is missing.
+    timed_constant = sorted(name for name in constant if arcs.get(name))
+    if timed_constant:
+        faults.append(f"{len(timed_constant)} ports held constant in {mode} have arcs, "
+                      f"e.g. {', '.join(timed_constant[:3])}")
     timed = sum(1 for name in arcs if arcs[name])
     return faults, (f"{len(arcs)} pins, {timed} with arcs, {sum(arcs.values())} arcs "
-                    f"({len(unread)} unread inputs have none)")
+                    f"({len(unread)} unread inputs and {len(constant)} constant outputs have none)")
 
 
 # ----------------------------------------------------------------------------
@@ -256,7 +269,7 @@ def main():
             opened, text, reason = results[f"liberty_{mode}_{corner}"]
             if opened:
                 cells = {line.split()[1] for line in text.splitlines() if line.startswith("cell ")}
-                faults, figure = judge_liberty(path, top, ports, unread, cells)
+                faults, figure = judge_liberty(path, top, ports, unread, cells, mode)
                 lines.append((not faults, f"{path.name}: " + ("; ".join(faults) or figure)))
             else:
                 lines.append((False, f"{path.name}: {reason}"))
