@@ -151,6 +151,18 @@ views: $(if $(filter $(RESULTS),$(VIEWS_RESULTS)),final)
 	$(PIN) $(VIEWS_PYTHON) scripts/check_views.py --views $(VIEWS) --top $(TOP) --lefs $(CELL_LEFS) \
 	  --slow-libs $(SLOW_LIBS) $(MACRO_LIBS) --fast-libs $(FAST_LIBS) $(MACRO_LIBS) \
 	  --timer "openroad -exit -no_init" --jobs $(THREADS) --out $(VIEWS_LOGS)/check
+	$(MAKE) --no-print-directory pin-timing
+
+# The integration notes' pin-timing tables, from the models of each mode
+.PHONY: pin-timing
+pin-timing:
+	python3 scripts/pin_timing.py --slow $(VIEWS)/$(TOP)_func_slow.lib --fast $(VIEWS)/$(TOP)_func_fast.lib \
+	  --periods core_clk=889,fab_clk=2000 --uncertainty 27 --mode func > $(VIEWS)/pin_timing_func.rst \
+	  || { cat $(VIEWS)/pin_timing_func.rst; exit 1; }
+	python3 scripts/pin_timing.py --slow $(VIEWS)/$(TOP)_shift_slow.lib --fast $(VIEWS)/$(TOP)_shift_fast.lib \
+	  --periods core_clk=5000,fab_clk=5000 --uncertainty 27 --mode shift > $(VIEWS)/pin_timing_shift.rst \
+	  || { cat $(VIEWS)/pin_timing_shift.rst; exit 1; }
+	@tail -1 $(VIEWS)/pin_timing_func.rst; tail -1 $(VIEWS)/pin_timing_shift.rst
 
 clean-flow:
 	rm -rf $(FLOW_DIR)/results $(FLOW_DIR)/logs $(FLOW_DIR)/reports $(FLOW_DIR)/objects

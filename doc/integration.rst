@@ -17,9 +17,9 @@ block on its north edge and sends survivors to attribute fetch on its east
 edge. AHB-Lite, scan, test pins, clocks and resets enter on the south edge.
 
 Figures marked (R) in this document come from the routed layout of run
-``final_4`` and its whole sign-off, run ``signoff_3`` in the runs table, and
-will change with the release layout. The other figures are set by the
-specification or the constraints.
+``final_8`` (commit 3b1a20c), its whole sign-off, run ``signoff_4`` in the
+runs table, its hand-off views and the project's own checks on it. The
+other figures are set by the specification or the constraints.
 
 2. Clocks and resets
 ====================
@@ -32,13 +32,13 @@ crossing between them ends in a two-flop synchronizer or carries data held
 under a handshake.
 
 The table gives the clocks and their latency from the clock pin to the
-registers, as the timing models state it.
+registers' clock pins at sign-off.
 
 ==========  ==========  ===================  ===================  ===============
 Clock       Period      Insertion, slow (R)  Insertion, fast (R)  Mode
 ==========  ==========  ===================  ===================  ===============
-core_clk    889 ps      301 to 394 ps        167 to 211 ps        func
-fab_clk     2.0 ns      98 to 123 ps         55 to 63 ps          func
+core_clk    889 ps      349 to 405 ps        188 to 222 ps        func
+fab_clk     2.0 ns      119 to 122 ps        61 to 65 ps          func
 core_clk    5.0 ns      as in func           as in func           shift
 fab_clk     5.0 ns      as in func           as in func           shift
 ==========  ==========  ===================  ===================  ===============
@@ -101,38 +101,67 @@ them. The 22 AHB-Lite inputs that the slave does not read (``haddr[1:0]``,
 3.2 Timing at the pins
 ----------------------
 
-The next table gives, for each interface, the worst figures of the timing
-models at a 20 ps slew and a 4 fF load (R). They count from the clock edge at
-the block's clock pin, as a top level that reads the models sees them. For an
-input, the time left outside is the period less 27 ps of uncertainty and the
-setup time at the pin. For an output, it is the period less the uncertainty
-and the latest clock-to-output. The hold column is the time for which an
-input must stay after the edge, and the earliest column the earliest change
-of an output.
+The next tables give, for each interface, the worst figures of the timing
+models at a 20 ps slew and a 4 fF load (R). ``make views`` writes them with
+``scripts/pin_timing.py`` into ``build/views/pin_timing_func.rst`` and
+``pin_timing_shift.rst``; the tables below are copies of those files. They
+count from the clock edge at the block's clock pin, as a top level that
+reads the models sees them. For an input, the time left outside is the
+period less 27 ps of uncertainty and the setup time at the pin. For an
+output, it is the period less the uncertainty and the latest
+clock-to-output. The hold column is the time for which an input must stay
+after the edge, and the earliest column the earliest change of an output.
 
-==================  ====  ======  =========  ==========  ==========  =========  ==========  ==========
-Interface           Dir   Clock   Slow:      Slow:       Slow: hold  Fast:      Fast:       Fast: hold
-                                  setup or   left        or          setup or   left        or
-                                  latest     outside     earliest    latest     outside     earliest
-==================  ====  ======  =========  ==========  ==========  =========  ==========  ==========
-Instance stream     in    core    73         789         220         34         828         132
-Instance stream     out   core    626        236         579         343        519         325
-Hi-Z load           in    core    -9         871         230         -30        892         133
-Hi-Z load           out   core    527        335         439         296        566         250
-Survivor port       in    core    10         852         198         -11        873         124
-Survivor port       out   core    526        336         438         283        579         242
-AHB-Lite            in    fab     278        1,695       64          127        1,846       39
-AHB-Lite            out   fab     366        1,607       240         188        1,785       128
-Scan (func)         in    core    -85        947         272         -64        926         147
-Scan (func)         out   core    576        286         441         306        556         241
-Scan 7 (func)       in    fab     11         1,962       51          7          1,966       27
-==================  ====  ======  =========  ==========  ==========  =========  ==========  ==========
+Mode ``func``, periods of 889 ps (``core_clk``) and 2,000 ps (``fab_clk``):
+
+==================  ====  ========  =========  ==========  ==========  =========  ==========  ==========
+Interface           Dir   Clock     Slow:      Slow:       Slow: hold  Fast:      Fast:       Fast: hold
+                                    setup or   left        or          setup or   left        or
+                                    latest     outside     earliest    latest     outside     earliest
+==================  ====  ========  =========  ==========  ==========  =========  ==========  ==========
+Instance stream     in    core      37         825         260         12         850         156
+Instance stream     out   core      648        214         600         346        516         327
+Hi-Z load           in    core      -76        938         253         -59        921         148
+Hi-Z load           out   core      583        279         494         320        542         271
+Survivor port       in    core      -22        884         268         -17        879         147
+Survivor port       out   core      614        248         516         313        549         273
+AHB-Lite            in    fab       307        1,666       37          145        1,828       24
+AHB-Lite            out   fab       349        1,624       233         166        1,807       121
+Scan 0 to 6         in    core      -41        903         238         -56        918         145
+Scan 0 to 6         out   (none)    (no arc)
+Scan 7              in    fab       199        1,774       -103        85         1,888       -43
+Scan 7              out   (none)    (no arc)
+==================  ====  ========  =========  ==========  ==========  =========  ==========  ==========
+
+In ``func`` the scan outputs are held at 0 by their AND with ``scan_en``,
+so the models give them no arc.
+
+Mode ``shift``, both clocks at 5,000 ps:
+
+==================  ====  ========  =========  ==========  ==========  =========  ==========  ==========
+Interface           Dir   Clock     Slow:      Slow:       Slow: hold  Fast:      Fast:       Fast: hold
+                                    setup or   left        or          setup or   left        or
+                                    latest     outside     earliest    latest     outside     earliest
+==================  ====  ========  =========  ==========  ==========  =========  ==========  ==========
+Instance stream     in    core      36         4,937       260         12         4,961       156
+Instance stream     out   core      648        4,325       604         341        4,632       326
+Hi-Z load           in    core      -76        5,049       253         -59        5,032       148
+Hi-Z load           out   core      530        4,443       494         286        4,687       269
+Survivor port       in    core      -22        4,995       268         -17        4,990       147
+Survivor port       out   core      614        4,359       516         311        4,662       273
+AHB-Lite            in    fab       307        4,666       37          144        4,829       24
+AHB-Lite            out   fab       349        4,624       233         166        4,807       121
+Scan 0 to 6         in    core      -41        5,014       238         -56        5,029       145
+Scan 0 to 6         out   core      594        4,379       492         316        4,657       268
+Scan 7              in    fab       199        4,774       -103        85         4,888       -43
+Scan 7              out   core      592        4,381       548         325        4,648       303
+==================  ====  ========  =========  ==========  ==========  =========  ==========  ==========
 
 All figures are in ps. The input hold times lie below the block's own
-smallest insertion delay at each corner (301 ps slow, 167 ps fast), so a
+smallest insertion delay at each corner (349 ps slow, 188 ps fast), so a
 neighbour whose registers are clocked with the block's registers meets hold
 with that difference plus its own clock-to-output. The instance stream has
-the least, 35 ps at the fast corner.
+the least, 32 ps at the fast corner.
 
 3.3 Skew between port registers
 -------------------------------
@@ -144,21 +173,25 @@ mean of its clock at each corner (R).
 ==========  ==============  ========  ========  ========  ==========
 Clock       Port registers  SS        TT        FF        Limit
 ==========  ==============  ========  ========  ========  ==========
-core_clk    379             17.6 ps   13.6 ps   12.6 ps   44.5 ps
-fab_clk     66              0.4 ps    0.5 ps    0.6 ps    100 ps
+core_clk    371             27.2 ps   17.3 ps   13.1 ps   44.5 ps
+fab_clk     66              1.0 ps    1.5 ps    1.8 ps    100 ps
 ==========  ==============  ========  ========  ========  ==========
 
-The mean arrivals are 345.6 ps (SS), 245.6 ps (TT) and 189.4 ps (FF) for
-``core_clk``, and 138.5, 96.1 and 72.4 ps for ``fab_clk``.
+The mean arrivals are 367.0 ps (SS), 262.0 ps (TT) and 203.1 ps (FF) for
+``core_clk``, and 120.0, 83.3 and 62.7 ps for ``fab_clk``. In ``shift``
+the same registers, with 378 and 65 port registers, give the same figures
+against a limit of 250 ps.
 
 3.4 Hold margin and typical-only macro views
 --------------------------------------------
 
 The SRAM macros have a typical Liberty view only. Sign-off times them at
 every corner with that view and a derate of 10% (late 1.10, early 0.90). The
-worst hold path of the block runs from the input parser's beat register to
-the write data of record macro 1 and has 1.5 ps of slack at the fast corner
-(R). This margin rests on the typical-only view and is an estimate. Timing
+worst hold path into a macro runs from the input parser's beat register to
+the write data of record macro 2 and has 33.6 ps of slack at the fast
+corner; the worst hold path of the block, 12.6 ps, is a scan path between
+two flops of the Hi-Z loader (R). The macro margins rest on the typical-only
+view and are estimates. Timing
 across the hierarchy can read hold inside a block a few picoseconds worse
 than the block alone, so the top level must time the block flat at the fast
 corner, with the routed netlist and its SPEF, before it relies on the
@@ -232,13 +265,13 @@ The table gives the drop for each rail (R).
 =====  ==============  =======  ==================================
 Rail   Drop            Share    Worst point
 =====  ==============  =======  ==================================
-VDD    12.4 mV         1.77%    Pyramid bank 2 (132.1, 130.7 um)
-VSS    14.8 mV         2.11%    Pyramid bank 2 (132.1, 130.3 um)
+VDD    12.1 mV         1.73%    Pyramid bank 2 (132.1, 130.7 um)
+VSS    14.4 mV         2.06%    Pyramid bank 2 (132.1, 130.3 um)
 =====  ==============  =======  ==================================
 
 The chip's grid drop from the bumps to these pins adds to the block's own,
 so the top level must keep its share within 3% less the block's figure, that
-is 1.23% on VDD and 0.89% on VSS for this layout. The shares are fixed
+is 1.27% on VDD and 0.94% on VSS for this layout. The shares are fixed
 between the levels with the release figures.
 
 5. Test
@@ -264,9 +297,11 @@ Chain 7 starts with the fabric-domain flops and crosses into the core domain
 through a lockup latch. Because the tester drives both clocks from one edge
 in ``shift`` mode, the crossing is timed as a synchronous path through that
 latch. The latch is open while ``fab_clk`` is low, which gives the crossing
-half a shift period of hold. The project's scan-shift check on the placed netlist of the same
-layout passed 1,795 shifts at 200 MHz through every chain with each pattern
-intact.
+half a shift period of hold. Each ``scan_out`` bit leaves through an AND
+with ``scan_en``, so the scan outputs are 0 outside shift and known from
+reset on. The project's scan-shift check (``make check-scan``) on the placed
+netlist of the same layout passed 1,795 shifts at 200 MHz through every
+chain with each pattern intact.
 
 6. Hand-off views
 =================
@@ -326,9 +361,12 @@ the SRAM macros too.
 
 The kit has one set of extraction rules, so the wires have the same
 resistance and capacitance at both corners. Each SPEF comes from its own
-extraction, which the models of that corner read. The two files differ only
-in the order in which the extraction splits a few coupling capacitances,
-not in the corner. A corner shows in the cells' Liberty, not in the SPEF.
+extraction, which the models of that corner read. Apart from their
+headers, the two files of the release layout differ in 71 lines: three nets
+whose nodes the two extraction runs numbered in another order, and values
+that differ by at most 0.5% where they rounded differently. They do not
+differ by corner. A corner shows in the cells' Liberty, not in the
+SPEF.
 
 6.4 What the views leave out
 ----------------------------
@@ -340,8 +378,9 @@ not in the corner. A corner shows in the cells' Liberty, not in the SPEF.
   obstructions.
 - The models leave out timing exceptions with ``-through`` or ``-to``, so
   they may be tighter than the block. They have no arcs for ``scan_en``,
+  for ``scan_out`` in the ``func`` models (held at 0 there),
   ``test_mode`` and the unread AHB-Lite inputs, and no power data.
-- The SPEF carries no wire for the 102 cell outputs without a load.
+- The SPEF carries no wire for the 89 cell outputs without a load.
 - The SDC files call the sign-off tool's procedure ``at_mean_arrival`` and
   need it on the path. They time the block alone, with the interfaces'
   driver and load.
@@ -349,30 +388,38 @@ not in the corner. A corner shows in the cells' Liberty, not in the SPEF.
 7. Power
 ========
 
-The power figures are measured on the routed netlist with the activity of
-the testbench's workload, half-load and idle runs. The release run fills
-the table below, and until then every entry is a placeholder.
+The power figures are measured by ``make check-power-routed`` on the routed
+netlist of run ``final_8`` with the routed parasitics and the activity of
+the testbench's own runs (``test=workload``, ``test=half`` and
+``test=idle``), at the slow corner (SS, 0.63 V, 100 C). Standard-cell power
+counts every cell but the SRAM macros. The macro figures come from the
+macros' typical-only Liberty views and are estimates; they barely change
+with the load, since those views give the macros almost no
+activity-dependent power. The share is the macros' part of the total.
 
-The table gives the block's power.
-
-================  ====================  =====================  =========  ==========
-Load              Standard cells        Macros (share)         Corner     Run
-================  ====================  =====================  =========  ==========
-Full              [release] mW          [release] mW ([r] %)   [release]  [release]
-Half              [release] mW          [release] mW ([r] %)   [release]  [release]
-Idle              [release] mW          [release] mW ([r] %)   [release]  [release]
-================  ====================  =====================  =========  ==========
+=====  ==============  ====================  ======  =============
+Load   Standard cells  Macros (estimate)     Share   Ratio to full
+=====  ==============  ====================  ======  =============
+Full   23.410 mW       28.416 mW             54.8%   100%
+Half   13.905 mW       28.408 mW             67.1%   59.4%
+Idle   2.762 mW        28.393 mW             91.1%   11.8%
+=====  ==============  ====================  ======  =============
 
 The limits are a standard-cell power at half load of at most 60% of full
-load, and at idle of at most 15%.
+load, and at idle of at most 15%. In a window of bypass draws only, the three
+lanes draw 1.259 mW, the same as at idle: leakage and the clock pins of
+their gates.
+
+Sign-off's own power figure, for the workload at the typical corner, is
+65.91 mW in all, macros included as estimates (run ``signoff_4``).
 
 The chip's front ends hold eight blocks. The table gives their power at full
-load, eight times the block's figure.
+load at the slow corner, eight times the block's figure.
 
 ===============================  ====================
 Item                             Eight blocks
 ===============================  ====================
-Standard cells                   [release] mW
-Macros                           [release] mW
-Total                            [release] mW
+Standard cells                   187.3 mW
+Macros (estimate)                227.3 mW
+Total                            414.6 mW
 ===============================  ====================

@@ -13,7 +13,8 @@ The routed layout of commit 5963b06 passed the whole sign-off, with setup
 +14.6 ps at SS and hold +1.5 ps at FF. Two of the project's own checks
 missed: ``scan_out[5:0]`` were unknown after reset on the placed netlist,
 and half-load standard-cell power was 61.5% of full load on the routed
-netlist. The runs below are rows ``final_5`` to ``final_8`` of the run table.
+netlist. The runs below are rows ``final_5`` to ``final_8`` and
+``signoff_4`` of the run table.
 
 2. Scan outputs after reset
 ===========================
@@ -145,3 +146,32 @@ write never share a cycle, so ``stored`` is at most 255 at every record's
 end. Bit 8 is then 0, and the two expressions agree wherever the value is
 used. The mutated copy passes all twelve runs, including the run that fills
 the buffer to 256 records.
+
+7. Closure layout
+=================
+
+Run ``final_8`` (commit 3b1a20c) is the layout of section 5's last row. Its
+flow, rebuilt from an empty build folder, read setup +1.38 ps and hold
++12.9 ps after the ECO stage with its own extraction. A sign-off slack and
+electrical run on it gave setup +10.9 ps at SS and hold +12.6 ps at FF, and
+every SRAM input at least +33.6 ps of hold at FF (``wd_in[31]`` of record
+macro 2). The electrical check, which had failed on ``hwrite`` and the
+``scan_out`` bits for want of a buffer at their ports, passed once each such
+port got a buffer at its pin (18 buffers). The whole sign-off of the same
+layout (run ``signoff_4``, its own record) gave SIGNOFF PASS, and
+``make checks`` passed every check.
+
+Global routing of this layout ended with 14 tracks over the router's
+adjusted capacity on 14 gcell edges, none short of real tracks; detailed
+routing and the ECO stage ended with no violation, and sign-off's routing
+and DRC checks found none.
+
+8. What stays open
+==================
+
+Half-load power meets its 60% limit at 59.4% on the routed netlist, but
+not the 58% aimed at to leave room for layout variation. Three changes were
+measured against it (section 5: the held read path with a lane gate, the
+same without the lane gate, and the retire and replay gates); the margin
+left is 0.6 points. The cause of the rest, the lane schedule at half load,
+is given in section 5.

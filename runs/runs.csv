@@ -14,3 +14,8 @@ final_2,2026-12-23,buffer names; signal wires from M2; views SDC,GDS,20.0,0.0,4.
 final_3,2026-12-23,soft blockage at the record row's south-east corner,GDS,12.7,0.0,,1,0,,flow extraction,route_test_enable.rst
 final_4,2026-12-23,case analysis lifted for the repairs after the tree,GDS,14.6,0.0,1.5,0,0,18301,sign-off (whole),signoff_full_2.rst
 signoff_3,2026-12-23,unread inputs and crossings listed,sign-off,14.6,0.0,1.5,0,0,18174,sign-off (whole),signoff_full_3.rst
+final_5,2026-12-23,outline fixed; scan_out gated; shift clocks in phase; wire estimate from extraction rules; ECO stage (old RTL),GDS,15.2,0.0,10.5,,,,sign-off (--only slack),closure.rst
+final_6,2026-12-23,lane read path held; lane gate below the control gate; counter gates (commit 96c48c7),GDS,25.8,0.0,10.0,,0,,sign-off (whole; RTL changed during the run),closure.rst
+final_7,2026-12-23,final_6 without the lane gate (trial),GDS,,,,,,,routed power only,closure.rst
+final_8,2026-12-23,lane gates on the core clock; retire and replay data gates; port buffers (commit 3b1a20c),GDS,10.9,0.0,12.6,14,0,18416,sign-off (--only slack),closure.rst
+signoff_4,2026-12-23,whole sign-off of final_8 with --record,sign-off,10.9,0.0,12.6,14,0,18416,sign-off (whole),signoff_full_4.rst

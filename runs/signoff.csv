@@ -1,5 +1,7 @@
 name,figure,value
+arlberg_icu,bench_bypass_end_ns,2819.46
 arlberg_icu,bench_bypass_latency_cycles,4
+arlberg_icu,bench_bypass_start_ns,510.731
 arlberg_icu,bench_cycles_per_instance,10.669
 arlberg_icu,bench_draw_1_cycles_per_instance,33.806
 arlberg_icu,bench_draw_2_cycles_per_instance,17.581
@@ -13,17 +15,17 @@ arlberg_icu,bench_idle_start_ns,592.519
 arlberg_icu,bench_lanes,3
 arlberg_icu,bench_workload_end_ns,44687.8
 arlberg_icu,bench_workload_start_ns,5089.06
-arlberg_icu,cell_area_um2,11151.7
+arlberg_icu,cell_area_um2,11266.4
 arlberg_icu,core_area_um2,31210.9
 arlberg_icu,die_area_um2,33043
-arlberg_icu,excepted_endpoints,256
+arlberg_icu,excepted_endpoints,254
 arlberg_icu,exceptions,16
-arlberg_icu,hold_slack_ns,0.001527
+arlberg_icu,hold_slack_ns,0.012588
 arlberg_icu,lane_cycles_per_instance,32.007
 arlberg_icu,max_delays_ns,0.889
 arlberg_icu,period_ns,0.889
-arlberg_icu,power_mw,66.628
-arlberg_icu,setup_slack_ns,0.01462
-arlberg_icu,synth_cells,58726
-arlberg_icu,timed_endpoints,56895
-arlberg_icu,wire_length_um,729629
+arlberg_icu,power_mw,65.9064
+arlberg_icu,setup_slack_ns,0.010899
+arlberg_icu,synth_cells,57919
+arlberg_icu,timed_endpoints,56923
+arlberg_icu,wire_length_um,737814
