@@ -114,9 +114,9 @@ leave them quiet.
 
 The half ratio meets the 60% limit, at 59.4%, but not the 58% aimed at to
 leave room for layout variation. The remaining excess over a straight line
-from idle to full load is about 1.1 mW, nearly all in lanes 0 and 1, which
-run at about 75% of their rate at half load and draw about 80% of their
-full-load power. At full load a lane's four contexts run the same operation
+from idle to full load is 0.8 mW (half-load power run record, section 6),
+in lanes 0 and 1, which run at about 75% of their rate at half load and
+draw 81% of their full-load power. At full load a lane's four contexts run the same operation
 in consecutive cycles, while at half load they start about 21 cycles apart,
 so neighbouring operations differ and the multiply-add logic toggles more
 for each operation. The bench's toggle counts inside the multiply-add units

@@ -210,3 +210,61 @@ The bypass window waits for the testbench, so the lanes' power in it is not
 measured. No changed layout was built, and the estimates come from the
 routed netlist's breakdown, the register-transfer simulation and the
 synthesized netlists above.
+
+6. Closure layout
+=================
+
+``make power-breakdown`` ran on the routed netlist of run ``final_8``
+(commit 3b1a20c), the layout that was signed off, with the activity of the
+same testbench runs. Full load is 23.410 mW, half load 59.4% and idle
+11.8%. By unit and group at full load (mW):
+
+::
+
+    unit                        clock      seq     comb  leakage    total
+    lane 0                      0.799    2.003    4.421    0.176    7.399
+    lane 1                      0.724    1.995    3.980    0.148    6.848
+    lane 2                      0.756    1.974    3.930    0.153    6.813
+    issue                       0.005    0.026    0.033    0.001    0.064
+    cull and Hi-Z               0.118    0.125    0.112    0.024    0.380
+    retire and compactor        0.051    0.066    0.005    0.004    0.126
+    survivor buffer             0.026    0.002    0.000    0.000    0.028
+    rest                        0.353    0.465    0.360    0.054    1.232
+    shared                      0.519    0.000    0.000    0.000    0.519
+    sum                         3.351    6.657   12.841    0.561   23.410
+    report                      3.351    6.657   12.841    0.561
+
+Each unit at full, half and idle load, against the straight line through
+its idle and full figures at the half-load instance rate (mW):
+
+::
+
+    unit                         full     half     idle     line   excess
+    lane 0                      7.399    5.989    0.484    3.941    2.048
+    lane 1                      6.848    5.571    0.374    3.611    1.960
+    lane 2                      6.813    0.401    0.401    3.607   -3.206
+    issue                       0.064    0.062    0.053    0.059    0.003
+    cull and Hi-Z               0.380    0.258    0.127    0.253    0.005
+    retire and compactor        0.126    0.119    0.113    0.119   -0.000
+    survivor buffer             0.028    0.028    0.028    0.028   -0.000
+    rest                        1.232    0.958    0.664    0.948    0.010
+    shared                      0.519    0.519    0.519    0.519    0.000
+
+The lanes decide the ratio. At half load the issue unit keeps lanes 0 and
+1 busy at about 75% of their rate and leaves lane 2 idle; lane 2 then sits
+3.2 mW below the line and lanes 0 and 1 2.0 mW above it each. Were a lane's
+power linear in its own rate, that split alone would cost nothing. But
+lanes 0 and 1 draw 81% of their full-load power at about 75% of their rate,
+about 0.3 mW each above the line through their own idle and full figures,
+because their multiply-add logic toggles more for each instance when
+neighbouring operations differ (closure run record, section 5). The whole
+block lies 0.8 mW above its line, 3.5 points of the ratio; the lanes' exact
+rates were not measured here, so the split of that figure between the two
+lanes' nonlinearity and the rest is approximate. The other units lie on
+their lines within 0.01 mW, so the clock tree and the registers clocked at
+every rate no longer add to the ratio. In the bypass window the three lanes
+draw 1.259 mW, as at idle, which settles the first item of section 5.
+
+Section 4's last row, starting a lane's contexts in consecutive cycles at
+every rate, is the one change left that works on this cause. It changes the
+issue unit's schedule and was not made.
