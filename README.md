@@ -14,6 +14,14 @@ at the slow corner (SS, 0.63 V, 100 C).
 
 ## Status
 
+**Release 1.0 is commit 236d66e, tagged `v1.0`.** `make signoff` from a
+clean clone of that commit with an empty build folder gave SIGNOFF PASS
+(29 checks, the lock and the recorded figures compared) and `checks PASS`,
+with the figures below unchanged (run `release_1_0`, record
+`runs/release_1_0.rst`). `make ci` passed from a clean clone with an empty
+home folder in 13 minutes 20 seconds. Later commits change only this README
+and the run records in `runs/` (and one sentence of the integration notes).
+
 The block is **signed off** at its targets. The `signoff` command gives
 SIGNOFF PASS on the routed layout of commit 3b1a20c (run `signoff_4` in
 `runs/runs.csv`, record `runs/signoff_full_4.rst`, figures in
