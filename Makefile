@@ -154,15 +154,16 @@ views: $(if $(filter $(RESULTS),$(VIEWS_RESULTS)),final)
 	$(MAKE) --no-print-directory pin-timing
 
 # The integration notes' pin-timing tables, from the models of each mode
+define pin_timing
+	python3 scripts/pin_timing.py --slow $(VIEWS)/$(TOP)_$(1)_slow.lib --fast $(VIEWS)/$(TOP)_$(1)_fast.lib \
+	  --sdc $(2) --mode $(1) > $(VIEWS)/pin_timing_$(1).rst || { cat $(VIEWS)/pin_timing_$(1).rst; exit 1; }
+	@tail -1 $(VIEWS)/pin_timing_$(1).rst
+endef
+
 .PHONY: pin-timing
 pin-timing:
-	python3 scripts/pin_timing.py --slow $(VIEWS)/$(TOP)_func_slow.lib --fast $(VIEWS)/$(TOP)_func_fast.lib \
-	  --periods core_clk=889,fab_clk=2000 --uncertainty 27 --mode func > $(VIEWS)/pin_timing_func.rst \
-	  || { cat $(VIEWS)/pin_timing_func.rst; exit 1; }
-	python3 scripts/pin_timing.py --slow $(VIEWS)/$(TOP)_shift_slow.lib --fast $(VIEWS)/$(TOP)_shift_fast.lib \
-	  --periods core_clk=5000,fab_clk=5000 --uncertainty 27 --mode shift > $(VIEWS)/pin_timing_shift.rst \
-	  || { cat $(VIEWS)/pin_timing_shift.rst; exit 1; }
-	@tail -1 $(VIEWS)/pin_timing_func.rst; tail -1 $(VIEWS)/pin_timing_shift.rst
+	$(call pin_timing,func,$(SDC_FUNC))
+	$(call pin_timing,shift,$(SDC_SHIFT))
 
 clean-flow:
 	rm -rf $(FLOW_DIR)/results $(FLOW_DIR)/logs $(FLOW_DIR)/reports $(FLOW_DIR)/objects

@@ -7,7 +7,8 @@
 # and the latest and earliest clock-to-output of its outputs, at a 20 ps slew
 # on the clock and the data pins and a 4 fF load. The time left outside is
 # the period less the setup uncertainty and the setup time or the latest
-# clock-to-output. The output is the integration notes' pin-timing table.
+# clock-to-output; both come from the mode's SDC. The output is the
+# integration notes' pin-timing table.
 #
 # A model that cannot be read, an interface without a timed port or a table
 # that the reader does not understand fails the script.
@@ -175,22 +176,51 @@ def pin_figures(path):
 
 
 # ----------------------------------------------------------------------------
+# Constraints
+# ----------------------------------------------------------------------------
+
+def clock_budgets(path):
+    """Clock periods less the setup uncertainty, in ps, from the mode's SDC."""
+    text = pathlib.Path(path).read_text()
+    periods = {name: float(period) for name, period in
+               re.findall(r"^\s*create_clock\s+-name\s+(\S+)\s+-period\s+(\S+)", text, re.M)}
+    uncertainty = re.findall(r"^\s*set_clock_uncertainty\s+-setup\s+(\S+)\s+\[all_clocks\]", text, re.M)
+    if not periods:
+        raise ValueError("no create_clock with -name and -period")
+    if len(uncertainty) != 1:
+        raise ValueError(f"{len(uncertainty)} setup uncertainties for [all_clocks], expected one")
+    return {name: period - float(uncertainty[0]) for name, period in periods.items()}
+
+
+# ----------------------------------------------------------------------------
 # Table
 # ----------------------------------------------------------------------------
+
+def worst_of(entries, direction):
+    """Worst setup time and hold time of inputs, or latest and earliest
+    clock-to-output of outputs, over the ports of one interface."""
+    if direction == "input":
+        first = [max(entry["setup"]) for entry in entries if entry["setup"]]
+        second = [max(entry["hold"]) for entry in entries if entry["hold"]]
+        return (max(first) if first else None, max(second) if second else None)
+    first = [max(entry["late"]) for entry in entries if entry["late"]]
+    second = [min(entry["early"] or entry["late"]) for entry in entries if entry["late"]]
+    return (max(first) if first else None, min(second) if second else None)
+
 
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--slow", required=True, help="model at the slow corner")
     parser.add_argument("--fast", required=True, help="model at the fast corner")
-    parser.add_argument("--periods", required=True, help="clock=ps,... e.g. core_clk=889,fab_clk=2000")
-    parser.add_argument("--uncertainty", type=float, required=True, help="setup uncertainty, ps")
+    parser.add_argument("--sdc", required=True, help="the mode's constraints, in ps")
     parser.add_argument("--mode", required=True)
     args = parser.parse_args()
 
-    periods = {}
-    for item in args.periods.split(","):
-        clock, value = item.split("=")
-        periods[clock] = float(value)
+    try:
+        budgets = clock_budgets(args.sdc)
+    except (OSError, ValueError) as error:
+        print(f"pin-timing FAIL: {args.sdc}: {error}")
+        return 1
 
     corners = {}
     for corner, path in (("Slow", args.slow), ("Fast", args.fast)):
@@ -208,25 +238,16 @@ def main():
                      and corners["Slow"][name]["direction"] == direction]
             if not names:
                 continue
-            cells = []
-            clocks = set()
-            for corner in ("Slow", "Fast"):
-                entries = [corners[corner][name] for name in names]
-                for entry in entries:
-                    clocks |= entry["clock"]
-                if direction == "input":
-                    worst = [max(entry["setup"]) for entry in entries if entry["setup"]]
-                    other = [max(entry["hold"]) for entry in entries if entry["hold"]]
-                else:
-                    worst = [max(entry["late"]) for entry in entries if entry["late"]]
-                    other = [min(entry["early"] or entry["late"]) for entry in entries if entry["late"]]
-                cells.append((max(worst) if worst else None, max(other) if direction == "input" and other
-                              else (min(other) if other else None)))
+            short = "in" if direction == "input" else "out"
+            cells = [worst_of([corners[corner][name] for name in names], direction)
+                     for corner in ("Slow", "Fast")]
+            clocks = set().union(*(corners[corner][name]["clock"]
+                                   for corner in ("Slow", "Fast") for name in names))
             if not clocks:
                 # Only scan_out may lack arcs, in func, behind its scan_en gate
                 if not (label.startswith("Scan") and direction == "output" and args.mode == "func"):
                     faults.append(f"{label} {direction}: no timed port")
-                rows.append((label, direction[:-3] if direction == "output" else "in", "none", None, None))
+                rows.append((label, short, None, None, None))
                 continue
             if len(clocks) != 1:
                 faults.append(f"{label} {direction}: clocks {sorted(clocks)}")
@@ -234,8 +255,10 @@ def main():
             port_clock = clocks.pop()
             if clock and port_clock != clock:
                 faults.append(f"{label} {direction}: clock {port_clock}, expected {clock}")
-            rows.append((label, "in" if direction == "input" else "out", port_clock, cells,
-                         periods[port_clock] - args.uncertainty))
+            if port_clock not in budgets:
+                faults.append(f"{label} {direction}: clock {port_clock} is not in {args.sdc}")
+                continue
+            rows.append((label, short, port_clock, cells, budgets[port_clock]))
 
     if faults:
         print("pin-timing FAIL: " + "; ".join(faults))
@@ -253,7 +276,7 @@ def main():
     print(rule)
     for label, direction, clock, cells, budget in rows:
         if cells is None:
-            print(f"{label:18s}  {direction:4s}  {'(none)':8s}  " + "  ".join(["(no arc)".ljust(9), "", "", "", "", ""]).rstrip())
+            print(f"{label:18s}  {direction:4s}  {'(none)':8s}  (no arc)")
             continue
         text = []
         for worst, other in cells:

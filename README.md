@@ -19,8 +19,11 @@ clean clone of that commit with an empty build folder gave SIGNOFF PASS
 (29 checks, the lock and the recorded figures compared) and `checks PASS`,
 with the figures below unchanged (run `release_1_0`, record
 `runs/release_1_0.rst`). `make ci` passed from a clean clone with an empty
-home folder in 13 minutes 20 seconds. Later commits change only this README
-and the run records in `runs/` (and one sentence of the integration notes).
+home folder in 13 minutes 20 seconds. Later commits change this README, the
+run records in `runs/` and one sentence of the integration notes, and read
+the pin-timing tables' periods and uncertainty from the mode's SDC instead of
+repeating them in the Makefile (the tables come out the same); they touch
+neither the design nor the flow.
 
 The block is **signed off** at its targets. The `signoff` command gives
 SIGNOFF PASS on the routed layout of commit 3b1a20c (run `signoff_4` in
