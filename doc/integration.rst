@@ -19,7 +19,7 @@ edge. AHB-Lite, scan, test pins, clocks and resets enter on the south edge.
 Figures marked (R) in this document come from the routed layout of run
 ``final_8`` (commit 3b1a20c), its whole sign-off, run ``signoff_4`` in the
 runs table, its hand-off views and the project's own checks on it. Release
-1.0 (commit 236d66e, tag ``v1.0``) rebuilt that layout from a clean clone
+1.0 (commit 236d66e) rebuilt that layout from a clean clone
 and gave the same figures (run ``release_1_0``). The other figures are set
 by the specification or the constraints.
 

@@ -9,7 +9,7 @@ Release 1.0: make signoff from a clean clone
 1. Run
 ======
 
-Release 1.0 is commit 236d66e, tagged ``v1.0``. A fresh clone of that
+Release 1.0 is commit 236d66e. A fresh clone of that
 commit, with an empty build folder, ran ``make signoff`` with eight threads
 pinned to eight cores (``make signoff CPUS=0-7 CHECK_CPUS=4-7 THREADS=8``).
 It rebuilt synthesis, the layout to GDS, the hand-off views and the

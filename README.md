@@ -14,7 +14,7 @@ at the slow corner (SS, 0.63 V, 100 C).
 
 ## Status
 
-**Release 1.0 is commit 236d66e, tagged `v1.0`.** `make signoff` from a
+**Release 1.0 is commit 236d66e.** `make signoff` from a
 clean clone of that commit with an empty build folder gave SIGNOFF PASS
 (29 checks, the lock and the recorded figures compared) and `checks PASS`,
 with the figures below unchanged (run `release_1_0`, record
