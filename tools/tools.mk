@@ -9,6 +9,12 @@ SYNTHESIS      = gatesyn tools/synth.tcl
 LAYOUT_EXE     = /usr/local/bin/laypnr
 LAYOUT         = $(LAYOUT_EXE) -exit -no_init -threads $(THREADS)
 
+# Hooks with the router's own commands, which the layout scripts source:
+# wire estimates from the extraction rules, and repair on a routed database
+TOOLS_DIR                  := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+export WIRE_ESTIMATES_HOOK  = $(TOOLS_DIR)/wire_estimates.tcl
+export ROUTED_REPAIR_HOOK   = $(TOOLS_DIR)/routed_repair.tcl
+
 # Placement checks for ci-flow: the run record fails the run on a failed
 # check, and --no-guess on a constraint that matches nothing
 PLACE_CHECK    = $(LAYOUT_EXE) --run-record $(CHECK_RECORD) --no-guess -exit -no_init \
