@@ -51,12 +51,12 @@ ORFS       = $(PIN) $(MAKE) -f $(FLOW_HOME)/Makefile \
 STAMPS            = $(FLOW_DIR)/stamps
 STAMP_synth       = $(RTL) $(SDC_FUNC) tools/synth.tcl tools/tools.mk
 STAMP_constraints = $(SDC_FUNC)
-STAMP_floorplan   = flow/config.mk flow/parasitics.tcl flow/floorplan.tcl flow/scan.tcl
+STAMP_floorplan   = flow/config.mk flow/parasitics.tcl tools/wire_estimates.tcl flow/floorplan.tcl flow/scan.tcl
 STAMP_pdn         = flow/pdn.tcl flow/pdn_pads.tcl
 STAMP_place       = flow/scan.tcl
 STAMP_cts         = flow/cts.tcl flow/post_cts.tcl $(SDC_FUNC)
 STAMP_route       = flow/global_route.tcl
-STAMP_eco         = flow/eco.tcl
+STAMP_eco         = flow/eco.tcl tools/routed_repair.tcl
 STAMP_final       = flow/final_rc.tcl
 LAYOUT_STAMPS     = $(foreach step,floorplan pdn place cts route eco final,$(STAMPS)/$(step).sha256)
 

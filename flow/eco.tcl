@@ -16,12 +16,7 @@ puts "Before the ECO"
 report_worst_slack -max
 report_worst_slack -min
 
-repair_routed_timing \
-  -rounds 3 \
-  -setup_margin 0 \
-  -hold_margin $hold_margin \
-  -extract_args [list -ext_model_file $rules] \
-  -route_args [list -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt]
+source $::env(ROUTED_REPAIR_HOOK)
 
 puts "After the ECO"
 report_worst_slack -max

@@ -21,7 +21,7 @@ foreach {layer ohms} {V1 17.2 V2 17.2 V3 17.2 V4 11.8 V5 11.8 V6 8.2 V7 8.2 V8 6
 # With the platform's layer values alone, the estimate put 80 ps on the
 # 27 fF wire into a record macro's write data where extraction found 35, so
 # hold repair after the tree saw 48 ps of slack and sign-off 1.5.
-set_extraction_rules_file -flow $platform_dir/rcx_patterns.rules
+source $::env(WIRE_ESTIMATES_HOOK)
 
 # Hold into the SRAMs
 # Their timing views are typical only, so their inputs are repaired to

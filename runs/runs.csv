@@ -20,3 +20,4 @@ final_7,2026-12-23,final_6 without the lane gate (trial),GDS,,,,,,,routed power 
 final_8,2026-12-23,lane gates on the core clock; retire and replay data gates; port buffers (commit 3b1a20c),GDS,10.9,0.0,12.6,14,0,18416,sign-off (--only slack),closure.rst
 signoff_4,2026-12-23,whole sign-off of final_8 with --record,sign-off,10.9,0.0,12.6,14,0,18416,sign-off (whole),signoff_full_4.rst
 release_1_0,2026-12-23,make signoff from a clean clone of commit 236d66e,sign-off,10.9,0.0,12.6,14,0,18416,sign-off (whole) and make checks,release_1_0.rst
+tool_hooks,2026-12-23,router's own commands moved into tool hooks; layout rebuilt from the floorplan,GDS,10.9,0.0,12.6,14,0,18416,release 1.0 (byte-identical DEF),tool_hooks.rst
