@@ -10,6 +10,8 @@ import shlex
 import subprocess
 import sys
 
+from liberty import cell_pins, read_cell
+
 CHECK = "views"
 MODES = ("func", "shift")
 CORNERS = ("slow", "fast")
@@ -136,27 +138,17 @@ def judge_lef(text, top, ports):
     return faults, figure
 
 
-def liberty_arcs(path):
-    """Pins of the Liberty file's cell, each with its count of timing groups."""
-    arcs = {}
-    pin = None
-    for line in open(path):
-        match = re.match(r'\s*pin\s*\(\s*"?([^")]+)"?\s*\)', line)
-        if match:
-            pin = match.group(1)
-            arcs[pin] = 0
-        elif pin and re.match(r"\s*timing\s*\(\s*\)", line):
-            arcs[pin] += 1
-    return arcs
-
-
 def judge_liberty(path, top, ports, unread, cells, mode):
     faults = []
     held = CONSTANT[mode]
     constant = {name for name in ports if held and held.match(name)}
     if top not in cells:
         faults.append(f"no cell {top}")
-    arcs = liberty_arcs(path)
+    try:
+        _, cell = read_cell(path)
+    except (OSError, ValueError, IndexError) as error:
+        return faults + [f"cannot read it: {error}"], ""
+    arcs = {pin.args[0]: len(pin.find("timing")) for pin in cell_pins(cell)}
     if set(arcs) != ports:
         faults.append(f"{len(ports - set(arcs))} ports missing, {len(set(arcs) - ports)} extra")
     bare = sorted(name for name in ports & set(arcs)

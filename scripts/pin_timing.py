@@ -19,6 +19,8 @@ import pathlib
 import re
 import sys
 
+from liberty import cell_pins, read_cell
+
 SLEW_PS = 20.0
 LOAD_FF = 4.0
 
@@ -34,65 +36,8 @@ INTERFACES = [
 
 
 # ----------------------------------------------------------------------------
-# Liberty reader
+# Tables
 # ----------------------------------------------------------------------------
-
-TOKEN = re.compile(r'"(?:[^"\\]|\\.)*"|[{}();:,]|[^\s{}();:,"]+')
-
-
-class Group:
-    def __init__(self, kind, args):
-        self.kind = kind
-        self.args = args
-        self.attrs = {}
-        self.groups = []
-
-    def find(self, kind):
-        return [group for group in self.groups if group.kind == kind]
-
-
-def parse(text):
-    text = re.sub(r"/\*.*?\*/", "", text, flags=re.S).replace("\\\n", " ")
-    tokens = TOKEN.findall(text)
-    root = Group("root", [])
-    stack = [root]
-    i = 0
-    while i < len(tokens):
-        token = tokens[i]
-        if token == "}":
-            stack.pop()
-            i += 1
-            continue
-        if token == ";":
-            i += 1
-            continue
-        name = token
-        if i + 1 < len(tokens) and tokens[i + 1] == ":":
-            value = tokens[i + 2]
-            stack[-1].attrs[name] = value.strip('"')
-            i += 3
-            continue
-        if i + 1 < len(tokens) and tokens[i + 1] == "(":
-            j = i + 2
-            args = []
-            while tokens[j] != ")":
-                if tokens[j] != ",":
-                    args.append(tokens[j].strip('"'))
-                j += 1
-            if j + 1 < len(tokens) and tokens[j + 1] == "{":
-                group = Group(name, args)
-                stack[-1].groups.append(group)
-                stack.append(group)
-                i = j + 2
-            else:
-                stack[-1].attrs.setdefault(name, args)
-                i = j + 1
-            continue
-        raise ValueError(f"unparsed token {token!r} near token {i}")
-    if len(stack) != 1:
-        raise ValueError("unbalanced braces")
-    return root
-
 
 def numbers(values):
     return [float(v) for item in values for v in item.split(",") if v.strip()]
@@ -137,19 +82,12 @@ def lookup(table, templates, x_value, y_value):
 
 def pin_figures(path):
     """Per pin: direction, clock and the worst setup, hold, latest and earliest."""
-    root = parse(pathlib.Path(path).read_text())
-    library = root.groups[0]
+    library, cell = read_cell(path)
     if library.attrs.get("time_unit") != "1ps":
         raise ValueError(f"{path}: time unit {library.attrs.get('time_unit')}, expected 1ps")
     templates = {group.args[0]: group for group in library.find("lu_table_template")}
-    cells = library.find("cell")
-    if len(cells) != 1:
-        raise ValueError(f"{path}: {len(cells)} cells, expected one")
-    pins = []
-    for container in [cells[0]] + cells[0].find("bus"):
-        pins += container.find("pin")
     figures = {}
-    for pin in pins:
+    for pin in cell_pins(cell):
         name = pin.args[0]
         entry = {"direction": pin.attrs.get("direction"), "clock": set(),
                  "setup": [], "hold": [], "late": [], "early": []}
