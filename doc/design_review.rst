@@ -224,3 +224,85 @@ does not catch. The table gives each finding in the same form as above.
      - A sweep of bypass draws over every staging lane kills the control
        mutant. The other is equivalent to the design.
      - Sign-off mutants; closure run record
+
+3. Review of the SRAM clock gates
+=================================
+
+The change of release 1.1 (specification, section 11) was reviewed by a
+reviewer who had no part in it and was given the requirements, the
+specification, the interface description, the RTL patch, the RTL and
+simulation models to trace each enable, and the kit's Liberty views. The
+cases worked were enable timing at SS, hold into each macro at FF, shift
+mode, reset, and a read in the first cycle after an idle one. The table
+gives the findings and what was done about each.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Cover
+   * - G-1
+     - The patch builds each macro gate from the project's gate wrapper,
+       which holds ICGx1. Kept in the layout, it would delay the macro
+       clock by 176 to 216 ps at SS with a 357 to 427 ps edge, over the
+       macro's 227 ps limit, and take 35 to 68 ps of hold from the macro
+       inputs at FF.
+     - Serious
+     - The ECO places ICGx8DC in SLVT for each of the nine gates
+       (specification, section 11.1). The RTL keeps the project's wrapper,
+       and the equivalence checks compare the gates as enables.
+     - ECO sign-off slack and electrical checks at SS and FF; the ECO run
+       record lists the nine gate cells
+   * - G-2
+     - The gate delay and the ICGx1 figure quoted in the specification were
+       those of the RVT cells. With the RVT ICGx8DC, whose enable setup is
+       108 to 125 ps, the margin argument for the enable would not hold.
+     - Minor
+     - The specification gives the SLVT figures, and the RVT cell is not
+       used (section 11.2).
+     - ECO sign-off slack (clock-gating checks of the nine gates)
+   * - G-3
+     - With the buffer one level up, the macros are clocked earlier than in
+       release 1.0, which the setup of every macro input loses. The
+       specification checked only read-data setup and input hold, and its
+       enable rule referred to release 1.0 slack.
+     - Minor
+     - The specification states the earlier arrival and what it costs
+       (section 11.6), and the enable is judged by the gates' own
+       clock-gating checks (section 11.2).
+     - ECO sign-off slack at SS on every macro input
+   * - G-4
+     - With the gate, read data hold after a cycle without access, so the
+       bench cannot see a gate held open or a test enable tied high:
+       mutants of the enable or test enable would survive.
+     - Minor
+     - Each wrapper asserts that its macro takes an edge only in a cycle
+       with ``ce``. The project's macro clock check counts edges against
+       accesses in the idle, half and workload runs on the patched RTL and
+       the routed ECO netlist.
+     - ``make check-macro-clocks``, ``check-macro-clocks-netlist`` and
+       ``check-selftest`` (a gate held open); ECO sign-off mutants
+   * - G-5
+     - The shift-mode section said that every clock gate is enabled
+       through its test input, while the macro gates tie it low.
+     - Minor
+     - The shift-mode section names the exception (specification,
+       sections 9.5 and 11.3).
+     - ECO sign-off timing in ``shift``
+
+The reviewer found no fault in the other cases. The gate's enable meets its
+setup with at least 49 ps left at SS, and whenever it does, ``ce_in`` meets
+its own. Hold into the macros gains at least 3 ps at FF. In shift mode the
+macros are clocked only when the scan state asserts ``ce``, as in release
+1.0. Every ``ce`` comes from synchronously reset flops through shallow
+logic, so the latch cannot pass a glitch, and the first edge after power-up
+with an unknown enable leaves the memory unwritten (a short simulation of
+the patched record wrapper with the kit's gate model and the macro model).
+Every consumer reads ``rd_out`` only in the cycle after a read, so a read in
+the first cycle after an idle one returns its data as before. The write
+enable is unchanged, since ``we`` implies ``ce`` in every wrapper, and the
+gates' minimum pulse widths lie far below the half period.

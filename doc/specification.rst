@@ -495,8 +495,10 @@ for the asynchronous input's sampling, so the minimum length is four
 
 In ``shift`` mode the tester drives ``core_clk`` and ``fab_clk`` from one
 edge at 200 MHz, so the two clocks are in phase and the paths between them
-are timed. ``scan_en`` and ``test_mode`` are 1, every clock gate is enabled
-through its test input and the synchronized resets are held inactive. Eight
+are timed. ``scan_en`` and ``test_mode`` are 1, every clock gate of the
+logic is enabled through its test input and the synchronized resets are held
+inactive. The SRAM clock gates of release 1.1 are the exception (section
+11.3). Eight
 chains cover every flop except the reset synchronizers. Chain 7 starts with
 the fabric flops and goes on into core flops through a lockup latch, which is
 transparent while ``fab_clk`` is low. The core flop behind it therefore takes
@@ -666,3 +668,137 @@ The core clock enters at the south edge. Clock gates sit at the leaves of
 the tree, and the macro clock pins are sinks of the register tree, balanced
 with the flops around them, so that hold into the macros is met by a few
 cells near their pins rather than by a separate macro tree.
+
+11. SRAM clock gates (release 1.1)
+==================================
+
+Release 1.1 puts a clock gate in front of each of the nine SRAM macros. The
+macros' view charges 1.345 pJ on every clock edge, whether or not the macro
+is accessed, so in release 1.0 they drew 28.4 mW at full load and the same
+at idle, 91% of the block's idle power. The change is made as an ECO on the
+routed release 1.0 layout. The RTL change is a patch to the three macro
+wrappers, and the release 1.0 RTL, flow and layout stay as they are.
+
+11.1 Gate and enable
+--------------------
+
+Each wrapper (``icu_ram_record``, ``icu_ram_pyramid``,
+``icu_ram_survivor``) clocks its macro through the project's clock-gate
+wrapper ``icu_clock_gate``. The gate's enable is the wrapper's ``ce``, the
+access enable of the cycle that also drives the macro's ``ce_in``, so the
+macro receives a clock edge exactly in the cycles in which it reads or
+writes. No other logic changes, and every macro pin other than ``clk`` keeps
+its net. An assertion in each wrapper fails on a macro clock edge in a cycle
+whose ``ce`` is 0.
+
+The table lists the access enable of each macro.
+
+=================  ====================================================
+Macros             ``ce`` (access enable)
+=================  ====================================================
+Record, row k      A read of the issue side, or a write of row k
+Pyramid, bank b    A Hi-Z test read, or a pyramid load into bank b
+Survivor, even     A write of an even word, or a granted read of one
+Survivor, odd      A write of an odd word, or a granted read of one
+=================  ====================================================
+
+The clock-gate wrapper holds ICGx1, as at every other gate of the design.
+In the layout each of the nine gates is ICGx8DC in SLVT, the strongest gate
+of the library, because it drives the macro's 25 fF clock pin directly. The
+ECO places that cell in place of the wrapper's, as the layout sizes any
+cell, and the equivalence checks compare gates as enables, whatever their
+size.
+
+11.2 Enable timing
+------------------
+
+The table gives the gate's figures at SS with a 20 ps input edge and the
+macro's clock pin as its load.
+
+=====================  ==================  ===============
+Gate                   Clock to output     Enable setup
+=====================  ==================  ===============
+ICGx8DC, SLVT          26 to 32 ps         49 to 89 ps
+ICGx8DC, RVT           39 to 52 ps         108 to 125 ps
+ICGx1, RVT             about 176 ps        not used
+=====================  ==================  ===============
+
+The gate's latch closes at the rising edge of the gate's own clock pin. With
+the clock buffer one level up the tree (section 11.6) that pin sees the
+edge earlier than the macro's clock pin did in release 1.0, by the removed
+level (35 to 45 ps) and the lighter load on the moved buffer (10 to 34 ps).
+Together with the gate's setup against the macro's 50 ps, the enable is
+needed 56 to 118 ps earlier than ``ce_in`` was. Every ``ce_in`` path of the
+routed release 1.0 layout has at least 167 ps of setup slack at SS, so every
+enable is early enough as it stands and none is taken from registers a
+cycle earlier. The sign-off of the ECO layout times each gate's enable as a
+clock-gating check. Should a later change leave a gate's enable without
+setup slack, that enable must be computed a cycle ahead and registered.
+
+11.3 Shift mode
+---------------
+
+The macros are on no scan chain and hold no state that a chain loads or
+unloads, so each macro gate's test enable is tied low, unlike the other
+clock gates of section 9.5. In ``shift`` mode the gate follows the access
+enable as in functional mode, and a macro is clocked only in a shift cycle
+whose scan state happens to assert its ``ce``, as release 1.0 wrote it in
+such cycles. The memories' contents are undefined after a scan test in both
+releases. A test enable held high would clock every macro in every shift
+cycle and give nothing in return.
+
+11.4 Reset
+----------
+
+The gates have no reset. While the core reset is asserted every ``ce`` is
+low once the registers that drive it are reset, so the macros receive no
+clock. In the first core cycle, before those registers are cleared, an
+enable may be unknown in simulation, and the gate may pass one edge with an
+unknown ``ce_in``, which leaves the memory unwritten. A reset in mid-traffic
+lets the edge of an access already decided complete, and the read-data
+valid flags that the reset clears drop its data. The first access after
+reset ends is clocked like any other.
+
+11.5 Read data after a cycle without access
+-------------------------------------------
+
+A macro that is not accessed receives no edge, so its read data hold the
+value of its last access. Every consumer reads ``rd_out`` only in the cycle
+after a read (the lane operand load after ``record_read``, the Hi-Z texels
+on ``read_q``, the replay slots on ``read_valid``), so the held value is
+never used. The simulation models give unknown read data after an edge
+without access. With the gate such an edge no longer reaches them, and they
+hold their last read data as the macro does. A read in the first cycle
+after one or more idle cycles is clocked by that cycle's edge and returns
+its data in the next cycle, as in release 1.0.
+
+11.6 Clock arrival
+------------------
+
+Each macro clock pin has a buffer of its own, a copy of the nearest leaf
+buffer of the register tree on that leaf's input net (section 10.5). The
+gate is placed beside the macro's clock pin and is driven by that buffer.
+The gate alone would make the macro's clock later by its delay, which the
+read-data paths lose at SS and the macro inputs' hold loses at FF. The
+macro's clock buffer therefore moves one level up the tree, onto the input
+net of the tree buffer that fed it. That level and the lighter load on the
+buffer give back more than the gate's delay, so each macro is clocked 13 to
+53 ps earlier at SS and 6 to 25 ps earlier at FF than in release 1.0. Hold
+into the macros and the read-data setup gain that amount, and the setup of
+the macro inputs (address, write data, write enable, ``ce_in``) loses it.
+The ECO's sign-off gives the figures, and every SRAM input must keep at
+least 10 ps of hold slack at FF. The other sinks of the upper tree net see
+the moved buffer's input as a few picoseconds of added delay, which the
+repair on the routed database takes into account.
+
+11.7 Power
+----------
+
+With the gates, a macro draws clock power only in the cycles in which it is
+accessed, and its leakage (0.129 mW each, 1.16 mW for nine) stays. The
+ECO's target for the macros' power at idle is at most 1.5 mW, from the
+routed ECO netlist at the slow corner with the activity of the idle run, an
+estimate of the macros' typical-only view. Their power at full and half
+load is reported beside release 1.0's. The gates add nine cells and change
+no flop, so the share of gated flops and the standard-cell power ratios of
+the requirements stay met as in release 1.0.
