@@ -303,12 +303,15 @@ result [expr {![llength $turned]}] \
 # Scan chains
 # ----------------------------------------------------------------------------
 
-# Whether a net carries the scan_en port, through buffers only
+# Whether a net carries the scan_en port, through buffers and inverter
+# pairs only. Repair on the routed layout puts inverter pairs into the
+# scan_en tree.
 proc from_scan_enable {net} {
+  set inverted 0
   while {$net ne "NULL"} {
     foreach bterm [$net getBTerms] {
       if {[$bterm getName] eq "scan_en"} {
-        return 1
+        return [expr {!$inverted}]
       }
     }
     set driver ""
@@ -317,7 +320,13 @@ proc from_scan_enable {net} {
         set driver [$iterm getInst]
       }
     }
-    if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} {
+    if {$driver eq ""} {
+      return 0
+    }
+    set master [[$driver getMaster] getName]
+    if {[string match INV* $master]} {
+      set inverted [expr {!$inverted}]
+    } elseif {![string match BUF* $master]} {
       return 0
     }
     set net [[$driver findITerm A] getNet]

@@ -207,6 +207,8 @@ def main():
     parser.add_argument("--corner", default="slow")
     parser.add_argument("--runs", nargs="+", default=list(RUNS), choices=RUNS)
     parser.add_argument("--clocks", nargs="+", default=["core_clk", "fab_clk"])
+    parser.add_argument("--macro-idle-max-mw", type=float,
+                        help="bound on the macros' power in the idle run, where one is set")
     parser.add_argument("--root", default=".")
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
@@ -257,6 +259,12 @@ def main():
         missed = [run for run in LIMITS if ratios[run] > LIMITS[run] or power[run][2]]
         figures = (f"full {full * 1e3:.3f} mW, half {ratios['half']:.1%} (limit 60%), "
                    f"idle {ratios['idle']:.1%} (limit 15%), standard cells, {args.corner} corner")
+        if args.macro_idle_max_mw is not None:
+            macro_idle = power["idle"][1] * 1e3
+            if macro_idle > args.macro_idle_max_mw:
+                missed.append("macros at idle")
+            figures += (f"; macros {power['workload'][1] * 1e3:.3f} / {power['half'][1] * 1e3:.3f} / "
+                        f"{macro_idle:.3f} mW at full, half and idle (idle limit {args.macro_idle_max_mw} mW)")
         print(f"{CHECK} {'FAIL' if missed else 'PASS'}: {figures}")
         sys.exit(1 if missed else 0)
 

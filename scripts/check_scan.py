@@ -20,13 +20,19 @@ def fail(message):
 
 
 def from_scan_enable(design, net):
-    """Whether a net carries the scan_en port, through buffers only."""
+    """Whether a net carries the scan_en port, through buffers and inverter pairs only."""
+    inverted = 0
     while net != "scan_en":
         driver = design.drivers.get(net)
-        if driver is None or not is_buffer(design.cells[driver[0]]):
+        if driver is None:
+            return False
+        cell = design.cells[driver[0]]
+        if is_inverter(cell):
+            inverted ^= 1
+        elif not is_buffer(cell):
             return False
         net = design.pins[driver[0]]["A"]
-    return True
+    return not inverted
 
 
 def next_stage(design, net):

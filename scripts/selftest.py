@@ -38,17 +38,23 @@ def scan_input(args, out):
     return {"SCAN_NETLIST": bad}, f"flop {name} of chain 2 held out of shift mode"
 
 
+def corrupt_source(sources, name, old, new, out):
+    """The source list with one file replaced by a corrupted copy."""
+    files = []
+    for source in sources:
+        if pathlib.Path(source).name == name:
+            text = replace_once(pathlib.Path(source).read_text(), old, new, source)
+            source = out / name
+            source.write_text(text)
+        files.append(str(source))
+    return " ".join(files)
+
+
 def reset_x_input(args, out):
     """An instance stream whose ready output is not gated by the reset."""
-    rtl = []
-    for source in args.rtl:
-        if source.endswith("icu_input.sv"):
-            text = replace_once(pathlib.Path(source).read_text(), "assign in_ready = ready_q & rst_n;",
-                                "assign in_ready = ready_q;", source)
-            source = out / "icu_input.sv"
-            source.write_text(text)
-        rtl.append(str(source))
-    return {"RESET_X_RTL": " ".join(rtl), "RESET_X_NETLIST": ""}, "in_ready without its reset gate"
+    rtl = corrupt_source(args.rtl, "icu_input.sv", "assign in_ready = ready_q & rst_n;",
+                         "assign in_ready = ready_q;", out)
+    return {"RESET_X_RTL": rtl, "RESET_X_NETLIST": ""}, "in_ready without its reset gate"
 
 
 def power_input(args, out):
@@ -115,6 +121,13 @@ def equivalence_input(args, out):
     return {"EQUIVALENCE_NETLIST": bad}, "surv_data[0] and surv_data[1] swapped"
 
 
+def macro_clock_input(args, out):
+    """The clock gates of the survivor macros held open in the patched RTL."""
+    rtl = corrupt_source(args.eco_rtl, "icu_ram_survivor.sv", ".enable      (ce),", ".enable      (1'b1),", out)
+    return {"MACRO_CLOCK_RTL": rtl, "MACRO_CLOCK_DIR": out / "macro_clocks"}, \
+        "the survivor macros' clock gates held open"
+
+
 # Each target, its corruption, and the line by which it must fail
 CASES = [
     ("check-floorplan", floorplan_input, r"^  FAIL  pin sides: .*in_valid west but east"),
@@ -124,6 +137,7 @@ CASES = [
     ("check-reset-x",   reset_x_input,   r"^  FAIL  rtl stopped: .*in_ready"),
     (None,              equivalence_input, r"^equivalence FAIL: not equivalent"),
     ("check-power",     power_input,     r"^power FAIL: .*idle 100\.0%"),
+    ("check-macro-clocks", macro_clock_input, r"^macro-clocks FAIL: .*edges without access"),
 ]
 
 
@@ -134,6 +148,7 @@ def main():
     parser.add_argument("--netlist", required=True)
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--rtl", nargs="+", required=True)
+    parser.add_argument("--eco-rtl", nargs="+", required=True, help="the RTL with the ECO's patch")
     parser.add_argument("--power-dir", required=True)
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
