@@ -71,20 +71,27 @@ $(STAMPS)/%.sha256: FORCE
 
 FORCE:
 
+# A result that comes out unchanged keeps its content and takes a new date,
+# so that it is not made again on the next call.
+define replace_or_touch
+	if cmp -s $(1) $(2); then rm $(1); touch $(2); else mv $(1) $(2); fi
+endef
+
 # ----------------------------------------------------------------------------
 # Synthesis
 # ----------------------------------------------------------------------------
 
 synth: $(NETLIST)
 
-# A netlist that comes out unchanged keeps its date, so the layout goes on.
+# A netlist that comes out unchanged restarts no layout stage, since the
+# copy below compares content.
 $(NETLIST): $(STAMPS)/synth.sha256
 	mkdir -p $(SYNTH_DIR)
 	SYNTH_TOP=$(TOP) SYNTH_SOURCES="$(RTL)" SYNTH_SDC=$(SDC_FUNC) \
 	SYNTH_NETLIST=$@.new SYNTH_REPORTS=$(SYNTH_DIR)/reports SYNTH_THREADS=$(THREADS) \
 	SYNTH_CELL_LIBS="$(SLOW_LIBS)" SYNTH_MACRO_LIBS="$(MACRO_LIBS)" \
 	$(PIN) $(SYNTHESIS) > $(SYNTH_DIR)/synth.log 2>&1
-	$(call replace_if_changed,$@.new,$@)
+	$(call replace_or_touch,$@.new,$@)
 
 # A changed netlist or constraint file restarts the layout at its first stage.
 $(RESULTS)/1_2_yosys.v: $(NETLIST)
@@ -117,12 +124,74 @@ final: $(LAYOUT_INPUTS)
 	$(ORFS) finish
 
 # ----------------------------------------------------------------------------
+# ECO: clock gates on the SRAM macros
+# ----------------------------------------------------------------------------
+
+# The RTL change is a patch that is applied to a copy of rtl/, and the
+# layout change is a script on the routed database above, which stays as
+# it is. The ECO's database is the flow variant eco, finished by the
+# flow's own report and GDS steps.
+ECO_PATCH     = eco/macro_clock_gates.patch
+ECO_SCRIPT    = eco/macro_clock_gates.tcl
+ECO_BUILD     = $(BUILD)/eco
+ECO_RTL_DIR   = $(ECO_BUILD)/rtl
+ECO_RTL       = $(patsubst rtl/%,$(ECO_RTL_DIR)/%,$(RTL))
+ECO_NETLIST   = $(ECO_BUILD)/synth/$(TOP).v
+ECO_RESULTS   = $(FLOW_DIR)/results/asap7/$(TOP)/eco
+ECO_ORFS      = $(ORFS) FLOW_VARIANT=eco
+
+STAMP_eco_rtl    = $(RTL) $(ECO_PATCH) design.json
+STAMP_eco_layout = $(ECO_SCRIPT) $(RESULTS)/6_final.odb
+
+.PHONY: eco eco-rtl eco-synth
+
+eco-rtl: $(ECO_RTL_DIR)/stamp
+
+# The ECO's design description names the patched copy in place of rtl/.
+$(ECO_RTL_DIR)/stamp: $(STAMPS)/eco_rtl.sha256
+	rm -rf $(ECO_RTL_DIR)
+	mkdir -p $(ECO_RTL_DIR)
+	cp $(RTL) $(ECO_RTL_DIR)/
+	patch -p1 -s -d $(ECO_BUILD) < $(ECO_PATCH)
+	sed 's|"rtl/|"$(ECO_RTL_DIR)/|' design.json > $(ECO_BUILD)/design.json
+	touch $@
+
+# The patched RTL is synthesized as the ECO's reference for equivalence.
+eco-synth: $(ECO_NETLIST)
+
+$(ECO_NETLIST): $(ECO_RTL_DIR)/stamp $(STAMPS)/synth.sha256
+	mkdir -p $(@D)
+	SYNTH_TOP=$(TOP) SYNTH_SOURCES="$(ECO_RTL)" SYNTH_SDC=$(SDC_FUNC) \
+	SYNTH_NETLIST=$@.new SYNTH_REPORTS=$(@D)/reports SYNTH_THREADS=$(THREADS) \
+	SYNTH_CELL_LIBS="$(SLOW_LIBS)" SYNTH_MACRO_LIBS="$(MACRO_LIBS)" \
+	$(PIN) $(SYNTHESIS) > $(@D)/synth.log 2>&1
+	$(call replace_or_touch,$@.new,$@)
+
+$(ECO_RESULTS)/6_1_fill.odb: $(STAMPS)/eco_layout.sha256
+	mkdir -p $(ECO_RESULTS)
+	rm -f $(ECO_RESULTS)/6_*
+	cp $(RESULTS)/6_final.odb $(ECO_RESULTS)/5_eco_start.odb
+	cp $(RESULTS)/6_final.sdc $(ECO_RESULTS)/5_eco_start.sdc
+	$(ECO_ORFS) run RUN_SCRIPT=$(abspath $(ECO_SCRIPT)) \
+	  RUN_LOG_NAME_STEM=5_eco_gates > $(ECO_BUILD)/layout.log 2>&1 || { tail -20 $(ECO_BUILD)/layout.log; exit 1; }
+	test -f $@
+	cp $(RESULTS)/6_final.sdc $(ECO_RESULTS)/6_1_fill.sdc
+	cp $(RESULTS)/6_final.sdc $(ECO_RESULTS)/6_final.sdc
+
+$(ECO_RESULTS)/6_final.gds: $(ECO_RESULTS)/6_1_fill.odb
+	$(ECO_ORFS) do-6_report do-gds > $(ECO_BUILD)/finish.log 2>&1 || { tail -20 $(ECO_BUILD)/finish.log; exit 1; }
+
+eco: final eco-synth
+	@$(MAKE) --no-print-directory $(ECO_RESULTS)/6_final.gds
+
+# ----------------------------------------------------------------------------
 # Hand-off views
 # ----------------------------------------------------------------------------
 
-# The views come from the flow's routed database, or from the results folder
-# that VIEWS_RESULTS names, which then is taken as it stands.
-VIEWS_RESULTS ?= $(RESULTS)
+# The views of release 1.1 come from the ECO database, those of release 1.0
+# from the flow's (VIEWS_RESULTS=$(RESULTS)). Any other results folder
+# that VIEWS_RESULTS names is taken as it stands.
+VIEWS_RESULTS ?= $(ECO_RESULTS)
 VIEWS_LOGS     = $(VIEWS)/logs
 VIEWS_PYTHON  ?= $(or $(PYTHON_EXE),python3)
 VIEWS_RUN      = VIEWS_TOP=$(TOP) VIEWS_DIR=$(VIEWS) VIEWS_ODB=$(VIEWS_RESULTS)/6_final.odb \
@@ -137,7 +206,7 @@ define views_model
 	  || { tail -20 $(VIEWS_LOGS)/$(2)_$(1).log; exit 1; }
 endef
 
-views: $(if $(filter $(RESULTS),$(VIEWS_RESULTS)),final)
+views: $(if $(filter $(ECO_RESULTS),$(VIEWS_RESULTS)),eco,$(if $(filter $(RESULTS),$(VIEWS_RESULTS)),final))
 	rm -rf $(VIEWS)
 	mkdir -p $(VIEWS_LOGS)
 	$(call views_model,slow,func,$(SDC_FUNC),1,1)
@@ -199,8 +268,9 @@ picture: $(PLACED_DEF)
 	$(PICTURE) flow/picture.tcl > $(FLOW_DIR)/picture.log 2>&1
 	convert $(FLOW_DIR)/placement.png -resize 800x -colors 32 runs/placement.png
 
-layout-picture: final
-	PICTURE_LEFS="$(CELL_LEFS)" PICTURE_DEF=$(RESULTS)/6_final.def PICTURE_OUT=$(FLOW_DIR)/layout.png \
+# The layout picture shows the release's layout, the ECO's.
+layout-picture: eco
+	PICTURE_LEFS="$(CELL_LEFS)" PICTURE_DEF=$(ECO_RESULTS)/6_final.def PICTURE_OUT=$(FLOW_DIR)/layout.png \
 	$(PICTURE) flow/picture.tcl > $(FLOW_DIR)/layout_picture.log 2>&1
 	convert $(FLOW_DIR)/layout.png -resize 640x -colors 24 runs/layout.png
 
@@ -211,18 +281,34 @@ layout-picture: final
 # The checks read the flow's databases and write only below $(CHECKS). Each
 # prints one PASS or FAIL line with its figure and fails when it cannot run.
 # They run on cores of their own, beside the flow's.
-CHECKS        = $(BUILD)/checks
 CHECK_THREADS = 4
 CHECK_CPUS   ?= 8-11
 CHECK_PIN     = taskset -c $(CHECK_CPUS)
 CHECK_LAYOUT  = $(CHECK_PIN) $(LAYOUT_EXE) -exit -no_init -threads $(CHECK_THREADS)
 CHECK_TIMER   = $(CHECK_PIN) openroad -exit -no_init -threads $(CHECK_THREADS)
 
-SNAPSHOT      = $(CHECKS)/place
+# The checks read release 1.0's layout, or with CHECK_VARIANT=eco the ECO's
+# routed layout, the patched RTL and its synthesis. The ECO has no placed
+# stage, so its routed database stands for both.
+CHECK_VARIANT ?= base
+ifeq ($(CHECK_VARIANT),eco)
+CHECKS        = $(BUILD)/checks_eco
+CHECK_RTL     = $(ECO_RTL)
+CHECK_SYNTH   = $(ECO_NETLIST)
+PLACED_ODB    = $(ECO_RESULTS)/6_final.odb
+FINAL_ODB     = $(ECO_RESULTS)/6_final.odb
+ROUTED_ODB    = $(ECO_RESULTS)/6_final.odb
+FINAL_DEF     = $(ECO_RESULTS)/6_final.def
+else
+CHECKS        = $(BUILD)/checks
+CHECK_RTL     = $(RTL)
+CHECK_SYNTH   = $(NETLIST)
 PLACED_ODB    = $(RESULTS)/3_place.odb
 FINAL_ODB     = $(RESULTS)/6_final.odb
 ROUTED_ODB    = $(RESULTS)/5_route.odb
 FINAL_DEF     = $(RESULTS)/6_final.def
+endif
+SNAPSHOT      = $(CHECKS)/place
 CELL_MODELS   = $(CHECKS)/models/cells.f
 RAM_MODELS    = $(sort $(wildcard tests/models/fakeram*.sv))
 RTL_MODELS    = $(sort $(wildcard tests/models/*.sv))
@@ -231,12 +317,13 @@ TECH_LEF      = $(PLATFORM)/lef/asap7_tech_1x_201209.lef
 
 # Inputs of each check; check-selftest gives corrupted ones.
 SCAN_NETLIST        ?= $(SNAPSHOT)/$(TOP).v
-RESET_X_RTL         ?= $(RTL)
+RESET_X_RTL         ?= $(CHECK_RTL)
 RESET_X_NETLIST     ?= $(SNAPSHOT)/$(TOP).v
 RESET_X_DIR         ?= $(CHECKS)/reset_x
 POWER_NETLIST       ?= $(SNAPSHOT)/$(TOP).v
 POWER_DEF           ?= $(SNAPSHOT)/$(TOP).def
 POWER_DIR           ?= $(CHECKS)/power
+POWER_MACRO_IDLE_MW ?= $(if $(filter eco,$(CHECK_VARIANT)),1.5)
 POWER_STEPS         ?= simulate report
 GATING_NETLIST      ?= $(SNAPSHOT)/$(TOP).v
 GATING_DEF          ?= $(SNAPSHOT)/$(TOP).def
@@ -289,7 +376,8 @@ check-power: $(SNAPSHOT)/stamp $(CELL_MODELS)
 	  --def $(POWER_DEF) --cell-models $(CELL_MODELS) --ram-models $(RAM_MODELS) --bench $(BENCH) \
 	  --wrapper scripts/power_window.sv --simulator $(SIMULATE) --threads $(CHECK_THREADS) \
 	  --timer "$(CHECK_TIMER)" --power-script scripts/report_power.tcl --lefs $(CELL_LEFS) \
-	  --libs $(SLOW_LIBS) $(MACRO_LIBS) --sdc $(SDC_FUNC) --corner slow --out $(POWER_DIR)
+	  --libs $(SLOW_LIBS) $(MACRO_LIBS) --sdc $(SDC_FUNC) --corner slow --out $(POWER_DIR) \
+	  $(if $(POWER_MACRO_IDLE_MW),--macro-idle-max-mw $(POWER_MACRO_IDLE_MW))
 
 # The same on the routed netlist, whose clock tree the placed one lacks
 check-power-routed: $(CHECKS)/final/stamp
@@ -307,7 +395,7 @@ power-breakdown: $(CHECKS)/final/stamp
 
 check-gating: $(SNAPSHOT)/stamp
 	@python3 scripts/check_gating.py --netlist $(GATING_NETLIST) --def $(GATING_DEF) \
-	  --synthesized $(NETLIST) --lefs $(CELL_LEFS)
+	  --synthesized $(CHECK_SYNTH) --lefs $(CELL_LEFS)
 
 # The routed layout is read when the flow has one, else the placed one.
 check-m7: $(SNAPSHOT)/stamp
@@ -323,21 +411,21 @@ check-m7: $(SNAPSHOT)/stamp
 
 check-floorplan: $(SNAPSHOT)/stamp
 	@FLOORPLAN_LEFS="$(CELL_LEFS)" FLOORPLAN_DEF=$(FLOORPLAN_DEF) FLOORPLAN_CONFIG=flow/config.mk \
-	FLOORPLAN_NETLIST=$(NETLIST) $(CHECK_TIMER) scripts/check_floorplan.tcl > $(CHECKS)/floorplan.log 2>&1; \
+	FLOORPLAN_NETLIST=$(CHECK_SYNTH) $(CHECK_TIMER) scripts/check_floorplan.tcl > $(CHECKS)/floorplan.log 2>&1; \
 	status=$$?; grep -E '^(  (pass|FAIL)  |floorplan (PASS|FAIL))' $(CHECKS)/floorplan.log; \
 	if ! grep -qE '^floorplan (PASS|FAIL)' $(CHECKS)/floorplan.log; then \
 	  echo "floorplan FAIL: no result, see $(CHECKS)/floorplan.log"; exit 1; fi; exit $$status
 
 equivalence: $(SNAPSHOT)/stamp
-	@$(CHECK_PIN) $(EQUIVALENCE) --top $(TOP) --rtl $(RTL) --sdc $(SDC_FUNC) --cell-libs $(SLOW_LIBS) \
-	  --macro-libs $(MACRO_LIBS) --netlist $(EQUIVALENCE_NETLIST) --synthesized $(NETLIST) \
+	@$(CHECK_PIN) $(EQUIVALENCE) --top $(TOP) --rtl $(CHECK_RTL) --sdc $(SDC_FUNC) --cell-libs $(SLOW_LIBS) \
+	  --macro-libs $(MACRO_LIBS) --netlist $(EQUIVALENCE_NETLIST) --synthesized $(CHECK_SYNTH) \
 	  --threads $(CHECK_THREADS) --out $(CHECKS)/equivalence
 
 # Quiet lanes: every bench run with the quiet-lane assertions, bound into
 # the RTL, and on the routed netlist reaching the clock gates and registers
 # by their names. QUIET_GATE_RUNS picks netlist runs by label (reset2 being
 # the second reset run), all when empty.
-QUIET_RTL       ?= $(RTL)
+QUIET_RTL       ?= $(CHECK_RTL)
 QUIET_NETLIST   ?= $(CHECKS)/final/$(TOP).v
 QUIET_GATE_RUNS ?=
 QUIET_CHECK      = $(CHECK_PIN) python3 scripts/check_quiet_lanes.py --design design.json \
@@ -354,18 +442,48 @@ check-quiet-lanes-netlist: $(CHECKS)/final/stamp $(CELL_MODELS)
 	  --gate-checker tb/icu_lane_quiet_gates.sv $(if $(QUIET_GATE_RUNS),--runs $(QUIET_GATE_RUNS)) \
 	  --out $(CHECKS)/quiet_lanes_netlist
 
+# Macro clocks: every rising edge at an SRAM macro's clock pin must come
+# with an access, counted by a monitor bound into the macro models in the
+# bench's workload, half and idle runs. The RTL is the ECO's patched copy.
+MACRO_CLOCK_RTL         ?= $(ECO_RTL)
+MACRO_CLOCK_NETLIST     ?= $(CHECKS)/final/$(TOP).v
+MACRO_CLOCK_DIR         ?= $(CHECKS)/macro_clocks
+MACRO_CLOCK_NETLIST_DIR ?= $(CHECKS)/macro_clocks_netlist
+MACRO_CLOCK_RUNS         = workload half idle
+MACRO_CLOCK_CHECK        = $(CHECK_PIN) python3 scripts/check_macro_clocks.py --design design.json \
+                           --runs $(MACRO_CLOCK_RUNS) --bench $(BENCH) --monitor scripts/macro_clock_monitor.sv \
+                           --simulator $(SIMULATE) --threads $(CHECK_THREADS)
+
+.PHONY: check-macro-clocks check-macro-clocks-netlist
+
+check-macro-clocks: $(ECO_RTL_DIR)/stamp
+	@$(MACRO_CLOCK_CHECK) --rtl $(MACRO_CLOCK_RTL) --rtl-models $(RTL_MODELS) --out $(MACRO_CLOCK_DIR)
+
+check-macro-clocks-netlist: $(CHECKS)/final/stamp $(CELL_MODELS)
+	@$(MACRO_CLOCK_CHECK) --netlist $(MACRO_CLOCK_NETLIST) --cell-models $(CELL_MODELS) \
+	  --ram-models $(RAM_MODELS) --out $(MACRO_CLOCK_NETLIST_DIR)
+
 # Every check runs, and the target fails if one of them did.
+# On the ECO's layout the placed and routed netlists are one, and the macro
+# clock check runs on the patched RTL and the routed netlist.
+ifeq ($(CHECK_VARIANT),eco)
+CHECK_LIST = check-floorplan check-gating check-m7 check-scan check-reset-x check-quiet-lanes \
+             check-quiet-lanes-netlist equivalence check-power-routed check-macro-clocks check-macro-clocks-netlist
+else
+CHECK_LIST = check-floorplan check-gating check-m7 check-scan check-reset-x check-reset-x-routed \
+             check-quiet-lanes check-quiet-lanes-netlist equivalence check-power check-power-routed
+endif
+
 checks:
 	@failed=""; \
-	for check in check-floorplan check-gating check-m7 check-scan check-reset-x check-reset-x-routed \
-	             check-quiet-lanes check-quiet-lanes-netlist equivalence check-power check-power-routed; do \
+	for check in $(CHECK_LIST); do \
 	  $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "checks FAIL:$$failed"; exit 1; fi; echo "checks PASS"
 
-check-selftest: $(SNAPSHOT)/stamp $(CELL_MODELS)
+check-selftest: $(SNAPSHOT)/stamp $(CELL_MODELS) $(ECO_RTL_DIR)/stamp
 	@python3 scripts/selftest.py --make "$(MAKE) --no-print-directory" --equivalence-target equivalence \
-	  --netlist $(SNAPSHOT)/$(TOP).v --def $(SNAPSHOT)/$(TOP).def --rtl $(RTL) \
+	  --netlist $(SNAPSHOT)/$(TOP).v --def $(SNAPSHOT)/$(TOP).def --rtl $(RTL) --eco-rtl $(ECO_RTL) \
 	  --power-dir $(CHECKS)/power --out $(CHECKS)/selftest
 
 # ----------------------------------------------------------------------------
@@ -376,12 +494,17 @@ check-selftest: $(SNAPSHOT)/stamp $(CELL_MODELS)
 
 # Function checks, the flow through global placement with its own checks,
 # equivalence of the placed netlist, and the early sign-off on it.
-CI_STEPS = ci-function check-quiet-lanes ci-flow equivalence early check-floorplan
+CI_STEPS = ci-function ci-eco-function check-quiet-lanes ci-flow equivalence early check-floorplan
 
-.PHONY: ci-function
+.PHONY: ci-function ci-eco-function
 ci-function:
 	signoff run signoff/$(TOP).toml --only lock,design,bench,mutants,coverage -j $(THREADS) \
 	  --out $(BUILD)/signoff/ci
+
+# The ECO's configuration on the patched copy of the RTL
+ci-eco-function: $(ECO_RTL_DIR)/stamp
+	signoff run signoff/$(TOP)-eco.toml --only lock,design,bench -j $(THREADS) \
+	  --out $(BUILD)/signoff/ci_eco
 
 ci:
 	@passed=0; failed=0; \
@@ -391,8 +514,17 @@ ci:
 	done; \
 	echo "ci: $$passed passed, $$failed failed"; test $$failed -eq 0
 
-# Every level from a clean checkout to GDS and views, then the whole sign-off
-# and the project's own checks.
-signoff: final views picture layout-picture
+# Every level from a clean checkout to GDS, the ECO and the views of release
+# 1.1, then the whole sign-off of release 1.0 and of the ECO, and the
+# project's own checks on the ECO's layout.
+signoff: final eco views picture layout-picture
 	signoff run signoff/$(TOP).toml -j $(THREADS) --out $(BUILD)/signoff/full
-	$(MAKE) --no-print-directory checks
+	signoff run signoff/$(TOP)-eco.toml -j $(THREADS) --out $(BUILD)/signoff/eco
+	$(MAKE) --no-print-directory checks CHECK_VARIANT=eco
+
+# Release 1.0 alone: its layout, views, whole sign-off and checks
+.PHONY: signoff-1.0
+signoff-1.0: final
+	$(MAKE) --no-print-directory views VIEWS_RESULTS=$(RESULTS) VIEWS=$(BUILD)/views_1_0
+	signoff run signoff/$(TOP).toml -j $(THREADS) --out $(BUILD)/signoff/full
+	$(MAKE) --no-print-directory checks VIEWS=$(BUILD)/views_1_0

@@ -1,7 +1,7 @@
 diff -ru a/rtl/icu_ram_pyramid.sv b/rtl/icu_ram_pyramid.sv
 --- a/rtl/icu_ram_pyramid.sv
 +++ b/rtl/icu_ram_pyramid.sv
-@@ -11,8 +11,22 @@
+@@ -11,8 +11,27 @@
    output logic [31:0] rdata
  );
  
@@ -16,8 +16,13 @@ diff -ru a/rtl/icu_ram_pyramid.sv b/rtl/icu_ram_pyramid.sv
 +    .clk_out     (macro_clock)
 +  );
 +
-+  // The macro takes a clock edge only in a cycle with an access.
-+  assert property (@(posedge macro_clock) disable iff ($isunknown(ce)) ce);
++  // The macro takes a clock edge only in a cycle with an access. The check
++  // is an immediate one, since the gated clock rises in the same time step
++  // as the registers that drive ce.
++  always @(posedge macro_clock) begin
++    if (ce === 1'b0)
++      $error("macro clocked without an access");
++  end
 +
    fakeram7_256x32 u_macro (
 -    .clk     (clk),
@@ -28,7 +33,7 @@ diff -ru a/rtl/icu_ram_pyramid.sv b/rtl/icu_ram_pyramid.sv
 diff -ru a/rtl/icu_ram_record.sv b/rtl/icu_ram_record.sv
 --- a/rtl/icu_ram_record.sv
 +++ b/rtl/icu_ram_record.sv
-@@ -11,8 +11,22 @@
+@@ -11,8 +11,27 @@
    output logic [127:0] rdata
  );
  
@@ -43,8 +48,13 @@ diff -ru a/rtl/icu_ram_record.sv b/rtl/icu_ram_record.sv
 +    .clk_out     (macro_clock)
 +  );
 +
-+  // The macro takes a clock edge only in a cycle with an access.
-+  assert property (@(posedge macro_clock) disable iff ($isunknown(ce)) ce);
++  // The macro takes a clock edge only in a cycle with an access. The check
++  // is an immediate one, since the gated clock rises in the same time step
++  // as the registers that drive ce.
++  always @(posedge macro_clock) begin
++    if (ce === 1'b0)
++      $error("macro clocked without an access");
++  end
 +
    fakeram_256x128 u_macro (
 -    .clk     (clk),
@@ -55,7 +65,7 @@ diff -ru a/rtl/icu_ram_record.sv b/rtl/icu_ram_record.sv
 diff -ru a/rtl/icu_ram_survivor.sv b/rtl/icu_ram_survivor.sv
 --- a/rtl/icu_ram_survivor.sv
 +++ b/rtl/icu_ram_survivor.sv
-@@ -11,8 +11,22 @@
+@@ -11,8 +11,27 @@
    output logic [63:0] rdata
  );
  
@@ -70,8 +80,13 @@ diff -ru a/rtl/icu_ram_survivor.sv b/rtl/icu_ram_survivor.sv
 +    .clk_out     (macro_clock)
 +  );
 +
-+  // The macro takes a clock edge only in a cycle with an access.
-+  assert property (@(posedge macro_clock) disable iff ($isunknown(ce)) ce);
++  // The macro takes a clock edge only in a cycle with an access. The check
++  // is an immediate one, since the gated clock rises in the same time step
++  // as the registers that drive ce.
++  always @(posedge macro_clock) begin
++    if (ce === 1'b0)
++      $error("macro clocked without an access");
++  end
 +
    fakeram_256x64 u_macro (
 -    .clk     (clk),
