@@ -782,14 +782,15 @@ The gate alone would make the macro's clock later by its delay, which the
 read-data paths lose at SS and the macro inputs' hold loses at FF. The
 macro's clock buffer therefore moves one level up the tree, onto the input
 net of the tree buffer that fed it. That level and the lighter load on the
-buffer give back more than the gate's delay, so each macro is clocked 13 to
-53 ps earlier at SS and 6 to 25 ps earlier at FF than in release 1.0. Hold
-into the macros and the read-data setup gain that amount, and the setup of
-the macro inputs (address, write data, write enable, ``ce_in``) loses it.
-The ECO's sign-off gives the figures, and every SRAM input must keep at
-least 10 ps of hold slack at FF. The other sinks of the upper tree net see
-the moved buffer's input as a few picoseconds of added delay, which the
-repair on the routed database takes into account.
+buffer give back about the gate's delay, so each macro is clocked at about
+the time of release 1.0. Where a macro is clocked earlier, hold into it and
+its read-data setup gain, and the setup of its inputs (address, write data,
+write enable, ``ce_in``) loses. Where it is clocked later, the reverse
+holds. Every SRAM input must keep at least 10 ps of hold slack at FF, and
+the ECO's run record gives each macro's clock arrival at both corners
+beside release 1.0's. The other sinks of the upper tree net see the moved
+buffer's input as a few picoseconds of added delay, which the repair on the
+routed database takes into account.
 
 11.7 Power
 ----------

@@ -1,7 +1,7 @@
 diff -ru a/rtl/icu_ram_pyramid.sv b/rtl/icu_ram_pyramid.sv
 --- a/rtl/icu_ram_pyramid.sv
 +++ b/rtl/icu_ram_pyramid.sv
-@@ -11,8 +11,27 @@
+@@ -11,8 +11,26 @@
    output logic [31:0] rdata
  );
  
@@ -20,8 +20,7 @@ diff -ru a/rtl/icu_ram_pyramid.sv b/rtl/icu_ram_pyramid.sv
 +  // is an immediate one, since the gated clock rises in the same time step
 +  // as the registers that drive ce.
 +  always @(posedge macro_clock) begin
-+    if (ce === 1'b0)
-+      $error("macro clocked without an access");
++    assert (ce !== 1'b0);
 +  end
 +
    fakeram7_256x32 u_macro (
@@ -33,7 +32,7 @@ diff -ru a/rtl/icu_ram_pyramid.sv b/rtl/icu_ram_pyramid.sv
 diff -ru a/rtl/icu_ram_record.sv b/rtl/icu_ram_record.sv
 --- a/rtl/icu_ram_record.sv
 +++ b/rtl/icu_ram_record.sv
-@@ -11,8 +11,27 @@
+@@ -11,8 +11,26 @@
    output logic [127:0] rdata
  );
  
@@ -52,8 +51,7 @@ diff -ru a/rtl/icu_ram_record.sv b/rtl/icu_ram_record.sv
 +  // is an immediate one, since the gated clock rises in the same time step
 +  // as the registers that drive ce.
 +  always @(posedge macro_clock) begin
-+    if (ce === 1'b0)
-+      $error("macro clocked without an access");
++    assert (ce !== 1'b0);
 +  end
 +
    fakeram_256x128 u_macro (
@@ -65,7 +63,7 @@ diff -ru a/rtl/icu_ram_record.sv b/rtl/icu_ram_record.sv
 diff -ru a/rtl/icu_ram_survivor.sv b/rtl/icu_ram_survivor.sv
 --- a/rtl/icu_ram_survivor.sv
 +++ b/rtl/icu_ram_survivor.sv
-@@ -11,8 +11,27 @@
+@@ -11,8 +11,26 @@
    output logic [63:0] rdata
  );
  
@@ -84,8 +82,7 @@ diff -ru a/rtl/icu_ram_survivor.sv b/rtl/icu_ram_survivor.sv
 +  // is an immediate one, since the gated clock rises in the same time step
 +  // as the registers that drive ce.
 +  always @(posedge macro_clock) begin
-+    if (ce === 1'b0)
-+      $error("macro clocked without an access");
++    assert (ce !== 1'b0);
 +  end
 +
    fakeram_256x64 u_macro (
