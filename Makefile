@@ -463,6 +463,21 @@ check-macro-clocks-netlist: $(CHECKS)/final/stamp $(CELL_MODELS)
 	@$(MACRO_CLOCK_CHECK) --netlist $(MACRO_CLOCK_NETLIST) --cell-models $(CELL_MODELS) \
 	  --ram-models $(RAM_MODELS) --out $(MACRO_CLOCK_NETLIST_DIR)
 
+# Clock arrival at each SRAM clock pin, from a sign-off run's layout and
+# extracted parasitics, at both corners
+MACRO_CLOCK_RUN ?= $(BUILD)/signoff/eco
+
+.PHONY: report-macro-clocks
+report-macro-clocks:
+	@for corner in SS FF; do \
+	  libs="$(SLOW_LIBS) $(MACRO_LIBS)"; [ $$corner = FF ] && libs="$(FAST_LIBS) $(MACRO_LIBS)"; \
+	  MACRO_CLOCK_LIBS="$$libs" MACRO_CLOCK_ODB=$(MACRO_CLOCK_RUN)/layout/final.odb \
+	  MACRO_CLOCK_SPEF=$(MACRO_CLOCK_RUN)/parasitics/$$corner.spef MACRO_CLOCK_SDC=$(SDC_FUNC) \
+	  $(CHECK_TIMER) scripts/report_macro_clocks.tcl > $(MACRO_CLOCK_RUN)/macro_clocks_$$corner.log 2>&1 \
+	    || { tail -5 $(MACRO_CLOCK_RUN)/macro_clocks_$$corner.log; exit 1; }; \
+	  sed -n "s/^macro-clock /$$corner /p" $(MACRO_CLOCK_RUN)/macro_clocks_$$corner.log; \
+	done
+
 # Every check runs, and the target fails if one of them did.
 # On the ECO's layout the placed and routed netlists are one, and the macro
 # clock check runs on the patched RTL and the routed netlist.
@@ -517,9 +532,16 @@ ci:
 # Every level from a clean checkout to GDS, the ECO and the views of release
 # 1.1, then the whole sign-off of release 1.0 and of the ECO, and the
 # project's own checks on the ECO's layout.
+# The checks run on their own cores beside the two sign-offs.
 signoff: final eco views picture layout-picture
+	$(MAKE) --no-print-directory -j 2 signoff-configs checks-eco
+
+.PHONY: signoff-configs checks-eco
+signoff-configs:
 	signoff run signoff/$(TOP).toml -j $(THREADS) --out $(BUILD)/signoff/full
 	signoff run signoff/$(TOP)-eco.toml -j $(THREADS) --out $(BUILD)/signoff/eco
+
+checks-eco:
 	$(MAKE) --no-print-directory checks CHECK_VARIANT=eco
 
 # Release 1.0 alone: its layout, views, whole sign-off and checks
