@@ -425,3 +425,58 @@ Standard cells                   187.3 mW
 Macros (estimate)                227.3 mW
 Total                            414.6 mW
 ===============================  ====================
+
+8. Release 1.1
+==============
+
+Release 1.1 gates the clock of each SRAM macro with its access enable, as
+an ECO on the release 1.0 layout (specification, section 11). The block's
+outline, pins, ports and placed cells are those of release 1.0, and its
+hand-off views are rebuilt from the ECO's database by ``make views``. The
+figures of this section come from the ECO's layout (run ``eco_4``), its
+sign-off (runs ``signoff_eco_1`` and ``signoff_eco_2``) and ``make
+checks CHECK_VARIANT=eco`` on it. The figures marked (R) in the other sections are
+release 1.0's. The pin-timing tables of release 1.1 differ from those of
+section 3.2 by at most 10 ps in either mode (``build/views``), and the
+clocks, resets, pins, M7 bands, supply pins and scan chains are unchanged.
+
+8.1 Macro clock timing
+----------------------
+
+Each macro's clock now passes an ICGx8DC gate in SLVT beside its clock pin,
+and the macro's clock buffer hangs one level higher in the tree. The table
+gives the range of the nine macros' clock arrival and the worst SRAM
+figures.
+
+================================  ================  ================
+Figure                            Release 1.0       Release 1.1
+================================  ================  ================
+Macro clock arrival, SS           440 to 462 ps     405 to 455 ps
+Macro clock arrival, FF           237 to 251 ps     222 to 264 ps
+Hold into an SRAM input, FF       +33.6 ps          +35.6 ps
+Read-data setup from an SRAM, SS  +66.8 ps          +85.9 ps
+Setup into an SRAM input, SS      +108.6 ps         +50.6 ps
+Gate enable setup, SS             none              +72.6 ps
+================================  ================  ================
+
+The hold figure at FF still rests on the macros' typical-only views with a
+10% derate (section 3.4).
+
+8.2 Power
+---------
+
+The table gives the block's power at the slow corner from the routed
+netlist with the testbench's runs. The macro figures are estimates from
+their typical-only views.
+
+==============  ==================  ==================  ==================
+Load            Standard cells      Macros, 1.1         Macros, 1.0
+==============  ==================  ==================  ==================
+Full            23.363 mW           3.310 mW            28.416 mW
+Half            13.854 mW (59.3%)   2.267 mW            28.408 mW
+Idle            2.701 mW (11.6%)    1.160 mW            28.393 mW
+==============  ==================  ==================  ==================
+
+At idle the macros draw only their leakage, 0.129 mW each. Eight blocks
+draw 213.4 mW at full load at the slow corner, 186.9 mW of it in standard
+cells, against 414.6 mW in release 1.0.

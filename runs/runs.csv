@@ -21,3 +21,9 @@ final_8,2026-12-23,lane gates on the core clock; retire and replay data gates; p
 signoff_4,2026-12-23,whole sign-off of final_8 with --record,sign-off,10.9,0.0,12.6,14,0,18416,sign-off (whole),signoff_full_4.rst
 release_1_0,2026-12-23,make signoff from a clean clone of commit 236d66e,sign-off,10.9,0.0,12.6,14,0,18416,sign-off (whole) and make checks,release_1_0.rst
 tool_hooks,2026-12-23,router's own commands moved into tool hooks; layout rebuilt from the floorplan,GDS,10.9,0.0,12.6,14,0,18416,release 1.0 (byte-identical DEF),tool_hooks.rst
+eco_1,2026-12-23,ECO: ICGx1 gates after the SRAM clock buffers; repair on the routed database,ECO (stopped at repair),-107.4,-8420.7,-45.5,15,,,flow extraction after the gates,eco_1_1.rst
+eco_2,2026-12-23,ECO: ICGx8DC SLVT gates after the SRAM clock buffers (gates routed only),ECO (gates routed),,,,,0,,router's timer against release 1.0,eco_1_1.rst
+eco_3,2026-12-23,ECO: ICGx8DC SLVT gates with the SRAM clock buffers one tree level up (gates routed only),ECO (gates routed),,,,,0,,router's timer against release 1.0,eco_1_1.rst
+eco_4,2026-12-23,ECO script as committed: gates; buffers one level up; repair (164 hold buffers; 40 resized); fill; GDS,GDS,10.9,0.0,12.6,14,0,18432,sign-off (whole),eco_1_1.rst
+signoff_eco_1,2026-12-23,whole sign-off of eco_4 in the ECO configuration with --record,sign-off,10.9,0.0,12.6,14,0,18432,sign-off (whole),eco_1_1.rst
+signoff_eco_2,2026-12-23,mutants and RTL checks of eco_4 again after the assertion fix (commit 052d24b) with --record,sign-off (mutants and rtl),,,,,,,sign-off (--only mutants rtl),eco_1_1.rst

@@ -14,75 +14,88 @@ at the slow corner (SS, 0.63 V, 100 C).
 
 ## Status
 
-**Release 1.0 is commit 236d66e.** `make signoff` from a
-clean clone of that commit with an empty build folder gave SIGNOFF PASS
-(29 checks, the lock and the recorded figures compared) and `checks PASS`,
-with the figures below unchanged (run `release_1_0`, record
-`runs/release_1_0.rst`). `make ci` passed from a clean clone with an empty
-home folder in 13 minutes 20 seconds. Later commits change this README, the
-run records in `runs/` and one sentence of the integration notes, and read
-the pin-timing tables' periods and uncertainty from the mode's SDC instead of
-repeating them in the Makefile (the tables come out the same); they touch
-neither the design nor the flow.
+**Release 1.1** adds a clock gate in front of each of the nine SRAM macros,
+made as an ECO on the routed release 1.0 layout (specification, section 11;
+run record `runs/eco_1_1.rst`). In the whole sign-off of its own
+configuration `signoff/arlberg_icu-eco.toml` (run `signoff_eco_1`) its
+layout passed 27 checks, and the mutants and RTL checks could not read the
+patch's first form of the macro clock assertion. With the assertion
+rewritten, which leaves the netlist the same, they passed (run
+`signoff_eco_2`), so every check of the sign-off has passed on this layout,
+though not yet in one run. Every check of the project's own passes on it
+(`make checks CHECK_VARIANT=eco`). The macros' power at idle falls from
+28.39 mW to 1.16 mW (estimates of their typical-only view). `signoff/pending`
+is empty. The clean-checkout `make signoff` of the release commit, which
+rebuilds release 1.0 and the ECO and signs off both, is recorded in `runs/`
+as run `release_1_1` once it has run.
 
-The block is **signed off** at its targets. The `signoff` command gives
-SIGNOFF PASS on the routed layout of commit 3b1a20c (run `signoff_4` in
-`runs/runs.csv`, record `runs/signoff_full_4.rst`, figures in
-`runs/signoff.csv`), and every check of the project's own (`make checks`)
-passes on the same layout. `signoff/pending` is empty. One aim is not
-reached: half-load power meets its 60% limit with 0.6 points to spare, not
-the 58% aimed at (see the weaknesses below).
+Release 1.0 is commit 236d66e (run `release_1_0`, record
+`runs/release_1_0.rst`). Its RTL, flow and layout are unchanged in release
+1.1: the flow's router-specific commands moved into hooks in `tools/`, and
+the rebuilt release 1.0 database is byte for byte the same (run
+`tool_hooks`).
 
-The figures below come from commit 3b1a20c's layout (run `final_8`), its
-whole sign-off (run `signoff_4`, made on commit e568afc, which changes only
-the views check), its hand-off views and `make checks` on it. The last RTL
-changes, at commits 96c48c7 and 3b1a20c, were made for half-load power;
-their reasons are in the specification's RTL-change table (section 9.8) and
-the closure run record.
+The table gives every target against the release 1.1 layout (run `eco_4`,
+its sign-off runs `signoff_eco_1` and `signoff_eco_2`, its views and `make
+checks CHECK_VARIANT=eco`, all on commit 8b55c63 and the patch of commit
+052d24b), with release 1.0's figure where it differs.
 
-| Target | Limit | Measured | From | Status |
-|---|---|---|---|---|
-| Core clock, setup at SS with OCV | 889 ps, slack >= 0 | +10.9 ps | sign-off, slack | met |
-| Hold at FF | slack >= 0 | +12.6 ps; SRAM inputs at least +33.6 ps | sign-off, slack | met |
-| Fabric clock, shift mode | 2.0 ns, 5 ns | met in both modes (shift setup +513.6 ps) | sign-off, slack | met |
-| Port budgets, skew at port registers | 356/489/400 ps, 1.0 ns; 44.5 ps | met, port skew 27.2 ps at SS | sign-off, slack and clocks | met |
-| Throughput, cycles per instance x lanes | <= 32.4 | 10.669 x 3 = 32.007 | testbench `workload` | met |
-| Bypass latency | <= 7 cycles | 4 | testbench `bypass` | met |
-| Lanes and size | 3 to 5 lanes, about 50,000 cells | 3 lanes, 57,919 cells after synthesis | sign-off, size | met (nearest to 50,000) |
-| Outline and utilization | 1.4:1, 52% at start | 1.400:1, 33,043 um2 (goal <= 33,100), 51.7% at start, 56.8% placed, 59% final | `make check-floorplan`, sign-off goals | met |
-| Pin sides, macro orientation, keep-outs | plan, section 10 | all pass | `make check-floorplan` | met |
-| Signal layers and M7 reservation | M1 to M7, a third of M7 free | 33.5% of M7 tracks free in 7 bands, open in the LEF | `make check-m7` | met |
-| Static IR drop | <= 3% per rail | 1.73% VDD, 2.06% VSS (estimate: macros typical-only) | sign-off, ir | met |
-| SLVT share | <= 25% of cells | 6.6% | `make check-gating` | met |
-| Flops behind clock gates | >= 92% | 97.1% | `make check-gating` | met |
-| Idle standard-cell power | <= 15% of full load | 11.8% (routed netlist) | `make check-power-routed` | met |
-| Half-load standard-cell power | <= 60% of full load | 59.4% (routed), 57.3% (placed) | `make check-power-routed` | met (aim of 58% not reached) |
-| Quiet lanes when idle and under bypass | no operand gate enabled, multiplier inputs held | 12 of 12 runs clean on the RTL and on the routed netlist | `make check-quiet-lanes`, `check-quiet-lanes-netlist` | met |
-| Scan | 8 chains, shift at 200 MHz | 8 chains of 1,730 to 1,731 flops, every pattern intact | `make check-scan` | met |
-| No unknown control output after reset | none | none, on the RTL and the placed and routed netlists | `make check-reset-x`, `check-reset-x-routed` | met |
-| DRC, LVS, antennas | clean | 0 DRC markers judged, LVS clean; the kit has no antenna rules | sign-off, drc and lvs | met |
-| Equivalence to the RTL | proved | proved (synthesized and routed netlists) | sign-off, equiv and rtl; `make equivalence` | met |
-| Mutants | 26 of 30, 14 of 20 | 29 of 30, 20 of 20 (the survivor argued equivalent) | sign-off, mutants | met |
-| Coverage | 90% lines and branches | 99.9% lines, 98.2% branches | sign-off, coverage | met |
+| Target | Limit | Release 1.1 | Release 1.0, where different | From | Status |
+|---|---|---|---|---|---|
+| Core clock, setup at SS with OCV | 889 ps, slack >= 0 | +10.9 ps | | sign-off, slack | met |
+| Hold at FF | slack >= 0 | +12.6 ps; SRAM inputs at least +35.6 ps | SRAM inputs +33.6 ps | sign-off, slack | met |
+| SRAM clock gates (ECO target) | enable setup at SS, SRAM input hold >= 10 ps at FF | enable setup +72.6 ps, enable hold +124.7 ps, SRAM input hold +35.6 ps | no gates | sign-off, slack | met |
+| Macro power at idle (ECO target) | <= 1.5 mW, SS, routed netlist | 1.160 mW (estimate) | 28.393 mW | `make check-power-routed` | met |
+| Macro clock edges without access | none in idle, half and workload | 0 of 58,703 edges, RTL and routed netlist | every cycle | `make check-macro-clocks`, `check-macro-clocks-netlist` | met |
+| Fabric clock, shift mode | 2.0 ns, 5 ns | met in both modes | | sign-off, slack | met |
+| Port budgets, skew at port registers | 356/489/400 ps, 1.0 ns; 44.5 ps | met, port skew 24.8 ps at SS | 27.2 ps | sign-off, slack and clocks | met |
+| Throughput, cycles per instance x lanes | <= 32.4 | 10.669 x 3 = 32.007 | | testbench `workload` | met |
+| Bypass latency | <= 7 cycles | 4 | | testbench `bypass` | met |
+| Lanes and size | 3 to 5 lanes, about 50,000 cells | 3 lanes, 58,035 cells after synthesis of the patched RTL | 57,919 | sign-off, size | met (nearest to 50,000) |
+| Outline and utilization | 1.4:1, 52% at start | 1.400:1, 33,043 um2, 51.7% at start | | `make check-floorplan`, sign-off goals | met |
+| Pin sides, macro orientation, keep-outs | plan, section 10 | all pass | | `make check-floorplan` | met |
+| Signal layers and M7 reservation | M1 to M7, a third of M7 free | 33.5% of M7 tracks free in 7 bands, open in the LEF | | `make check-m7` | met |
+| Static IR drop | <= 3% per rail | 0.74% VDD, 0.81% VSS (estimate: macros typical-only) | 1.73% VDD, 2.06% VSS | sign-off, ir | met |
+| SLVT share | <= 25% of cells | 9.4% (routed) | 6.6% (placed) | `make check-gating` | met |
+| Flops behind clock gates | >= 92% | 97.1% | | `make check-gating` | met |
+| Idle standard-cell power | <= 15% of full load | 11.6% | 11.8% | `make check-power-routed` | met |
+| Half-load standard-cell power | <= 60% of full load | 59.3% | 59.4% | `make check-power-routed` | met (aim of 58% not reached) |
+| Quiet lanes when idle and under bypass | no operand gate enabled, multiplier inputs held | 12 of 12 runs clean on the RTL and the routed netlist | | `make check-quiet-lanes`, `check-quiet-lanes-netlist` | met |
+| Scan | 8 chains, shift at 200 MHz | 8 chains of 1,730 to 1,731 flops, every pattern intact (routed netlist) | placed netlist | `make check-scan` | met |
+| No unknown control output after reset | none | none, on the patched RTL and the routed netlist | | `make check-reset-x` | met |
+| DRC, LVS, antennas | clean | 0 DRC markers judged, LVS clean; the kit has no antenna rules | | sign-off, drc and lvs | met |
+| Frozen start | ports, pins, pin order, outline, placement of release 1.0 | kept; 182 cells added, 40 resized, none moved or removed | | sign-off, frozen | met |
+| Equivalence to the RTL | proved | proved against the patched RTL | | sign-off, equiv and rtl; `make equivalence` | met |
+| Mutants | 26 of 30, 14 of 20 | 29 of 30, 20 of 20 (the survivor argued equivalent) | | sign-off, mutants | met |
+| Coverage | 90% lines and branches | 99.9% lines, 98.2% branches | | sign-off, coverage | met |
 
-Power from the routed netlist of run `final_8` at the slow corner (SS,
-0.63 V, 100 C), with the activity of the testbench's own runs and the
-routed parasitics (`make check-power-routed`). The macro figures are
-estimates from the SRAMs' typical-only views, and barely change with load.
+Power from the routed ECO netlist at the slow corner (SS, 0.63 V, 100 C),
+with the activity of the testbench's own runs (`make check-power-routed
+CHECK_VARIANT=eco`). The macro figures are estimates from the SRAMs'
+typical-only views.
 
-| Load | Standard cells | Macros (estimate) | Macros' share |
+| Load | Standard cells | Macros (estimate) | Macros in release 1.0 |
 |---|---|---|---|
-| Full (`test=workload`) | 23.410 mW | 28.416 mW | 54.8% |
-| Half (`test=half`) | 13.905 mW (59.4%) | 28.408 mW | 67.1% |
-| Idle (`test=idle`) | 2.762 mW (11.8%) | 28.393 mW | 91.1% |
+| Full (`test=workload`) | 23.363 mW | 3.310 mW | 28.416 mW |
+| Half (`test=half`) | 13.854 mW (59.3%) | 2.267 mW | 28.408 mW |
+| Idle (`test=idle`) | 2.701 mW (11.6%) | 1.160 mW | 28.393 mW |
 
-Eight blocks, one for each geometry front end of the chip, draw 187.3 mW of
-standard-cell power and about 227.3 mW in their macros at full load at the
-slow corner, 414.6 mW in all. Sign-off's own figure for one block under the
-workload at the typical corner is 65.91 mW, macros included as estimates
-(run `signoff_4`).
+Eight blocks draw 186.9 mW of standard-cell power and 26.5 mW in their
+macros at full load at the slow corner, 213.4 mW in all, against 414.6 mW
+in release 1.0.
 
 Known weaknesses and checks that are estimates or not made:
+
+- The ECO's frozen table keeps the release 1.0 ports, pins, pin order,
+  outline and placement, but not its logic or clock tree, which the gates
+  and the nine moved SRAM clock buffers change by design. The table excepts
+  nothing, since added and resized cells break none of the kept items.
+- The macro clock check counts a rising edge with an unknown enable (one
+  for each macro in the first cycle of a run, before reset reaches the
+  enable's registers) apart, and fails it only where the enable is 0.
+- Pyramid bank 2 is clocked 14 ps later at SS and 25 ps later at FF than in
+  release 1.0, while the other macros are clocked earlier; its inputs keep
+  at least 35.6 ps of hold at FF.
 
 - Half-load power is 59.4% of full load on the routed netlist, 0.6 points
   under the limit; three measured changes did not reach the 58% aimed at.
@@ -111,19 +124,27 @@ The test command, which CI runs, is
     make ci
 
 It runs the function checks of the sign-off (lock, design, bench, mutants,
-coverage), synthesis and the layout through global placement with its own
-checks, the equivalence of the placed netlist with the RTL, the early
+coverage), the ECO configuration's lock, design and bench on the patched
+copy of the RTL, synthesis and the layout through global placement with its
+own checks, the equivalence of the placed netlist with the RTL, the early
 sign-off on the placed layout, and the floorplan and scan check.
 
-`make signoff` rebuilds every result from the committed files, from
-synthesis to GDS and the hand-off views in `build/views` (GDS, LEF, Liberty
-at both corners in both modes, netlist, SPEF at both corners, SDC, and the
-pin-timing tables of the integration notes), draws the layout pictures in
-`runs/`, then runs the whole sign-off and the project's own checks
-(`make checks`: floorplan, gating, M7, scan, reset on the RTL and both
-netlists, quiet lanes on the RTL and the routed netlist, equivalence, and
-power on the placed and routed netlists). `build/` is a scratch folder and
-is not committed.
+`make signoff` rebuilds every result from the committed files: synthesis
+and the release 1.0 layout to GDS, the ECO (`make eco`: the patched RTL copy
+in `build/eco/rtl`, its synthesis, and the gate script on the routed
+database), the release 1.1 hand-off views in `build/views` (GDS, LEF,
+Liberty at both corners in both modes, netlist, SPEF at both corners, SDC,
+and the pin-timing tables of the integration notes) and the pictures in
+`runs/`. It then runs the whole sign-off of release 1.0
+(`signoff/arlberg_icu.toml`) and of the ECO
+(`signoff/arlberg_icu-eco.toml`) one after the other, and beside them the
+project's own checks on the ECO's layout (`make checks CHECK_VARIANT=eco`:
+floorplan, gating, M7, scan, reset, quiet lanes, equivalence, power and
+the macro clock check). `build/` is a scratch folder and is not committed.
+
+Release 1.0 alone is built and signed off with `make signoff-1.0`: its
+layout, its views in `build/views_1_0`, its whole sign-off and `make
+checks` on it.
 
 The project needs these installed tools: the `signoff` command (the
 project's sign-off), OpenROAD-flow-scripts with the ASAP7 platform,
@@ -139,7 +160,7 @@ listed in `tools/README.rst`.
 | `doc/specification.rst` | Formats, arithmetic, lane program, cull rules, pyramid, survivor stream, implementation, floorplan |
 | `doc/interface.rst` | Ports, registers, AHB-Lite timing, shared resources, resets |
 | `doc/integration.rst` | Hand-off views, clocks, boundary timing, physical and test notes |
-| `doc/design_review.rst` | Plan review findings and the test or run that covers each |
+| `doc/design_review.rst` | Plan and change review findings and the test or run that covers each |
 | `runs/` | Run table, run records and sign-off figures |
 
 The block is flat, so timing across a hierarchy does not apply.
