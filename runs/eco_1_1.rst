@@ -182,7 +182,8 @@ database has 6,573 SLVT cells of 69,660 (9.4%) and the ECO's 6,582 of
 
 The macros' power and IR figures rest on their typical-only views, and the
 gates' clock-gating checks rest on the kit's ICG timing. The gatesim and
-power activity are zero-delay, as in release 1.0. The macro clock check's
-case in ``make check-selftest`` was run on its own, with the same
-corrupted copy that the self-test writes, and failed as it must; the whole
-``check-selftest`` was not run again for this release.
+power activity are zero-delay, as in release 1.0. ``make check-selftest``
+(on commit 1cc298d, release 1.0's placed snapshot for the other cases) gave
+``selftest PASS: 8 of 8 checks failed on their corrupted input``, the macro
+clock check among them with the survivor gates held open in the patched
+RTL.

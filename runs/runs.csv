@@ -27,3 +27,4 @@ eco_3,2026-12-23,ECO: ICGx8DC SLVT gates with the SRAM clock buffers one tree le
 eco_4,2026-12-23,ECO script as committed: gates; buffers one level up; repair (164 hold buffers; 40 resized); fill; GDS,GDS,10.9,0.0,12.6,14,0,18432,sign-off (whole),eco_1_1.rst
 signoff_eco_1,2026-12-23,whole sign-off of eco_4 in the ECO configuration with --record,sign-off,10.9,0.0,12.6,14,0,18432,sign-off (whole),eco_1_1.rst
 signoff_eco_2,2026-12-23,mutants and RTL checks of eco_4 again after the assertion fix (commit 052d24b) with --record,sign-off (mutants and rtl),,,,,,,sign-off (--only mutants rtl),eco_1_1.rst
+release_1_1,2026-12-23,make signoff from a clean clone of commit ed44266 (release 1.0 and the ECO),sign-off,10.9,0.0,12.6,14,0,18432,sign-off (whole) of both configurations and make checks on the ECO,release_1_1.rst

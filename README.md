@@ -14,20 +14,20 @@ at the slow corner (SS, 0.63 V, 100 C).
 
 ## Status
 
-**Release 1.1** adds a clock gate in front of each of the nine SRAM macros,
-made as an ECO on the routed release 1.0 layout (specification, section 11;
-run record `runs/eco_1_1.rst`). In the whole sign-off of its own
-configuration `signoff/arlberg_icu-eco.toml` (run `signoff_eco_1`) its
-layout passed 27 checks, and the mutants and RTL checks could not read the
-patch's first form of the macro clock assertion. With the assertion
-rewritten, which leaves the netlist the same, they passed (run
-`signoff_eco_2`), so every check of the sign-off has passed on this layout,
-though not yet in one run. Every check of the project's own passes on it
-(`make checks CHECK_VARIANT=eco`). The macros' power at idle falls from
-28.39 mW to 1.16 mW (estimates of their typical-only view). `signoff/pending`
-is empty. The clean-checkout `make signoff` of the release commit, which
-rebuilds release 1.0 and the ECO and signs off both, is recorded in `runs/`
-as run `release_1_1` once it has run.
+**Release 1.1 is commit ed44266.** It adds a clock gate in front of each of
+the nine SRAM macros, made as an ECO on the routed release 1.0 layout
+(specification, section 11; run record `runs/eco_1_1.rst`). `make signoff`
+from a clean clone of that commit with an empty build folder rebuilt release
+1.0 and the ECO and gave SIGNOFF PASS for both configurations,
+`signoff/arlberg_icu.toml` (29 checks) and `signoff/arlberg_icu-eco.toml`
+(30 checks), with the lock and every recorded figure compared and equal, and
+`checks PASS` on the ECO's layout (run `release_1_1`, record
+`runs/release_1_1.rst`, 2 hours 7 minutes). `make ci` passed from a clean
+clone with an empty home folder in 15 minutes 35 seconds. The macros' power
+at idle falls from 28.39 mW to 1.16 mW (estimates of their typical-only
+view). `signoff/pending` is empty, so release 1.1 is **signed off** at every
+target. Later commits change only the run records, this README and the
+layout picture.
 
 Release 1.0 is commit 236d66e (run `release_1_0`, record
 `runs/release_1_0.rst`). Its RTL, flow and layout are unchanged in release
@@ -38,7 +38,8 @@ the rebuilt release 1.0 database is byte for byte the same (run
 The table gives every target against the release 1.1 layout (run `eco_4`,
 its sign-off runs `signoff_eco_1` and `signoff_eco_2`, its views and `make
 checks CHECK_VARIANT=eco`, all on commit 8b55c63 and the patch of commit
-052d24b), with release 1.0's figure where it differs.
+052d24b, and the same in the release run `release_1_1`), with release
+1.0's figure where it differs.
 
 | Target | Limit | Release 1.1 | Release 1.0, where different | From | Status |
 |---|---|---|---|---|---|
