@@ -228,10 +228,10 @@ does not catch. The table gives each finding in the same form as above.
 3. Review of the SRAM clock gates
 =================================
 
-The change of release 1.1 (specification, section 11) was reviewed by a
-reviewer who had no part in it and was given the requirements, the
-specification, the interface description, the RTL patch, the RTL and
-simulation models to trace each enable, and the kit's Liberty views. The
+The change of release 1.1 (specification, section 11) was reviewed apart
+from its design work, from the requirements, the specification, the
+interface description, the RTL patch, the RTL and simulation models to
+trace each enable, and the kit's Liberty views only. The
 cases worked were enable timing at SS, hold into each macro at FF, shift
 mode, reset, and a read in the first cycle after an idle one. The table
 gives the findings and what was done about each.
