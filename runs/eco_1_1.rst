@@ -161,9 +161,10 @@ Survivor odd        440.4     404.5     240.1     226.4
 ==================  ========  ========  ========  ========
 
 Eight macros are clocked 3 to 41 ps earlier at SS. Pyramid bank 2 is
-clocked 14 ps later at SS and 25 ps later at FF, since its clock buffer's
-new input wire runs from the upper tree net, and its inputs keep at least
-35.6 ps of hold at FF.
+clocked 14 ps later at SS and 25 ps later at FF, and its inputs keep at
+least 35.6 ps of hold at FF. Its clock path was not traced stage by stage;
+the new wire from the upper tree net to its moved clock buffer is the
+likely cause.
 
 The macro clock check counted 58,703 macro clock edges in the workload,
 half and idle runs, each with an access, on the patched RTL and on the

@@ -14,6 +14,8 @@ set_propagated_clock [all_clocks]
 # capture side of the hold path into its ce_in, in picoseconds
 foreach cell [get_cells -filter "ref_name =~ fakeram*" *] {
   set macro [get_full_name $cell]
+  # The report's body is evaluated outside this loop's scope, so the pin
+  # is passed in a global.
   set ::enable [get_pins -of_objects $cell -filter "name == ce_in"]
   sta::with_output_to_variable report {
     report_checks -path_delay min -to $::enable -format full_clock_expanded -digits 1
