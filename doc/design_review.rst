@@ -11,7 +11,8 @@ Arlberg-ICU plan review table
 
 The plan was reviewed against the requirements before design work, from
 ordinary operation, from limits and mode changes, and from budgets. A second
-review added four cases (R-1 to R-4). Each row gives the failing case, its
+review added four cases (R-1 to R-4). DR-18 was found against release 1.1
+and is fixed by release 1.2.1. Each row gives the failing case, its
 severity, the fix taken into the plan and this specification, and the test or
 run that covers it. Testbench runs are named by their ``+test`` argument.
 
@@ -152,6 +153,21 @@ run that covers it. Testbench runs are named by their ``+test`` argument.
      - ``hreadyout`` is low from the fabric reset until the slave accepts
        transfers, and the interconnect must include it in ``hready``.
      - ``test=reset``
+   * - DR-18
+     - After any reset CONTROL is 0x3 and DEPTH_BIAS 0, so once a pyramid is
+       loaded a block whose DEPTH_BIAS was never written culls visible
+       instances. Near 1.0, far 100, s 32 and a cube of half-size 1/32 on
+       the view axis with its near face at z = 1.0625: the exact depth is
+       3,893.999 codes and the lanes give D = 3,898, so against texels of
+       3,894 the Hi-Z test culls it with a bias of 0 and keeps it with 5.
+     - Serious
+     - DEPTH_BIAS resets to 5 with the fabric reset and the core's copy
+       with every reset, and ID reads 0x49435502, in the metal-only release
+       1.2.1 (specification, section 13). A bias below 5 is not allowed
+       (interface description, section 2).
+     - Model test ``test_hiz_culls_visible_instance_without_depth_bias``;
+       ``test=depth_bias_reset`` and ``test=reset_values`` of the release
+       1.2.1 testbench
 
 2. Review of the first full pass
 ================================

@@ -523,6 +523,92 @@ def test_hiz_reads_the_footprint_texels():
 
 
 # ----------------------------------------------------------------------------
+# Depth bias near the near plane
+# ----------------------------------------------------------------------------
+
+# Found by depth_bias_search(). A cube of half-size 1/32 on the axis, near face
+# at z = 1.0625 in front of a near plane at 1.0, against a flat pyramid.
+# Exact depth 3893.9986 codes, lane depth D = 3898, every texel 3894 (0x0F36).
+DEPTH_BIAS_TERMS = (
+    0x00000000, 0x00000000, 0x00000000, 0x3D000000,
+    0x3D000000, 0x3D000000, 0x42000000, 0x3F814AFD,
+    0xBD014AFD, 0x3F800000, 0x42C80000,
+)
+DEPTH_BIAS_RECORD = (
+    0x3F800000, 0x00000000, 0x00000000, 0x00000000,
+    0x00000000, 0x3F800000, 0x00000000, 0x00000000,
+    0x00000000, 0x00000000, 0x3F800000, 0x3F8C0000,
+)
+DEPTH_BIAS_TEXEL = 0x0F36
+
+
+def exact_nearest_depth(record, terms):
+    # d = A + Bs s / zmin on the words as sent, without the lane's reciprocal
+    t = [Fraction(m.to_float(m.flush(x))) for x in terms]
+    r = [Fraction(m.to_float(m.flush(x))) for x in record]
+    centre = r[8] * t[0] + r[9] * t[1] + r[10] * t[2] + r[11]
+    extent = abs(r[8]) * t[3] + abs(r[9]) * t[4] + abs(r[10]) * t[5]
+    return t[7] + t[8] * t[6] / (centre - extent)
+
+
+def depth_bias_search(steps=512):
+    # Near faces stepped away from the near plane by 1/4096. The case kept is the
+    # first whose lane depth lies the most codes beyond the nearest texel that
+    # still leaves the exact depth visible.
+    half = 1 / 32
+    terms = m.header_terms([0.0, 0.0, 0.0], [half] * 3, (32.0, 1.0, 100.0))
+    best = None
+    for k in range(1, steps):
+        record = identity_record(z=1 + k / 4096 + half)
+        texel = math.ceil(65536 * exact_nearest_depth(record, terms))
+        code = m.depth_code(m.run_program(record, terms)['d'])
+        if best is None or code - texel > best[0]:
+            best = (code - texel, record, texel)
+    return tuple(terms), tuple(best[1]), best[2]
+
+
+def depth_bias_case_lines(tag=0):
+    terms, record, texel = list(DEPTH_BIAS_TERMS), list(DEPTH_BIAS_RECORD), DEPTH_BIAS_TEXEL
+    draw = m.Draw(tag, 1, False, terms, [record])
+    results = m.run_program(record, terms)
+    level, xb, yb = m.hiz_footprint(m.widened_rectangle(results))
+    pyramid = flat_pyramid(texel)
+    exact = exact_nearest_depth(record, terms)
+
+    lines = ['header terms  ' + ' '.join(f'{x:08X}' for x in terms),
+             'record        ' + ' '.join(f'{x:08X}' for x in record)]
+    for number, beat in enumerate(draw.header_beats() + draw.record_beats(0)):
+        lines.append(f'in_data {number}     {beat:032X}')
+    lines.append(f'hz_data       {pyramid.beats()[0][0]:016X} on all 512 beats, hz_last on beat 511')
+    lines.append(f'footprint     level {level}, texels ({xb}..{xb + 1}, {yb}..{yb + 1}), each {texel}')
+    lines.append(f'depth         exact {float(65536 * exact):.4f} codes, lane D {m.depth_code(results["d"])}')
+    for bias in (0, 5):
+        stream = m.survivor_stream([draw], m.Settings(depth_bias=bias), pyramid)
+        lines.append(f'depth_bias {bias}  surv_data ' + ' '.join(f'{x:08X}' for x in stream))
+    return lines
+
+
+def test_depth_bias_search_finds_the_case():
+    assert depth_bias_search() == (DEPTH_BIAS_TERMS, DEPTH_BIAS_RECORD, DEPTH_BIAS_TEXEL)
+
+
+def test_hiz_culls_visible_instance_without_depth_bias():
+    terms, record = list(DEPTH_BIAS_TERMS), list(DEPTH_BIAS_RECORD)
+    pyramid = flat_pyramid(DEPTH_BIAS_TEXEL)
+
+    # visible in exact arithmetic
+    results = m.run_program(record, terms)
+    level, xb, yb = m.hiz_footprint(m.widened_rectangle(results))
+    largest = max(pyramid.texel(level, xb + i, yb + j) for i in (0, 1) for j in (0, 1))
+    assert 65536 * exact_nearest_depth(record, terms) <= largest
+
+    # culled at the release 1.1 reset value, kept at 5
+    draw = m.Draw(0, 1, False, terms, [record])
+    assert m.draw_verdicts(draw, m.Settings(depth_bias=0), pyramid) == [(False, 'hiz')]
+    assert m.draw_verdicts(draw, m.Settings(depth_bias=5), pyramid) == [(True, 'visible')]
+
+
+# ----------------------------------------------------------------------------
 # Hi-Z pyramid
 # ----------------------------------------------------------------------------
 
@@ -735,4 +821,7 @@ def run_all():
 
 
 if __name__ == '__main__':
+    if sys.argv[1:2] == ['--depth-bias-case']:
+        print('\n'.join(depth_bias_case_lines()))
+        sys.exit(0)
     sys.exit(1 if run_all() else 0)
