@@ -62,16 +62,20 @@ ignored and every access is taken as a word. Reads of unmapped addresses
 return 0, and writes to read-only or unmapped addresses are ignored, all with
 an OKAY response.
 
-The table lists the registers.
+The table lists the registers with the reset values of release 1.2.1. Where
+an earlier release differs, its value is given under Content.
 
 ======  ==============  ====  ===========  ====================================
 Offset  Name            Type  Reset        Content
 ======  ==============  ====  ===========  ====================================
-0x000   ID              RO    0x49435501   Block identifier
+0x000   ID              RO    0x49435502   Block identifier, bits 7:0 the
+                                           revision seen at the registers.
+                                           0x49435501 in releases 1.0 to 1.2
 0x004   CONTROL         RW    0x00000003   Bit 0 hiz_enable, bit 1
                                            frustum_enable, bit 2 cull_disable
-0x008   DEPTH_BIAS      RW    0x00000000   Bits 15:0, added to the pyramid
-                                           depth in the Hi-Z compare
+0x008   DEPTH_BIAS      RW    0x00000005   Bits 15:0, added to the pyramid
+                                           depth in the Hi-Z compare. Reset
+                                           value 0 in releases 1.0 to 1.2
 0x00C   STATUS          RO    ...          Bit 0 settings update in flight,
                                            bit 1 core in reset
 0x100   DRAWS           SN    0            Headers accepted
@@ -93,6 +97,14 @@ it. Counters are 32 bits wide, wrap, and are cleared only by the core reset.
 STATUS bit 0 is also 1 during a reset of either domain and until the
 settings resent after it have been taken, so STATUS reads 0x00000003 while
 the core is held in reset.
+
+DEPTH_BIAS must hold a value from 5 to 65,535, and any such value may be
+written at any time. The lanes' reciprocal can make an instance's nearest
+depth up to about 5 codes too large close to the near plane (specification,
+section 3.2), and a smaller bias makes the Hi-Z test non-conservative, so it
+can cull a visible instance. The reset value meets the rule. The register
+takes any value written and does not check it. In releases 1.0 to 1.2 the reset value was 0, and DEPTH_BIAS had to
+be written after every reset before a draw met a loaded pyramid.
 
 3. AHB-Lite timing
 ==================
@@ -157,22 +169,41 @@ running, so that both domains' crossing endpoints see it.
 
 The table gives what each reset does.
 
-=======================  ============================  ========================
-Item                     Core reset alone              Fabric reset alone
-=======================  ============================  ========================
-Pipelines, draw table    Cleared, in-flight draws      Kept
-                         dropped
-Stream ports             ``in_ready``, ``hz_ready``    Kept
-                         and ``surv_valid`` low at
-                         once
-Pyramid                  Flag cleared, contents kept   Kept
-Counters                 Cleared                       Kept
-Settings, core copy      Reset values, then the        Replaced by the reset
-                         fabric's values once both     values through the
-                         are out of reset              crossing
-Settings registers       Kept                          Reset values
-AHB-Lite slave           SN reads end with ERROR       ``hreadyout`` low
-=======================  ============================  ========================
+=====================  =====================  =====================  =====================
+Item                   Core reset alone       Fabric reset alone     Both resets
+=====================  =====================  =====================  =====================
+Pipelines, draw table  Cleared, in-flight     Kept                   Cleared, in-flight
+                       draws dropped                                 draws dropped
+Stream ports           ``in_ready``,          Kept                   As for a core reset
+                       ``hz_ready`` and
+                       ``surv_valid`` low at
+                       once
+Pyramid                Flag cleared,          Kept                   Flag cleared,
+                       contents kept                                 contents kept
+Counters               Cleared                Kept                   Cleared
+Settings, core copy    Reset values, then     Replaced by the reset  Reset values, then
+                       the fabric's values    values through the     the fabric's values
+                       once both are out of   crossing               once both are out of
+                       reset                                         reset
+Settings registers     Kept                   Reset values           Reset values
+AHB-Lite slave         SN reads end with      ``hreadyout`` low      ``hreadyout`` low
+                       ERROR
+=====================  =====================  =====================  =====================
+
+The reset values of the settings are those of the register table (section
+2). Every row holds the core's copy at the reset values until the fabric's
+values have crossed, and after a fabric reset these are the reset values. In
+release 1.2.1 the core's copy so never holds a ``depth_bias`` below 5 unless
+software has written one. A core reset alone keeps CONTROL and DEPTH_BIAS,
+and the core's copy returns to their values, without a write, a few core
+cycles after both domains are out of reset. Where the two resets end apart,
+a write taken by the released fabric reaches the core's copy once the core
+is out of reset. In releases 1.0 to 1.2 the reset value of ``depth_bias``
+was 0, in the core's copy as in DEPTH_BIAS.
+
+Headers that the core accepts after a reset and before STATUS bit 0 clears
+may be tested with the reset values of the settings rather than the
+programmed ones. Which draw first sees the programmed values is not fixed.
 
 6. Scan
 =======
@@ -188,6 +219,12 @@ Chain 7 begins with the fabric-domain flops and continues into core flops
 through a lockup latch. Both clocks must therefore run in phase during
 shift. A tester that drives them from separate, unrelated edges breaks that
 chain.
+
+From release 1.2.1 six flops hold bits 0 and 2 of the depth bias inverted:
+bits 3 and 5 of the settings register, of its held copy and of the core's
+copy. A scan image built from register values must invert those positions,
+and scan patterns must come from the release 1.2.1 netlist. The spare flops
+of release 1.2 are on no chain.
 
 7. Integration rules
 ====================

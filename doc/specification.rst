@@ -147,7 +147,9 @@ reciprocal with a relative error below 7e-5 (about 14 bits). The one-texel
 widening of section 5 covers that error in the rectangle. In the depth it can
 make D up to about 5 codes too large close to the near plane, and 1 code at
 depth, so a strictly conservative Hi-Z test needs a ``depth_bias`` of at
-least 5.
+least 5. From release 1.2.1 that is the reset value of DEPTH_BIAS and of the
+core's copy of the settings, and a smaller value must not be programmed
+(section 13.1).
 
 3.3 Fused multiply-add
 ----------------------
@@ -499,7 +501,8 @@ are timed. ``scan_en`` and ``test_mode`` are 1, every clock gate of the
 logic is enabled through its test input and the synchronized resets are held
 inactive. The SRAM clock gates of release 1.1 are the exception (section
 11.3). Eight
-chains cover every flop except the reset synchronizers. Chain 7 starts with
+chains cover every flop except the reset synchronizers and the spare flops
+of release 1.2 (section 12.3). Chain 7 starts with
 the fabric flops and goes on into core flops through a lockup latch, which is
 transparent while ``fab_clk`` is low. The core flop behind it therefore takes
 the fabric flop's data half a period after its launch, which gives that
@@ -803,3 +806,221 @@ estimate of the macros' typical-only view. Their power at full and half
 load is reported beside release 1.0's. The gates add nine cells and change
 no flop, so the share of gated flops and the standard-cell power ratios of
 the requirements stay met as in release 1.0.
+
+12. Spare cells (release 1.2)
+=============================
+
+Release 1.2 adds groups of spare cells to the base layers, so that a fault
+found later can be corrected by a revision of the metal layers alone. The
+change is an ECO on the routed release 1.1 layout. The spares are placed in
+sites that hold no logic cell in release 1.1, are connected only to their
+own group's tie cells, and add no function.
+
+12.1 Group contents
+-------------------
+
+Each group holds 13 cells, chosen from the changes that a metal fix of this
+design would need: an inverted or gated decode, a changed constant, one more
+bit of state and a hold fix. The table lists the cells of one group with the
+type name that the instance names use.
+
+=====  ============  ======  ====================================================
+Cells  Cell          Type    Use in a metal fix
+=====  ============  ======  ====================================================
+3      INVx2         inv     Inverted decode, changed polarity of a stored bit
+1      BUFx2         buf     Repeater on a longer new connection
+1      NAND2x1       nand2   Gated decode, a constant combined with a select
+1      NOR2x1        nor2    Gated decode, a constant combined with a select
+1      AOI21x1       aoi21   Set or clear one bit of a multiplexer output
+1      OAI21x1       oai21   Set or clear one bit of a multiplexer output
+1      XOR2x1        xor2    Conditional inversion, a compare or parity bit
+1      HB4xp67       delay   Delay cell for a hold fix
+1      DFFASRHQNx1   flop    One more bit of state, with asynchronous set and
+                             reset pins
+1      TIEHIx1       tiehi   Tie for the flop's set input
+1      TIELOx1       tielo   Tie for every other input
+=====  ============  ======  ====================================================
+
+A group is kept this small so that groups can stand close together. A fix
+that needs more cells of one type than a group holds takes them from the
+next group, which section 12.2 places within a few tens of microns.
+
+Every spare is an RVT cell, the lowest-leakage of the kit's three threshold
+voltages (RVT, LVT and SLVT), because a spare leaks whether or not a fix
+ever uses it. Every type of the table exists in RVT.
+
+12.2 Placement
+--------------
+
+The groups are placed by a query of the routed release 1.1 placement. The
+standard cells' centres are counted in bins of 2 um, and each bin is given a
+reach that shrinks from 18 um where the logic is sparsest to 14 um where it
+is densest, measured as the cell count of the 20 um square around the bin.
+Groups are then added one at a time, each at the bin that brings the most
+cells within their bins' reach, until every cell is within reach. Dense
+logic (the lanes, the issue logic, the cull unit and the registers) so gets
+more groups than sparse logic. Each group is anchored on the cell nearest
+its bin, so that it lies in the standard-cell area. The fill cells within
+4 um sideways and 1.1 um up and down of that point are removed, the cells
+of the group go into the nearest free sites with every other cell locked,
+and fill is placed again once the tie nets are routed. The reach leaves 2 um of the 20 um limit for the
+spread of a group. The spares are meant to come to about 1% to 2% of the
+block's cell count, and every standard cell must lie within 20 um
+(Manhattan distance) of a group's outline.
+
+The table gives the figures of the placed spares in run ``spares_1``, as
+``make check-spares`` reports them. Leakage is the mean over the Liberty
+states at the slow corner.
+
+==========================  ======================================
+Item                        Value
+==========================  ======================================
+Groups                      97
+Spare cells                 1,261 (1.77% of the standard cells)
+Largest distance to a group 17.36 um
+Area                        135.77 um2
+Leakage, slow corner        1.924 uW
+==========================  ======================================
+
+12.3 Connection
+---------------
+
+Every input of a spare is tied through a tie cell of its own group. The
+flop's SETN pin goes to the TIEHI cell. Their CLK, D and RESETN pins go to a
+TIELO cell, so the spare flop is held in reset with a known state. The
+inputs of the other cells are tied low as well, and every output is left
+open.
+
+The instances are named ``spare_g<NN>_<type>_<k>``, where NN is the group
+number in two digits, ``<type>`` the type name of the table in section 12.1,
+and k numbers the cells of one type within the group from 0 (for example
+``spare_g07_inv_2``). The tie nets are ``spare_g<NN>_low`` and
+``spare_g<NN>_high``. Every spare is marked don't-touch, so that no
+later repair or resize of the flow takes or changes it. No spare is on a
+scan chain.
+
+12.4 Use by a metal change
+--------------------------
+
+A metal change uses a spare by cutting its inputs from the tie cell and
+joining its inputs and output by metal to the nets of the change.
+
+A spare flop is clocked by disconnecting its CLK from the tie and joining it
+by metal to the nearest leaf net of its domain's clock tree (``core_clk`` or
+``fab_clk``), which adds one sink to that leaf's buffer. Its RESETN is
+joined to the domain's synchronized reset or tied high. The flop stays off
+the scan chains and is listed as an unscanned flop.
+
+The project's checks count the spare flops as the table gives.
+
+=============  ===============================================================
+Check          Spare flops
+=============  ===============================================================
+Clock gating   Counted apart as unclocked flops, outside the gated fraction
+Scan           Listed as off the chains by design
+Power          Leakage included in the standard-cell power
+=============  ===============================================================
+
+12.5 Frozen layout and targets
+------------------------------
+
+The ECO changes none of the routed release 1.1 layout's ports, pins, pin
+order, outline, placement, logic or clock tree, with no exception. Every
+limit of release 1.1 applies unchanged.
+
+13. DEPTH_BIAS reset and layout revision (release 1.2.1)
+========================================================
+
+Release 1.2.1 is a metal-only revision of the routed release 1.2 layout.
+DEPTH_BIAS and the core's copy of the settings reset to 5 instead of 0, and
+the low byte of ID, which holds the layout revision, changes from 0x01 to
+0x02. The RTL change is a patch to ``icu_settings_sync`` and ``icu_regs``.
+
+13.1 Reason and programming rule
+--------------------------------
+
+Up to release 1.2, CONTROL resets to 0x3, with ``hiz_enable`` set, and
+DEPTH_BIAS to 0. After a reset of either domain or of both, once the
+depth-summary block has loaded the pyramid, a block whose DEPTH_BIAS has not
+been written tests without a bias. Close to the near plane the reciprocal of
+section 3.2 can make D about 5 codes larger than the exact depth, so the
+Hi-Z test can cull a visible instance.
+
+The reference model's case has near 1.0, far 100 and s 32, with a cube of
+half-size 1/32 on the view axis whose near face lies at z = 1.0625. Its
+exact depth is 3,893.999 codes and the lanes give D = 3,898. Against a
+pyramid with every texel at 3,894 the instance is culled with a
+``depth_bias`` of 0 and kept with 5.
+
+A core reset alone also returned the core's copy to a bias of 0 until the
+fabric's values had crossed again, so a draw accepted in that window was
+tested without a bias even where software had written DEPTH_BIAS.
+
+A DEPTH_BIAS below 5 makes the Hi-Z test non-conservative. DEPTH_BIAS
+must hold a value from 5 to 65,535, and any such value may be written at
+any time. The register does not check the value written.
+
+13.2 Register values
+--------------------
+
+The table gives the values that change.
+
+==================================  ====================  =================
+Value                               Releases 1.0 to 1.2   Release 1.2.1
+==================================  ====================  =================
+ID                                  0x49435501            0x49435502
+DEPTH_BIAS after reset              0x00000000            0x00000005
+``depth_bias`` of the core's copy   0                     5
+after reset
+==================================  ====================  =================
+
+Bits 31:8 of ID stay 0x494355, and bits 7:0 give the revision seen at the
+registers: 0x01 for releases 1.0 to 1.2, whose registers behave alike, and
+0x02 from release 1.2.1. DEPTH_BIAS reads 5 after a fabric reset, alone or
+with the core reset. After a core reset alone it keeps its value, and the
+core's copy holds 5 until that value has crossed again (interface
+description, section 5). CONTROL keeps its reset value of 0x3.
+
+13.3 Implementation
+-------------------
+
+The layout's registers keep their zero reset, and the RTL describes the same
+structure, so that the equivalence check pairs each register with its
+layout flop and the same reset state. Bits 0 and 2 of ``depth_bias`` are
+held inverted in the fabric settings register (``fab_settings``), in the
+held copy (``send_data``) and in the core's copy (``settings``). With the
+registers reset to zero, these two bits read as 1 and the bias as 5. In the
+RTL the reset values and every write are taken exclusive-OR with the mask
+0x0005, and the module's settings outputs undo it. The six flops so hold
+the inverted bits on the scan chains as well, while the draw table's copies
+hold the true bits.
+
+The table lists the changes in the layout.
+
+=====================  ======================================================
+Path                   Change
+=====================  ======================================================
+Write                  An inverter on ``hwdata[0]`` and on ``hwdata[2]``
+                       into the two ``fab_settings`` bits. The CONTROL bits
+                       taken from the same data bits keep their connection.
+Readback               The two bits are read from the flops' inverted output
+                       (QN) directly.
+Held copy              No change, since ``send_data`` copies the stored form.
+Core consumers         A second inverter after the existing one on each of
+                       the two bits, into ``draw_settings`` of each of the
+                       four draw-table slots.
+ID bits 1:0            Bit 0 from 1 to 0 and bit 1 from 0 to 1 in the
+                       read-data path, with spare NOR2, AOI21 and INV cells.
+=====================  ======================================================
+
+13.4 Metal-only rules
+---------------------
+
+The revision changes metal and via layers only. No cell is added, removed,
+moved or resized, fill included, and timing is repaired with spare cells
+alone. Against the routed release 1.2 layout, the ports, pins, pin order,
+outline, placement, base layers and clock tree stay exactly as they are, and
+so do the metal and via layers that the change leaves untouched. The change
+is routed on M1 to M6 with the vias V1 to V5, which are its eleven masks.
+V0, V6, M7, V7, M8, V8, M9 and V9 stay as they are (run ``metal_1``). Every
+limit of release 1.1 applies unchanged.
