@@ -322,3 +322,231 @@ Every consumer reads ``rd_out`` only in the cycle after a read, so a read in
 the first cycle after an idle one returns its data as before. The write
 enable is unchanged, since ``we`` implies ``ce`` in every wrapper, and the
 gates' minimum pulse widths lie far below the half period.
+
+4. Review of the DEPTH_BIAS reset revision
+==========================================
+
+The review read the owner's requirements, the specification (sections 3.2,
+8, 9.5, 9.7, 12 and 13), the interface description (sections 2 to 7), the
+change description of release 1.2.1 with its layout items 1 to 5, and the
+RTL patch against the release 1.1 settings and register modules. The cases
+were worked by hand and then in a short simulation of the two modules, with
+stand-in synchronizers (asynchronous assertion, two-flop release) and a
+stand-in counter block. The simulation ran the patched RTL in lockstep with
+a model of the described gate-level change (the release 1.1 RTL with the
+inverter on the write data, readback from QN, an inverter into the draw
+table and the ID logic of item 5) and with the release 1.1 RTL. It ran
+directed resets of each domain alone and both in each order of release, a
+sweep of a CONTROL and DEPTH_BIAS write pair from 12 ns before to 16 ns
+after the start of each kind of reset, and nine random runs of about 4,000
+resets each against a register model. The layout, the netlist and the
+testbench were not examined, and the positions and cell functions of the
+change description were taken as given.
+
+The table lists the findings. No finding is Serious. The RTL and the
+described gate-level change agree bit by bit, and the reset values are met
+wherever the reset table of the interface description asks for them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 22 33 8 20 12
+
+   * - ID
+     - Finding
+     - Failing case (concrete)
+     - Severity
+     - Fix
+     - Covered by
+   * - R-1
+     - The specification, section 13.2, last paragraph, says that the
+       reset values (DEPTH_BIAS 0x5) hold after every row of the reset
+       table, a core reset alone included, and the change's stated goal
+       says the same. The interface description, section 5, keeps the
+       settings registers on a core reset alone, and the RTL does so.
+     - DEPTH_BIAS = 0x14 is written, then ``core_rst_n`` is held low for
+       8 ns with ``fab_rst_n`` high. A DEPTH_BIAS read after the release
+       returns 0x00000014, as in release 1.1. A test written from
+       section 13.2 expects 0x00000005 and fails on a correct design.
+     - Minor
+     - Reword section 13.2 and the change's goal. DEPTH_BIAS reads 0x5
+       after a fabric reset, alone or with the core reset. After a core
+       reset alone it keeps its value, and the core's copy holds 5 until
+       that value has crossed.
+     - Testbench test ``reset_values``: after a core reset alone
+       DEPTH_BIAS reads the written 0xFFFA. Section 13.2 reworded.
+   * - R-2
+     - The interface description, section 5, says below the table that
+       every row leaves the core's copy with ``hiz_enable`` set and a bias
+       of 5 until software writes the registers. The table's cell for both
+       resets gives only "Reset values". Neither holds where only the core
+       resets or where the two resets end apart.
+     - Core reset alone: CONTROL = 0x1 and DEPTH_BIAS = 0x14 are
+       programmed, then the core resets alone. The core's copy holds 0x3
+       and 5 from the first core edge of the reset until 6 core cycles
+       after the synchronized core reset ends, then returns to 0x1 and 20
+       with no write. With ``hiz_enable`` programmed to 0, it returns
+       to 0. Both resets, with the fabric released 20 ns before the core:
+       DEPTH_BIAS = 0x21 written while the core is still in reset is taken
+       by the register and reaches the core's copy after the core reset
+       ends, so this row ends at 33, not at the reset values.
+     - Minor
+     - Give the cell for both resets the wording of the core-alone cell
+       ("Reset values, then the fabric's values once both are out of
+       reset"). Reword the paragraph: every row leaves the core's copy at
+       the reset values until the fabric's values have crossed, and after
+       a fabric reset these are the reset values.
+     - Interface section 5 reworded. Testbench test ``reset_values``
+       (core reset alone, and both resets with the fabric held in reset).
+       A write between two releases that end apart is not tested (open).
+   * - R-3
+     - After a core reset alone, the first draws are sampled with the
+       reset settings and not the programmed ones. The interface
+       description, section 4, gives no outcome for this meeting of the
+       resend with header acceptance, and section 7 makes the first beat
+       after the reset a header. The revision makes the bias in this
+       window conservative (5 instead of 0), but the draws still differ
+       from the programmed settings.
+     - CONTROL = 0x4 (``cull_disable``) and DEPTH_BIAS = 20 are programmed,
+       then the core resets alone for 8 ns, and the fetch unit sends a
+       header as soon as ``in_ready`` rises. The core's copy changes about
+       5 to 9 core cycles after the synchronized core reset ends (6 in the
+       simulated phase: fabric endpoint release on the second fabric edge,
+       request on the third, two core synchronizer edges and the load).
+       The header is therefore sampled with ``cull_disable`` 0,
+       ``hiz_enable`` 1 and bias 5. A bit-exact check that uses the
+       programmed settings fails on this draw, although no visible
+       instance is lost.
+     - Note
+     - Add a row to section 4: headers accepted after a reset and before
+       STATUS bit 0 clears may use the reset values, and which draw first
+       sees the fabric's values is free. Holding ``in_ready`` low until the
+       first resend is taken would remove the window in a later RTL
+       release.
+     - Interface section 5 now states the window. The RTL is unchanged
+       (open for a later RTL release).
+   * - R-4
+     - The programming rule has two forms. The interface description,
+       section 2, and the specification, section 13.1, say software may
+       only raise the bias, and section 13.1 also gives the legal range as
+       5 to 65,535.
+     - Software that programmed 40 for one scene and writes 12 for the
+       next stays within the range but lowers the bias. A check written
+       from "only raise" flags this legal sequence, and one written from
+       the range accepts it.
+     - Note
+     - State the rule once. DEPTH_BIAS must hold a value from 5 to 65,535,
+       and any such value may be written at any time.
+     - Document fix, made in the interface section 2 and specification
+       section 13.1
+   * - R-5
+     - ID bits 7:0 are called the layout revision, yet releases 1.0, 1.1
+       and 1.2 are three different layouts (the ECOs of specification
+       sections 11 and 12) that all read 0x01.
+     - Software that reads 0x49435501 cannot tell release 1.0, without the
+       SRAM clock gates and spares, from release 1.2. The value 0x02 only
+       separates the releases with the old and the new DEPTH_BIAS reset.
+     - Note
+     - Describe bits 7:0 as the revision visible at the registers (0x01
+       for releases 1.0 to 1.2, 0x02 from release 1.2.1), or count every
+       layout from the next revision on.
+     - Testbench ID read, 0x49435502. Interface section 2 and
+       specification section 13.2 reworded.
+   * - R-6
+     - The six flops that hold ``depth_bias`` bits 0 and 2 in the fabric
+       register, the held copy and the core's copy (settings bits 3 and 5)
+       now hold the complement of the register value on the scan chains.
+       The ``draw_settings`` flops hold the true bits. Neither the
+       interface description, section 6, nor the specification, section
+       13.3, says so for scan.
+     - A scan-load image made from register values, which intends
+       DEPTH_BIAS = 5, shifts 1s into those positions. It leaves a
+       functional bias of 0 (DEPTH_BIAS reads 0x0) and a Hi-Z test from
+       that state that is not conservative. An unload after reset that
+       expects the value 5 at those positions finds the stored 0s.
+     - Note
+     - Add a sentence to section 13.3 and to interface section 6 that the
+       six positions hold the inverted bits. Take every scan expectation
+       from the release 1.2.1 netlist and regenerate the patterns.
+     - Sentences added to interface section 6 and specification section
+       13.3. Scan shift check on the release 1.2.1 netlist. The project
+       has no scan patterns to regenerate.
+
+The following cases were worked and found correct.
+
+- Core reset alone, 8 ns. The core's copy takes 0x3 and a bias of 5 at the
+  first core edge after the reset asserts and keeps them through the reset.
+  DEPTH_BIAS keeps its programmed value throughout and in the first cycle
+  after the release, and STATUS bit 0 is set until the resend is taken. In
+  the first core cycle after the synchronized release the core's copy
+  still holds 0x3 and 5. The settings are then resent once, and the core's
+  copy takes the fabric's values 6 core cycles later in the simulated
+  phase (R-3). It never holds a bias below 5.
+- Fabric reset alone, 8 ns. The register's stored bits 0 and 2 clear to 0
+  at the first fabric edge of the reset, so DEPTH_BIAS holds 5 and CONTROL
+  0x3. ``hreadyout`` stays low until one cycle after the synchronized
+  release, and the first read then returns 0x00000005. The core's copy
+  keeps its old values during the reset and takes 5 and 0x3 about five
+  core cycles after the synchronized release, through the crossing, as the
+  reset table says.
+- Both resets, released together, fabric first and core first (20 ns
+  apart). DEPTH_BIAS and the core's copy hold 5 from the first edge of each
+  domain's reset. With the core released first, the core's copy holds 5
+  for the whole 20 ns, where release 1.1 held 0. ID reads 0x49435502 after
+  the release.
+- Writes that cross a reset. A CONTROL write followed one cycle later by a
+  DEPTH_BIAS write, placed from 12 ns before to 16 ns after the start of a
+  core, fabric or combined reset, always ended with the registers and the
+  core's copy equal. Writes taken during a core reset are sent after it.
+  Writes that complete before a fabric reset are overwritten by it, and no
+  write can complete during it. The second write, made in the cycle in
+  which the first one's update started, was sent after that update, and
+  the random runs placed writes at every point of a handshake. Whenever
+  STATUS bit 0 was clear outside a reset, the core's copy equalled the
+  registers (about 50,000 checks per random run).
+- Equivalence of the RTL with the described gate-level change. Bit 3 of
+  the fabric register is written with the inverse of ``hwdata[0]`` and
+  bit 5 with the inverse of ``hwdata[2]``. Both reset to 0 and are read
+  back from QN, so DEPTH_BIAS bits 0 and 2 read the written value and 1
+  after reset. The held copy and the core's copy carry the stored form, and
+  the added inverter gives ``draw_settings`` the true bits. For ID, bit 0
+  becomes ``data0 & ~(t & r)`` and bit 1 becomes ``data1 | (t & r)``. Here
+  ``t & r`` is true only for a register read of word 0. ``r`` includes
+  ``~select_counter``, so counter reads are unchanged even without the
+  decode's exclusion, and unmapped reads still return 0. The lockstep runs
+  found no difference in ``hrdata``, ``hreadyout``, ``hresp``, the stored
+  forms or the core's copy.
+- The claim that the held copy needs nothing holds. ``send_data`` copies
+  the stored form and feeds only the core's copy, which keeps the stored
+  form on its hold path.
+- The CONTROL bits on ``hwdata[0]`` and ``hwdata[2]`` keep their
+  connection and their reset value 0x3. The inverters sit only on the A1
+  pins of the two ``depth_bias`` bits.
+- DEPTH_BIAS bits 1 and 3 to 15 keep their path through the existing
+  inverters and reset to 0. Every 16-bit read in the random runs (about
+  9,500 per run) matched the register model.
+- Spares. The change uses 4 INV, 1 NOR2 and 2 AOI21 at the registers, and
+  2 INV at the ``draw_settings`` bits. A group holds one AOI21, so the
+  registers need two groups, 17 (15.5 um) and 11 (16.5 um), which also hold
+  6 INV and 2 NOR2. After this change, groups 17, 11, 00 and 10 (within
+  22.7 um) keep 8 INV, 3 NOR2 and 2 AOI21, and group 24 (30.3 um) adds 3
+  INV, 1 NOR2 and 1 AOI21. One more fix of the same size fits in groups 00
+  and 10. After it, no AOI21 is left within 20 um of the registers and the
+  nearest is group 24's at 30.3 um, so the AOI21 is the type that runs out
+  first. The five OAI21 and five NAND2 near the registers are still unused.
+  At the draw table, group 58 (3.8 um) keeps 1 INV after this change, and
+  a second fix can take its other INV from group 69 (19.7 um).
+- Scan. No chain connection, chain length or flop changes, and no spare
+  flop is used, so the scan shift simulation sees the same chains. After a
+  scan test, a reset with both clocks running clears the six inverted flops
+  to 0, so DEPTH_BIAS and the core's copy hold 5. ``send_data`` has no
+  reset but is reloaded from the fabric register before the core takes it.
+- Reset length. The 8 ns minimum still covers the settings handshake,
+  because the revision changes no flop of the crossing.
+
+Timing was not worked. The paths that the change lengthens are
+``hwdata[0]`` and ``hwdata[2]`` into the fabric register (within the
+1.0 ns AHB-Lite input budget), and ``read_data[1:0]``, including the
+counter snapshot crossing from ``snapshot_counts`` (bounded by one core
+period, specification section 9.7). The path from the core's copy into the
+draw table is also lengthened. The run record of the revision should give
+their slack at SS and their hold at FF.
