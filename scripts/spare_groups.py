@@ -1,0 +1,135 @@
+# ----------------------------------------------------------------------------
+# spare_groups.py  Spare-cell group positions from the placement
+# ----------------------------------------------------------------------------
+
+import argparse
+import re
+import sys
+
+import numpy
+
+NOT_LOGIC = re.compile(r"^(FILLER|DECAP|TAPCELL)")
+COMPONENT = re.compile(r"^\s*-\s+(\S+)\s+(\S+)\s+.*?\+\s+(?:PLACED|FIXED)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+(\S+)")
+
+
+def read_sizes(paths):
+    sizes = {}
+    blocks = set()
+    for path in paths:
+        macro = None
+        for line in open(path):
+            words = line.split()
+            if not words:
+                continue
+            if words[0] == "MACRO":
+                macro = words[1]
+            elif words[0] == "CLASS" and macro and words[1] == "BLOCK":
+                blocks.add(macro)
+            elif words[0] == "SIZE" and macro:
+                sizes[macro] = (float(words[1]), float(words[3]))
+            elif words[0] == "END" and len(words) > 1 and words[1] == macro:
+                macro = None
+    return sizes, blocks
+
+
+def read_cells(path, sizes, blocks):
+    names = []
+    centres = []
+    units = None
+    in_components = False
+    pending = ""
+    for line in open(path):
+        if units is None and line.startswith("UNITS DISTANCE MICRONS"):
+            units = int(line.split()[3])
+        if line.startswith("COMPONENTS"):
+            in_components = True
+            continue
+        if line.startswith("END COMPONENTS"):
+            break
+        if not in_components:
+            continue
+        pending += line
+        if not line.rstrip().endswith(";"):
+            continue
+        record, pending = pending, ""
+        match = COMPONENT.match(record)
+        if not match:
+            sys.exit(f"spare_groups: unplaced or unparsed component: {record.strip()}")
+        name, master, x, y, _ = match.groups()
+        if NOT_LOGIC.match(master) or master in blocks:
+            continue
+        if master not in sizes:
+            sys.exit(f"spare_groups: no LEF size for {master}")
+        width, height = sizes[master]
+        names.append(name)
+        centres.append((int(x) / units + width / 2, int(y) / units + height / 2))
+    if units is None or not centres:
+        sys.exit(f"spare_groups: no units or no standard cells in {path}")
+    return names, numpy.array(centres), units
+
+
+def manhattan(points, groups):
+    return numpy.abs(points[:, None, 0] - groups[None, :, 0]) + numpy.abs(points[:, None, 1] - groups[None, :, 1])
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Spare-cell group positions from the placement")
+    parser.add_argument("--def", dest="def_path", required=True)
+    parser.add_argument("--lefs", nargs="+", required=True)
+    parser.add_argument("--reach-um", type=float, required=True)
+    parser.add_argument("--dense-reach-um", type=float, required=True)
+    parser.add_argument("--bin-um", type=float, default=2.0)
+    parser.add_argument("--window-um", type=float, default=20.0)
+    parser.add_argument("--out", required=True)
+    args = parser.parse_args()
+
+    sizes, blocks = read_sizes(args.lefs)
+    names, cells, units = read_cells(args.def_path, sizes, blocks)
+
+    # Bins of cells, each with its cell count and the density of the
+    # window around it
+    keys = numpy.floor(cells / args.bin_um).astype(int)
+    bins, index, counts = numpy.unique(keys, axis=0, return_inverse=True, return_counts=True)
+    index = index.ravel()
+    centres = numpy.zeros((len(bins), 2))
+    numpy.add.at(centres, index, cells)
+    centres /= counts[:, None]
+    half = args.window_um / 2
+    near = (numpy.abs(centres[:, None, 0] - centres[None, :, 0]) <= half) & \
+           (numpy.abs(centres[:, None, 1] - centres[None, :, 1]) <= half)
+    density = near.astype(float) @ counts.astype(float)
+
+    # The reach shrinks from its full value in the sparsest logic to the
+    # dense value in the densest, so that dense logic gets more groups.
+    scale = (density - density.min()) / max(density.max() - density.min(), 1.0)
+    reach = args.reach_um - scale * (args.reach_um - args.dense_reach_um)
+
+    # Greedy cover: each step places the group that brings the most
+    # uncovered cells within their bins' reach.
+    covers = manhattan(centres, centres) <= reach[None, :]
+    uncovered = numpy.ones(len(bins), dtype=bool)
+    chosen = []
+    while uncovered.any():
+        gain = covers.astype(numpy.int64) @ (counts * uncovered)
+        best = int(numpy.argmax(gain))
+        chosen.append(best)
+        uncovered &= ~covers[best]
+
+    anchors = [int(numpy.argmin(numpy.abs(cells - centres[bin_index]).sum(axis=1))) for bin_index in chosen]
+    order = sorted(range(len(anchors)), key=lambda item: (cells[anchors[item]][1], cells[anchors[item]][0]))
+    anchors = [anchors[item] for item in order]
+    groups = cells[anchors]
+    distance = manhattan(cells, groups).min(axis=1)
+
+    with open(args.out, "w") as out:
+        out.write("# Generated by scripts/spare_groups.py from the start layout\n")
+        out.write("set spare_groups {\n")
+        for number, (x, y) in enumerate(groups):
+            out.write(f"  {{{number:02d} {int(round(x * units))} {int(round(y * units))} {names[anchors[number]]}}}\n")
+        out.write("}\n")
+    print(f"spare_groups: {len(groups)} groups over {len(cells)} cells, reach {args.dense_reach_um:g} to "
+          f"{args.reach_um:g} um, largest centre distance {distance.max():.2f} um")
+
+
+if __name__ == "__main__":
+    main()
