@@ -64,14 +64,17 @@ def main():
 
     lines = []
 
-    # Flops behind clock gates
+    # Flops behind clock gates. Spare flops have their clock pin tied low, so
+    # they are set apart from both counts.
     flops = [name for name, cell in design.cells.items() if is_flop(cell)]
+    spares = [name for name in flops if name.startswith("spare_")]
+    flops = [name for name in flops if not name.startswith("spare_")]
     gated = [name for name in flops if gate_of(design, design.pins[name].get("CLK", "")) is not None]
     gates = {gate_of(design, design.pins[name]["CLK"]) for name in gated}
     share = len(gated) / len(flops) if flops else 0.0
     lines.append((bool(flops) and share >= GATED_LEAST,
                   f"flops behind clock gates {share:.1%} ({len(gated)} of {len(flops)}, "
-                  f"{len(gates)} gates; limit at least {GATED_LEAST:.0%})"))
+                  f"{len(gates)} gates, {len(spares)} spare flops set apart; limit at least {GATED_LEAST:.0%})"))
 
     # SLVT share, over standard cells without the physical-only ones
     units = re.search(r"UNITS DISTANCE MICRONS (\d+)", def_text)
@@ -122,8 +125,8 @@ def main():
     for passed, text in lines:
         print(f"  {'pass' if passed else 'FAIL'}  {text}")
     verdict = all(passed for passed, _ in lines)
-    print(f"{CHECK} {'PASS' if verdict else 'FAIL'}: gated {share:.1%}, SLVT {slvt_share:.1%}, "
-          f"utilization {start:.1%} at the start and {placed:.1%} placed")
+    print(f"{CHECK} {'PASS' if verdict else 'FAIL'}: gated {share:.1%} ({len(spares)} spare flops apart), "
+          f"SLVT {slvt_share:.1%}, utilization {start:.1%} at the start and {placed:.1%} placed")
     sys.exit(0 if verdict else 1)
 
 

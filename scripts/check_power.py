@@ -187,6 +187,18 @@ def lane_power(design, path, clock_ports):
     return total
 
 
+def spare_leakage(design, path):
+    """Leakage of the spare cells and of every standard cell, in one window."""
+    rows = read_instances(path)
+    spares = [name for name in design.cells if name.startswith("spare_")]
+    missing = [name for name in spares if name not in rows]
+    if missing:
+        raise ValueError(f"{path}: no power for {len(missing)} spare cells ({missing[0]})")
+    cells = sum(leakage for name, (_dynamic, leakage) in rows.items()
+                if name in design.cells and not design.cells[name].startswith("fakeram"))
+    return len(spares), sum(rows[name][1] for name in spares), cells
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--steps", nargs="+", default=["simulate", "report"], choices=["simulate", "report"])
@@ -244,6 +256,7 @@ def main():
             power = report_power(args, out, design)
             lanes = {run: lane_power(design, out / f"{run}_instances.tsv", args.clocks)
                      for run in args.runs if run in LANE_WINDOWS}
+            spare_count, spare_watts, leakage_watts = spare_leakage(design, out / "idle_instances.tsv")
         except (OSError, ValueError) as error:
             fail(str(error))
 
@@ -252,6 +265,9 @@ def main():
                   f"connected pins without activity {unannotated}, open outputs {open_outputs}")
         for run, value in lanes.items():
             print(f"  {run:9s} lanes {value * 1e3:8.3f} mW")
+        spare_share = spare_watts / leakage_watts if leakage_watts else 0.0
+        print(f"  spares    {spare_count} cells, leakage {spare_watts * 1e6:.3f} uW in the idle window, "
+              f"{spare_share:.2%} of standard-cell leakage, included in every standard-cell figure")
         full = power["workload"][0]
         if full <= 0:
             fail("no full-load power")
@@ -259,6 +275,8 @@ def main():
         missed = [run for run in LIMITS if ratios[run] > LIMITS[run] or power[run][2]]
         figures = (f"full {full * 1e3:.3f} mW, half {ratios['half']:.1%} (limit 60%), "
                    f"idle {ratios['idle']:.1%} (limit 15%), standard cells, {args.corner} corner")
+        if spare_count:
+            figures += f", spare cells' leakage included ({spare_watts * 1e6:.3f} uW, {spare_share:.2%} of leakage)"
         if args.macro_idle_max_mw is not None:
             macro_idle = power["idle"][1] * 1e3
             if macro_idle > args.macro_idle_max_mw:

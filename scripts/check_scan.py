@@ -9,7 +9,7 @@ import shlex
 import subprocess
 import sys
 
-from netlist import Netlist, is_buffer, is_inverter
+from netlist import Netlist, is_buffer, is_flop, is_inverter
 
 CHECK = "scan"
 
@@ -167,7 +167,12 @@ def main():
             where = f"first wrong bit in cycle {wrong[0]}" if wrong else f"known from cycle {first_known}"
             problems.append(f"chain {chain} ({length} flops, {where})")
 
-    summary = f"lengths {' '.join(str(length) for length in lengths)}, {len(in_chains)} flops in {args.chains} chains"
+    # Spare flops have no scan input and stay off the chains.
+    off_chain = [name for name, cell in design.cells.items() if is_flop(cell) and name not in scan_flops]
+    spares = [name for name in off_chain if name.startswith("spare_")]
+    summary = (f"lengths {' '.join(str(length) for length in lengths)}, {len(in_chains)} flops in {args.chains} chains; "
+               f"off the chains {len(spares)} spare flops by design and {len(off_chain) - len(spares)} other flops "
+               f"without scan")
     if problems:
         fail(f"pattern not intact in {', '.join(problems)}; {summary}")
     inversions = "".join("i" if inverted else "t" for _, inverted in chains)

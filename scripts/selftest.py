@@ -3,6 +3,7 @@
 # ----------------------------------------------------------------------------
 
 import argparse
+import heapq
 import pathlib
 import re
 import shlex
@@ -11,6 +12,7 @@ import subprocess
 import sys
 import time
 
+import check_spares
 from check_scan import trace_chain
 from netlist import Netlist
 
@@ -128,6 +130,71 @@ def macro_clock_input(args, out):
         "the survivor macros' clock gates held open"
 
 
+def spare_layout(args):
+    if not args.spares_def:
+        raise ValueError("no layout with spare cells given")
+    sizes, blocks, _ = check_spares.read_lefs(args.lefs)
+    units, components, _ = check_spares.read_def(args.spares_def)
+    groups, _ = check_spares.spare_groups(components)
+    if not groups:
+        raise ValueError(f"no spare groups in {args.spares_def}")
+    return sizes, blocks, units, components, groups
+
+
+def without_cells(path, names, bad):
+    """The DEF with some components and every connection to them taken out."""
+    if not names:
+        raise ValueError("cannot corrupt the DEF: no components to take out")
+    text = pathlib.Path(path).read_text()
+    start = text.index("\nCOMPONENTS ")
+    end = text.index("\nEND COMPONENTS", start)
+    lines = text[start:end].split("\n")
+    kept = [line for line in lines if line.split()[1:2] == [] or line.split()[1] not in names]
+    removed = len(lines) - len(kept)
+    if removed != len(names):
+        raise ValueError(f"cannot corrupt the DEF: {removed} of {len(names)} components found")
+    kept[1] = re.sub(r"\d+", lambda match: str(int(match.group()) - removed), kept[1], count=1)
+    text = text[:start] + "\n".join(kept) + text[end:]
+    start = text.index("\nNETS ")
+    end = text.index("\nEND NETS", start)
+    pins = re.compile(r"\(\s*(?:" + "|".join(re.escape(name) for name in names) + r")\s+\S+\s*\)\s*")
+    bad.write_text(text[:start] + pins.sub("", text[start:end]) + text[end:])
+
+
+def spares_gap_input(args, out):
+    """The spare group whose removal leaves the widest gap, taken out."""
+    sizes, blocks, units, components, groups = spare_layout(args)
+    labels, boxes = check_spares.group_boxes(groups, components, sizes, units)
+    names, centres, _unplaced = check_spares.standard_cells(components, sizes, blocks, units)
+    if len(boxes) < 2:
+        raise ValueError("fewer than two placed spare groups")
+
+    # Without its nearest group, a cell falls back on its second nearest,
+    # unless the cell is one of that group's spares.
+    gap = dict.fromkeys(labels, 0.0)
+    for name, (x, y) in zip(names, centres):
+        first, second = heapq.nsmallest(2, ((max(x0 - x, 0.0, x - x1) + max(y0 - y, 0.0, y - y1), label)
+                                            for label, (x0, y0, x1, y1) in zip(labels, boxes)))
+        spare = check_spares.SPARE.match(name)
+        if not (spare and spare.group(1) == first[1]):
+            gap[first[1]] = max(gap[first[1]], second[0])
+    label = max(gap, key=gap.get)
+    if gap[label] <= 20.0:
+        raise ValueError(f"no group leaves a gap over 20 um, at most {gap[label]:.2f} um")
+    bad = out / "spares_gap.def"
+    without_cells(args.spares_def, {name for members in groups[label].values() for name in members}, bad)
+    return {"SPARES_DEF": bad}, f"group g{label} taken out, leaving {gap[label]:.2f} um"
+
+
+def spares_type_input(args, out):
+    """A group without its exclusive-or cell."""
+    _sizes, _blocks, _units, _components, groups = spare_layout(args)
+    label = min(groups)
+    bad = out / "spares_type.def"
+    without_cells(args.spares_def, set(groups[label]["xor2"]), bad)
+    return {"SPARES_DEF": bad}, f"the xor2 of group g{label} taken out"
+
+
 # Each target, its corruption, and the line by which it must fail
 CASES = [
     ("check-floorplan", floorplan_input, r"^  FAIL  pin sides: .*in_valid west but east"),
@@ -138,6 +205,8 @@ CASES = [
     (None,              equivalence_input, r"^equivalence FAIL: not equivalent"),
     ("check-power",     power_input,     r"^power FAIL: .*idle 100\.0%"),
     ("check-macro-clocks", macro_clock_input, r"^macro-clocks FAIL: .*edges without access"),
+    ("check-spares",    spares_gap_input,  r"^  FAIL  reach: largest distance"),
+    ("check-spares",    spares_type_input, r"^  FAIL  mix: g\d+ has 0 xor2 of 1"),
 ]
 
 
@@ -150,14 +219,23 @@ def main():
     parser.add_argument("--rtl", nargs="+", required=True)
     parser.add_argument("--eco-rtl", nargs="+", required=True, help="the RTL with the ECO's patch")
     parser.add_argument("--power-dir", required=True)
+    parser.add_argument("--spares-def", help="layout with spare cells, without which their cases are left out")
+    parser.add_argument("--lefs", nargs="+", default=[])
+    parser.add_argument("--only", nargs="+", help="targets to test, all when not given")
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
 
     out = pathlib.Path(args.out)
     out.mkdir(parents=True, exist_ok=True)
 
+    cases = [case for case in CASES if not args.only or (case[0] or args.equivalence_target) in args.only]
+    left_out = [case for case in cases if case[0] == "check-spares" and not args.spares_def]
+    for target, _corrupt, _expected in left_out:
+        print(f"  skip  {target}: no layout with spare cells")
+    cases = [case for case in cases if case not in left_out]
+
     caught = 0
-    for target, corrupt, expected in CASES:
+    for target, corrupt, expected in cases:
         target = target or args.equivalence_target
         began = time.time()
         try:
@@ -174,8 +252,9 @@ def main():
         print(f"  {'pass' if failed else 'FAIL'}  {target} with {change}: "
               f"{verdicts[-1] if verdicts else 'no verdict'} ({seconds:.0f} s)")
 
-    verdict = "PASS" if caught == len(CASES) else "FAIL"
-    print(f"selftest {verdict}: {caught} of {len(CASES)} checks failed on their corrupted input")
+    verdict = "PASS" if cases and caught == len(cases) else "FAIL"
+    skipped = f", {len(left_out)} spare cases not run" if left_out else ""
+    print(f"selftest {verdict}: {caught} of {len(cases)} checks failed on their corrupted input{skipped}")
     sys.exit(0 if verdict == "PASS" else 1)
 
 
