@@ -77,6 +77,26 @@ define replace_or_touch
 	if cmp -s $(1) $(2); then rm $(1); touch $(2); else mv $(1) $(2); fi
 endef
 
+# An ECO on a routed database: the start layout's final database is copied
+# in as 5_NAME_start, the ECO's script writes 6_1_fill.odb of the variant,
+# and the flow's report and GDS steps finish it. Arguments: results folder,
+# start results folder, script, NAME, log stem, build folder, flow command.
+define routed_eco
+	mkdir -p $(1) $(6)
+	rm -f $(1)/6_*
+	cp $(2)/6_final.odb $(1)/5_$(4)_start.odb
+	cp $(2)/6_final.sdc $(1)/5_$(4)_start.sdc
+	$(7) run RUN_SCRIPT=$(abspath $(3)) \
+	  RUN_LOG_NAME_STEM=$(5) > $(6)/layout.log 2>&1 || { tail -20 $(6)/layout.log; exit 1; }
+	test -f $(1)/6_1_fill.odb
+	cp $(2)/6_final.sdc $(1)/6_1_fill.sdc
+	cp $(2)/6_final.sdc $(1)/6_final.sdc
+endef
+
+define finish_eco
+	$(2) do-6_report do-gds > $(1)/finish.log 2>&1 || { tail -20 $(1)/finish.log; exit 1; }
+endef
+
 # ----------------------------------------------------------------------------
 # Synthesis
 # ----------------------------------------------------------------------------
@@ -168,30 +188,110 @@ $(ECO_NETLIST): $(ECO_RTL_DIR)/stamp $(STAMPS)/synth.sha256
 	$(call replace_or_touch,$@.new,$@)
 
 $(ECO_RESULTS)/6_1_fill.odb: $(STAMPS)/eco_layout.sha256
-	mkdir -p $(ECO_RESULTS)
-	rm -f $(ECO_RESULTS)/6_*
-	cp $(RESULTS)/6_final.odb $(ECO_RESULTS)/5_eco_start.odb
-	cp $(RESULTS)/6_final.sdc $(ECO_RESULTS)/5_eco_start.sdc
-	$(ECO_ORFS) run RUN_SCRIPT=$(abspath $(ECO_SCRIPT)) \
-	  RUN_LOG_NAME_STEM=5_eco_gates > $(ECO_BUILD)/layout.log 2>&1 || { tail -20 $(ECO_BUILD)/layout.log; exit 1; }
-	test -f $@
-	cp $(RESULTS)/6_final.sdc $(ECO_RESULTS)/6_1_fill.sdc
-	cp $(RESULTS)/6_final.sdc $(ECO_RESULTS)/6_final.sdc
+	$(call routed_eco,$(ECO_RESULTS),$(RESULTS),$(ECO_SCRIPT),eco,5_eco_gates,$(ECO_BUILD),$(ECO_ORFS))
 
 $(ECO_RESULTS)/6_final.gds: $(ECO_RESULTS)/6_1_fill.odb
-	$(ECO_ORFS) do-6_report do-gds > $(ECO_BUILD)/finish.log 2>&1 || { tail -20 $(ECO_BUILD)/finish.log; exit 1; }
+	$(call finish_eco,$(ECO_BUILD),$(ECO_ORFS))
 
 eco: final eco-synth
 	@$(MAKE) --no-print-directory $(ECO_RESULTS)/6_final.gds
 
 # ----------------------------------------------------------------------------
+# Release 1.2: spare cells
+# ----------------------------------------------------------------------------
+
+# Spare-cell groups go into the routed layout of release 1.1 as a base-layer
+# ECO. Their positions come from that layout's placement.
+SPARES_SCRIPT  = eco/spare_cells.tcl
+SPARES_BUILD   = $(BUILD)/spares
+SPARES_GROUPS  = $(SPARES_BUILD)/groups.tcl
+SPARES_RESULTS = $(FLOW_DIR)/results/asap7/$(TOP)/spares
+SPARES_ORFS    = SPARE_GROUPS=$(abspath $(SPARES_GROUPS)) $(ORFS) FLOW_VARIANT=spares
+
+STAMP_spares_groups = scripts/spare_groups.py $(ECO_RESULTS)/6_final.def
+STAMP_spares_layout = $(SPARES_SCRIPT) $(ECO_RESULTS)/6_final.odb
+
+.PHONY: spares
+
+$(SPARES_GROUPS): $(STAMPS)/spares_groups.sha256
+	mkdir -p $(@D)
+	$(PIN) python3 scripts/spare_groups.py --def $(ECO_RESULTS)/6_final.def --lefs $(CELL_LEFS) \
+	  --reach-um 18 --dense-reach-um 14 --out $@.new > $(SPARES_BUILD)/groups.log
+	$(call replace_or_touch,$@.new,$@)
+
+$(SPARES_RESULTS)/6_1_fill.odb: $(STAMPS)/spares_layout.sha256 $(SPARES_GROUPS)
+	$(call routed_eco,$(SPARES_RESULTS),$(ECO_RESULTS),$(SPARES_SCRIPT),spares,5_spares,$(SPARES_BUILD),$(SPARES_ORFS))
+
+$(SPARES_RESULTS)/6_final.gds: $(SPARES_RESULTS)/6_1_fill.odb
+	$(call finish_eco,$(SPARES_BUILD),$(SPARES_ORFS))
+
+spares: eco
+	@$(MAKE) --no-print-directory $(SPARES_RESULTS)/6_final.gds
+
+# ----------------------------------------------------------------------------
+# Release 1.2.1: metal-only revision
+# ----------------------------------------------------------------------------
+
+# The revision's patch applies to a copy of release 1.1's patched RTL and of
+# the testbench, its cases and the design description, whose bench runs read
+# the copied cases. Its layout uses only the spares and metal of release 1.2.
+METAL_PATCH   = eco/depth_bias_reset.patch
+METAL_SCRIPT  = eco/depth_bias_reset.tcl
+METAL_BUILD   = $(BUILD)/metal
+METAL_RTL     = $(patsubst rtl/%,$(METAL_BUILD)/rtl/%,$(RTL))
+METAL_NETLIST = $(METAL_BUILD)/synth/$(TOP).v
+METAL_RESULTS = $(FLOW_DIR)/results/asap7/$(TOP)/metal
+METAL_ORFS    = $(ORFS) FLOW_VARIANT=metal
+
+STAMP_metal_rtl    = $(RTL) $(ECO_PATCH) $(METAL_PATCH) design.json $(wildcard tb/*.sv) tests/make_cases.py \
+                     $(sort $(wildcard tests/cases/*))
+STAMP_metal_layout = $(METAL_SCRIPT) $(SPARES_RESULTS)/6_final.odb
+
+.PHONY: metal metal-rtl metal-synth
+
+metal-rtl: $(METAL_BUILD)/stamp
+
+$(METAL_BUILD)/stamp: $(STAMPS)/metal_rtl.sha256 $(ECO_RTL_DIR)/stamp
+	rm -rf $(METAL_BUILD)/rtl $(METAL_BUILD)/tb $(METAL_BUILD)/tests
+	mkdir -p $(METAL_BUILD)/rtl $(METAL_BUILD)/tb $(METAL_BUILD)/tests
+	cp $(ECO_RTL) $(METAL_BUILD)/rtl/
+	cp tb/*.sv $(METAL_BUILD)/tb/
+	cp -r tests/cases tests/make_cases.py $(METAL_BUILD)/tests/
+	cp design.json $(METAL_BUILD)/design.json
+	patch -p1 -s -d $(METAL_BUILD) < $(METAL_PATCH)
+	sed -i -e 's|"rtl/|"$(METAL_BUILD)/rtl/|' -e 's|"tb/|"$(METAL_BUILD)/tb/|' \
+	  -e 's|"tests/cases"|"$(METAL_BUILD)/tests/cases"|' \
+	  -e 's|^\( *"+test=[^"]*\)"|\1 +cases=$(METAL_BUILD)/tests/cases"|' $(METAL_BUILD)/design.json
+	touch $@
+
+metal-synth: $(METAL_NETLIST)
+
+$(METAL_NETLIST): $(METAL_BUILD)/stamp $(STAMPS)/synth.sha256
+	mkdir -p $(@D)
+	SYNTH_TOP=$(TOP) SYNTH_SOURCES="$(METAL_RTL)" SYNTH_SDC=$(SDC_FUNC) \
+	SYNTH_NETLIST=$@.new SYNTH_REPORTS=$(@D)/reports SYNTH_THREADS=$(THREADS) \
+	SYNTH_CELL_LIBS="$(SLOW_LIBS)" SYNTH_MACRO_LIBS="$(MACRO_LIBS)" \
+	$(PIN) $(SYNTHESIS) > $(@D)/synth.log 2>&1
+	$(call replace_or_touch,$@.new,$@)
+
+$(METAL_RESULTS)/6_1_fill.odb: $(STAMPS)/metal_layout.sha256
+	$(call routed_eco,$(METAL_RESULTS),$(SPARES_RESULTS),$(METAL_SCRIPT),metal,5_metal,$(METAL_BUILD),$(METAL_ORFS))
+
+$(METAL_RESULTS)/6_final.gds: $(METAL_RESULTS)/6_1_fill.odb
+	$(call finish_eco,$(METAL_BUILD),$(METAL_ORFS))
+
+metal: spares metal-synth
+	@$(MAKE) --no-print-directory $(METAL_RESULTS)/6_final.gds
+
+# ----------------------------------------------------------------------------
 # Hand-off views
 # ----------------------------------------------------------------------------
 
-# The views of release 1.1 come from the ECO database, those of release 1.0
-# from the flow's (VIEWS_RESULTS=$(RESULTS)). Any other results folder
-# that VIEWS_RESULTS names is taken as it stands.
-VIEWS_RESULTS ?= $(ECO_RESULTS)
+# The views of release 1.2.1 come from the revision's database, those of
+# the older releases from theirs (VIEWS_RESULTS=$(RESULTS), $(ECO_RESULTS)
+# or $(SPARES_RESULTS)). Any other results folder that VIEWS_RESULTS names
+# is taken as it stands.
+VIEWS_RESULTS ?= $(METAL_RESULTS)
 VIEWS_LOGS     = $(VIEWS)/logs
 VIEWS_PYTHON  ?= $(or $(PYTHON_EXE),python3)
 VIEWS_RUN      = VIEWS_TOP=$(TOP) VIEWS_DIR=$(VIEWS) VIEWS_ODB=$(VIEWS_RESULTS)/6_final.odb \
@@ -206,7 +306,7 @@ define views_model
 	  || { tail -20 $(VIEWS_LOGS)/$(2)_$(1).log; exit 1; }
 endef
 
-views: $(if $(filter $(ECO_RESULTS),$(VIEWS_RESULTS)),eco,$(if $(filter $(RESULTS),$(VIEWS_RESULTS)),final))
+views: $(if $(filter $(METAL_RESULTS),$(VIEWS_RESULTS)),metal,$(if $(filter $(SPARES_RESULTS),$(VIEWS_RESULTS)),spares,$(if $(filter $(ECO_RESULTS),$(VIEWS_RESULTS)),eco,$(if $(filter $(RESULTS),$(VIEWS_RESULTS)),final))))
 	rm -rf $(VIEWS)
 	mkdir -p $(VIEWS_LOGS)
 	$(call views_model,slow,func,$(SDC_FUNC),1,1)
@@ -268,9 +368,9 @@ picture: $(PLACED_DEF)
 	$(PICTURE) flow/picture.tcl > $(FLOW_DIR)/picture.log 2>&1
 	convert $(FLOW_DIR)/placement.png -resize 800x -colors 32 runs/placement.png
 
-# The layout picture shows the release's layout, the ECO's.
-layout-picture: eco
-	PICTURE_LEFS="$(CELL_LEFS)" PICTURE_DEF=$(ECO_RESULTS)/6_final.def PICTURE_OUT=$(FLOW_DIR)/layout.png \
+# The layout picture shows the release's layout, the revision's.
+layout-picture: metal
+	PICTURE_LEFS="$(CELL_LEFS)" PICTURE_DEF=$(METAL_RESULTS)/6_final.def PICTURE_OUT=$(FLOW_DIR)/layout.png \
 	$(PICTURE) flow/picture.tcl > $(FLOW_DIR)/layout_picture.log 2>&1
 	convert $(FLOW_DIR)/layout.png -resize 640x -colors 24 runs/layout.png
 
@@ -289,7 +389,8 @@ CHECK_TIMER   = $(CHECK_PIN) openroad -exit -no_init -threads $(CHECK_THREADS)
 
 # The checks read release 1.0's layout, or with CHECK_VARIANT=eco the ECO's
 # routed layout, the patched RTL and its synthesis. The ECO has no placed
-# stage, so its routed database stands for both.
+# stage, so its routed database stands for both. CHECK_VARIANT=spares and
+# metal read the layouts of releases 1.2 and 1.2.1 in the same way.
 CHECK_VARIANT ?= base
 ifeq ($(CHECK_VARIANT),eco)
 CHECKS        = $(BUILD)/checks_eco
@@ -299,6 +400,22 @@ PLACED_ODB    = $(ECO_RESULTS)/6_final.odb
 FINAL_ODB     = $(ECO_RESULTS)/6_final.odb
 ROUTED_ODB    = $(ECO_RESULTS)/6_final.odb
 FINAL_DEF     = $(ECO_RESULTS)/6_final.def
+else ifeq ($(CHECK_VARIANT),spares)
+CHECKS        = $(BUILD)/checks_spares
+CHECK_RTL     = $(ECO_RTL)
+CHECK_SYNTH   = $(ECO_NETLIST)
+PLACED_ODB    = $(SPARES_RESULTS)/6_final.odb
+FINAL_ODB     = $(SPARES_RESULTS)/6_final.odb
+ROUTED_ODB    = $(SPARES_RESULTS)/6_final.odb
+FINAL_DEF     = $(SPARES_RESULTS)/6_final.def
+else ifeq ($(CHECK_VARIANT),metal)
+CHECKS        = $(BUILD)/checks_metal
+CHECK_RTL     = $(METAL_RTL)
+CHECK_SYNTH   = $(METAL_NETLIST)
+PLACED_ODB    = $(METAL_RESULTS)/6_final.odb
+FINAL_ODB     = $(METAL_RESULTS)/6_final.odb
+ROUTED_ODB    = $(METAL_RESULTS)/6_final.odb
+FINAL_DEF     = $(METAL_RESULTS)/6_final.def
 else
 CHECKS        = $(BUILD)/checks
 CHECK_RTL     = $(RTL)
@@ -323,7 +440,7 @@ RESET_X_DIR         ?= $(CHECKS)/reset_x
 POWER_NETLIST       ?= $(SNAPSHOT)/$(TOP).v
 POWER_DEF           ?= $(SNAPSHOT)/$(TOP).def
 POWER_DIR           ?= $(CHECKS)/power
-POWER_MACRO_IDLE_MW ?= $(if $(filter eco,$(CHECK_VARIANT)),1.5)
+POWER_MACRO_IDLE_MW ?= $(if $(filter eco spares metal,$(CHECK_VARIANT)),1.5)
 POWER_STEPS         ?= simulate report
 GATING_NETLIST      ?= $(SNAPSHOT)/$(TOP).v
 GATING_DEF          ?= $(SNAPSHOT)/$(TOP).def
@@ -331,9 +448,10 @@ M7_DEF              ?=
 M7_ABSTRACT         ?= $(VIEWS)/$(TOP).lef
 FLOORPLAN_DEF       ?= $(SNAPSHOT)/$(TOP).def
 EQUIVALENCE_NETLIST ?= $(SNAPSHOT)/$(TOP).v
+SPARES_DEF          ?= $(FINAL_DEF)
 
 .PHONY: checks check-scan check-reset-x check-power check-power-routed check-gating check-m7 check-floorplan \
-        equivalence check-selftest
+        check-spares equivalence check-selftest
 
 # The placed database is copied out as DEF and netlist once per placement,
 # so that every check sees the same layout while the flow goes on.
@@ -409,6 +527,12 @@ check-m7: $(SNAPSHOT)/stamp
 	python3 scripts/check_m7.py --def $${def:-$(SNAPSHOT)/$(TOP).def} --technology-lef $(TECH_LEF) \
 	  --reservation-def $(SNAPSHOT)/$(TOP).def --abstract $(M7_ABSTRACT) --macro $(TOP)
 
+# Spare cells: the mix of every group and the distance from every standard
+# cell to the nearest group, on the final layout
+check-spares:
+	@$(CHECK_PIN) python3 scripts/check_spares.py --def $(SPARES_DEF) --lefs $(CELL_LEFS) --libs $(SLOW_LIBS) \
+	  --max-distance-um 20
+
 check-floorplan: $(SNAPSHOT)/stamp
 	@FLOORPLAN_LEFS="$(CELL_LEFS)" FLOORPLAN_DEF=$(FLOORPLAN_DEF) FLOORPLAN_CONFIG=flow/config.mk \
 	FLOORPLAN_NETLIST=$(CHECK_SYNTH) $(CHECK_TIMER) scripts/check_floorplan.tcl > $(CHECKS)/floorplan.log 2>&1; \
@@ -445,7 +569,7 @@ check-quiet-lanes-netlist: $(CHECKS)/final/stamp $(CELL_MODELS)
 # Macro clocks: every rising edge at an SRAM macro's clock pin must come
 # with an access, counted by a monitor bound into the macro models in the
 # bench's workload, half and idle runs. The RTL is the ECO's patched copy.
-MACRO_CLOCK_RTL         ?= $(ECO_RTL)
+MACRO_CLOCK_RTL         ?= $(CHECK_RTL)
 MACRO_CLOCK_NETLIST     ?= $(CHECKS)/final/$(TOP).v
 MACRO_CLOCK_DIR         ?= $(CHECKS)/macro_clocks
 MACRO_CLOCK_NETLIST_DIR ?= $(CHECKS)/macro_clocks_netlist
@@ -480,10 +604,12 @@ report-macro-clocks:
 
 # Every check runs, and the target fails if one of them did.
 # On the ECO's layout the placed and routed netlists are one, and the macro
-# clock check runs on the patched RTL and the routed netlist.
-ifeq ($(CHECK_VARIANT),eco)
+# clock check runs on the patched RTL and the routed netlist. The layouts
+# with spare cells add the spare check.
+ifneq ($(filter eco spares metal,$(CHECK_VARIANT)),)
 CHECK_LIST = check-floorplan check-gating check-m7 check-scan check-reset-x check-quiet-lanes \
-             check-quiet-lanes-netlist equivalence check-power-routed check-macro-clocks check-macro-clocks-netlist
+             check-quiet-lanes-netlist equivalence check-power-routed check-macro-clocks check-macro-clocks-netlist \
+             $(if $(filter spares metal,$(CHECK_VARIANT)),check-spares)
 else
 CHECK_LIST = check-floorplan check-gating check-m7 check-scan check-reset-x check-reset-x-routed \
              check-quiet-lanes check-quiet-lanes-netlist equivalence check-power check-power-routed
@@ -496,9 +622,12 @@ checks:
 	done; \
 	if [ -n "$$failed" ]; then echo "checks FAIL:$$failed"; exit 1; fi; echo "checks PASS"
 
+# The spare cases need a layout with spares, so they run with
+# CHECK_VARIANT=spares or metal alone.
 check-selftest: $(SNAPSHOT)/stamp $(CELL_MODELS) $(ECO_RTL_DIR)/stamp
 	@python3 scripts/selftest.py --make "$(MAKE) --no-print-directory" --equivalence-target equivalence \
 	  --netlist $(SNAPSHOT)/$(TOP).v --def $(SNAPSHOT)/$(TOP).def --rtl $(RTL) --eco-rtl $(ECO_RTL) \
+	  $(if $(filter spares metal,$(CHECK_VARIANT)),--spares-def $(SPARES_DEF) --lefs $(CELL_LEFS)) \
 	  --power-dir $(CHECKS)/power --out $(CHECKS)/selftest
 
 # ----------------------------------------------------------------------------
@@ -509,17 +638,21 @@ check-selftest: $(SNAPSHOT)/stamp $(CELL_MODELS) $(ECO_RTL_DIR)/stamp
 
 # Function checks, the flow through global placement with its own checks,
 # equivalence of the placed netlist, and the early sign-off on it.
-CI_STEPS = ci-function ci-eco-function check-quiet-lanes ci-flow equivalence early check-floorplan
+CI_STEPS = ci-function ci-eco-function ci-metal-function check-quiet-lanes ci-flow equivalence early check-floorplan
 
-.PHONY: ci-function ci-eco-function
+.PHONY: ci-function ci-eco-function ci-metal-function
 ci-function:
 	signoff run signoff/$(TOP).toml --only lock,design,bench,mutants,coverage -j $(THREADS) \
 	  --out $(BUILD)/signoff/ci
 
-# The ECO's configuration on the patched copy of the RTL
+# The ECO's and the revision's configurations on their patched copies
 ci-eco-function: $(ECO_RTL_DIR)/stamp
 	signoff run signoff/$(TOP)-eco.toml --only lock,design,bench -j $(THREADS) \
 	  --out $(BUILD)/signoff/ci_eco
+
+ci-metal-function: $(METAL_BUILD)/stamp
+	signoff run signoff/$(TOP)-metal.toml --only lock,design,bench -j $(THREADS) \
+	  --out $(BUILD)/signoff/ci_metal
 
 ci:
 	@passed=0; failed=0; \
@@ -529,20 +662,45 @@ ci:
 	done; \
 	echo "ci: $$passed passed, $$failed failed"; test $$failed -eq 0
 
-# Every level from a clean checkout to GDS, the ECO and the views of release
-# 1.1, then the whole sign-off of release 1.0 and of the ECO, and the
-# project's own checks on the ECO's layout.
-# The checks run on their own cores beside the two sign-offs.
-signoff: final eco views picture layout-picture
-	$(MAKE) --no-print-directory -j 2 signoff-configs checks-eco
+# Final DEFs of the released layouts. A rebuild of release 1.0 or 1.1 that
+# differs from its recorded DEF stops make signoff.
+DEF_SHA256_1_0 ?= a918a449fe8dab633e94f632c861471bacdbda70d1522c5ea23af6b9df2e18ae
+DEF_SHA256_1_1 ?= 6d03e2b8893904d893398d9f6507b0fc3659bc35c02c8a744e8f36c9075956a4
 
-.PHONY: signoff-configs checks-eco
+.PHONY: check-release-defs
+check-release-defs: eco
+	@status=0; \
+	for release in "1.0 $(RESULTS)/6_final.def $(DEF_SHA256_1_0)" "1.1 $(ECO_RESULTS)/6_final.def $(DEF_SHA256_1_1)"; do \
+	  set -- $$release; \
+	  found=$$(sha256sum $$2 | cut -d' ' -f1); \
+	  if [ "$$found" = "$$3" ]; then echo "release $$1 DEF PASS: $$found"; \
+	  else echo "release $$1 DEF FAIL: $$found, recorded $$3"; status=1; fi; \
+	done; exit $$status
+
+# Every level from a clean checkout to GDS: releases 1.0 and 1.1, whose
+# final DEFs must equal the recorded ones, then the spares of release 1.2,
+# the revision 1.2.1 and its views. The whole sign-off of release 1.2 and
+# then of release 1.2.1 runs beside the project's own checks on the
+# revision's layout, which have cores of their own.
+signoff: check-release-defs metal views picture layout-picture
+	$(MAKE) --no-print-directory -j 2 signoff-configs checks-metal
+
+.PHONY: signoff-configs checks-metal
 signoff-configs:
+	signoff run signoff/$(TOP)-spares.toml -j $(THREADS) --out $(BUILD)/signoff/spares
+	signoff run signoff/$(TOP)-metal.toml -j $(THREADS) --out $(BUILD)/signoff/metal
+
+checks-metal:
+	$(MAKE) --no-print-directory checks CHECK_VARIANT=metal
+
+# Release 1.1 alone: the ECO's layout and views, the whole sign-off of
+# release 1.0 and of the ECO, and the checks on the ECO's layout
+.PHONY: signoff-1.1
+signoff-1.1: eco
+	$(MAKE) --no-print-directory views VIEWS_RESULTS=$(ECO_RESULTS) VIEWS=$(BUILD)/views_1_1
 	signoff run signoff/$(TOP).toml -j $(THREADS) --out $(BUILD)/signoff/full
 	signoff run signoff/$(TOP)-eco.toml -j $(THREADS) --out $(BUILD)/signoff/eco
-
-checks-eco:
-	$(MAKE) --no-print-directory checks CHECK_VARIANT=eco
+	$(MAKE) --no-print-directory checks CHECK_VARIANT=eco VIEWS=$(BUILD)/views_1_1
 
 # Release 1.0 alone: its layout, views, whole sign-off and checks
 .PHONY: signoff-1.0
