@@ -528,10 +528,13 @@ check-m7: $(SNAPSHOT)/stamp
 	  --reservation-def $(SNAPSHOT)/$(TOP).def --abstract $(M7_ABSTRACT) --macro $(TOP)
 
 # Spare cells: the mix of every group and the distance from every standard
-# cell to the nearest group, on the final layout
+# cell to the nearest group, on the final layout. Release 1.2.1 uses nine
+# spares, and every other spare stays tied.
+SPARES_USED ?= $(if $(filter metal,$(CHECK_VARIANT)),9,0)
+
 check-spares:
 	@$(CHECK_PIN) python3 scripts/check_spares.py --def $(SPARES_DEF) --lefs $(CELL_LEFS) --libs $(SLOW_LIBS) \
-	  --max-distance-um 20
+	  --max-distance-um 20 --used $(SPARES_USED)
 
 check-floorplan: $(SNAPSHOT)/stamp
 	@FLOORPLAN_LEFS="$(CELL_LEFS)" FLOORPLAN_DEF=$(FLOORPLAN_DEF) FLOORPLAN_CONFIG=flow/config.mk \

@@ -321,12 +321,29 @@ def connection_faults(groups, components, nets, directions):
             if pin[0] in group_of:
                 pin_net[pin] = net
 
+    # A spare whose output drives a net is taken as used by a metal change.
+    # None of its inputs may stay on a tie cell.
+    used = []
+    for name in group_of:
+        if type_of[name] in TIES:
+            continue
+        master = components[name][0]
+        outputs = [pin_net.get((name, pin)) for pin, direction in directions[master].items() if direction == "OUTPUT"]
+        if any(len(nets.get(net, [])) > 1 for net in outputs if net):
+            used.append(name)
+
     driving = []
     leaving = []
     floating = []
     inputs = 0
     for name, label in group_of.items():
         master = components[name][0]
+        if name in used:
+            for pin, direction in directions[master].items():
+                net = pin_net.get((name, pin))
+                if direction == "INPUT" and (net is None or any(type_of.get(other) in TIES for other, _ in nets.get(net, []))):
+                    floating.append(f"{name}/{pin}")
+            continue
         for pin, direction in directions[master].items():
             if direction == "OUTPUT":
                 net = pin_net.get((name, pin))
@@ -336,7 +353,7 @@ def connection_faults(groups, components, nets, directions):
                         driving.append(f"{name}/{pin}")
                     continue
                 for other, other_pin in others:
-                    if group_of.get(other) != label or type_of[other] in TIES or \
+                    if group_of.get(other) != label or type_of[other] in TIES or other in used or \
                             directions[components[other][0]].get(other_pin) != "INPUT":
                         leaving.append(f"{name}/{pin} to {other}/{other_pin}")
             elif direction == "INPUT" and type_of[name] not in TIES:
@@ -347,7 +364,7 @@ def connection_faults(groups, components, nets, directions):
                 wanted = FLOP_TIES.get(pin) if type_of[name] == "flop" else None
                 if len(ties) != 1 or (wanted and type_of[ties[0]] != wanted):
                     floating.append(f"{name}/{pin}")
-    return inputs, driving, leaving, floating
+    return inputs, sorted(used), driving, leaving, floating
 
 
 def main():
@@ -356,6 +373,7 @@ def main():
     parser.add_argument("--lefs", nargs="+", required=True)
     parser.add_argument("--libs", nargs="+", required=True, help="slow-corner Liberty files")
     parser.add_argument("--max-distance-um", type=float, required=True)
+    parser.add_argument("--used", type=int, default=0, help="spares that the layout's metal changes use")
     args = parser.parse_args()
 
     try:
@@ -430,8 +448,10 @@ def main():
                           f"group outline, {len(names)} cells)"))
 
     # Connections
-    inputs, driving, leaving, floating = connection_faults(groups, components, nets, directions)
+    inputs, used, driving, leaving, floating = connection_faults(groups, components, nets, directions)
     faults = []
+    if len(used) != args.used:
+        faults.append(f"spares in use: {len(used)}, expected {args.used}")
     if driving:
         faults.append(f"outputs connected: {len(driving)} ({driving[0]})")
     if leaving:
@@ -440,6 +460,8 @@ def main():
         faults.append(f"inputs not on their group's tie cell: {len(floating)} ({floating[0]})")
     lines.append((not faults, f"connections: {inputs} inputs on their group's tie cells, outputs open"
                   if not faults else f"connections: {'; '.join(faults)}"))
+    lines.append((not faults, f"in use: {len(used)} spares with their output connected and no input tied"
+                  + (f" ({', '.join(used)})" if used else "")))
 
     # Area and leakage
     area = sum(sizes[components[name][0]][0] * sizes[components[name][0]][1] for name in spares)
