@@ -390,7 +390,8 @@ CHECK_TIMER   = $(CHECK_PIN) openroad -exit -no_init -threads $(CHECK_THREADS)
 # The checks read release 1.0's layout, or with CHECK_VARIANT=eco the ECO's
 # routed layout, the patched RTL and its synthesis. The ECO has no placed
 # stage, so its routed database stands for both. CHECK_VARIANT=spares and
-# metal read the layouts of releases 1.2 and 1.2.1 in the same way.
+# metal read the layouts of releases 1.2 and 1.2.1 in the same way, and
+# metal runs the revision's patched testbench.
 CHECK_VARIANT ?= base
 ifeq ($(CHECK_VARIANT),eco)
 CHECKS        = $(BUILD)/checks_eco
@@ -412,6 +413,8 @@ else ifeq ($(CHECK_VARIANT),metal)
 CHECKS        = $(BUILD)/checks_metal
 CHECK_RTL     = $(METAL_RTL)
 CHECK_SYNTH   = $(METAL_NETLIST)
+CHECK_DESIGN  = $(METAL_BUILD)/design.json
+CHECK_BENCH   = $(METAL_BUILD)/rtl/icu_pkg.sv $(METAL_BUILD)/tb/$(TOP)_tb.sv
 PLACED_ODB    = $(METAL_RESULTS)/6_final.odb
 FINAL_ODB     = $(METAL_RESULTS)/6_final.odb
 ROUTED_ODB    = $(METAL_RESULTS)/6_final.odb
@@ -429,7 +432,9 @@ SNAPSHOT      = $(CHECKS)/place
 CELL_MODELS   = $(CHECKS)/models/cells.f
 RAM_MODELS    = $(sort $(wildcard tests/models/fakeram*.sv))
 RTL_MODELS    = $(sort $(wildcard tests/models/*.sv))
-BENCH         = rtl/icu_pkg.sv tb/$(TOP)_tb.sv
+CHECK_DESIGN ?= design.json
+CHECK_BENCH  ?= rtl/icu_pkg.sv tb/$(TOP)_tb.sv
+BENCH         = $(CHECK_BENCH)
 TECH_LEF      = $(PLATFORM)/lef/asap7_tech_1x_201209.lef
 
 # Inputs of each check; check-selftest gives corrupted ones.
@@ -555,7 +560,7 @@ equivalence: $(SNAPSHOT)/stamp
 QUIET_RTL       ?= $(CHECK_RTL)
 QUIET_NETLIST   ?= $(CHECKS)/final/$(TOP).v
 QUIET_GATE_RUNS ?=
-QUIET_CHECK      = $(CHECK_PIN) python3 scripts/check_quiet_lanes.py --design design.json \
+QUIET_CHECK      = $(CHECK_PIN) python3 scripts/check_quiet_lanes.py --design $(CHECK_DESIGN) \
                    --package rtl/icu_pkg.sv --bench $(BENCH) --checker tb/icu_lane_quiet.sv \
                    --simulator $(SIMULATE) --threads $(CHECK_THREADS)
 

@@ -186,7 +186,8 @@ def simulate(args, files, top, label, plusargs, gates, out):
         problems.append(", ".join(f"{assertion} {count}" for assertion, count in failures.items()))
     if "BENCH PASS" not in lines:
         problems.append("no BENCH PASS")
-    if len(lanes) != 1 or len(summaries) != lanes[0]:
+    # A run may hold several tests, each of which names the lane count.
+    if len(set(lanes)) != 1 or len(summaries) != lanes[0]:
         problems.append(f"{len(summaries)} lane summaries for {lanes[0] if lanes else 'no'} lanes")
     if result.returncode != 0 and not problems:
         problems.append(f"simulator code {result.returncode}")
