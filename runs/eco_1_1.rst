@@ -162,9 +162,7 @@ Survivor odd        440.4     404.5     240.1     226.4
 
 Eight macros are clocked 3 to 41 ps earlier at SS. Pyramid bank 2 is
 clocked 14 ps later at SS and 25 ps later at FF, and its inputs keep at
-least 35.6 ps of hold at FF. Its clock path was not traced stage by stage;
-the new wire from the upper tree net to its moved clock buffer is the
-likely cause.
+least 35.6 ps of hold at FF. Section 5 traces its clock path.
 
 The macro clock check counted 58,703 macro clock edges in the workload,
 half and idle runs, each with an access, on the patched RTL and on the
@@ -178,7 +176,40 @@ release 1.0 figure was taken on the placed database. The routed release 1.0
 database has 6,573 SLVT cells of 69,660 (9.4%) and the ECO's 6,582 of
 69,842, so the ECO added nine.
 
-5. Not run or not judged
+5. Clock path of pyramid bank 2
+===============================
+
+``scripts/trace_macro_clock.tcl`` reported the capture clock path of the
+hold check into the bank's ``ce_in`` on the layouts and parasitics of runs
+``signoff_4`` (release 1.0) and ``signoff_eco_1`` (release 1.1), with the
+slow and the fast corner each loaded alone. Both paths are the same up to
+``clkbuf_leaf_84_core_clk`` (276.5 ps at SS, 153.9 ps at FF). The table
+gives the stages after it at SS, in picoseconds, as cell delay and arrival.
+
+================================  ===============  ===============
+Stage                             Release 1.0      Release 1.1
+================================  ===============  ===============
+clkbuf_7_7_0_core_clk             42.6 / 319.1     57.0 / 333.6
+clkbuf_8_6__f_core_clk            49.6 / 368.8     removed from path
+clock_sram_buffer_2               69.6 / 438.3     54.1 / 387.7
+Clock gate, GCLK                  none             34.6 / 422.3
+Wire to the macro's ``clk``       2.3 / 440.7      32.3 / 454.5
+================================  ===============  ===============
+
+Moving the SRAM clock buffer one level up brought the edge to the gate
+50.6 ps earlier, as on the other macros. The gate then added 34.6 ps and,
+unlike elsewhere, a wire of 32.3 ps with a slew of 79.6 ps at the pin (FF:
+24.2 ps and 29.7 ps, arrival
+263.7 ps against 238.5 ps). The cause is the gate's place. The ECO script
+puts each gate at the macro's clock pin minus the gate's width, which
+assumes the pin on the macro's left edge. Banks 0 and 2 are mirrored (FN),
+so that spot lies inside the macro, and legalisation moved the gate to the
+nearest free site: 16 um from the pin for bank 0 and 81 um for bank 2,
+whose neighbouring rows were full. The bank's inputs keep at least 35.6 ps
+of hold at FF, and no limit is missed, so the layout stays as released.
+Any later gate on a mirrored macro should be placed on the pin's side.
+
+6. Not run or not judged
 ========================
 
 The macros' power and IR figures rest on their typical-only views, and the
