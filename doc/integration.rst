@@ -480,3 +480,87 @@ Idle            2.701 mW (11.6%)    1.160 mW            28.393 mW
 At idle the macros draw only their leakage, 0.129 mW each. Eight blocks
 draw 213.4 mW at full load at the slow corner, 186.9 mW of it in standard
 cells, against 414.6 mW in release 1.0.
+
+9. Releases 1.2 and 1.2.1
+=========================
+
+Release 1.2 adds spare cells to the base layers of the release 1.1 layout,
+and release 1.2.1 is the first revision of the metal layers that uses them
+(specification, sections 12 and 13). The outline, pins, ports, clocks,
+resets, M7 bands, supply pins and scan chains are those of release 1.1, and
+the hand-off views of ``make views`` come from the release 1.2.1 database.
+
+9.1 Spare cells
+---------------
+
+The block holds 97 groups of 13 RVT cells, 1,261 spares in all (1.77% of
+the standard cells, 135.77 um2, 1.924 uW of leakage at the slow corner).
+The table lists one group.
+
+=====  ============  ===============================================
+Cells  Cell          Use
+=====  ============  ===============================================
+3      INVx2         Inverted decode, changed polarity of a bit
+1      BUFx2         Repeater on a longer new connection
+1      NAND2x1       Gated decode
+1      NOR2x1        Gated decode
+1      AOI21x1       Set or clear one bit of a multiplexer output
+1      OAI21x1       Set or clear one bit of a multiplexer output
+1      XOR2x1        Conditional inversion, compare or parity
+1      HB4xp67       Delay cell for a hold fix
+1      DFFASRHQNx1   One more bit of state, asynchronous set and reset
+1      TIEHIx1       Tie for the flop's set input
+1      TIELOx1       Tie for every other input
+=====  ============  ===============================================
+
+The groups sit in the standard-cell area, more densely where the lanes,
+the issue logic, the cull unit and the registers are placed, so that every
+standard cell lies within 17.36 um of a group (20 um required). The
+instances are named ``spare_g<NN>_<type>_<k>``, every input is tied to its
+group's tie cells, every output is open, and every spare is marked
+don't-touch.
+
+A metal change uses a spare by cutting its inputs from the tie net and
+joining its inputs and output to the nets of the change. A spare flop is
+clocked by joining its CLK to the nearest leaf net of its domain's tree,
+``core_clk`` or ``fab_clk``, which adds one sink to that leaf buffer and
+must be timed at both corners. Its RESETN goes to the domain's
+synchronized reset or is tied high, and SETN stays high. It is on no scan
+chain, so a fix that adds state also adds an unscanned flop.
+
+9.2 DEPTH_BIAS reset and ID
+---------------------------
+
+In release 1.2.1 DEPTH_BIAS resets to 5 with the fabric reset, and the
+core's copy of the settings resets to a bias of 5 with every reset. ID
+reads 0x49435502 (0x49435501 in releases 1.0 to 1.2). Software must keep
+DEPTH_BIAS from 5 to 65,535, because a smaller bias lets the Hi-Z test
+cull a visible instance close to the near plane (interface description,
+section 2). With releases 1.0 to 1.2, DEPTH_BIAS must be written with 5 or
+more after every reset of the fabric domain, before the depth-summary
+block loads a pyramid. Software can tell the releases apart by ID.
+
+Bits 0 and 2 of the bias are held inverted in six flops of the settings
+crossing, so a scan image made from register values must invert them, and
+scan patterns must come from the release 1.2.1 netlist (interface
+description, section 6).
+
+9.3 Figures of release 1.2.1
+----------------------------
+
+The table gives the revision's figures (run ``metal_1``, its sign-off
+``signoff_metal_2`` and ``make checks CHECK_VARIANT=metal``) beside
+release 1.1's. Macro power is an estimate of the macros' typical-only
+views.
+
+================================  ================  ================
+Figure                            Release 1.1       Release 1.2.1
+================================  ================  ================
+Setup slack, func SS              +10.9 ps          +10.8 ps
+Hold slack, func FF               +12.6 ps          +12.6 ps
+Hold into an SRAM input, FF       +35.6 ps          +35.6 ps
+Standard cells, full load, SS     23.363 mW         23.364 mW
+Half and idle load / full         59.3%, 11.6%      59.3%, 11.6%
+Macros at idle                    1.160 mW          1.160 mW
+Static IR drop, VDD and VSS       0.74%, 0.81%      0.74%, 0.81%
+================================  ================  ================

@@ -28,3 +28,11 @@ eco_4,2026-12-23,ECO script as committed: gates; buffers one level up; repair (1
 signoff_eco_1,2026-12-23,whole sign-off of eco_4 in the ECO configuration with --record,sign-off,10.9,0.0,12.6,14,0,18432,sign-off (whole),eco_1_1.rst
 signoff_eco_2,2026-12-23,mutants and RTL checks of eco_4 again after the assertion fix (commit 052d24b) with --record,sign-off (mutants and rtl),,,,,,,sign-off (--only mutants rtl),eco_1_1.rst
 release_1_1,2026-12-23,make signoff from a clean clone of commit ed44266 (release 1.0 and the ECO),sign-off,10.9,0.0,12.6,14,0,18432,sign-off (whole) of both configurations and make checks on the ECO,release_1_1.rst
+spares_1,2026-12-23,release 1.2: 97 spare groups of 13 RVT cells in fill space of the routed release 1.1 layout; tie nets routed; fill again,GDS,10.9,0.0,12.6,,0,18568,sign-off (whole),spares_1.rst
+signoff_spares_1,2026-12-23,whole sign-off of spares_1 in the spares configuration: 28 passed; frozen logic and clock_tree fail on the 97 tied spare flops; no record row yet,sign-off,10.9,0.0,12.6,,0,18568,sign-off (whole),spares_1.rst
+signoff_spares_2,2026-12-23,--record with the checks that give the main figures (bench size placement routing power slack sdc exceptions constrained clocks goals),sign-off (figures),10.9,0.0,12.6,,,18568,sign-off (--only),spares_1.rst
+metal_1,2026-12-23,release 1.2.1: nine spares rewired for the DEPTH_BIAS reset and ID; 26 nets routed again; no cell changed,GDS,10.8,0.0,12.6,,0,18568,sign-off (whole),metal_1.rst
+metal_frozen_1,2026-12-23,frozen check of metal_1 with every layer held: M1 to M6 and V1 to V5 changed,sign-off (frozen),,,,,,,sign-off (--only frozen),metal_1.rst
+metal_try,2026-12-23,metal_1 with the changed nets routed on M1 to M5 only; stopped after 18 minutes,ECO (stopped in detailed route),,,,,93387,,router,metal_1.rst
+signoff_metal_1,2026-12-23,whole sign-off of metal_1 without --record; stopped after 23 checks had passed to run it again with --record,sign-off (stopped),10.8,0.0,12.6,,,18568,sign-off (partial),metal_1.rst
+signoff_metal_2,2026-12-23,whole sign-off of metal_1 (rebuilt with eight threads: DEF equal) with --record,sign-off,10.8,0.0,12.6,,0,18568,sign-off (whole),metal_1.rst
