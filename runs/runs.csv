@@ -36,3 +36,4 @@ metal_frozen_1,2026-12-23,frozen check of metal_1 with every layer held: M1 to M
 metal_try,2026-12-23,metal_1 with the changed nets routed on M1 to M5 only; stopped after 18 minutes,ECO (stopped in detailed route),,,,,93387,,router,metal_1.rst
 signoff_metal_1,2026-12-23,whole sign-off of metal_1 without --record; stopped after 23 checks had passed to run it again with --record,sign-off (stopped),10.8,0.0,12.6,,,18568,sign-off (partial),metal_1.rst
 signoff_metal_2,2026-12-23,whole sign-off of metal_1 (rebuilt with eight threads: DEF equal) with --record,sign-off,10.8,0.0,12.6,,0,18568,sign-off (whole),metal_1.rst
+release_1_2_1,2026-12-24,make signoff from a clean clone of commit 5bd47e5 (releases 1.0 to 1.2.1),sign-off,10.8,0.0,12.6,,0,18568,sign-off (whole) of releases 1.2 and 1.2.1 and make checks on 1.2.1,release_1_2_1.rst

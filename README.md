@@ -14,7 +14,7 @@ at the slow corner (SS, 0.63 V, 100 C).
 
 ## Status
 
-**This commit is release 1.2.1.** It is a revision of the metal
+**Release 1.2.1 is commit 5bd47e5.** It is a revision of the metal
 layers alone on release 1.2, which added 1,261 spare cells in 97 groups to
 the base layers of release 1.1. Release 1.2.1 makes DEPTH_BIAS and the core's
 copy of the settings reset to 5 instead of 0, and ID read 0x49435502.
@@ -26,16 +26,17 @@ nine spares and changes the metal layers M1 to M6 and the vias V1 to V5
 (eleven masks). No cell is added, removed, moved or resized, fill
 included. Run records: `runs/spares_1.rst` and `runs/metal_1.rst`.
 
-On the layouts that the release's scripts build, the whole sign-off of
-release 1.2.1 (`signoff/arlberg_icu-metal.toml`, run `signoff_metal_2`)
-gave SIGNOFF PASS with 29 checks, and `make checks CHECK_VARIANT=metal`
-passed every check. Release 1.2 (`signoff/arlberg_icu-spares.toml`, run
-`signoff_spares_1`) passed every check but the frozen table's logic and
-clock-tree items, which stand in `signoff/pending` as a fault of the
-command (see below), so its verdict is SIGNOFF OPEN. `make ci` passed from
-a clean clone with an empty home folder in 17 minutes 7 seconds. The
-clean-clone `make signoff` of this commit is run `release_1_2_1`, recorded
-in `runs/release_1_2_1.rst` once it has ended.
+`make signoff` from a clean clone of commit 5bd47e5 with an empty build
+folder (run `release_1_2_1`, record `runs/release_1_2_1.rst`, 2 hours 13
+minutes) rebuilt releases 1.0 and 1.1 with their recorded final DEFs,
+built releases 1.2 and 1.2.1, and gave SIGNOFF PASS for release 1.2.1
+(`signoff/arlberg_icu-metal.toml`, 30 checks, record 32 of 32) and
+`checks PASS` on its layout. Release 1.2.1 is **signed off**. Release 1.2
+(`signoff/arlberg_icu-spares.toml`) gave SIGNOFF OPEN: 29 checks passed,
+and the frozen table's logic and clock-tree items stand in
+`signoff/pending` as a fault of the command (see below). `make ci` passed
+from a clean clone with an empty home folder in 17 minutes 7 seconds.
+Later commits change only run records and this README.
 
 The table gives every target against the release 1.2.1 layout (run
 `metal_1`, its whole sign-off `signoff_metal_2` and `make checks
@@ -174,7 +175,7 @@ listed in `tools/README.rst`.
 |---|---|
 | `doc/specification.rst` | Formats, arithmetic, lane program, cull rules, pyramid, survivor stream, implementation, floorplan |
 | `doc/interface.rst` | Ports, registers, AHB-Lite timing, shared resources, resets |
-| `doc/integration.rst` | Hand-off views, clocks, boundary timing, physical and test notes |
+| `doc/integration.rst` | Hand-off views, clocks, boundary timing, physical and test notes, releases 1.1 to 1.2.1 |
 | `doc/design_review.rst` | Plan and change review findings and the test or run that covers each |
 | `runs/` | Run table, run records and sign-off figures |
 
