@@ -38,10 +38,11 @@ and the frozen table's logic and clock-tree items stand in
 from a clean clone with an empty home folder in 17 minutes 7 seconds.
 Later commits change only run records and this README.
 
-The table gives every target against the release 1.2.1 layout (run
-`metal_1`, its whole sign-off `signoff_metal_2` and `make checks
-CHECK_VARIANT=metal`, on the commits of the run records), with release 1.2
-and 1.1 where they differ.
+The table gives every target against the release 1.2.1 layout as the
+release run `release_1_2_1` of commit 5bd47e5 built and judged it (the
+same layout, DEF 08e7eb09..., and the same figures as the development runs
+`metal_1`, `signoff_metal_2` and `make checks CHECK_VARIANT=metal`), with
+release 1.2 and 1.1 where they differ.
 
 | Target | Limit | Release 1.2.1 | Release 1.2 / 1.1, where different | From | Status |
 |---|---|---|---|---|---|
@@ -55,9 +56,13 @@ and 1.1 where they differ.
 | Spare cells (release 1.2 target) | every cell within 20 um of a group; 1% to 2% of cells; every type in every group | 17.36 um; 1,261 of 71,103 (1.77%); 97 groups of 13 | none in 1.1 | `make check-spares` | met |
 | Spares frozen against release 1.1 | ports, pins, pin order, outline, placement, logic, clock tree, nothing excepted | ports to placement kept; logic and clock tree fail on the 97 tied spare flops | | sign-off, frozen | open (tool, see below) |
 | Fabric clock, shift mode | 2.0 ns, 5 ns | met in both modes | | sign-off, slack | met |
-| Port budgets, skew at port registers | 356/489/400 ps, 1.0 ns; 44.5 ps | met | | sign-off, slack and clocks | met |
+| Port budgets, skew at port registers | 356/489/400 ps, 1.0 ns; 44.5 ps | met, port skew 24.7 ps at SS | 24.8 ps in 1.1 | sign-off, slack and clocks | met |
 | Throughput, cycles per instance x lanes | <= 32.4 | 10.669 x 3 = 32.007 | | testbench `workload` | met |
 | Bypass latency | <= 7 cycles | 4 | | testbench `bypass` | met |
+| Lanes and size | 3 to 5 lanes, about 50,000 cells | 3 lanes, 58,200 cells after synthesis of the revision's patched RTL | 58,035 in 1.1 | sign-off, size | met (nearest to 50,000) |
+| Outline and utilization | 1.4:1, 52% at start | 1.400:1, 33,043 um2, 51.8% at start | 51.7% in 1.1 | `make check-floorplan`, sign-off goals | met |
+| Pin sides, macro orientation, keep-outs | plan, section 10 | all pass | | `make check-floorplan` | met |
+| Signal layers and M7 reservation | M1 to M7, a third of M7 free | 33.5% of M7 tracks free in 7 bands, open in the LEF | | `make check-m7` | met |
 | Static IR drop | <= 3% per rail | 0.74% VDD, 0.81% VSS (estimate: macros typical-only) | | sign-off, ir | met |
 | SLVT share | <= 25% of cells | 9.3% (routed, spares counted) | 9.4% in 1.1 | `make check-gating` | met |
 | Flops behind clock gates | >= 92% | 97.1%, the 97 spare flops set apart | | `make check-gating` | met |
@@ -103,6 +108,9 @@ Open items and known weaknesses:
 - Headers accepted after a core reset alone and before the settings have
   crossed again use the reset settings (bias 5) rather than the programmed
   ones (review table, R-3). The RTL is unchanged.
+- The macro clock check counts a rising edge with an unknown enable (one
+  for each macro in the first cycle of a run, before reset reaches the
+  enable's registers) apart, and fails it only where the enable is 0.
 - Pyramid bank 2 is clocked 14 ps later at SS and 25 ps later at FF than in
   release 1.0, because its clock gate sits 81 um from the mirrored macro's
   pin (record `runs/eco_1_1.rst`, section 5). Its inputs keep at least
