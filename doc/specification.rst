@@ -1024,3 +1024,248 @@ so do the metal and via layers that the change leaves untouched. The change
 is routed on M1 to M6 with the vias V1 to V5, which are its eleven masks.
 V0, V6, M7, V7, M8, V8, M9 and V9 stay as they are (run ``metal_1``). Every
 limit of release 1.1 applies unchanged.
+
+14. 1.2 GHz speed grade (release 1.3)
+=====================================
+
+Release 1.3 is a speed grade of the block with the core clock at 1.2 GHz
+(833 ps). It keeps the function, the outline and the pins of release 1.2.1,
+and everything inside the outline is implemented anew from synthesis.
+Figures of the grade's first full run are given as run ``grade_1``.
+
+14.1 Purpose and what changes
+-----------------------------
+
+The grade synthesizes the RTL of release 1.2.1 without change, the release
+1.0 RTL with the patches of releases 1.1 and 1.2.1 applied to a copy. The
+registers behave as in release 1.2.1, so ID reads 0x49435502 (section 13.2).
+The die (215.082 x 153.630 um), the core (3.024, 2.160 to 212.058, 151.470
+um), the ports, the pin shapes and the pin order are those of release
+1.2.1's final layout.
+
+The 1.125 GHz layout does not meet the faster clock. Release 1.2.1's routed
+database, timed at 833 ps with the grade's constraints and the flow's
+extracted parasitics at SS (run ``grade_0``, ``make grade-late-paths``), has
+a worst setup slack of -54.9 ps, a total negative slack of -4.85 ns and 235
+failing endpoints. All but eight lie in
+the lanes' fused multiply-add. The table gives the main groups.
+
+==================================  ============  ===========
+Paths                               Endpoints     Worst slack
+==================================  ============  ===========
+FMA s2 to s3, partial sums          about 65      -54.9 ps
+FMA s3 to s4, add                   about 90      -47.7 ps
+FMA s1 to s2, exponent and shift    about 48      -40.7 ps
+Cull unit (``s2_zmin_beyond_far``)  4             -36.7 ps
+==================================  ============  ===========
+
+The partial-sum paths run from ``s2_mantissa_a`` and the radix-4 digits to
+``s3_partial_sum`` and ``s3_partial_carry`` through an AO32, an XNOR2 and
+five or six full adders (FAx1, about 70 ps each at SS). The rest are a few
+s5 leading-zero registers, one counter (-10 ps) and one pyramid write-data
+input.
+
+Synthesis and every repair of the 1.125 GHz flow may choose SLVT, and of the
+layout's 71,103 standard cells 54,507 are RVT, 10,014 LVT and 6,582 SLVT
+(9.26%). The SLVT purchase of section 14.4, tried on the same database with
+a target of 0 ps in the same run, swapped 404 cells for 15.0 uW and left
+-15.8 ps, since
+most stages of the worst paths were SLVT already. Threshold voltage alone
+cannot close the old netlist, so the grade is synthesized for 833 ps.
+
+14.2 Limits and constraints
+---------------------------
+
+The grade is signed off against the limits of the 1.2 GHz grade. The port
+budgets, for input and output delay alike, keep their share of the core
+period, and the macro power of the IR-drop analysis scales with the clock by
+1.2/1.125. The table gives every limit that differs.
+
+==================================  ==============  ==============
+Limit                               1.125 GHz part  1.2 GHz grade
+==================================  ==============  ==============
+Core clock period                   889 ps          833 ps
+Instance stream, 40% of the period  356 ps          334 ps
+Hi-Z load, 55% of the period        489 ps          458 ps
+Survivor port, 45% of the period    400 ps          375 ps
+Crossings and asynchronous inputs   889 ps          833 ps
+Macro power, 256x128                1.5 mW          1.6 mW
+Macro power, 256x64                 0.8 mW          0.853 mW
+Macro power, 256x32                 0.5 mW          0.533 mW
+==================================  ==============  ==============
+
+The uncertainty (27 ps setup, 8 ps hold), the fabric clock with its 1.0 ns
+AHB-Lite budgets, scan shift at 200 MHz in eight chains, the static drop of
+3% per rail, the routing layers, the outline goal, the throughput in cycles
+per instance and the bypass latency of 7 cycles are unchanged.
+
+Both parts are constrained from one source. The functional and the shift
+constraints each begin with a short grade table of the core period and the
+port budgets, selected by the environment variable ``ICU_GRADE`` (1200mhz
+for the grade, 1125mhz or no value for the 1.125 GHz part). Any other value
+stops with an error, and every other line is shared. The 1.125 GHz values
+are those of section 9.7, so the earlier releases rebuild to the same
+databases. The grade's sign-off configuration sets ``ICU_GRADE`` for each
+mode, and synthesis and the flow take it from the environment.
+
+Ports that idle in a mode keep a budget there, so that their paths stay
+timed. In functional mode the scan ports are held to half a core period,
+416 ps in the grade and 444 ps in the 1.125 GHz part, and in shift mode the
+functional ports keep the budgets of the table. The sign-off configuration
+judges the same budgets, and the scan ports keep 1.0 ns in shift mode.
+
+14.3 Floorplan
+--------------
+
+The outline and the pins are fixed, and the floorplan step is that of the
+1.125 GHz part. The pin positions follow the macro places of section 10.2,
+so the macros keep their places and orientations too. Nothing argues for
+moving them, because the failing paths of section 14.1 lie inside the lanes'
+FMA, between registers a few microns apart, and not between macros and pins.
+
+The lanes are left to the placer, as in the 1.125 GHz part, since regions
+that held each lane in a column of its own were worse than free placement
+(runs ``place_2`` to ``place_4``, recorded in Lane columns as placement
+regions). The grade's netlist fills more of the fixed core. In run
+``grade_1`` the design area after the tree is 18,177 um2, 58% of the core,
+where release 1.2.1's flow started at 51.8%.
+
+14.4 Threshold voltages
+-----------------------
+
+Synthesis and every stock repair of the grade use RVT and LVT only. The SLVT
+libraries stay loaded for the SRAM clock gates and the purchase below, but
+every SLVT cell is marked don't-use for the stock steps. Flops and clock
+buffers are RVT as before. Synthesis for 833 ps gives 59,219 cells, 16,124
+um2 and an estimated slack of -47 ps with the trees (run ``grade_1``), and
+with SLVT allowed 58,122 cells, 16,032 um2 and -5 ps (comparison run
+``grade_stock``).
+
+SLVT is bought path by path, with its leakage counted, by a step of the
+grade's flow after the repair that follows the clock tree. Each round takes
+the worst path to every endpoint below the target slack, up to 2,000
+endpoints, and moves the slowest stage of each path that is not yet SLVT to
+its SLVT twin of the same size and footprint, so placement does not change.
+The leakage that each move adds is read from the timer at SS as the
+instance's power and written to a table of the moves. Buying stops at a
+target slack of 25 ps after the tree, which leaves room for routing, or when
+the added leakage reaches the budget of 200 uW at SS.
+
+The budget is set by the half-load ratio. At release 1.2.1's figures (run
+``release_1_2_1``, standard cells, SS, routed netlist) full load is
+F = 23.364 mW, half load H is 59.3% of F and idle 11.6%. Added leakage dL
+enters both loads.
+
+.. code-block:: text
+
+   r     = (H + dL) / (F + dL)
+   dr/dL = (1 - r) / F = 0.407 / 23.364 mW = 1.74 points per mW
+
+That is about 0.17 points per 0.1 mW. The 0.7 points between 59.3% and the
+limit of 60% are used by about 0.40 mW, and the budget takes about 0.35 of
+them. The idle ratio rises by 3.8 points per mW against a margin of 3.4
+points, which holds about 0.9 mW. The faster clock raises the dynamic power
+of both loads by 889/833 = 1.067 and leaves leakage as it is, so leakage is
+a smaller share and the ratio falls a little. The estimate leaves out the
+grade's larger LVT share, which the measured power includes.
+
+In run ``grade_1`` the repair after the tree left +2.6 ps in RVT and LVT.
+The purchase bought 720 cells in 11 rounds for 33.8 uW at SS, about 0.06
+points of the half-load ratio, and reached +25.0 ps. After routing and its
+repair the flow read +8.6 ps setup and +11.1 ps hold. Later repairs resized
+some bought cells back to RVT or LVT, and the final layout holds 50,264 RVT,
+19,482 LVT and 523 SLVT cells of 70,269 (0.74% SLVT, against a limit of
+25%).
+
+14.5 Clock tree
+---------------
+
+The tree is built with the settings of the 1.125 GHz flow: BUFx4, BUFx8 and
+BUFx12f in the tree, BUFx16f at the root, the non-default routing rule on
+half of the tree's levels, a skew bound of 30 ps, and clock wires estimated
+from the extraction rules. The register tree starts from ``core_clk`` at the
+south edge, with the lane clock gates at its leaves.
+
+The SRAM clock gates of release 1.1 are in the RTL, where each macro wrapper
+clocks its macro through ``icu_clock_gate`` with its ``ce`` as enable and
+the test enable tied low (sections 11.1 and 11.3). In the layout each gate
+is ICGx8DC in SLVT, the strongest gate, because it drives the macro's clock
+pin alone, and the gate placement of section 14.6 swaps that cell in. The
+gate is a sink of the register tree, and the macro's clock pin is its only
+load. Releases 1.0 and 1.1 hung each macro clock pin on a copy of a leaf
+buffer instead (section 11.6), and the tree step now leaves a pin that a
+clock gate drives where it is.
+
+14.6 SRAM clock gate placement
+------------------------------
+
+The gates are placed after the power grid and before global placement, and
+stay fixed (FIRM) for the rest of the flow. For each macro the step reads
+the clock pin's box on the placed macro, so a mirrored (MY) macro has its
+pin on the east edge. It takes the macro edge nearest the pin and puts the
+gate in the first free row sites outside the macro's 1.08 um halo on that
+edge, in the row of the pin. In run ``grade_1`` the nine gates are 2.50 to
+2.66 um from their pins.
+
+Release 1.1 placed each gate at the pin less the gate's width, which assumes
+a pin on the west edge. On the mirrored pyramid banks 0 and 2 that spot lay
+inside the macro, and legalization moved the gates 16 um and 81 um from
+their pins, which added a 32 ps wire at SS to bank 2's clock (ECO runs of
+release 1.1, section 5).
+
+14.7 Spare cells
+----------------
+
+The grade carries the spare cells of release 1.2, 13 RVT cells a group with
+the mix and connection of sections 12.1 and 12.3. The grade's flow places
+them into fill space after routing, with release 1.2's scripts unchanged on
+the grade's routed placement and a reach of 18 um where the logic is
+sparsest to 14 um where it is densest (section 12.2). Every standard cell
+must lie within 20 um of a group, and every group must hold every type. The
+number of groups follows from the grade's placement.
+
+14.8 Targets
+------------
+
+Every target of the 1.125 GHz part holds at 833 ps with the limits of
+section 14.2. The table lists each target with the check that measures it,
+either a check of the grade's sign-off configuration or one of the project's
+own make targets on the grade's routed layout.
+
+======================  ========================  ==============================
+Target                  Limit                     Check
+======================  ========================  ==============================
+Setup at SS with OCV    833 ps, slack >= 0        Sign-off, timing
+Hold at FF              slack >= 0, and >= 10 ps  Sign-off, timing
+                        at SRAM inputs
+Port budgets            section 14.2, port skew   Sign-off, timing and clocks
+Fabric and shift clock  2.0 ns, 5 ns in shift     Sign-off, timing
+Outline and pins        as release 1.2.1          Sign-off, frozen
+Static IR drop          <= 3% per rail            Sign-off, IR drop
+DRC and LVS             clean                     Sign-off, DRC and LVS
+Throughput              <= 32.4 cycles per        Sign-off, bench ``workload``
+                        instance x lanes
+Bypass latency          <= 7 cycles               Sign-off, bench ``bypass``
+Equivalence             proved against the        Sign-off, ``make equivalence``
+                        synthesized patched RTL
+SLVT, gated flops       <= 25% of cells, >= 92%   ``make check-gating``
+Power ratios            idle <= 15%, half load    ``make check-power-routed``
+                        <= 60% of full load
+Macro power at idle     <= 1.5 mW (estimate)      ``make check-power-routed``
+Power figures           full, half and idle       ``make check-power-routed``
+                        beside release 1.2.1
+Macro clock edges       none without access, RTL  ``make check-macro-clocks``,
+                        and routed netlist        ``check-macro-clocks-netlist``
+Quiet lanes             no operand gate open in   ``make check-quiet-lanes``,
+                        idle or bypass, RTL and   ``check-quiet-lanes-netlist``
+                        routed netlist
+Control outputs, reset  none unknown, routed      ``make check-reset-x-routed``
+                        netlist
+Scan                    8 chains, every pattern   ``make check-scan``
+                        intact
+Spare cells             20 um, every type in      ``make check-spares``
+                        every group
+M7 reservation          a third of M7 free        ``make check-m7``
+Floorplan               pin sides, orientation,   ``make check-floorplan``
+                        keep-outs
+======================  ========================  ==============================
