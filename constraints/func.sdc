@@ -3,10 +3,33 @@
 # ----------------------------------------------------------------------------
 
 # ----------------------------------------------------------------------------
+# Speed grade
+# ----------------------------------------------------------------------------
+
+# The 1.2 GHz grade (ICU_GRADE = 1200mhz) differs from the 1.125 GHz part
+# only in the core period and the core port budgets, which keep their share
+# of the period.
+if {[info exists ::env(ICU_GRADE)] && $::env(ICU_GRADE) eq "1200mhz"} {
+  set core_period 833
+  set in_budget   334
+  set hz_budget   458
+  set surv_budget 375
+  set scan_budget 416
+} elseif {![info exists ::env(ICU_GRADE)] || $::env(ICU_GRADE) eq "1125mhz"} {
+  set core_period 889
+  set in_budget   356
+  set hz_budget   489
+  set surv_budget 400
+  set scan_budget 444
+} else {
+  error "unknown speed grade $::env(ICU_GRADE)"
+}
+
+# ----------------------------------------------------------------------------
 # Clocks
 # ----------------------------------------------------------------------------
 
-create_clock -name core_clk -period 889  [get_ports core_clk]
+create_clock -name core_clk -period $core_period [get_ports core_clk]
 create_clock -name fab_clk  -period 2000 [get_ports fab_clk]
 
 set_clock_uncertainty -setup 27 [all_clocks]
@@ -74,21 +97,21 @@ set core_outside [at_mean_arrival core_clk]
 set fab_outside  [at_mean_arrival fab_clk]
 
 # Instance stream
-set_input_delay  {*}$core_outside -max 356 $in_inputs
+set_input_delay  {*}$core_outside -max $in_budget $in_inputs
 set_input_delay  {*}$core_outside -min 0   $in_inputs
-set_output_delay {*}$core_outside -max 356 $in_outputs
+set_output_delay {*}$core_outside -max $in_budget $in_outputs
 set_output_delay {*}$core_outside -min 0   $in_outputs
 
 # Hi-Z load stream
-set_input_delay  {*}$core_outside -max 489 $hz_inputs
+set_input_delay  {*}$core_outside -max $hz_budget $hz_inputs
 set_input_delay  {*}$core_outside -min 0   $hz_inputs
-set_output_delay {*}$core_outside -max 489 $hz_outputs
+set_output_delay {*}$core_outside -max $hz_budget $hz_outputs
 set_output_delay {*}$core_outside -min 0   $hz_outputs
 
 # Survivor port
-set_input_delay  {*}$core_outside -max 400 $surv_inputs
+set_input_delay  {*}$core_outside -max $surv_budget $surv_inputs
 set_input_delay  {*}$core_outside -min 0   $surv_inputs
-set_output_delay {*}$core_outside -max 400 $surv_outputs
+set_output_delay {*}$core_outside -max $surv_budget $surv_outputs
 set_output_delay {*}$core_outside -min 0   $surv_outputs
 
 # AHB-Lite slave
@@ -100,11 +123,11 @@ set_output_delay {*}$fab_outside -min 0    $ahb_outputs
 # Scan ports
 # The chains do not shift in this mode; the ports are held to half a core
 # period so that their paths stay timed.
-set_input_delay  {*}$core_outside -max 444 $core_scan_inputs
+set_input_delay  {*}$core_outside -max $scan_budget $core_scan_inputs
 set_input_delay  {*}$core_outside -min 0   $core_scan_inputs
-set_input_delay  {*}$fab_outside  -max 444 $fabric_scan_inputs
+set_input_delay  {*}$fab_outside  -max $scan_budget $fabric_scan_inputs
 set_input_delay  {*}$fab_outside  -min 0   $fabric_scan_inputs
-set_output_delay {*}$core_outside -max 444 $scan_outputs
+set_output_delay {*}$core_outside -max $scan_budget $scan_outputs
 set_output_delay {*}$core_outside -min 0   $scan_outputs
 
 # ----------------------------------------------------------------------------
@@ -113,13 +136,13 @@ set_output_delay {*}$core_outside -min 0   $scan_outputs
 
 # The resets assert without a clock and release through their own
 # synchronizers, so their paths are bounded by one core period without hold.
-set_max_delay 889 -ignore_clock_latency -from [get_ports {core_rst_n fab_rst_n}]
+set_max_delay $core_period -ignore_clock_latency -from [get_ports {core_rst_n fab_rst_n}]
 set_false_path -hold -from [get_ports {core_rst_n fab_rst_n}]
 
 # The two clocks are asynchronous. Every crossing ends in a two-flop
 # synchronizer or carries data held under a handshake, so the paths between
 # them are bounded by one core period without hold.
-set_max_delay 889 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks fab_clk]
-set_max_delay 889 -ignore_clock_latency -from [get_clocks fab_clk] -to [get_clocks core_clk]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks fab_clk]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks fab_clk] -to [get_clocks core_clk]
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks fab_clk]
 set_false_path -hold -from [get_clocks fab_clk] -to [get_clocks core_clk]

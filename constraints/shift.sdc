@@ -3,6 +3,26 @@
 # ----------------------------------------------------------------------------
 
 # ----------------------------------------------------------------------------
+# Speed grade
+# ----------------------------------------------------------------------------
+
+# The functional ports keep the budgets of the grade's functional mode, and
+# the crossings keep its core period as their bound.
+if {[info exists ::env(ICU_GRADE)] && $::env(ICU_GRADE) eq "1200mhz"} {
+  set core_period 833
+  set in_budget   334
+  set hz_budget   458
+  set surv_budget 375
+} elseif {![info exists ::env(ICU_GRADE)] || $::env(ICU_GRADE) eq "1125mhz"} {
+  set core_period 889
+  set in_budget   356
+  set hz_budget   489
+  set surv_budget 400
+} else {
+  error "unknown speed grade $::env(ICU_GRADE)"
+}
+
+# ----------------------------------------------------------------------------
 # Clocks
 # ----------------------------------------------------------------------------
 
@@ -78,17 +98,17 @@ set_output_delay {*}$core_outside -max 1000 $scan_outputs
 set_output_delay {*}$core_outside -min 0    $scan_outputs
 
 # The functional ports idle while the chains shift and keep their budgets.
-set_input_delay  {*}$core_outside -max 356  $in_inputs
+set_input_delay  {*}$core_outside -max $in_budget $in_inputs
 set_input_delay  {*}$core_outside -min 0    $in_inputs
-set_output_delay {*}$core_outside -max 356  $in_outputs
+set_output_delay {*}$core_outside -max $in_budget $in_outputs
 set_output_delay {*}$core_outside -min 0    $in_outputs
-set_input_delay  {*}$core_outside -max 489  $hz_inputs
+set_input_delay  {*}$core_outside -max $hz_budget $hz_inputs
 set_input_delay  {*}$core_outside -min 0    $hz_inputs
-set_output_delay {*}$core_outside -max 489  $hz_outputs
+set_output_delay {*}$core_outside -max $hz_budget $hz_outputs
 set_output_delay {*}$core_outside -min 0    $hz_outputs
-set_input_delay  {*}$core_outside -max 400  $surv_inputs
+set_input_delay  {*}$core_outside -max $surv_budget $surv_inputs
 set_input_delay  {*}$core_outside -min 0    $surv_inputs
-set_output_delay {*}$core_outside -max 400  $surv_outputs
+set_output_delay {*}$core_outside -max $surv_budget $surv_outputs
 set_output_delay {*}$core_outside -min 0    $surv_outputs
 set_input_delay  {*}$fab_outside  -max 1000 $ahb_inputs
 set_input_delay  {*}$fab_outside  -min 0    $ahb_inputs
@@ -101,7 +121,7 @@ set_output_delay {*}$fab_outside  -min 0    $ahb_outputs
 
 # The resets assert without a clock and release through their own
 # synchronizers, so their paths are bounded by one core period without hold.
-set_max_delay 889 -ignore_clock_latency -from [get_ports {core_rst_n fab_rst_n}]
+set_max_delay $core_period -ignore_clock_latency -from [get_ports {core_rst_n fab_rst_n}]
 set_false_path -hold -from [get_ports {core_rst_n fab_rst_n}]
 
 # Both shift clocks come from one tester edge, so the paths between them are
@@ -122,7 +142,7 @@ foreach pin [all_registers -clock fab_clk -edge_triggered -data_pins] {
     lappend fabric_data_pins $pin
   }
 }
-set_max_delay 889 -ignore_clock_latency -from [get_clocks core_clk] -to $fabric_data_pins
-set_max_delay 889 -ignore_clock_latency -from [get_clocks fab_clk] -to $core_data_pins
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks core_clk] -to $fabric_data_pins
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks fab_clk] -to $core_data_pins
 set_false_path -hold -from [get_clocks core_clk] -to $fabric_data_pins
 set_false_path -hold -from [get_clocks fab_clk] -to $core_data_pins

@@ -17,7 +17,9 @@ import argparse
 import bisect
 import pathlib
 import re
+import subprocess
 import sys
+import tempfile
 
 from liberty import cell_pins, read_cell
 
@@ -117,17 +119,49 @@ def pin_figures(path):
 # Constraints
 # ----------------------------------------------------------------------------
 
+# The constraint files compute their periods (the speed grade's table), so
+# they are run in tclsh with the clock commands recorded and every other
+# command ignored.
+CLOCK_READER = r"""
+rename source tcl_source
+proc source {args} {}
+proc unknown {args} {return ""}
+proc get_ports {args} {return [lindex $args end]}
+proc all_clocks {} {return all_clocks}
+proc create_clock {args} {
+  puts "clock [lindex $args [expr {[lsearch $args -name] + 1}]] [lindex $args [expr {[lsearch $args -period] + 1}]]"
+}
+proc set_clock_uncertainty {args} {
+  if {[lindex $args 0] eq "-setup"} {
+    puts "uncertainty [lindex $args 1] [lindex $args 2]"
+  }
+}
+tcl_source [lindex $argv 0]
+"""
+
+
 def clock_budgets(path):
     """Clock periods less the setup uncertainty, in ps, from the mode's SDC."""
-    text = pathlib.Path(path).read_text()
-    periods = {name: float(period) for name, period in
-               re.findall(r"^\s*create_clock\s+-name\s+(\S+)\s+-period\s+(\S+)", text, re.M)}
-    uncertainty = re.findall(r"^\s*set_clock_uncertainty\s+-setup\s+(\S+)\s+\[all_clocks\]", text, re.M)
+    pathlib.Path(path).read_text()
+    with tempfile.NamedTemporaryFile("w", suffix=".tcl") as reader:
+        reader.write(CLOCK_READER)
+        reader.flush()
+        result = subprocess.run(["tclsh", reader.name, str(path)], capture_output=True, text=True)
+    if result.returncode:
+        raise ValueError(f"tclsh: {result.stderr.strip()}")
+    periods = {}
+    uncertainty = []
+    for line in result.stdout.splitlines():
+        fields = line.split()
+        if fields[:1] == ["clock"] and len(fields) == 3:
+            periods[fields[1]] = float(fields[2])
+        elif fields[:1] == ["uncertainty"] and len(fields) == 3 and fields[2] == "all_clocks":
+            uncertainty.append(float(fields[1]))
     if not periods:
         raise ValueError("no create_clock with -name and -period")
     if len(uncertainty) != 1:
         raise ValueError(f"{len(uncertainty)} setup uncertainties for [all_clocks], expected one")
-    return {name: period - float(uncertainty[0]) for name, period in periods.items()}
+    return {name: period - uncertainty[0] for name, period in periods.items()}
 
 
 # ----------------------------------------------------------------------------
