@@ -284,6 +284,116 @@ metal: spares metal-synth
 	@$(MAKE) --no-print-directory $(METAL_RESULTS)/6_final.gds
 
 # ----------------------------------------------------------------------------
+# Release 1.3: 1.2 GHz grade
+# ----------------------------------------------------------------------------
+
+# The grade implements release 1.2.1's RTL, as the revision's patches leave
+# it, anew from synthesis in the same outline, with the core clock at
+# 833 ps. Synthesis and the flow's own repairs take RVT and LVT cells only;
+# SLVT is bought on late paths by the grade's own stage.
+# GRADE_SLVT = stock lets synthesis and the repairs choose SLVT as the
+# 1.125 GHz flow does, for comparison runs of their own GRADE_VARIANT.
+GRADE          = 1200mhz
+GRADE_VARIANT ?= grade_$(GRADE)_base
+GRADE_SLVT    ?= purchase
+GRADE_BUILD    = $(BUILD)/$(GRADE_VARIANT)
+GRADE_NETLIST  = $(GRADE_BUILD)/synth/$(TOP).v
+GRADE_BASE     = $(FLOW_DIR)/results/asap7/$(TOP)/$(GRADE_VARIANT)
+GRADE_STAMPS   = $(STAMPS)/$(GRADE_VARIANT)
+GRADE_LIBS     = $(if $(filter stock,$(GRADE_SLVT)),$(SLOW_LIBS),$(filter-out %_SLVT_SS_nldm_211120.lib.gz %_SLVT_SS_nldm_220122.lib.gz %_SLVT_SS_nldm_220123.lib,$(SLOW_LIBS)))
+GRADE_ORFS     = $(PIN) $(MAKE) -f $(FLOW_HOME)/Makefile \
+                 DESIGN_CONFIG=$(CURDIR)/flow/grade_$(GRADE).mk FLOW_VARIANT=$(GRADE_VARIANT) \
+                 ICU_BUILD=$(abspath $(BUILD)) THREADS=$(THREADS) GRADE_SLVT=$(GRADE_SLVT) \
+                 -o $(abspath $(GRADE_BASE))/1_2_yosys.v -o $(abspath $(GRADE_BASE))/1_2_yosys.sdc
+
+STAMP_grade_synth     = $(STAMP_synth)
+STAMP_grade_floorplan = $(STAMP_floorplan) flow/grade_$(GRADE).mk
+STAMP_grade_pdn       = $(STAMP_pdn)
+STAMP_grade_place     = $(STAMP_place) flow/grade_macro_gates.tcl
+STAMP_grade_cts       = $(STAMP_cts) flow/grade_post_cts.tcl flow/grade_slvt.tcl
+STAMP_grade_route     = $(STAMP_route)
+STAMP_grade_eco       = $(STAMP_eco) flow/grade_eco.tcl
+STAMP_grade_final     = $(STAMP_final)
+GRADE_LAYOUT_STAMPS   = $(foreach step,floorplan pdn place cts route eco final,$(GRADE_STAMPS)/$(step).sha256)
+
+$(GRADE_STAMPS)/%.sha256: FORCE
+	@mkdir -p $(@D)
+	@sha256sum $(STAMP_grade_$*) > $@.new
+	@$(call replace_if_changed,$@.new,$@)
+
+.PHONY: grade grade-synth grade-place grade-cts grade-route grade-final
+
+grade-synth: $(GRADE_NETLIST)
+
+$(GRADE_NETLIST): $(METAL_BUILD)/stamp $(GRADE_STAMPS)/synth.sha256
+	mkdir -p $(@D)
+	ICU_GRADE=$(GRADE) SYNTH_TOP=$(TOP) SYNTH_SOURCES="$(METAL_RTL)" SYNTH_SDC=$(SDC_FUNC) \
+	SYNTH_NETLIST=$@.new SYNTH_REPORTS=$(@D)/reports SYNTH_THREADS=$(THREADS) \
+	SYNTH_CELL_LIBS="$(GRADE_LIBS)" SYNTH_MACRO_LIBS="$(MACRO_LIBS)" \
+	$(PIN) $(SYNTHESIS) > $(@D)/synth.log 2>&1
+	$(call replace_or_touch,$@.new,$@)
+
+$(GRADE_BASE)/1_2_yosys.v: $(GRADE_NETLIST)
+	mkdir -p $(GRADE_BASE)
+	cmp -s $< $@ || { cp $< $@; rm -f $(GRADE_BASE)/1_synth.odb; }
+
+$(GRADE_BASE)/1_2_yosys.sdc: $(STAMPS)/constraints.sha256
+	mkdir -p $(GRADE_BASE)
+	cmp -s $(SDC_FUNC) $@ || { cp $(SDC_FUNC) $@; rm -f $(GRADE_BASE)/1_synth.odb; }
+
+GRADE_INPUTS = $(GRADE_BASE)/1_2_yosys.v $(GRADE_BASE)/1_2_yosys.sdc $(GRADE_LAYOUT_STAMPS)
+
+grade-place: $(GRADE_INPUTS)
+	$(GRADE_ORFS) place
+
+grade-cts: $(GRADE_INPUTS)
+	$(GRADE_ORFS) cts
+
+grade-route: $(GRADE_INPUTS)
+	$(GRADE_ORFS) route
+
+grade-final: $(GRADE_INPUTS)
+	$(GRADE_ORFS) finish
+
+# The spare groups go into the grade's routed layout by release 1.2's own
+# scripts, as the grade's last stage.
+GRADE_RESULTS        = $(FLOW_DIR)/results/asap7/$(TOP)/grade_$(GRADE)
+GRADE_SPARES_BUILD   = $(BUILD)/grade_$(GRADE)
+GRADE_SPARES_GROUPS  = $(GRADE_SPARES_BUILD)/groups.tcl
+GRADE_SPARES_ORFS    = SPARE_GROUPS=$(abspath $(GRADE_SPARES_GROUPS)) \
+                       $(subst FLOW_VARIANT=$(GRADE_VARIANT),FLOW_VARIANT=grade_$(GRADE),$(GRADE_ORFS))
+
+STAMP_grade_spares_groups = scripts/spare_groups.py $(GRADE_BASE)/6_final.def
+STAMP_grade_spares_layout = $(SPARES_SCRIPT) $(GRADE_BASE)/6_final.odb
+
+$(GRADE_SPARES_GROUPS): $(STAMPS)/grade_spares_groups.sha256
+	mkdir -p $(@D)
+	$(PIN) python3 scripts/spare_groups.py --def $(GRADE_BASE)/6_final.def --lefs $(CELL_LEFS) \
+	  --reach-um 18 --dense-reach-um 14 --out $@.new > $(GRADE_SPARES_BUILD)/groups.log
+	$(call replace_or_touch,$@.new,$@)
+
+$(GRADE_RESULTS)/6_1_fill.odb: $(STAMPS)/grade_spares_layout.sha256 $(GRADE_SPARES_GROUPS)
+	$(call routed_eco,$(GRADE_RESULTS),$(GRADE_BASE),$(SPARES_SCRIPT),spares,5_spares,$(GRADE_SPARES_BUILD),$(GRADE_SPARES_ORFS))
+
+$(GRADE_RESULTS)/6_final.gds: $(GRADE_RESULTS)/6_1_fill.odb
+	$(call finish_eco,$(GRADE_SPARES_BUILD),$(GRADE_SPARES_ORFS))
+
+# The grade's design description: release 1.2.1's, with the grade's core
+# period, its bench runs at that period, and the grade's flow settings
+GRADE_DESIGN = $(GRADE_SPARES_BUILD)/design.json
+
+$(GRADE_DESIGN): $(METAL_BUILD)/stamp
+	mkdir -p $(@D)
+	sed -e 's|"period_ns": 0.889|"period_ns": 0.833|' -e 's|"target_ns": 0.889|"target_ns": 0.833|' \
+	  -e 's|"+test=|"+period_ns=0.833 +test=|' -e 's|"flow/config.mk"|"flow/grade_$(GRADE).mk"|' \
+	  $(METAL_BUILD)/design.json > $@.new
+	grep -q '"period_ns": 0.833' $@.new && grep -q '"target_ns": 0.833' $@.new && grep -q '+period_ns=0.833' $@.new
+	mv $@.new $@
+
+grade: grade-final $(GRADE_DESIGN)
+	@$(MAKE) --no-print-directory $(GRADE_RESULTS)/6_final.gds
+
+# ----------------------------------------------------------------------------
 # Hand-off views
 # ----------------------------------------------------------------------------
 
@@ -294,7 +404,9 @@ metal: spares metal-synth
 VIEWS_RESULTS ?= $(METAL_RESULTS)
 VIEWS_LOGS     = $(VIEWS)/logs
 VIEWS_PYTHON  ?= $(or $(PYTHON_EXE),python3)
-VIEWS_RUN      = VIEWS_TOP=$(TOP) VIEWS_DIR=$(VIEWS) VIEWS_ODB=$(VIEWS_RESULTS)/6_final.odb \
+VIEWS_GRADE   ?=
+VIEWS_RUN      = $(if $(VIEWS_GRADE),ICU_GRADE=$(VIEWS_GRADE)) \
+                 VIEWS_TOP=$(TOP) VIEWS_DIR=$(VIEWS) VIEWS_ODB=$(VIEWS_RESULTS)/6_final.odb \
                  VIEWS_RULES=$(PLATFORM)/rcx_patterns.rules
 
 # Every model is written in a session of its own. With both corners loaded,
@@ -306,7 +418,11 @@ define views_model
 	  || { tail -20 $(VIEWS_LOGS)/$(2)_$(1).log; exit 1; }
 endef
 
-views: $(if $(filter $(METAL_RESULTS),$(VIEWS_RESULTS)),metal,$(if $(filter $(SPARES_RESULTS),$(VIEWS_RESULTS)),spares,$(if $(filter $(ECO_RESULTS),$(VIEWS_RESULTS)),eco,$(if $(filter $(RESULTS),$(VIEWS_RESULTS)),final))))
+# make views writes release 1.2.1's views and the 1.2 GHz grade's.
+.PHONY: release-views
+views: release-views grade-views
+
+release-views: $(if $(filter $(METAL_RESULTS),$(VIEWS_RESULTS)),metal,$(if $(filter $(SPARES_RESULTS),$(VIEWS_RESULTS)),spares,$(if $(filter $(ECO_RESULTS),$(VIEWS_RESULTS)),eco,$(if $(filter $(RESULTS),$(VIEWS_RESULTS)),final))))
 	rm -rf $(VIEWS)
 	mkdir -p $(VIEWS_LOGS)
 	$(call views_model,slow,func,$(SDC_FUNC),1,1)
@@ -315,24 +431,38 @@ views: $(if $(filter $(METAL_RESULTS),$(VIEWS_RESULTS)),metal,$(if $(filter $(SP
 	$(call views_model,fast,shift,$(SDC_SHIFT),0,0)
 	cp $(VIEWS_RESULTS)/6_final.gds $(VIEWS)/$(TOP).gds
 	cp $(VIEWS_RESULTS)/6_final.v   $(VIEWS)/$(TOP).v
-	cp $(SDC_FUNC)  $(VIEWS)/$(TOP)_func.sdc
-	cp $(SDC_SHIFT) $(VIEWS)/$(TOP)_shift.sdc
+	$(call views_sdc,$(SDC_FUNC),$(VIEWS)/$(TOP)_func.sdc)
+	$(call views_sdc,$(SDC_SHIFT),$(VIEWS)/$(TOP)_shift.sdc)
 	$(PIN) $(VIEWS_PYTHON) scripts/check_views.py --views $(VIEWS) --top $(TOP) --lefs $(CELL_LEFS) \
 	  --slow-libs $(SLOW_LIBS) $(MACRO_LIBS) --fast-libs $(FAST_LIBS) $(MACRO_LIBS) \
 	  --timer "openroad -exit -no_init" --jobs $(THREADS) --out $(VIEWS_LOGS)/check
 	$(MAKE) --no-print-directory pin-timing
 
+# A grade's hand-off constraints select its period and budgets themselves.
+define views_sdc
+	{ $(if $(VIEWS_GRADE),echo '# Speed grade $(VIEWS_GRADE) of these constraints'; echo 'set ::env(ICU_GRADE) $(VIEWS_GRADE)';) \
+	  cat $(1); } > $(2)
+endef
+
 # The integration notes' pin-timing tables, from the models of each mode
+
 define pin_timing
 	python3 scripts/pin_timing.py --slow $(VIEWS)/$(TOP)_$(1)_slow.lib --fast $(VIEWS)/$(TOP)_$(1)_fast.lib \
 	  --sdc $(2) --mode $(1) > $(VIEWS)/pin_timing_$(1).rst || { cat $(VIEWS)/pin_timing_$(1).rst; exit 1; }
 	@tail -1 $(VIEWS)/pin_timing_$(1).rst
 endef
 
+# The 1.2 GHz grade's views, beside release 1.2.1's
+GRADE_VIEWS = $(BUILD)/views_grade_$(GRADE)
+
+.PHONY: grade-views
+grade-views: grade
+	$(MAKE) --no-print-directory release-views VIEWS_RESULTS=$(GRADE_RESULTS) VIEWS=$(GRADE_VIEWS) VIEWS_GRADE=$(GRADE)
+
 .PHONY: pin-timing
 pin-timing:
-	$(call pin_timing,func,$(SDC_FUNC))
-	$(call pin_timing,shift,$(SDC_SHIFT))
+	$(call pin_timing,func,$(VIEWS)/$(TOP)_func.sdc)
+	$(call pin_timing,shift,$(VIEWS)/$(TOP)_shift.sdc)
 
 clean-flow:
 	rm -rf $(FLOW_DIR)/results $(FLOW_DIR)/logs $(FLOW_DIR)/reports $(FLOW_DIR)/objects
@@ -374,6 +504,23 @@ layout-picture: metal
 	$(PICTURE) flow/picture.tcl > $(FLOW_DIR)/layout_picture.log 2>&1
 	convert $(FLOW_DIR)/layout.png -resize 640x -colors 24 runs/layout.png
 
+# Failing setup paths of release 1.2.1's routed layout at the grade's
+# period, by register family, with a trial of the grade's SLVT purchase
+.PHONY: grade-late-paths
+grade-late-paths: metal
+	mkdir -p $(BUILD)/late_paths
+	ICU_GRADE=$(GRADE) LATE_LIBS="$(SLOW_LIBS) $(MACRO_LIBS)" LATE_ODB=$(METAL_RESULTS)/6_final.odb \
+	LATE_SPEF=$(METAL_RESULTS)/6_final.spef LATE_SDC=$(SDC_FUNC) LATE_SLVT_TARGET_PS=0 LATE_OUT=$(abspath $(BUILD)/late_paths) \
+	$(PIN) $(LAYOUT) scripts/report_late_paths.tcl > $(BUILD)/late_paths/report.log 2>&1
+	grep -E '^(worst slack|tns|failing|late-paths vt|SLVT purchase)' $(BUILD)/late_paths/report.log
+
+# The 1.2 GHz grade's layout, beside the main one
+.PHONY: grade-picture
+grade-picture: grade
+	PICTURE_LEFS="$(CELL_LEFS)" PICTURE_DEF=$(GRADE_RESULTS)/6_final.def PICTURE_OUT=$(FLOW_DIR)/layout_grade.png \
+	$(PICTURE) flow/picture.tcl > $(FLOW_DIR)/layout_grade_picture.log 2>&1
+	convert $(FLOW_DIR)/layout_grade.png -resize 640x -colors 24 runs/layout_$(GRADE).png
+
 # ----------------------------------------------------------------------------
 # Project checks
 # ----------------------------------------------------------------------------
@@ -391,7 +538,9 @@ CHECK_TIMER   = $(CHECK_PIN) openroad -exit -no_init -threads $(CHECK_THREADS)
 # routed layout, the patched RTL and its synthesis. The ECO has no placed
 # stage, so its routed database stands for both. CHECK_VARIANT=spares and
 # metal read the layouts of releases 1.2 and 1.2.1 in the same way, and
-# metal runs the revision's patched testbench.
+# metal runs the revision's patched testbench. CHECK_VARIANT=grade reads the
+# 1.2 GHz grade's placed and final layouts with release 1.2.1's RTL and
+# bench, at the grade's period.
 CHECK_VARIANT ?= base
 ifeq ($(CHECK_VARIANT),eco)
 CHECKS        = $(BUILD)/checks_eco
@@ -419,6 +568,18 @@ PLACED_ODB    = $(METAL_RESULTS)/6_final.odb
 FINAL_ODB     = $(METAL_RESULTS)/6_final.odb
 ROUTED_ODB    = $(METAL_RESULTS)/6_final.odb
 FINAL_DEF     = $(METAL_RESULTS)/6_final.def
+else ifeq ($(CHECK_VARIANT),grade)
+CHECKS        = $(BUILD)/checks_grade
+CHECK_RTL     = $(METAL_RTL)
+CHECK_SYNTH   = $(GRADE_NETLIST)
+CHECK_DESIGN  = $(METAL_BUILD)/design.json
+CHECK_BENCH   = $(METAL_BUILD)/rtl/icu_pkg.sv $(METAL_BUILD)/tb/$(TOP)_tb.sv
+PLACED_ODB    = $(GRADE_BASE)/3_place.odb
+FINAL_ODB     = $(GRADE_RESULTS)/6_final.odb
+ROUTED_ODB    = $(GRADE_RESULTS)/6_final.odb
+FINAL_DEF     = $(GRADE_RESULTS)/6_final.def
+M7_ABSTRACT   = $(GRADE_VIEWS)/$(TOP).lef
+export ICU_GRADE = $(GRADE)
 else
 CHECKS        = $(BUILD)/checks
 CHECK_RTL     = $(RTL)
@@ -445,7 +606,8 @@ RESET_X_DIR         ?= $(CHECKS)/reset_x
 POWER_NETLIST       ?= $(SNAPSHOT)/$(TOP).v
 POWER_DEF           ?= $(SNAPSHOT)/$(TOP).def
 POWER_DIR           ?= $(CHECKS)/power
-POWER_MACRO_IDLE_MW ?= $(if $(filter eco spares metal,$(CHECK_VARIANT)),1.5)
+POWER_MACRO_IDLE_MW ?= $(if $(filter eco spares metal grade,$(CHECK_VARIANT)),1.5)
+POWER_PERIOD_NS     ?= $(if $(filter grade,$(CHECK_VARIANT)),0.833,0.889)
 POWER_STEPS         ?= simulate report
 GATING_NETLIST      ?= $(SNAPSHOT)/$(TOP).v
 GATING_DEF          ?= $(SNAPSHOT)/$(TOP).def
@@ -500,7 +662,7 @@ check-power: $(SNAPSHOT)/stamp $(CELL_MODELS)
 	  --wrapper scripts/power_window.sv --simulator $(SIMULATE) --threads $(CHECK_THREADS) \
 	  --timer "$(CHECK_TIMER)" --power-script scripts/report_power.tcl --lefs $(CELL_LEFS) \
 	  --libs $(SLOW_LIBS) $(MACRO_LIBS) --sdc $(SDC_FUNC) --corner slow --out $(POWER_DIR) \
-	  $(if $(POWER_MACRO_IDLE_MW),--macro-idle-max-mw $(POWER_MACRO_IDLE_MW))
+	  --period-ns $(POWER_PERIOD_NS) $(if $(POWER_MACRO_IDLE_MW),--macro-idle-max-mw $(POWER_MACRO_IDLE_MW))
 
 # The same on the routed netlist, whose clock tree the placed one lacks
 check-power-routed: $(CHECKS)/final/stamp
@@ -614,7 +776,11 @@ report-macro-clocks:
 # On the ECO's layout the placed and routed netlists are one, and the macro
 # clock check runs on the patched RTL and the routed netlist. The layouts
 # with spare cells add the spare check.
-ifneq ($(filter eco spares metal,$(CHECK_VARIANT)),)
+ifeq ($(CHECK_VARIANT),grade)
+CHECK_LIST = check-floorplan check-gating check-m7 check-scan check-reset-x check-reset-x-routed \
+             check-quiet-lanes check-quiet-lanes-netlist equivalence check-power check-power-routed \
+             check-macro-clocks check-macro-clocks-netlist check-spares
+else ifneq ($(filter eco spares metal,$(CHECK_VARIANT)),)
 CHECK_LIST = check-floorplan check-gating check-m7 check-scan check-reset-x check-quiet-lanes \
              check-quiet-lanes-netlist equivalence check-power-routed check-macro-clocks check-macro-clocks-netlist \
              $(if $(filter spares metal,$(CHECK_VARIANT)),check-spares)
@@ -646,9 +812,10 @@ check-selftest: $(SNAPSHOT)/stamp $(CELL_MODELS) $(ECO_RTL_DIR)/stamp
 
 # Function checks, the flow through global placement with its own checks,
 # equivalence of the placed netlist, and the early sign-off on it.
-CI_STEPS = ci-function ci-eco-function ci-metal-function check-quiet-lanes ci-flow equivalence early check-floorplan
+CI_STEPS = ci-function ci-eco-function ci-metal-function ci-grade-function check-quiet-lanes ci-flow equivalence \
+           early check-floorplan
 
-.PHONY: ci-function ci-eco-function ci-metal-function
+.PHONY: ci-function ci-eco-function ci-metal-function ci-grade-function
 ci-function:
 	signoff run signoff/$(TOP).toml --only lock,design,bench,mutants,coverage -j $(THREADS) \
 	  --out $(BUILD)/signoff/ci
@@ -662,6 +829,11 @@ ci-metal-function: $(METAL_BUILD)/stamp
 	signoff run signoff/$(TOP)-metal.toml --only lock,design,bench -j $(THREADS) \
 	  --out $(BUILD)/signoff/ci_metal
 
+# The 1.2 GHz grade's limits and design description
+ci-grade-function: $(GRADE_DESIGN)
+	signoff run signoff/$(TOP)_$(GRADE).toml --only lock,design -j $(THREADS) \
+	  --out $(BUILD)/signoff/ci_grade
+
 ci:
 	@passed=0; failed=0; \
 	for step in $(CI_STEPS); do \
@@ -670,42 +842,57 @@ ci:
 	done; \
 	echo "ci: $$passed passed, $$failed failed"; test $$failed -eq 0
 
-# Final DEFs of the released layouts. A rebuild of release 1.0 or 1.1 that
-# differs from its recorded DEF stops make signoff.
-DEF_SHA256_1_0 ?= a918a449fe8dab633e94f632c861471bacdbda70d1522c5ea23af6b9df2e18ae
-DEF_SHA256_1_1 ?= 6d03e2b8893904d893398d9f6507b0fc3659bc35c02c8a744e8f36c9075956a4
+# Final DEFs of the released layouts. A rebuild of release 1.0, 1.1, 1.2 or
+# 1.2.1 that differs from its recorded DEF stops make signoff.
+DEF_SHA256_1_0   ?= a918a449fe8dab633e94f632c861471bacdbda70d1522c5ea23af6b9df2e18ae
+DEF_SHA256_1_1   ?= 6d03e2b8893904d893398d9f6507b0fc3659bc35c02c8a744e8f36c9075956a4
+DEF_SHA256_1_2   ?= 01f4a318ba97aaeb1373b0754614b2918fccbf1fb7d8e3ab2cdcc8f79a9b3698
+DEF_SHA256_1_2_1 ?= 08e7eb0953e6c8934d30de74bb9050f097966479a3ce5b264520ed096429931b
 
 .PHONY: check-release-defs
-check-release-defs: eco
+check-release-defs: metal
 	@status=0; \
-	for release in "1.0 $(RESULTS)/6_final.def $(DEF_SHA256_1_0)" "1.1 $(ECO_RESULTS)/6_final.def $(DEF_SHA256_1_1)"; do \
+	for release in "1.0 $(RESULTS)/6_final.def $(DEF_SHA256_1_0)" "1.1 $(ECO_RESULTS)/6_final.def $(DEF_SHA256_1_1)" \
+	               "1.2 $(SPARES_RESULTS)/6_final.def $(DEF_SHA256_1_2)" "1.2.1 $(METAL_RESULTS)/6_final.def $(DEF_SHA256_1_2_1)"; do \
 	  set -- $$release; \
 	  found=$$(sha256sum $$2 | cut -d' ' -f1); \
 	  if [ "$$found" = "$$3" ]; then echo "release $$1 DEF PASS: $$found"; \
 	  else echo "release $$1 DEF FAIL: $$found, recorded $$3"; status=1; fi; \
 	done; exit $$status
 
-# Every level from a clean checkout to GDS: releases 1.0 and 1.1, whose
-# final DEFs must equal the recorded ones, then the spares of release 1.2,
-# the revision 1.2.1 and its views. The whole sign-off of release 1.2 and
-# then of release 1.2.1 runs beside the project's own checks on the
-# revision's layout, which have cores of their own.
-signoff: check-release-defs metal views picture layout-picture
-	$(MAKE) --no-print-directory -j 2 signoff-configs checks-metal
+# Every level from a clean checkout to GDS: releases 1.0 to 1.2.1, whose
+# final DEFs must equal the recorded ones, then the 1.2 GHz grade, the
+# views of release 1.2.1 and of the grade, and the pictures. The whole
+# sign-off of release 1.2.1 and then of the grade runs beside the project's
+# own checks on both layouts, which have cores of their own.
+signoff: check-release-defs grade views picture layout-picture grade-picture
+	$(MAKE) --no-print-directory -j 2 signoff-configs checks-both
 
-.PHONY: signoff-configs checks-metal
+.PHONY: signoff-configs checks-both
 signoff-configs:
-	signoff run signoff/$(TOP)-spares.toml -j $(THREADS) --out $(BUILD)/signoff/spares
-	signoff run signoff/$(TOP)-metal.toml -j $(THREADS) --out $(BUILD)/signoff/metal
+	$(PIN) signoff run signoff/$(TOP)-metal.toml -j $(THREADS) --out $(BUILD)/signoff/metal
+	$(PIN) signoff run signoff/$(TOP)_$(GRADE).toml -j $(THREADS) --out $(BUILD)/signoff/grade_$(GRADE)
 
-checks-metal:
-	$(MAKE) --no-print-directory checks CHECK_VARIANT=metal
+checks-both:
+	$(MAKE) --no-print-directory checks CHECK_VARIANT=metal; metal=$$?; \
+	$(MAKE) --no-print-directory checks CHECK_VARIANT=grade; grade=$$?; \
+	echo "checks on release 1.2.1: $$([ $$metal = 0 ] && echo PASS || echo FAIL)"; \
+	echo "checks on the 1.2 GHz grade: $$([ $$grade = 0 ] && echo PASS || echo FAIL)"; \
+	test $$metal = 0 -a $$grade = 0
+
+# Release 1.2 alone: the spare cells' layout and views, its whole sign-off
+# and the checks on its layout
+.PHONY: signoff-1.2
+signoff-1.2: spares
+	$(MAKE) --no-print-directory release-views VIEWS_RESULTS=$(SPARES_RESULTS) VIEWS=$(BUILD)/views_1_2
+	signoff run signoff/$(TOP)-spares.toml -j $(THREADS) --out $(BUILD)/signoff/spares
+	$(MAKE) --no-print-directory checks CHECK_VARIANT=spares VIEWS=$(BUILD)/views_1_2
 
 # Release 1.1 alone: the ECO's layout and views, the whole sign-off of
 # release 1.0 and of the ECO, and the checks on the ECO's layout
 .PHONY: signoff-1.1
 signoff-1.1: eco
-	$(MAKE) --no-print-directory views VIEWS_RESULTS=$(ECO_RESULTS) VIEWS=$(BUILD)/views_1_1
+	$(MAKE) --no-print-directory release-views VIEWS_RESULTS=$(ECO_RESULTS) VIEWS=$(BUILD)/views_1_1
 	signoff run signoff/$(TOP).toml -j $(THREADS) --out $(BUILD)/signoff/full
 	signoff run signoff/$(TOP)-eco.toml -j $(THREADS) --out $(BUILD)/signoff/eco
 	$(MAKE) --no-print-directory checks CHECK_VARIANT=eco VIEWS=$(BUILD)/views_1_1
@@ -713,6 +900,6 @@ signoff-1.1: eco
 # Release 1.0 alone: its layout, views, whole sign-off and checks
 .PHONY: signoff-1.0
 signoff-1.0: final
-	$(MAKE) --no-print-directory views VIEWS_RESULTS=$(RESULTS) VIEWS=$(BUILD)/views_1_0
+	$(MAKE) --no-print-directory release-views VIEWS_RESULTS=$(RESULTS) VIEWS=$(BUILD)/views_1_0
 	signoff run signoff/$(TOP).toml -j $(THREADS) --out $(BUILD)/signoff/full
 	$(MAKE) --no-print-directory checks VIEWS=$(BUILD)/views_1_0
