@@ -507,12 +507,16 @@ layout-picture: metal
 # Failing setup paths of release 1.2.1's routed layout at the grade's
 # period, by register family, with a trial of the grade's SLVT purchase
 .PHONY: grade-late-paths
+GRADE_LATE_DIR      ?= $(BUILD)/late_paths
+LATE_SLVT_BUDGET_UW ?= 1000
+
 grade-late-paths: metal
-	mkdir -p $(BUILD)/late_paths
+	mkdir -p $(GRADE_LATE_DIR)
 	ICU_GRADE=$(GRADE) LATE_LIBS="$(SLOW_LIBS) $(MACRO_LIBS)" LATE_ODB=$(METAL_RESULTS)/6_final.odb \
-	LATE_SPEF=$(METAL_RESULTS)/6_final.spef LATE_SDC=$(SDC_FUNC) LATE_SLVT_TARGET_PS=0 LATE_OUT=$(abspath $(BUILD)/late_paths) \
-	$(PIN) $(LAYOUT) scripts/report_late_paths.tcl > $(BUILD)/late_paths/report.log 2>&1
-	grep -E '^(worst slack|tns|failing|late-paths vt|SLVT purchase)' $(BUILD)/late_paths/report.log
+	LATE_SPEF=$(METAL_RESULTS)/6_final.spef LATE_SDC=$(SDC_FUNC) LATE_SLVT_TARGET_PS=0 \
+	LATE_SLVT_BUDGET_UW=$(LATE_SLVT_BUDGET_UW) LATE_OUT=$(abspath $(GRADE_LATE_DIR)) \
+	$(PIN) $(LAYOUT) scripts/report_late_paths.tcl > $(GRADE_LATE_DIR)/report.log 2>&1
+	grep -E '^(worst slack|tns|failing|late-paths vt|SLVT)' $(GRADE_LATE_DIR)/report.log
 
 # The 1.2 GHz grade's layout, beside the main one
 .PHONY: grade-picture

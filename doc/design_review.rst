@@ -550,3 +550,192 @@ counter snapshot crossing from ``snapshot_counts`` (bounded by one core
 period, specification section 9.7). The path from the core's copy into the
 draw table is also lengthened. The run record of the revision should give
 their slack at SS and their hold at FF.
+
+5. 1.2 GHz speed grade
+======================
+
+The review read the owner's requirements, the whole specification with its
+section 14 on the 1.2 GHz grade (release 1.3), the grade's sign-off limits
+beside those of the 1.125 GHz part, the interface description, the
+integration notes and the functional and shift constraints with their grade
+table. Budgets were recomputed by hand from the kit's Liberty views at SS.
+The cases were then checked on the layout of run ``grade_1`` with a sign-off
+run of the grade's configuration limited to the frozen, electrical, slack,
+clocks and sdc checks, and with a timing query on the same database and
+extracted parasitics for the macro clock pins and two input paths. The
+other sign-off checks, the project's own checks and the power runs of the
+grade were not run.
+
+The table lists the findings.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 22 33 8 20 12
+
+   * - ID
+     - Finding
+     - Failing case (concrete)
+     - Severity
+     - Fix
+     - Covered by
+   * - S-1
+     - The grade's layout fails the electrical check, and the targets of
+       section 14.8 name no check for slew, capacitance or fanout.
+     - In run ``grade_1`` the repair has used ``rebuffer855``, an
+       HB1xp67 delay cell, as a repeater on a 14.5 fF net into the INVx1
+       ``rebuffer856``. Sign-off reads 335.4 ps of slew at
+       ``rebuffer856/A`` and 334.4 ps at ``rebuffer855/Y`` against the
+       limit of 320 ps, in ``func`` and in ``shift``, so the grade gives
+       SIGNOFF FAIL while slack, clocks, sdc and frozen pass.
+     - Serious
+     - Fixed. The grade's routed repair works to a slew limit 10% under
+       the kit's, in its own session (run ``grade_3``), and section 14.8
+       has a row for slew, load and fanout.
+     - Sign-off of the grade, items slew/func/SS and slew/shift/SS
+   * - S-2
+     - Section 9.7 says that every port is registered next to its pins and
+       that only the AND of three outputs with the reset lies between a
+       port register and its pin. Three inputs pass logic first, and at
+       833 ps they are the port paths with the least margin. The grade
+       takes 34, 25 and 31 ps more from the instance, Hi-Z and survivor
+       inputs than the 1.125 GHz part (56 ps of period against 22, 31 and
+       25 ps of budget).
+     - ``surv_ready`` reaches ``u_replay.out_data[23]`` through INV, AND2,
+       two buffers (fan-out 31), AND2, AO331 and four hold cells that
+       take 136 ps at SS, with +19.7 ps of setup slack, the block's
+       fourth-worst endpoint. ``hz_valid`` reaches ``port_valid`` through
+       AND3, AO32 and an HB4xp67 of 109 ps (+32.2 ps). ``in_valid`` drives
+       the enable of clock gate ``u_input.u_beat_gate`` (setup 78.8 ps),
+       whose clock arrives about 140 ps before the 338.6 ps mean arrival
+       that the budget counts from (+57.2 ps). The port-skew check does
+       not see that gate, since it is no register.
+     - Minor
+     - Section 14.8 names the three paths, and their slack is reported
+       in the grade's run record. The grade keeps release 1.2.1's RTL, so
+       no change is made to them.
+     - Sign-off of the grade, item setup/func/SS on the paths from
+       ``surv_ready``, ``hz_valid`` and ``in_valid``
+   * - S-3
+     - Sections 14.2 and 14.8 hold the grade to 3% of static drop per
+       rail. The integration notes (section 4.3) fixed the levels' shares
+       with the release figures, so the top level keeps 1.27% on VDD and
+       0.94% on VSS and the block 1.73% and 2.06%.
+     - A grade with 2.2% on VSS passes its sign-off, and the chip then
+       sees 2.2 + 0.94 = 3.14%. The grade itself is not at risk: release
+       1.2.1's 0.74% and 0.81%, scaled by at most 1.2/1.125 for the
+       standard cells' dynamic power and the stated macro power, give
+       about 0.79% and 0.86%.
+     - Minor
+     - Section 14.8 holds the grade to the block's share (1.73% VDD,
+       2.06% VSS) as well, and the README gives the figure against it.
+     - Sign-off of the grade, item ir, figures of each rail
+   * - S-4
+     - The SLVT purchase checks its leakage budget after each round, not
+       after each move, so the 200 uW of section 14.4 bounds the start of
+       the last round only.
+     - A round that starts at 199 uW may move up to 2,000 cells. At the
+       46.9 nW a move of run ``grade_1`` (33.8 uW for 720 cells) that
+       adds 94 uW, so the purchase can end near 294 uW, 0.51 points of
+       the half-load ratio rather than the 0.35 stated.
+     - Minor
+     - Fixed. The purchase stops at the move that reaches the budget. A
+       trial with a 5 uW budget stopped after 147 of a round's 230 moves
+       at 5.0 uW (run ``grade_0``, second trial).
+     - The purchase's table of moves; ``make check-power-routed`` on the
+       grade
+   * - S-5
+     - Section 9.7 keeps at least 100 ps of margin on macro read paths,
+       and section 14.8 has no row for it.
+     - Record macro 0 ``rd_out[9]`` to ``s1_raw_b[9]`` of lane 2 has
+       +72.8 ps at SS (estimate of the typical-only view). A read of the
+       310 ps that section 9.7 allows for silicon, 70 ps over the derated
+       240 ps, leaves 2.8 ps. Releases 1.0 and 1.1 had +66.8 and +85.9 ps.
+     - Minor
+     - Reported beside releases 1.0 and 1.1 and not made a target of the
+       grade, since no release has met it (section 14.8).
+     - Sign-off of the grade, item setup/func/SS on the macros'
+       ``rd_out`` paths
+   * - S-6
+     - Section 14.1 counts release 1.2.1's 71,103 cells with its 1,261
+       spares, and section 14.4 counts the grade's 70,269 without its
+       1,339 (103 groups of 13). Section 14.4 also says that flops are
+       RVT as before.
+     - The grade's final netlist holds 51,603 RVT, 19,482 LVT and 523
+       SLVT cells, 71,608 in all (0.73% SLVT). It holds 241 LVT flops
+       (216 SDFHx1, 24 SDFHx2, 1 DFFASRHQNx1), among them the port
+       register ``out_data[23]``, and release 1.2.1 held 239 LVT and 118
+       SLVT flops.
+     - Note
+     - Fixed in section 14.4: both layouts are counted with their
+       spares, and flops are RVT or LVT.
+     - ``make check-gating`` on the grade
+   * - S-7
+     - Section 14 changes none of the values that the interface
+       description and the integration notes give to integration.
+     - The interface description gives ``core_clk`` as 1.125 GHz and
+       takes scan patterns from the release 1.2.1 netlist (section 6),
+       while the grade's chains are stitched anew on its own placement.
+       The integration notes give 889 ps, budgets of 356, 489 and 400 ps,
+       444 ps on the scan ports in ``func`` and a port-skew limit of
+       44.5 ps. The grade has 334, 458, 375 and 416 ps, and 41.7 ps (5%
+       of 833 ps), a figure that section 14.8 does not give either.
+     - Minor
+     - Section 14.2 lists the port-skew limit, and the integration notes
+       and the interface description get the grade's values, with the pin
+       timing of its views.
+     - ``make grade-views`` (pin-timing tables); ``make check-scan`` on
+       the grade
+
+The following cases were worked and found correct.
+
+- Port budgets. From the mean arrival at the port registers, 833 ps less
+  the budget and 27 ps of uncertainty leaves 472 ps for the instance
+  stream, 348 ps for the Hi-Z load and 431 ps for the survivor port. The
+  5% derates on about 340 ps of clock insertion and the skew take about
+  60 ps more (input delay launched at 369.5 ps, capture at 307.0 ps on
+  ``port_valid``). An output needs the SDFHx1 clock-to-output of 91 to
+  112 ps at 2.9 to 5.8 fF, an AND2x2 of about 48 ps and its wire, and an
+  input the SDFHx1 setup of 13 to 40 ps, so a register next to its pin
+  fits with room at every interface. The layout gives +109.3 ps on
+  ``hz_ready``, +136.6 ps on ``surv_valid``, +153.4 ps on ``in_ready``,
+  +214.7 ps on ``surv_data``, +61.2 ps on ``hz_data`` and +122.0 ps on
+  ``in_data``. Output hold is at least +106.7 ps at FF, and the port
+  registers lie within 9.5 ps of their mean.
+- Crossings at 833 ps. The worst is the snapshot into ``read_data``, a
+  332.7 ps path with +463.6 ps. The settings data into the core's copy
+  has +558.6 ps, the request synchronizer's first stage +600.3 ps and the
+  reset recovery at least +709.9 ps. The 8 ns minimum reset holds 9.6 core
+  cycles, so the nine cycles of section 9.5 still hold.
+- Hold at FF. The worst hold slack is +10.5 ps on a scan path and every
+  SRAM input keeps at least +27.8 ps (record macro 2, ``wd_in[114]``).
+  With each gate a sink of the register tree, the gates' clock pins are
+  reached at 325.9 to 340.5 ps at SS and the macro clock pins at 357.2 to
+  371.9 ps, against a mean register arrival of 338.6 ps, so the macros are
+  clocked with the registers that feed them.
+- Scan shift. The period is unchanged, and the lockup latch of chain 7
+  gives +2.384 ns of hold at FF and +2.519 ns of setup into lane 2 on the
+  new chain order. The worst shift setup is the functional crossing bound
+  of 833 ps, with +463.6 ps.
+- Static drop. With about 0.86% on VSS expected, neither 3% nor the
+  block's share of S-3 is at risk.
+- Leakage arithmetic of section 14.4. dr/dL = (1 - 0.593) / 23.364 mW
+  gives 1.74 points per mW, 0.17 points per 0.1 mW and 0.40 mW for the
+  0.7 points (0.41 mW solved exactly), the 200 uW budget takes 0.35
+  points, and the idle margin of 3.4 points at 3.78 points per mW holds
+  0.93 mW. Dynamic power rising by
+  889/833 with leakage fixed lowers both ratios slightly. At SS the kit's
+  LVT cells leak about 6.8 times their RVT twins (INVx1 2.42 against
+  0.35 nW, NAND2x1 3.62 against 0.51 nW, FAx1 9.81 against 1.44 nW) and
+  the SLVT cells about 6.4 times the LVT. Summed over the netlists with
+  the Liberty mean, the LVT cells go from 65.2 to 124.5 uW (+59 uW, 0.10
+  points of the half-load ratio), while the SLVT cells fall from 271.7 to
+  23.5 uW, so the standard cells leak 212.3 uW against release 1.2.1's
+  404.9 uW.
+- Pins and macros. The macros keep the places and orientations of
+  section 10.2 (record macros 0 and 2 and pyramid banks 0 and 2 mirrored),
+  and the nine gates stand 2.50 to 2.66 um from their pins, the two gates
+  of each pyramid pair in the pair's 8 um channel.
+- Register values. The grade's registers behave as release 1.2.1's, so
+  ID 0x49435502 follows the rule of section 13.2.
+- Limits. The grade's limits equal the table of section 14.2, and 334,
+  458 and 375 ps keep 40%, 55% and 45% of the period within a picosecond.

@@ -1089,6 +1089,7 @@ Instance stream, 40% of the period  356 ps          334 ps
 Hi-Z load, 55% of the period        489 ps          458 ps
 Survivor port, 45% of the period    400 ps          375 ps
 Crossings and asynchronous inputs   889 ps          833 ps
+Port skew at port registers, 5%     44.5 ps         41.7 ps
 Macro power, 256x128                1.5 mW          1.6 mW
 Macro power, 256x64                 0.8 mW          0.853 mW
 Macro power, 256x32                 0.5 mW          0.533 mW
@@ -1135,8 +1136,8 @@ where release 1.2.1's flow started at 51.8%.
 
 Synthesis and every stock repair of the grade use RVT and LVT only. The SLVT
 libraries stay loaded for the SRAM clock gates and the purchase below, but
-every SLVT cell is marked don't-use for the stock steps. Flops and clock
-buffers are RVT as before. Synthesis for 833 ps gives 59,219 cells, 16,124
+every SLVT cell is marked don't-use for the stock steps. Synthesis maps
+flops and clock buffers to RVT, and the repairs may size a flop to LVT. Synthesis for 833 ps gives 59,219 cells, 16,124
 um2 and an estimated slack of -47 ps with the trees (run ``grade_1``), and
 with SLVT allowed 58,122 cells, 16,032 um2 and -5 ps (comparison run
 ``grade_stock``).
@@ -1173,9 +1174,10 @@ In run ``grade_1`` the repair after the tree left +2.6 ps in RVT and LVT.
 The purchase bought 720 cells in 11 rounds for 33.8 uW at SS, about 0.06
 points of the half-load ratio, and reached +25.0 ps. After routing and its
 repair the flow read +8.6 ps setup and +11.1 ps hold. Later repairs resized
-some bought cells back to RVT or LVT, and the final layout holds 50,264 RVT,
-19,482 LVT and 523 SLVT cells of 70,269 (0.74% SLVT, against a limit of
-25%).
+some bought cells back to RVT or LVT. Before the spare cells the layout
+holds 50,264 RVT, 19,482 LVT and 523 SLVT cells of 70,269, and with its
+1,339 spares 71,608 (0.73% SLVT, against a limit of 25%), where release
+1.2.1 has 71,103 cells with its 1,261 spares.
 
 14.5 Clock tree
 ---------------
@@ -1239,9 +1241,13 @@ Setup at SS with OCV    833 ps, slack >= 0        Sign-off, timing
 Hold at FF              slack >= 0, and >= 10 ps  Sign-off, timing
                         at SRAM inputs
 Port budgets            section 14.2, port skew   Sign-off, timing and clocks
+Slew, load, fanout      Liberty and SDC limits    Sign-off, electrical
 Fabric and shift clock  2.0 ns, 5 ns in shift     Sign-off, timing
 Outline and pins        as release 1.2.1          Sign-off, frozen
-Static IR drop          <= 3% per rail            Sign-off, IR drop
+Static IR drop          <= 3% per rail, and the   Sign-off, IR drop
+                        block's share of the
+                        chip's drop (1.73% VDD,
+                        2.06% VSS)
 DRC and LVS             clean                     Sign-off, DRC and LVS
 Throughput              <= 32.4 cycles per        Sign-off, bench ``workload``
                         instance x lanes
@@ -1269,3 +1275,11 @@ M7 reservation          a third of M7 free        ``make check-m7``
 Floorplan               pin sides, orientation,   ``make check-floorplan``
                         keep-outs
 ======================  ========================  ==============================
+
+Two figures are reported and are not targets of the grade. The 100 ps
+margin on macro read paths of section 9.7 was not met by releases 1.0 and
+1.1 (66.8 and 85.9 ps) and is reported for the grade beside them. Three
+inputs pass logic before their first register (``surv_ready``,
+``hz_valid`` and ``in_valid``, the last into a clock gate's enable), and
+their setup slack is reported, since they are the port paths with the least
+margin at 833 ps.

@@ -6,7 +6,8 @@
 # path to every endpoint under the target slack and moves the slowest stage
 # of each path that is not SLVT yet to its SLVT twin of the same size and
 # footprint. The leakage that each move adds is read from the timer at the
-# slow corner, and buying ends at the target slack or at the budget.
+# slow corner, and buying ends at the target slack or at the move that
+# reaches the budget.
 if {$::env(GRADE_SLVT) eq "stock"} {
   return
 }
@@ -78,7 +79,11 @@ for {set round 1} {$round <= $slvt_rounds} {incr round} {
     break
   }
 
+  set moved 0
   foreach name [dict keys $moves] {
+    if {$slvt_spent >= $slvt_budget} {
+      break
+    }
     lassign [dict get $moves $name] delay slack
     set inst [[ord::get_db_block] findInst $name]
     set cell [get_cells $name]
@@ -88,11 +93,12 @@ for {set round 1} {$round <= $slvt_rounds} {incr round} {
     set added [expr {[leakage_of $cell] - $before}]
     set slvt_spent [expr {$slvt_spent + $added}]
     incr slvt_bought
+    incr moved
     puts $channel [format "%d\t%s\t%s\t%s\t%.1f\t%.1f\t%.3f" $round $name $from \
       [[$inst getMaster] getName] $delay $slack [expr {$added * 1e9}]]
   }
   puts [format "SLVT round %d: %d cells, %d in all, %.1f uW, worst slack %.1f ps" \
-    $round [dict size $moves] $slvt_bought [expr {$slvt_spent * 1e6}] [expr {[sta::worst_slack_cmd max] * 1e12}]]
+    $round $moved $slvt_bought [expr {$slvt_spent * 1e6}] [expr {[sta::worst_slack_cmd max] * 1e12}]]
   if {$slvt_spent >= $slvt_budget} {
     puts "SLVT purchase: budget reached"
     break

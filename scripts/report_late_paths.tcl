@@ -57,7 +57,7 @@ if {[info exists ::env(LATE_SLVT_TARGET_PS)]} {
   set ::env(GRADE_SLVT) purchase
   set ::env(GRADE_SLVT_STAGE) trial
   set ::env(GRADE_SLVT_TARGET_PS) $::env(LATE_SLVT_TARGET_PS)
-  set ::env(GRADE_SLVT_BUDGET_UW) 1000
+  set ::env(GRADE_SLVT_BUDGET_UW) [expr {[info exists ::env(LATE_SLVT_BUDGET_UW)] ? $::env(LATE_SLVT_BUDGET_UW) : 1000}]
   set ::env(REPORTS_DIR) $::env(LATE_OUT)
   set ::env(RESULTS_DIR) $::env(LATE_OUT)/trial
   source [file dirname [info script]]/../flow/grade_slvt.tcl
