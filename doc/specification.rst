@@ -925,8 +925,13 @@ Power          Leakage included in the standard-cell power
 ------------------------------
 
 The ECO changes none of the routed release 1.1 layout's ports, pins, pin
-order, outline, placement, logic or clock tree, with no exception. Every
-limit of release 1.1 applies unchanged.
+order, outline, placement, logic or clock tree. The spare cells are new
+cells, and each spare flop is an added register and clock-tree sink, so the
+spares are excepted from the frozen logic and clock-tree items by name
+(``spare_*``) with that reason. Their mix, ties and open outputs are checked
+by ``make check-spares`` instead. Every limit of release 1.1 applies
+unchanged. With this exception the whole sign-off of release 1.2 gives
+SIGNOFF PASS (run ``signoff_spares_3``).
 
 13. DEPTH_BIAS reset and layout revision (release 1.2.1)
 ========================================================

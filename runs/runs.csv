@@ -37,3 +37,4 @@ metal_try,2026-12-23,metal_1 with the changed nets routed on M1 to M5 only; stop
 signoff_metal_1,2026-12-23,whole sign-off of metal_1 without --record; stopped after 23 checks had passed to run it again with --record,sign-off (stopped),10.8,0.0,12.6,,,18568,sign-off (partial),metal_1.rst
 signoff_metal_2,2026-12-23,whole sign-off of metal_1 (rebuilt with eight threads: DEF equal) with --record,sign-off,10.8,0.0,12.6,,0,18568,sign-off (whole),metal_1.rst
 release_1_2_1,2026-12-24,make signoff from a clean clone of commit 5bd47e5 (releases 1.0 to 1.2.1),sign-off,10.8,0.0,12.6,,0,18568,sign-off (whole) of releases 1.2 and 1.2.1 and make checks on 1.2.1,release_1_2_1.rst
+signoff_spares_3,2026-12-24,whole sign-off of spares_1 with the spare cells excepted by name from frozen logic and clock_tree: SIGNOFF PASS with 30 passed,sign-off,10.9,0.0,12.6,,0,18568,sign-off (whole),spares_2.rst

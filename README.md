@@ -24,19 +24,26 @@ review table, row DR-18; the model test
 `test_hiz_culls_visible_instance_without_depth_bias`). The revision uses
 nine spares and changes the metal layers M1 to M6 and the vias V1 to V5
 (eleven masks). No cell is added, removed, moved or resized, fill
-included. Run records: `runs/spares_1.rst` and `runs/metal_1.rst`.
+included. Run records: `runs/spares_1.rst`, `runs/spares_2.rst` and
+`runs/metal_1.rst`.
 
 `make signoff` from a clean clone of commit 5bd47e5 with an empty build
 folder (run `release_1_2_1`, record `runs/release_1_2_1.rst`, 2 hours 13
 minutes) rebuilt releases 1.0 and 1.1 with their recorded final DEFs,
 built releases 1.2 and 1.2.1, and gave SIGNOFF PASS for release 1.2.1
 (`signoff/arlberg_icu-metal.toml`, 30 checks, record 32 of 32) and
-`checks PASS` on its layout. Release 1.2.1 is **signed off**. Release 1.2
-(`signoff/arlberg_icu-spares.toml`) gave SIGNOFF OPEN: 29 checks passed,
-and the frozen table's logic and clock-tree items stand in
-`signoff/pending` as a fault of the command (see below). `make ci` passed
-from a clean clone with an empty home folder in 17 minutes 7 seconds.
-Later commits change only run records and this README.
+`checks PASS` on its layout. Release 1.2.1 is **signed off**. In that run
+release 1.2 (`signoff/arlberg_icu-spares.toml`) gave SIGNOFF OPEN with 29
+checks passed, because its frozen table excepted nothing, and each of the
+97 spare flops is an added register and clock-tree sink by the definitions
+of the logic and clock-tree items. The spare cells are now excepted from
+those two items by name, and the whole sign-off of release 1.2 on the same
+layout gave SIGNOFF PASS with 30 checks passed (run `signoff_spares_3`,
+record `runs/spares_2.rst`). Release 1.2 is **signed off** as well, and
+`make check-spares` checks the spares themselves. `make ci` passed from a
+clean clone with an empty home folder in 17 minutes 7 seconds. Later
+commits on releases 1.2 and 1.2.1 change only release 1.2's frozen table,
+run records and this README.
 
 The table gives every target against the release 1.2.1 layout as the
 release run `release_1_2_1` of commit 5bd47e5 built and judged it (the
@@ -54,7 +61,7 @@ release 1.2 and 1.1 where they differ.
 | DEPTH_BIAS reset and ID (revision target) | 5 after every reset row; ID 0x49435502 | as specified; tests `reset_values` and `depth_bias_reset` pass, and fail on release 1.1's RTL | 0 and 0x49435501 | sign-off, bench | met |
 | Metal only (revision target) | spares and metal; base layers, placement, clock tree and untouched layers kept | 9 spares used, 26 nets routed again, 0 cells added, removed, moved or resized; V0, V6, M7, V7, M8, V8, M9, V9 kept | | sign-off, frozen (against release 1.2) | met |
 | Spare cells (release 1.2 target) | every cell within 20 um of a group; 1% to 2% of cells; every type in every group | 17.36 um; 1,261 of 71,103 (1.77%); 97 groups of 13 | none in 1.1 | `make check-spares` | met |
-| Spares frozen against release 1.1 | ports, pins, pin order, outline, placement, logic, clock tree, nothing excepted | ports to placement kept; logic and clock tree fail on the 97 tied spare flops | | sign-off, frozen | open (tool, see below) |
+| Spares frozen against release 1.1 | ports, pins, pin order, outline, placement, logic, clock tree; spare cells excepted by name | all kept; the 97 spare flops excepted on logic and clock tree | | sign-off, frozen (run `signoff_spares_3`) | met |
 | Fabric clock, shift mode | 2.0 ns, 5 ns | met in both modes | | sign-off, slack | met |
 | Port budgets, skew at port registers | 356/489/400 ps, 1.0 ns; 44.5 ps | met, port skew 24.7 ps at SS | 24.8 ps in 1.1 | sign-off, slack and clocks | met |
 | Throughput, cycles per instance x lanes | <= 32.4 | 10.669 x 3 = 32.007 | | testbench `workload` | met |
@@ -92,14 +99,14 @@ The spares add 135.77 um2 and 1.924 uW of leakage at the slow corner
 Open items and known weaknesses:
 
 - The sign-off of release 1.2 (`signoff/arlberg_icu-spares.toml`) keeps
-  ports, pins, pin order, outline and placement of release 1.1, but its
-  logic and clock-tree items count each of the 97 spare flops as an added
-  register and clock-tree sink, although their clock, data and reset pins
-  sit on their group's TIELO net and their outputs are open. The two items
-  stand in `signoff/pending` as a fault of the command, so release 1.2's
-  verdict is SIGNOFF OPEN, not PASS. `make check-spares` stands in: every
-  spare input is on its own group's tie cell and every unused spare output
-  is open. Release 1.2.1, frozen against release 1.2, keeps its clock tree.
+  the ports, pins, pin order, outline, placement, logic and clock tree of
+  release 1.1, with the spare cells excepted by name. Each spare flop is
+  an added register and clock-tree sink, although its clock, data and
+  reset pins sit on its group's TIELO net and its output is open. The
+  frozen check therefore does not judge the spares, and `make
+  check-spares` does: every spare input is on its own group's tie cell
+  and every unused spare output is open. Release 1.2.1, frozen against release 1.2, keeps its
+  clock tree.
 - The revision changes eleven masks. A route of the changed nets held to
   M5 failed (run `metal_try`), so M6 and V5 carry one via of one net.
 - After this revision, no AOI21 spare is left within 20 um of the
