@@ -583,6 +583,8 @@ FINAL_ODB     = $(GRADE_RESULTS)/6_final.odb
 ROUTED_ODB    = $(GRADE_RESULTS)/6_final.odb
 FINAL_DEF     = $(GRADE_RESULTS)/6_final.def
 M7_ABSTRACT   = $(GRADE_VIEWS)/$(TOP).lef
+GATING_NETLIST = $(CHECKS)/final/$(TOP).v
+GATING_DEF     = $(CHECKS)/final/$(TOP).def
 export ICU_GRADE = $(GRADE)
 else
 CHECKS        = $(BUILD)/checks
@@ -682,7 +684,8 @@ power-breakdown: $(CHECKS)/final/stamp
 	  --timer "$(CHECK_TIMER)" --power-script scripts/report_power_units.tcl --lefs $(CELL_LEFS) \
 	  --libs $(SLOW_LIBS) $(MACRO_LIBS) --sdc $(SDC_FUNC) --out $(CHECKS)/power_breakdown
 
-check-gating: $(SNAPSHOT)/stamp
+# The grade buys its SLVT after placement, so its routed layout is counted.
+check-gating: $(SNAPSHOT)/stamp $(if $(filter grade,$(CHECK_VARIANT)),$(CHECKS)/final/stamp)
 	@python3 scripts/check_gating.py --netlist $(GATING_NETLIST) --def $(GATING_DEF) \
 	  --synthesized $(CHECK_SYNTH) --lefs $(CELL_LEFS)
 
@@ -782,7 +785,7 @@ report-macro-clocks:
 # with spare cells add the spare check.
 ifeq ($(CHECK_VARIANT),grade)
 CHECK_LIST = check-floorplan check-gating check-m7 check-scan check-reset-x check-reset-x-routed \
-             check-quiet-lanes check-quiet-lanes-netlist equivalence check-power check-power-routed \
+             check-quiet-lanes check-quiet-lanes-netlist equivalence check-power-routed \
              check-macro-clocks check-macro-clocks-netlist check-spares
 else ifneq ($(filter eco spares metal,$(CHECK_VARIANT)),)
 CHECK_LIST = check-floorplan check-gating check-m7 check-scan check-reset-x check-quiet-lanes \

@@ -165,7 +165,7 @@ rounding. The rules are applied in this order.
    result is -0 when a * b and c are zeros of negative sign, and +0 in every
    other case. The sign of a zero product is the exclusive OR of the signs of
    a and b.
-5. If |v| < 2^-126 the result is a zero with the sign of v. The flush is
+5. If ``|v|`` < 2^-126 the result is a zero with the sign of v. The flush is
    decided on the exact value, before rounding.
 6. Otherwise v is rounded to 24 significant bits, to nearest with ties to
    even. A rounded magnitude of 2^128 or more gives an infinity with the sign
@@ -195,31 +195,31 @@ operation lists both destinations.
 Op    Dest        Operation                                    Result
 ====  ==========  ===========================================  ====================
 0     w11         w8 * cx + w11                                centre z, step 1
-1     w12         |w8| * ex + 0                                extent z, step 1
+1     w12         ``|w8|`` * ex + 0                            extent z, step 1
 2     w11         w9 * cy + w11                                centre z, step 2
-3     w12         |w9| * ey + w12                              extent z, step 2
+3     w12         ``|w9|`` * ey + w12                          extent z, step 2
 4     w11         w10 * cz + w11                               centre z (zc)
-5     w12         |w10| * ez + w12                             extent z (ze)
+5     w12         ``|w10|`` * ez + w12                         extent z (ze)
 6     w3          w0 * cx + w3                                 centre x, step 1
 7     w8, w9      w11 +/- w12 * 1.0                            zmax, zmin
-8     w13         |w0| * ex + 0                                extent x, step 1
+8     w13         ``|w0|`` * ex + 0                            extent x, step 1
 9     w10         -w9 * seed(w9) + 1.0                         Newton error, zmin
 10    w3          w1 * cy + w3                                 centre x, step 2
 11    w11         -w8 * seed(w8) + 1.0                         Newton error, zmax
-12    w13         |w1| * ey + w13                              extent x, step 2
+12    w13         ``|w1|`` * ey + w13                          extent x, step 2
 13    w10         seed(w9) * w10 + seed(w9)                    1 / zmin
 14    w3          w2 * cz + w3                                 centre x (xc)
 15    w11         seed(w8) * w11 + seed(w8)                    1 / zmax
-16    w13         |w2| * ez + w13                              extent x (xe)
+16    w13         ``|w2|`` * ez + w13                          extent x (xe)
 17    w10         w10 * s + 0                                  s / zmin (qn)
 18    w7          w4 * cx + w7                                 centre y, step 1
 19    w11         w11 * s + 0                                  s / zmax (qf)
-20    w14         |w4| * ex + 0                                extent y, step 1
+20    w14         ``|w4|`` * ex + 0                            extent y, step 1
 21    w0, w1      w3 +/- w13 * 1.0                             xhi, xlo
 22    w7          w5 * cy + w7                                 centre y, step 2
-23    w14         |w5| * ey + w14                              extent y, step 2
+23    w14         ``|w5|`` * ey + w14                          extent y, step 2
 24    w7          w6 * cz + w7                                 centre y (yc)
-25    w14         |w6| * ez + w14                              extent y (ye)
+25    w14         ``|w6|`` * ez + w14                          extent y (ye)
 26    w2          w1 * sel(w1 : w10, w11) + 24.0               ulo
 27    w4, w5      w7 +/- w14 * 1.0                             yhi, ylo
 28    w3          w0 * sel(w0 : w11, w10) + 24.0               uhi
@@ -872,15 +872,15 @@ The table gives the figures of the placed spares in run ``spares_1``, as
 ``make check-spares`` reports them. Leakage is the mean over the Liberty
 states at the slow corner.
 
-==========================  ======================================
-Item                        Value
-==========================  ======================================
-Groups                      97
-Spare cells                 1,261 (1.77% of the standard cells)
-Largest distance to a group 17.36 um
-Area                        135.77 um2
-Leakage, slow corner        1.924 uW
-==========================  ======================================
+============================  ====================================
+Item                          Value
+============================  ====================================
+Groups                        97
+Spare cells                   1,261 (1.77% of the standard cells)
+Largest distance to a group   17.36 um
+Area                          135.77 um2
+Leakage, slow corner          1.924 uW
+============================  ====================================
 
 12.3 Connection
 ---------------
