@@ -564,3 +564,210 @@ Half and idle load / full         59.3%, 11.6%      59.3%, 11.6%
 Macros at idle                    1.160 mW          1.160 mW
 Static IR drop, VDD and VSS       0.74%, 0.81%      0.74%, 0.81%
 ================================  ================  ================
+
+10. 1.2 GHz grade (release 1.3)
+===============================
+
+Release 1.3 is a speed grade of the block with ``core_clk`` at 1.2 GHz
+(833 ps). It implements the RTL of release 1.2.1 anew from synthesis in the
+same outline (specification, section 14) and takes release 1.2.1's place
+in each front end of the chip. Its abstract is that of release 1.2.1, with
+the same ports, pin shapes, pin order and outline, and sign-off's frozen
+check on the grade compares these with release 1.2.1's final DEF. The
+registers behave as in release 1.2.1, and ID reads 0x49435502 in both, so
+software cannot tell the two parts apart by ID. The resets (section 2.2),
+the pins, M7 bands and supply pins (sections 4.1 to 4.3) and the DEPTH_BIAS
+rule (section 9.2) are those of release 1.2.1. The grade is held to the
+block's share of the static drop in section 4.3 (1.73% on VDD, 2.06% on
+VSS), so the top level's shares stand.
+
+The figures of this section are read from the views that ``make
+grade-views`` writes from the grade's routed database (run ``grade_3``)
+into ``build/views_grade_1200mhz``, beside release 1.2.1's views, which
+``make release-views`` writes into ``build/views``.
+
+10.1 Clocks and budgets
+-----------------------
+
+The grade shortens the core period, and the budgets of the core interfaces
+keep their share of it. The uncertainty (27 ps setup, 8 ps hold), the
+fabric clock, the AHB-Lite budgets and scan shift at 200 MHz are those of
+the 1.125 GHz part. Budgets count from the mean clock arrival at the port
+registers, as in section 3.1, and apply to input and output delay alike.
+
+The table gives the grade's figures beside those of the 1.125 GHz part.
+
+============================  ==========  ==============  ==============
+Item                          Clock       1.125 GHz part  1.2 GHz grade
+============================  ==========  ==============  ==============
+Period, func                  core_clk    889 ps          833 ps
+Period, func                  fab_clk     2.0 ns          2.0 ns
+Period, shift                 both        5.0 ns          5.0 ns
+Budget, instance stream       core_clk    356 ps          334 ps
+Budget, Hi-Z load             core_clk    489 ps          458 ps
+Budget, survivor port         core_clk    400 ps          375 ps
+Budget, AHB-Lite              fab_clk     1.0 ns          1.0 ns
+Budget, scan ports, func      both        444 ps          416 ps
+Budget, scan ports, shift     both        1.0 ns          1.0 ns
+Crossings and resets, bound   core_clk    889 ps          833 ps
+Port skew limit, func (5%)    core_clk    44.5 ps         41.7 ps
+Port skew limit, func (5%)    fab_clk     100 ps          100 ps
+============================  ==========  ==============  ==============
+
+In ``shift`` the functional ports keep the grade's functional budgets, so
+that their paths stay timed. The reset rule of section 2.2 holds, because
+8 ns are 9.6 core cycles at 833 ps.
+
+10.2 Timing at the pins
+-----------------------
+
+``make grade-views`` writes the grade's pin-timing tables with
+``scripts/pin_timing.py`` from its timing models into
+``build/views_grade_1200mhz/pin_timing_func.rst`` and
+``pin_timing_shift.rst``. They are read as those of section 3.2, at a 20 ps
+slew and a 4 fF load, counting from the clock edge at the block's clock
+pin. The table below is the ``func`` table as generated.
+
+Mode ``func``, periods of 833 ps (``core_clk``) and 2,000 ps (``fab_clk``):
+
+==================  ====  ========  =========  ==========  ==========  =========  ==========  ==========
+Interface           Dir   Clock     Slow:      Slow:       Slow: hold  Fast:      Fast:       Fast: hold
+                                    setup or   left        or          setup or   left        or
+                                    latest     outside     earliest    latest     outside     earliest
+==================  ====  ========  =========  ==========  ==========  =========  ==========  ==========
+Instance stream     in    core      55         751         232         16         790         138
+Instance stream     out   core      633        173         584         339        467         311
+Hi-Z load           in    core      -43        849         221         -45        851         132
+Hi-Z load           out   core      558        248         429         308        498         243
+Survivor port       in    core      50         756         206         8          798         125
+Survivor port       out   core      604        202         447         321        485         248
+AHB-Lite            in    fab       356        1,617       42          165        1,808       28
+AHB-Lite            out   fab       340        1,633       237         168        1,805       123
+Scan 0 to 6         in    core      -39        845         208         -53        859         129
+Scan 0 to 6         out   (none)    (no arc)
+Scan 7              in    fab       390        1,583       -259        159        1,814       -110
+Scan 7              out   (none)    (no arc)
+==================  ====  ========  =========  ==========  ==========  =========  ==========  ==========
+
+All figures are in ps. In ``shift``, with both clocks at 5,000 ps, every
+interface leaves at least 4,349 ps outside at the slow corner and 4,646 ps
+at the fast corner.
+
+The next table compares the worst figures of the ``func`` tables with
+those of release 1.2.1 (``build/views/pin_timing_func.rst``).
+
+======================================  ===============  ===============
+Worst figure, mode ``func``             Release 1.2.1    1.2 GHz grade
+======================================  ===============  ===============
+Core input, left outside, slow          825 ps           751 ps
+Core output, left outside, slow         214 ps           173 ps
+Core input, hold, fast                  153 ps           138 ps
+Core output, earliest, fast             269 ps           243 ps
+AHB-Lite, left outside, slow            1,624 ps         1,617 ps
+Scan 7 input, setup slow, hold fast     199, -43 ps      390, -110 ps
+======================================  ===============  ===============
+
+The least time left outside is on the instance stream in both parts, where
+the grade leaves 74 ps less at the inputs and 41 ps less at the outputs,
+against a period 56 ps shorter. The worst input of each stream interface is
+``in_valid``, ``hz_valid`` or ``surv_ready``, the three inputs that pass
+logic before their first register (specification, section 14.8).
+
+10.3 Abstract and timing models
+-------------------------------
+
+The LEF abstracts of the two parts (``arlberg_icu.lef`` in both view
+folders) are identical, byte for byte. A comparison of their contents
+found no difference in any of the following:
+
+- SIZE, 215.082 by 153.63 um.
+- The 339 signal pins and two supply pins in their order, each with its
+  direction, use, layers and rectangles: 164 signal pins on M4, 175 on M5,
+  and ``VDD`` and ``VSS`` with ten M9 straps each.
+- The obstructions on M1 to M9. M7 is obstructed by eight rectangles
+  that leave open the seven bands of section 4.2, 10.224 to 20.528 um
+  up to 194.544 to 204.848 um.
+
+The timing models of the two parts have the same 339 pins with the same
+directions in each mode and corner, and each pin has the same arcs, by
+related pin, timing type and sense. The arcs' values differ, as section
+10.2 shows. The table gives the arcs of each model by type.
+
+=======================  ======  =======
+Timing type              func    shift
+=======================  ======  =======
+``setup_rising``         238     238
+``hold_rising``          234     234
+``rising_edge``          138     154
+``min_pulse_width``      2       2
+``minimum_period``       2       2
+``max_clock_tree_path``  2       2
+``min_clock_tree_path``  2       2
+All arcs                 618     634
+=======================  ======  =======
+
+The four setup arcs without a hold arc are the recovery times of the two
+resets to each clock. The 16 further clock-to-output arcs in ``shift`` are
+those of the scan outputs.
+
+10.4 Scan
+---------
+
+The grade has the eight chains of section 5, with chain 7 again beginning
+with the fabric-domain flops and crossing into the core domain through a
+lockup latch. The chains are stitched anew by the flow on the grade's
+placement, so the order of the flops differs from release 1.2.1's. Scan
+patterns for the grade must come from its netlist
+(``build/views_grade_1200mhz/arlberg_icu.v``), never from release 1.2.1's.
+The settings crossing is that of release 1.2.1's RTL, so bits 0 and 2 of the
+bias are held inverted in six flops as in release 1.2.1 (section 9.2). The
+scan-shift check on the grade's placed netlist (``make check-scan
+CHECK_VARIANT=grade``) shifted 1,795 cycles at 200 MHz through chains of
+1,730 and 1,731 flops with every pattern intact.
+
+10.5 Hand-off views and constraints
+-----------------------------------
+
+The grade's views are those of section 6.1, with the same file names, in
+``build/views_grade_1200mhz``. Each of the eleven views opened in a fresh
+session and passed the content checks of section 6.1.
+
+The grade's SDC files are the shared functional and shift constraints
+preceded by two lines, which ``make grade-views`` writes:
+
+.. code-block:: tcl
+
+   # Speed grade 1200mhz of these constraints
+   set ::env(ICU_GRADE) 1200mhz
+
+The grade table at the head of each constraint file then selects 833 ps
+and the grade's budgets. Release 1.2.1's SDC files have no such lines and
+take the 1.125 GHz values when ``ICU_GRADE`` is unset. The variable stays
+set for the rest of a timing session, so a session that reads both parts'
+constraints must set ``ICU_GRADE`` to 1125mhz before it reads release
+1.2.1's files.
+
+10.6 Power
+----------
+
+The grade's power comes from its routed netlist at the slow corner with
+the testbench's own runs at 833 ps (``make check-power-routed
+CHECK_VARIANT=grade``), and release 1.2.1's from its own runs at 889 ps.
+The macro figures are estimates from the SRAMs' typical-only views. The
+table gives the three loads.
+
+=======================  ==============  ==============  ==============  ==============
+Load                     Cells, grade    Cells, 1.2.1    Macros, grade   Macros, 1.2.1
+=======================  ==============  ==============  ==============  ==============
+Full (``workload``)      23.574 mW       23.364 mW       3.454 mW        3.310 mW
+Half (``half``)          57.7% of full   59.3% of full   2.342 mW        2.267 mW
+Idle (``idle``)          8.7% of full    11.6% of full   1.160 mW        1.160 mW
+=======================  ==============  ==============  ==============  ==============
+
+The grade's standard cells draw about what release 1.2.1's draw at full
+load, although the clock is 6.7% faster, because they leak about half as
+much at SS (0.345 mW against 0.642 mW in the idle run). The grade has 530
+SLVT cells where release 1.2.1 has 6,582. For the supply, the standard
+cells and macros together draw 27.0 mW at full load and 3.2 mW at idle at
+SS, and the static drop of the grade is 0.92% on VDD and 1.01% on VSS,
+inside the block's share of section 4.3.

@@ -22,7 +22,7 @@ The table lists the ports.
 ==================  ===  =====  ==========  ===================================
 Port                Dir  Bits   Clock       Use
 ==================  ===  =====  ==========  ===================================
-core_clk            in   1                  Core clock, 1.125 GHz
+core_clk            in   1                  Core clock, 1.125 GHz or 1.2 GHz
 core_rst_n          in   1      async       Core reset, active low
 fab_clk             in   1                  Fabric clock, 500 MHz
 fab_rst_n           in   1      async       Fabric reset, active low
@@ -51,6 +51,10 @@ scan_in             in   8      both        Scan chain inputs
 scan_out            out  8      both        Scan chain outputs
 test_mode           in   1                  Test mode, holds resets inactive
 ==================  ===  =====  ==========  ===================================
+
+``core_clk`` runs at 1.125 GHz (889 ps) in releases 1.0 to 1.2.1. The
+1.2 GHz speed grade (release 1.3) runs it at 833 ps and has its own port
+budgets (integration notes, section 10, 1.2 GHz grade).
 
 The beat formats are defined in the specification, sections 2.1 and 2.2.
 
@@ -223,7 +227,9 @@ chain.
 From release 1.2.1 six flops hold bits 0 and 2 of the depth bias inverted:
 bits 3 and 5 of the settings register, of its held copy and of the core's
 copy. A scan image built from register values must invert those positions,
-and scan patterns must come from the release 1.2.1 netlist. The spare flops
+and scan patterns must come from the release 1.2.1 netlist. The chains of
+the 1.2 GHz grade (release 1.3) are stitched on its placement, so its scan
+patterns must come from the grade's netlist. The spare flops
 of release 1.2 are on no chain.
 
 7. Integration rules

@@ -1180,9 +1180,10 @@ The purchase bought 720 cells in 11 rounds for 33.8 uW at SS, about 0.06
 points of the half-load ratio, and reached +25.0 ps. After routing and its
 repair the flow read +8.6 ps setup and +11.1 ps hold. Later repairs resized
 some bought cells back to RVT or LVT. Before the spare cells the layout
-holds 50,264 RVT, 19,482 LVT and 523 SLVT cells of 70,269, and with its
-1,339 spares 71,608 (0.73% SLVT, against a limit of 25%), where release
-1.2.1 has 71,103 cells with its 1,261 spares.
+holds 50,264 RVT, 19,482 LVT and 523 SLVT cells of 70,269. The final
+layout (run ``grade_3``) holds 71,919 cells with its 1,352 spares, 530 of
+them SLVT (0.74%, against a limit of 25%), where release 1.2.1 has 71,103
+cells with its 1,261 spares.
 
 14.5 Clock tree
 ---------------

@@ -119,3 +119,33 @@ arlberg_icu-spares,setup_slack_ns,0.010907
 arlberg_icu-spares,synth_cells,58035
 arlberg_icu-spares,timed_endpoints,56941
 arlberg_icu-spares,wire_length_um,739158
+arlberg_icu_1200mhz,bench_bypass_end_ns,2643.53
+arlberg_icu_1200mhz,bench_bypass_latency_cycles,4
+arlberg_icu_1200mhz,bench_bypass_start_ns,480.225
+arlberg_icu_1200mhz,bench_cycles_per_instance,10.669
+arlberg_icu_1200mhz,bench_draw_1_cycles_per_instance,33.806
+arlberg_icu_1200mhz,bench_draw_2_cycles_per_instance,17.581
+arlberg_icu_1200mhz,bench_draw_4_cycles_per_instance,10.589
+arlberg_icu_1200mhz,bench_draw_8_cycles_per_instance,10.782
+arlberg_icu_1200mhz,bench_half_cycles_per_instance,21.334
+arlberg_icu_1200mhz,bench_half_end_ns,45699.6
+arlberg_icu_1200mhz,bench_half_start_ns,9073.43
+arlberg_icu_1200mhz,bench_idle_end_ns,2223.69
+arlberg_icu_1200mhz,bench_idle_start_ns,557.694
+arlberg_icu_1200mhz,bench_lanes,3
+arlberg_icu_1200mhz,bench_workload_end_ns,41874.5
+arlberg_icu_1200mhz,bench_workload_start_ns,4770.15
+arlberg_icu_1200mhz,cell_area_um2,11456.8
+arlberg_icu_1200mhz,core_area_um2,31210.9
+arlberg_icu_1200mhz,die_area_um2,33043
+arlberg_icu_1200mhz,excepted_endpoints,254
+arlberg_icu_1200mhz,exceptions,16
+arlberg_icu_1200mhz,hold_slack_ns,0.013277
+arlberg_icu_1200mhz,lane_cycles_per_instance,32.007
+arlberg_icu_1200mhz,max_delays_ns,0.833
+arlberg_icu_1200mhz,period_ns,0.833
+arlberg_icu_1200mhz,power_mw,41.8171
+arlberg_icu_1200mhz,setup_slack_ns,0.016355
+arlberg_icu_1200mhz,synth_cells,59210
+arlberg_icu_1200mhz,timed_endpoints,56941
+arlberg_icu_1200mhz,wire_length_um,733320

@@ -8,7 +8,9 @@ view frustum or behind a 16-bit max-depth pyramid, and sends the surviving
 instance IDs in order to attribute fetch. Fully visible draws bypass the
 lanes. Settings and counters are reached over AHB-Lite. The block is
 hardened flat on ASAP7 at 1.125 GHz with nine SRAM macros and is signed off
-at the slow corner (SS, 0.63 V, 100 C).
+at the slow corner (SS, 0.63 V, 100 C). A 1.2 GHz speed grade of the
+same block in the same outline, release 1.3, has a section of its own
+below.
 
 ![Layout](runs/layout.png)
 
@@ -141,8 +143,109 @@ Open items and known weaknesses:
 Older releases: release 1.1 is commit ed44266 (run `release_1_1`, record
 `runs/release_1_1.rst`) and release 1.0 is commit 236d66e (run
 `release_1_0`). Their layouts rebuild unchanged: `make signoff` stops if
-the rebuilt release 1.0 or 1.1 final DEF differs from its recorded
-checksum.
+the rebuilt final DEF of release 1.0, 1.1, 1.2 or 1.2.1 differs from its
+recorded checksum.
+
+## 1.2 GHz grade (release 1.3)
+
+Release 1.3 is a speed grade of release 1.2.1 with the core clock at
+1.2 GHz (833 ps), which takes the 1.125 GHz part's place on the chip. It
+implements release 1.2.1's RTL, as the two patches leave it, anew from
+synthesis in the same outline, with the same ports, pin shapes and pin
+order (specification, section 14; review table, section 5). Synthesis and
+the flow's repairs use RVT and LVT, and SLVT is bought path by path after
+the tree with its leakage counted: 720 cells for 33.8 uW. The SRAM clock
+gates come from the RTL and stand 2.50 to 2.66 um from their macros' clock
+pins, and the flow adds release 1.2's spare cells as its last stage. Its
+sign-off configuration is `signoff/arlberg_icu_1200mhz.toml`, and
+`make grade` builds it. Run records: `runs/grade_0.rst` (release 1.2.1's
+layout at 833 ps), `runs/grade_1.rst` (first layout, and a run with stock
+SLVT for comparison) and `runs/grade_2.rst` (spares, a slew miss and its
+fix).
+
+![Layout of the 1.2 GHz grade](runs/layout_1200mhz.png)
+
+The whole sign-off of the grade's final layout (run `signoff_grade_1`,
+47 minutes, `--record`) gave SIGNOFF PASS with 29 checks passed, and
+`make checks CHECK_VARIANT=grade` passed every check. These are
+development runs on the layout that the files of commit 1ba195c build
+(run `grade_3`, rebuilt unchanged as `grade_4`, DEF 73051303...). The
+grade's release commit and its clean-clone `make signoff` are not
+recorded yet. `make ci`, with the grade's lock and design step, passed 9
+of 9 steps from a clean clone of commit 1ba195c with an empty home folder
+in 9 minutes 58 seconds (cores 8 to 14, seven threads).
+
+The table gives every target of the grade against that layout, with
+release 1.2.1's figure beside it.
+
+| Target | Limit at 833 ps | 1.2 GHz grade | Release 1.2.1 (889 ps) | From | Status |
+|---|---|---|---|---|---|
+| Core clock, setup at SS with OCV | 833 ps, slack >= 0 | +16.4 ps | +10.8 ps at 889 ps | sign-off, slack | met |
+| Hold at FF | slack >= 0 | +13.3 ps | +12.6 ps | sign-off, slack | met |
+| SRAM inputs, hold at FF | >= 10 ps | +22.8 ps | +35.6 ps | sign-off timing facts | met |
+| Port budgets, skew at port registers | 334/458/375 ps, 1.0 ns; 41.7 ps | met, port skew 9.5 ps at SS | 356/489/400 ps; 24.7 ps | sign-off, slack and clocks | met |
+| Port paths through logic (reported) | none | `surv_ready` +21.1 ps, `hz_valid` +33.6 ps, `in_valid` +58.8 ps | | sign-off timing facts | reported |
+| Macro read margin (reported) | 100 ps aimed at, section 9.7 | +72.8 ps (record macro 0 to lane 2) | +66.8 ps in 1.0, +85.9 ps in 1.1 | sign-off timing facts | not met in any release |
+| Fabric clock, shift mode | 2.0 ns, 5 ns | met in both modes | met | sign-off, slack | met |
+| Crossings and asynchronous inputs | 833 ps | met | 889 ps, met | sign-off, slack and crossings | met |
+| Slew, load, fanout | Liberty and SDC limits | no pin over | none over | sign-off, electrical | met |
+| Outline, ports, pins, pin order | as release 1.2.1 | all kept; LEF abstract equal byte for byte | | sign-off, frozen; integration notes, section 10.3 | met |
+| Static IR drop | <= 3% per rail; block share 1.73% VDD, 2.06% VSS | 0.92% VDD, 1.01% VSS (estimate: macros typical-only) | 0.74%, 0.81% | sign-off, ir | met |
+| SLVT share | <= 25% of cells | 0.7% (530 of 71,919, routed, spares counted) | 9.3% | `make check-gating` | met |
+| Flops behind clock gates | >= 92% | 97.1%, the 104 spare flops set apart | 97.1% | `make check-gating` | met |
+| Standard-cell power, full load | reported | 23.574 mW | 23.364 mW | `make check-power-routed` | reported |
+| Idle standard-cell power | <= 15% of full load | 8.7% | 11.6% | `make check-power-routed` | met |
+| Half-load standard-cell power | <= 60% of full load | 57.7% | 59.3% | `make check-power-routed` | met |
+| Standard-cell leakage at SS (idle window, timer) | reported | 0.345 mW | 0.642 mW | `make check-power-routed` | reported |
+| Macro power at idle | <= 1.5 mW | 1.160 mW (estimate) | 1.160 mW | `make check-power-routed` | met |
+| Macro clock edges without access | none | 0 of 58,703 edges, RTL and routed netlist | 0 of 58,703 | `make check-macro-clocks`, `check-macro-clocks-netlist` | met |
+| Quiet lanes when idle and under bypass | no operand gate enabled | 12 of 12 runs clean, RTL and routed netlist | same | `make check-quiet-lanes`, `check-quiet-lanes-netlist` | met |
+| No unknown control output after reset | none | none, RTL, placed and routed netlist | none | `make check-reset-x`, `check-reset-x-routed` | met |
+| Scan | 8 chains, shift at 200 MHz | 8 chains of 1,730 to 1,731 flops, every pattern intact | same lengths | `make check-scan` | met |
+| Spare cells | every cell within 20 um; every type in every group | 16.09 um; 104 groups, 1,352 spares (1.88%) | 17.36 um; 97 groups, 1,261 | `make check-spares` | met |
+| Signal layers and M7 reservation | M1 to M7, a third of M7 free | 1,127 of 3,361 M7 tracks (33.5%) in 7 bands, open in the LEF | 33.5% | `make check-m7` | met |
+| Throughput, cycles per instance x lanes | <= 32.4 | 10.669 x 3 = 32.007 | 32.007 | testbench `workload` | met |
+| Bypass latency | <= 7 cycles | 4 | 4 | testbench `bypass` | met |
+| DRC, LVS | clean | 0 DRC markers judged (71 of 352 windows), LVS clean | same | sign-off, drc and lvs | met |
+| Equivalence | proved | proved against the synthesized patched RTL | proved | sign-off, equiv and rtl; `make equivalence` | met |
+| Mutants, coverage | 85% and 70%; 90% lines and branches | 29 of 30, 20 of 20; 99.9% lines, 98.2% branches | same | sign-off, mutants and coverage | met |
+
+Power is taken from the routed netlist at the slow corner with the
+testbench's own runs at 833 ps (`make check-power-routed
+CHECK_VARIANT=grade`); release 1.2.1's figures are its own runs at 889 ps
+in this build (`make check-power-routed CHECK_VARIANT=metal`). The macro
+figures are estimates from the SRAMs' typical-only views.
+
+| Load | Standard cells, grade | Standard cells, release 1.2.1 | Macros, grade (estimate) | Macros, release 1.2.1 |
+|---|---|---|---|---|
+| Full (`test=workload`) | 23.574 mW | 23.364 mW | 3.454 mW | 3.310 mW |
+| Half (`test=half`) | 57.7% of full | 59.3% of full | 2.342 mW | 2.267 mW |
+| Idle (`test=idle`) | 8.7% of full | 11.6% of full | 1.160 mW | 1.160 mW |
+
+The grade draws about as much as the 1.125 GHz part at full load although
+its clock is 6.7% faster, because its standard cells leak about half as
+much (0.345 against 0.642 mW): it uses 530 SLVT cells where release 1.2.1
+uses 6,582. A run of the same flow with stock SLVT repair (run
+`grade_stock`) met 833 ps with 8,599 SLVT cells (12.3%), 0.766 mW of
+leakage and 25.605 mW at full load, with half load at 58.9% and idle at
+10.3% of it.
+
+Open items and known weaknesses of the grade:
+
+- The 100 ps margin that section 9.7 of the specification keeps on macro
+  read paths is not met: +72.8 ps from record macro 0 into lane 2
+  (releases 1.0 and 1.1: +66.8 and +85.9 ps). The figure is an estimate
+  from the macros' typical-only views.
+- Three inputs pass logic before their first register; they are the port
+  paths with the least margin at 833 ps (+21.1, +33.6 and +58.8 ps), and
+  the RTL is unchanged.
+- The grade reads ID 0x49435502 as release 1.2.1 does, so software cannot
+  tell the two parts apart by ID.
+- The SRAM macros have typical-only views, DRC ran on 71 of 352 windows,
+  and power comes from zero-delay activity, as for release 1.2.1.
+- The grade's hand-off SDC files set `ICU_GRADE` at their head; a timing
+  session that reads both parts' constraints must set it again before it
+  reads release 1.2.1's (integration notes, section 10.5).
 
 ## Using the repository
 
@@ -152,30 +255,35 @@ The test command, which CI runs, is
 
 It runs the function checks of the sign-off (lock, design, bench, mutants,
 coverage), the lock, design and bench of the release 1.1 and release 1.2.1
-configurations on their patched copies, synthesis and the layout through
-global placement with its own checks, the equivalence of the placed netlist
-with the RTL, the early sign-off on the placed layout, and the floorplan
-and scan check.
+configurations on their patched copies, the lock and design of the 1.2 GHz
+grade's configuration, synthesis and the layout through global placement
+with its own checks, the equivalence of the placed netlist with the RTL, the
+early sign-off on the placed layout, and the floorplan and scan check.
 
 `make signoff` rebuilds every result from the committed files: synthesis
-and the release 1.0 layout, the release 1.1 ECO (`make eco`), whose final
-DEFs must equal the recorded ones (`make check-release-defs`), the spare
-cells of release 1.2 (`make spares`), the revision 1.2.1 (`make metal`:
+and the release 1.0 layout, the release 1.1 ECO (`make eco`), the spare
+cells of release 1.2 (`make spares`) and the revision 1.2.1 (`make metal`:
 the patched copy of the RTL, testbench and cases in `build/metal`, its
-synthesis, and the metal script on the routed release 1.2 database), the
-release 1.2.1 hand-off views in `build/views` and the pictures in `runs/`.
-It then runs the whole sign-off of release 1.2
-(`signoff/arlberg_icu-spares.toml`) and of release 1.2.1
-(`signoff/arlberg_icu-metal.toml`) one after the other, and beside them the
-project's own checks on the revision's layout (`make checks
-CHECK_VARIANT=metal`: floorplan, gating, M7, scan, reset, quiet lanes,
+synthesis, and the metal script on the routed release 1.2 database), whose
+four final DEFs must equal the recorded ones (`make check-release-defs`).
+It then builds the 1.2 GHz grade (`make grade`: synthesis of the patched
+RTL at 833 ps, the grade's flow and its spare cells), the hand-off views of
+release 1.2.1 in `build/views` and of the grade in
+`build/views_grade_1200mhz` (`make views`), and the pictures in `runs/`.
+It then runs the whole sign-off of release 1.2.1
+(`signoff/arlberg_icu-metal.toml`) and of the grade
+(`signoff/arlberg_icu_1200mhz.toml`) one after the other, and beside them
+the project's own checks on both layouts (`make checks CHECK_VARIANT=metal`
+and `CHECK_VARIANT=grade`: floorplan, gating, M7, scan, reset, quiet lanes,
 equivalence, power, macro clocks and spares). `build/` is a scratch folder
 and is not committed.
 
-The older releases keep their own runs: `make signoff-1.1` builds release
-1.1 with its views in `build/views_1_1`, runs the whole sign-off of release
-1.0 and of the ECO and `make checks CHECK_VARIANT=eco`, and `make
-signoff-1.0` does the same for release 1.0 alone.
+The older releases keep their own runs: `make signoff-1.2` builds release
+1.2 with its views in `build/views_1_2`, runs its whole sign-off and `make
+checks CHECK_VARIANT=spares`; `make signoff-1.1` builds release 1.1 with
+its views in `build/views_1_1`, runs the whole sign-off of release 1.0 and
+of the ECO and `make checks CHECK_VARIANT=eco`, and `make signoff-1.0` does
+the same for release 1.0 alone.
 
 The project needs these installed tools: the `signoff` command (the
 project's sign-off), OpenROAD-flow-scripts with the ASAP7 platform,
@@ -188,9 +296,9 @@ listed in `tools/README.rst`.
 
 | Document | Content |
 |---|---|
-| `doc/specification.rst` | Formats, arithmetic, lane program, cull rules, pyramid, survivor stream, implementation, floorplan |
+| `doc/specification.rst` | Formats, arithmetic, lane program, cull rules, pyramid, survivor stream, implementation, floorplan, releases 1.1 to 1.3 |
 | `doc/interface.rst` | Ports, registers, AHB-Lite timing, shared resources, resets |
-| `doc/integration.rst` | Hand-off views, clocks, boundary timing, physical and test notes, releases 1.1 to 1.2.1 |
+| `doc/integration.rst` | Hand-off views, clocks, boundary timing, physical and test notes, releases 1.1 to 1.2.1 and the 1.2 GHz grade |
 | `doc/design_review.rst` | Plan and change review findings and the test or run that covers each |
 | `runs/` | Run table, run records and sign-off figures |
 
