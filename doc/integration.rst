@@ -488,7 +488,8 @@ Release 1.2 adds spare cells to the base layers of the release 1.1 layout,
 and release 1.2.1 is the first revision of the metal layers that uses them
 (specification, sections 12 and 13). The outline, pins, ports, clocks,
 resets, M7 bands, supply pins and scan chains are those of release 1.1, and
-the hand-off views of ``make views`` come from the release 1.2.1 database.
+the hand-off views of release 1.2.1 come from its own database. ``make
+views`` also writes those of the 1.2 GHz grade (section 10).
 
 9.1 Spare cells
 ---------------
@@ -579,7 +580,9 @@ software cannot tell the two parts apart by ID. The resets (section 2.2),
 the pins, M7 bands and supply pins (sections 4.1 to 4.3) and the DEPTH_BIAS
 rule (section 9.2) are those of release 1.2.1. The grade is held to the
 block's share of the static drop in section 4.3 (1.73% on VDD, 2.06% on
-VSS), so the top level's shares stand.
+VSS), so the top level's shares stand. The grade holds 104 groups of the
+spare cells of section 9.1, 1,352 spares (1.88% of its standard cells),
+with every standard cell within 16.09 um of a group and no spare in use.
 
 The figures of this section are read from the views that ``make
 grade-views`` writes from the grade's routed database (run ``grade_3``)

@@ -49,3 +49,5 @@ grade_3,2026-12-24,"routed repair of the grade works to a 288 ps slew limit in i
 signoff_grade_slack_2,2026-12-24,"sign-off --only slack,electrical of grade_3",sign-off (partial),16.4,0.0,13.3,,,18607,sign-off (partial),grade_2.rst,,,
 grade_4,2026-12-24,grade_3 rebuilt after the SLVT purchase stops at the move that reaches its budget: DEF unchanged,GDS,5.8,0.0,13.5,1,0,18607,flow after spares,grade_2.rst,0.74,0.345,57.7
 signoff_grade_1,2026-12-24,whole sign-off of grade_3 with --record; make checks CHECK_VARIANT=grade passed,sign-off,16.4,0.0,13.3,,0,18607,sign-off (whole),grade_2.rst,0.74,0.345,57.7
+release_1_3,2026-12-24,make signoff from a clean clone of commit f54063f (releases 1.0 to 1.2.1 and the 1.2 GHz grade),sign-off,16.4,0.0,13.3,,0,18607,sign-off (whole) of release 1.2.1 and the grade and make checks on both,release_1_3.rst,0.74,0.345,57.7
+signoff_1_2,2026-12-24,"make signoff-1.2 on commit f54063f: views, whole sign-off and checks of release 1.2",sign-off,10.9,0.0,12.6,,0,18568,sign-off (whole) and make checks CHECK_VARIANT=spares,release_1_3.rst,,,

@@ -16,7 +16,8 @@ below.
 
 ## Status
 
-**Release 1.2.1 is commit 5bd47e5.** It is a revision of the metal
+**Release 1.2.1 is commit 5bd47e5, and the 1.2 GHz grade, release 1.3,
+is commit f54063f (see its section).** It is a revision of the metal
 layers alone on release 1.2, which added 1,261 spare cells in 97 groups to
 the base layers of release 1.1. Release 1.2.1 makes DEPTH_BIAS and the core's
 copy of the settings reset to 5 instead of 0, and ID read 0x49435502.
@@ -165,18 +166,28 @@ fix).
 
 ![Layout of the 1.2 GHz grade](runs/layout_1200mhz.png)
 
-The whole sign-off of the grade's final layout (run `signoff_grade_1`,
-47 minutes, `--record`) gave SIGNOFF PASS with 29 checks passed, and
-`make checks CHECK_VARIANT=grade` passed every check. These are
-development runs on the layout that the files of commit 1ba195c build
-(run `grade_3`, rebuilt unchanged as `grade_4`, DEF 73051303...). The
-grade's release commit and its clean-clone `make signoff` are not
-recorded yet. `make ci`, with the grade's lock and design step, passed 9
-of 9 steps from a clean clone of commit 1ba195c with an empty home folder
-in 9 minutes 58 seconds (cores 8 to 14, seven threads).
+**Release 1.3 is commit f54063f.** `make signoff` from a clean clone of
+it with an empty build folder (run `release_1_3`, record
+`runs/release_1_3.rst`, 71 minutes) rebuilt releases 1.0 to 1.2.1 with
+their four recorded final DEFs and the grade with the development runs'
+DEF (73051303...), and gave SIGNOFF PASS for release 1.2.1 and for the
+grade (`signoff/arlberg_icu_1200mhz.toml`, 30 checks, record 32 of 32),
+and `checks PASS` on both layouts. The grade is **signed off**. `make
+signoff-1.2` on the same commit gave SIGNOFF PASS for release 1.2 (30
+checks) and `checks PASS` on its layout. `make ci`, with the grade's lock
+and design step, passed 9 of 9 steps from a clean clone of commit 1ba195c,
+whose build files equal f54063f's, with an empty home folder in 9 minutes
+58 seconds (cores 8 to 14, seven threads). Later commits change only run
+records and documents.
+
+The figures below come from the development runs on the same layout: the
+whole sign-off `signoff_grade_1` (47 minutes, `--record`, SIGNOFF PASS)
+and `make checks CHECK_VARIANT=grade`, on the layout that run `grade_3`
+built and `grade_4` and the release run rebuilt unchanged.
 
 The table gives every target of the grade against that layout, with
-release 1.2.1's figure beside it.
+release 1.2.1's figure beside it. Every target is met (the two rows marked reported are figures, not targets), and nothing of the
+grade stands in `signoff/pending`.
 
 | Target | Limit at 833 ps | 1.2 GHz grade | Release 1.2.1 (889 ps) | From | Status |
 |---|---|---|---|---|---|
