@@ -186,7 +186,7 @@ and `make checks CHECK_VARIANT=grade`, on the layout that run `grade_3`
 built and `grade_4` and the release run rebuilt unchanged.
 
 The table gives every target of the grade against that layout, with
-release 1.2.1's figure beside it. Every target is met (the two rows marked reported are figures, not targets), and nothing of the
+release 1.2.1's figure beside it. Every target is met (rows marked reported, and the macro read margin, are figures, not targets), and nothing of the
 grade stands in `signoff/pending`.
 
 | Target | Limit at 833 ps | 1.2 GHz grade | Release 1.2.1 (889 ps) | From | Status |
