@@ -52,12 +52,13 @@ puts "late-paths vt: RVT [dict get $counts R], LVT [dict get $counts L], SLVT [d
 
 # SLVT trial
 # With LATE_SLVT_TARGET_PS set, the grade's purchase step runs on the layout
-# as it stands, to show what threshold voltage alone can gain.
+# as it stands, to show what threshold voltage alone can gain, within the
+# budget of LATE_SLVT_BUDGET_UW.
 if {[info exists ::env(LATE_SLVT_TARGET_PS)]} {
   set ::env(GRADE_SLVT) purchase
   set ::env(GRADE_SLVT_STAGE) trial
   set ::env(GRADE_SLVT_TARGET_PS) $::env(LATE_SLVT_TARGET_PS)
-  set ::env(GRADE_SLVT_BUDGET_UW) [expr {[info exists ::env(LATE_SLVT_BUDGET_UW)] ? $::env(LATE_SLVT_BUDGET_UW) : 1000}]
+  set ::env(GRADE_SLVT_BUDGET_UW) $::env(LATE_SLVT_BUDGET_UW)
   set ::env(REPORTS_DIR) $::env(LATE_OUT)
   set ::env(RESULTS_DIR) $::env(LATE_OUT)/trial
   source [file dirname [info script]]/../flow/grade_slvt.tcl
