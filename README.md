@@ -44,9 +44,12 @@ those two items by name, and the whole sign-off of release 1.2 on the same
 layout gave SIGNOFF PASS with 30 checks passed (run `signoff_spares_3`,
 record `runs/spares_2.rst`). Release 1.2 is **signed off** as well, and
 `make check-spares` checks the spares themselves. `make ci` passed from a
-clean clone with an empty home folder in 17 minutes 7 seconds. Later
-commits on releases 1.2 and 1.2.1 change only release 1.2's frozen table,
-run records and this README.
+clean clone with an empty home folder in 17 minutes 7 seconds. The later
+work on the 1.2 GHz grade changed shared files (the constraint files, the
+tree hook, the sign-off settings), and the clean-clone run of release 1.3
+(run `release_1_3`, commit f54063f) rebuilt release 1.2.1 with the same
+final DEF and gave SIGNOFF PASS for it again with the same figures (record
+32 of 32) and `checks PASS` on its layout.
 
 The table gives every target against the release 1.2.1 layout as the
 release run `release_1_2_1` of commit 5bd47e5 built and judged it (the
@@ -183,7 +186,9 @@ records and documents.
 The figures below come from the development runs on the same layout: the
 whole sign-off `signoff_grade_1` (47 minutes, `--record`, SIGNOFF PASS)
 and `make checks CHECK_VARIANT=grade`, on the layout that run `grade_3`
-built and `grade_4` and the release run rebuilt unchanged.
+built and `grade_4` and the release run rebuilt unchanged. The release
+run's sign-off of the grade gave the same setup and hold figures (+16.4 ps
+and +13.3 ps) and passed its record check against them.
 
 The table gives every target of the grade against that layout, with
 release 1.2.1's figure beside it. Every target is met (rows marked reported, and the macro read margin, are figures, not targets), and nothing of the
