@@ -180,8 +180,10 @@ signoff-1.2` on the same commit gave SIGNOFF PASS for release 1.2 (30
 checks) and `checks PASS` on its layout. `make ci`, with the grade's lock
 and design step, passed 9 of 9 steps from a clean clone of commit 1ba195c,
 whose build files equal f54063f's, with an empty home folder in 9 minutes
-58 seconds (cores 8 to 14, seven threads). Later commits change only run
-records and documents.
+58 seconds (cores 8 to 14, seven threads). Later commits change run
+records and documents, and one (94a89ff) the trial script of `make
+grade-late-paths`, which neither `make signoff` nor `make ci` runs; its
+two trials give run `grade_0`'s lines again.
 
 The figures below come from the development runs on the same layout: the
 whole sign-off `signoff_grade_1` (47 minutes, `--record`, SIGNOFF PASS)
