@@ -1289,3 +1289,134 @@ inputs pass logic before their first register (``surv_ready``,
 ``hz_valid`` and ``in_valid``, the last into a clock gate's enable), and
 their setup slack is reported, since they are the port paths with the least
 margin at 833 ps.
+
+15. Power recovery (release 1.4)
+================================
+
+Release 1.4 is the 1.125 GHz part implemented anew from synthesis for lower
+power. It synthesizes release 1.2.1's RTL as its patches leave it, so
+function, ID (0x49435502) and testbench are those of release 1.2.1, and it
+keeps release 1.2.1's die, core, ports, pin shapes and pin order, so that it
+takes release 1.2.1's place on the chip with the same abstract. The limits
+are those of the 1.125 GHz part (section 9.7), and the method is the grade's
+(section 14) at 889 ps.
+
+15.1 Power of release 1.2.1
+---------------------------
+
+The breakdown below comes from ``make power-breakdown`` on release 1.2.1's
+routed netlist (run ``release_1_2_1``'s layout) with the activity of its
+routed power check, at SS. Clock is the clock buffers and gates with their
+nets, and the flops' own clock pins count as sequential. The table gives the
+standard-cell power at full load (mW).
+
+======================  =======  ==========  =============  =======  =======
+Unit                    Clock    Sequential  Combinational  Leakage  Total
+======================  =======  ==========  =============  =======  =======
+Lanes 0 to 2            2.279    5.972       12.331         0.477    21.060
+Cull and Hi-Z           0.092    0.126       0.113          0.027    0.357
+Issue, retire, buffer   0.067    0.094       0.038          0.006    0.205
+Rest                    0.344    0.465       0.360          0.057    1.227
+Shared clock tree       0.515    0.000       0.000          0.000    0.515
+Sum                     3.298    6.657       12.842         0.567    23.365
+======================  =======  ==========  =============  =======  =======
+
+The same netlist gives these totals at each load (mW).
+
+======  =======  ==========  =============  =======  =======  ========
+Load    Clock    Sequential  Combinational  Leakage  Total    Ratio
+======  =======  ==========  =============  =======  =======  ========
+Full    3.298    6.657       12.842         0.567    23.365   100%
+Half    2.486    3.693       7.082          0.594    13.856   59.3%
+Idle    1.650    0.380       0.031          0.642    2.703    11.6%
+======  =======  ==========  =============  =======  =======  ========
+
+The lanes draw 90% of full-load power, mostly in the FMA datapath. Clock
+power is 14% of full load and 61% of idle, and leakage a quarter of idle.
+The macros draw 3.310, 2.267 and 1.160 mW at full, half and idle load, of
+which 1.160 mW is their leakage. Their dynamic power follows their accesses,
+which the RTL decides, so it is not a subject of the recovery.
+
+15.2 Activity with timing
+-------------------------
+
+Every power ratio above comes from zero-delay simulation, which leaves out
+glitches. The routed netlists of release 1.2.1, the grade and release 1.4
+are also simulated with the timing of their layouts at SS: an SDF written by
+the timer from the layout's extracted parasitics, with the SRAM macros timed
+at their pins, in the same bench runs and windows. The bench must pass in
+each run. Power from that activity is reported beside the zero-delay figures
+with toggle counts by unit (``make check-power-timed``). The targets below
+are judged on zero-delay activity, as for every earlier release, and a timed
+figure that breaks a limit is listed as a miss of its release.
+
+15.3 Measures
+-------------
+
+The table gives each measure with the power that it is estimated to save at
+full load, from the breakdown of section 15.1 and the grade's figures.
+
+==============================  ==============================================  ==========
+Measure                         Basis of the estimate                           Saving
+==============================  ==============================================  ==========
+Synthesis at 889 ps in RVT and  The grade holds 0.74% SLVT and 0.345 mW of      0.25 mW
+LVT, SLVT bought path by path   leakage at 833 ps, against 9.3% and 0.567 mW    leakage
+(section 14.4)                  in release 1.2.1
+Netlist sized for 889 ps        The grade's dynamic power, 23.229 mW at 833     0.6 to
+                                ps, scales to 21.77 mW at 889 ps, 1.07 mW       1.1 mW
+                                under release 1.2.1's 22.80 mW, with a
+                                netlist built for the faster clock
+Power recovery after the tree   Cells off the critical paths sized down, with   0.3 to
+                                a setup margin kept for routing; 3 to 5% of     0.6 mW
+                                the combinational 12.842 mW, judged after
+                                the tree
+Clock tree                      Tree rebuilt on the new placement, SRAM gates   0.1 to
+                                at their pins (section 14.6) in place of the    0.3 mW
+                                leaf-buffer copies of release 1.2.1
+Spare cells by the flow         Same groups and mix as release 1.2 (1.5 uW)     none
+==============================  ==============================================  ==========
+
+Together the estimates give 21.1 to 22.2 mW at full load, so the target of
+22.2 mW needs at least the low end of every measure. The power recovery
+works from the slack that the tree and the repairs leave, and its setup
+margin is judged after the tree with the period and OCV in, as the grade's
+SLVT purchase is. Leakage enters both ratios as in section 14.4. At 0.30 mW
+of leakage and the dynamic power of the half and idle runs scaled like full
+load, half load is about 58.9% and idle about 10.4%, since leakage no longer
+fills idle power. Both ratios depend on the clock tree, whose power is most
+of idle: each 0.1 mW taken from the tree lowers the idle ratio by about 0.4
+points, so the tree is judged on its idle power.
+
+The SRAM clock gates are placed at their pins as in section 14.6, and the
+spare cells are placed by the grade's spare stage (section 14.7). Scan,
+the power grid, the floorplan and the tree settings are those of release
+1.2.1.
+
+15.4 Targets
+------------
+
+Release 1.4 is measured as release 1.2.1 is: routed netlist, SS, the
+bench's workload, half and idle runs, ``make check-power-routed``. Every
+other target of the 1.125 GHz part holds at 889 ps with the checks of
+section 14.8 and the limits of section 9.7.
+
+======================  ========================================  ==========================
+Target                  Limit                                     Check
+======================  ========================================  ==========================
+Standard-cell power     <= 22.2 mW at full load, 5% under         ``make check-power-routed``
+                        release 1.2.1's 23.364 mW
+Standard-cell leakage   <= 0.35 mW at SS                          ``make check-power-routed``
+Power ratios            half load <= 58.5%, idle <= 10%           ``make check-power-routed``
+Macro power             full, half and idle not above release     ``make check-power-routed``
+                        1.2.1's 3.310, 2.267 and 1.160 mW
+Timed activity          the three figures on release 1.2.1 and    ``make check-power-timed``
+                        release 1.4, reported
+======================  ========================================  ==========================
+
+If three different, well-founded attempts miss a power target, the best
+figure and what limits it stay open. A larger saving needs the RTL: the
+lanes start their contexts about 21 cycles apart at half load, so two lanes
+run at 75% of their full rate with their control registers clocked in every
+cycle, and the multiply-add logic toggles more for each operation (closure
+record, section 5). That excess is 0.8 mW over a line from idle to full
+load. Starting a lane's contexts in step would remove most of it.
