@@ -739,3 +739,175 @@ The following cases were worked and found correct.
   ID 0x49435502 follows the rule of section 13.2.
 - Limits. The grade's limits equal the table of section 14.2, and 334,
   458 and 375 ps keep 40%, 55% and 45% of the period within a picosecond.
+
+6. Release 1.4 power recovery
+=============================
+
+The review read the requirements, the whole specification with its
+section 15 on release 1.4 and the sections it rests on (9.7, 10, 11 and 14),
+the 1.125 GHz sign-off limits, the release 1.4 sign-off configuration, the
+power breakdown and closure run records, the grade's run records and the
+flow settings and hooks of release 1.4 (``lowpower.mk``,
+``lowpower_post_cts.tcl`` and the grade's files that they include). The
+estimates of section 15.3 were recomputed by hand. The cases were then
+checked on the first layout of the release 1.4 flow (run ``lowpower_1``),
+from its flow log, from the full, half and idle windows of its routed
+power check, and with timing queries on its routed database and the flow's
+extracted parasitics at SS and FF. The same queries were made on release
+1.2.1's and the grade's routed databases. No sign-off run was made, and the
+power check's verdict line was not read.
+
+The table lists the findings.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 22 33 8 20 12
+
+   * - ID
+     - Finding
+     - Failing case (concrete)
+     - Severity
+     - Fix
+     - Covered by
+   * - P-1
+     - The full-load estimate of section 15.3 counts two measures twice,
+       and the layout misses 22.2 mW.
+     - The grade's 23.574 mW already holds its tree with the SRAM gates at
+       their pins (sections 14.5 and 14.6), and its repair after the tree
+       already sizes cells on paths that meet for area and power (19,481
+       cells resized, 2,345 down and 12,711 to another threshold voltage).
+       Scaling the grade by 833/889 therefore already includes measures 3
+       and 4. Measure 2 is 22.797 - 21.766 = 1.03 mW, not 1.07. Without
+       measures 3 and 4 the sum is 22.0 to 22.5 mW, and the grade's own
+       figures give 22.08 mW, only 0.12 mW under the target. ``lowpower_1``
+       draws 22.552 mW at full load, 0.35 mW over 22.2 mW and only 3.5%
+       under release 1.2.1. Against release 1.2.1 its combinational power
+       falls by 0.540 mW and its leakage by 0.287 mW, while clock (3.310 mW)
+       and sequential power (6.660 mW) stay as they were.
+     - Serious
+     - Fixed. Section 15.3 starts from the grade's runs scaled to 889 ps
+       and judges each further measure on a routed layout. The leaf slew
+       aim of the tree closes the gap: run ``lowpower_4`` draws 22.125 mW.
+     - ``make check-power-routed`` on release 1.4 (runs ``lowpower_1``
+       to ``lowpower_4``)
+   * - P-2
+     - The power recovery after the tree changes no cell.
+     - In ``lowpower_1`` the SLVT purchase stopped at +25.02 ps, which is
+       exactly the recovery's margin. The router aims a further 1 to 1.5% of
+       the period (9 to 13 ps) above ``-setup_margin`` on a placement, so
+       ``repair_timing -recover_power 100 -setup_margin 25`` had no spare
+       slack by its own count. It took back every step, with 0 cells
+       resized, removed or swapped. The routed layout then kept +25.13 ps
+       of setup. The two ``report_power`` calls around the step have no
+       activity and both read 92.5 mW, so they could not show a saving
+       anyway.
+     - Serious
+     - Tried before and after the purchase with a margin of 10 ps (runs
+       ``lowpower_2`` and ``lp4``). Both times the repair took back every
+       change, so release 1.4 has no recovery step, and section 15.3 says
+       so. The tree is judged with the workload's and the idle window's
+       activity.
+     - Runs ``lowpower_2``, ``lp4`` and ``lowpower_4``
+   * - P-3
+     - The SRAM clock gates no longer drive their macro clock pins alone,
+       and the tree is larger than the grade's.
+     - In ``lowpower_1`` every one of the nine macro clock pins is driven by
+       a BUFx16f (``clkbuf_0__014653_`` for record macro 1) placed behind
+       its ICGx8DC gate. In release 1.2.1 and in the grade the gate drives
+       the pin directly. Record macro 1 is clocked at 437.0 ps at SS, 43 ps
+       after the mean register arrival of 393.9 ps (the grade was at most
+       33 ps after its mean). The tree has 1,832 buffers, 11 levels and a
+       latency of 387.5 to 414.6 ps. The grade's tree, built with the same
+       settings, has 1,320 buffers, 9 levels and 340.1 to 361.9 ps. Clock
+       power at full load is 3.310 mW against release 1.2.1's 3.298 mW, so
+       measure 4 saves nothing at full load, where it was to save 0.1 to
+       0.3 mW. At idle the clock draws 1.486 mW against 1.650 mW.
+     - Serious
+     - Fixed. The macro clock pins leave their gates' nets while the tree
+       is built and join them again after it, and the flow stops when a
+       macro clock pin has any other driver, after the tree and after the
+       routed repair. The leaf slew aim of 60 ps brings the tree to 1,387
+       buffers and 2.945 mW at full load.
+     - Flow check in the tree and repair stages; ``make
+       check-power-routed`` (clock group)
+   * - P-4
+     - The 100 ps margin on macro read paths of section 9.7 falls to 25 ps,
+       and the plan keeps no read path out of the sizing.
+     - ``lowpower_1``'s worst setup path in the whole block is record
+       macro 1 ``rd_out[32]`` to ``s1_raw_b[0]`` of lane 1, at +24.9 ps at
+       SS. The same query gives +81.7 ps on release 1.2.1, and the grade's
+       sign-off gave +72.8 ps at 833 ps. A read of 310 ps, which is 70 ps
+       over the derated 240 ps, fails this path by about 45 ps. The late
+       macro clock of P-3 takes part of the margin. The rest goes on the
+       record broadcast, which is now unbuffered: ``rd_out[32]`` drives 29
+       pins (75.2 fF) with 291.0 ps of wire to the AO332x1 at its end. The
+       record macros' ``rd_out[0]`` nets drive 26 to 29 pins in
+       ``lowpower_1``, against 16 to 18 in release 1.2.1 and 9 to 11 in the
+       grade, after the repair removed 796 buffers.
+     - Serious
+     - Fixed in the flow. Every session of release 1.4's flow derates the
+       macros' late delay by 1.5 (327 against 218 ps), next to their added
+       hold uncertainty, which keeps about release 1.2.1's margin. Section
+       15.4 reports the read margin beside release 1.2.1's +85.8 ps and the
+       100 ps of section 9.7.
+     - Sign-off of release 1.4, setup paths from the macros' ``rd_out``
+   * - P-5
+     - The ratio estimates of section 15.3 miss the targets of section 15.4,
+       and their basis is not that of the full-load estimate.
+     - Section 15.3 gives 58.9% at half load and 10.4% at idle, against
+       targets of 58.5% and 10%. Recomputed on its own basis (release
+       1.2.1's dynamic power scaled like full load, 0.30 mW of leakage,
+       full load at 21.1 to 22.2 mW), the figures are 58.7% to 58.8% and
+       10.3% to 10.5%. That basis cuts every window alike, but recovery
+       acts on combinational power (12.842 mW at full load, 0.031 mW at
+       idle), so it raises the idle ratio. The grade's own runs scaled to
+       889 ps (dynamic power times 833/889, leakage unchanged) give 57.7%
+       and 8.8%. ``lowpower_1`` measures 58.05% at half load (13.092 mW of
+       22.552 mW) and 9.89% at idle (2.230 mW). Idle therefore meets its
+       target by only 0.11 points, about 0.03 mW of tree power.
+     - Minor
+     - Fixed. Section 15.3 scales the grade's runs window by window (57.7%
+       and 8.8%), and the tree is judged on its idle power as well.
+       ``lowpower_4`` gives 57.3% and 9.4%.
+     - ``make check-power-routed`` on release 1.4
+   * - P-6
+     - The leakage target of section 15.4 does not say which window it is
+       read in.
+     - Leakage depends on state. Release 1.2.1 leaks 0.567, 0.594 and
+       0.642 mW in the full, half and idle windows, and ``lowpower_1``
+       leaks 0.280, 0.294 and 0.323 mW. A layout with 0.33 mW at full load
+       passes a full-window reading and fails an idle one. The grade's 0.345 mW,
+       which section 15.3 compares with release 1.2.1's 0.567 mW (the full
+       window), is the idle window's. Like for like, the saving is
+       0.297 mW at idle and about 0.26 mW at full load, not 0.25 mW.
+     - Minor
+     - Fixed. Section 15.4 reads the leakage in the idle window, and
+       ``make check-power-routed`` gives it with its limit.
+     - ``make check-power-routed`` on release 1.4
+
+The following cases were worked and found correct.
+
+- Leakage sensitivity. dr/dL = (1 - 0.593) / 23.364 mW is 1.74 points per
+  mW at half load. At idle it is 3.78 points per mW. Taking 0.1 mW from the
+  tree lowers the idle ratio by (1 - 0.104) / 22.2 mW x 0.1 mW = 0.40
+  points. The full-load target of 22.2 mW is 5% under 23.364 mW
+  (22.196 mW).
+- Hold at FF. Synthesis and repair in RVT and LVT slow the short paths, and
+  the repairs before and after routing added 1,090, 892 and 478 hold
+  buffers (the grade added 782, 738 and 298). On ``lowpower_1`` the worst
+  hold slack is +13.8 ps, and every SRAM input keeps at least +33.5 ps
+  (record macro 2, ``wd_in[42]``), against +41.0 ps in release 1.2.1.
+  Because the recovery changed no cell (P-2), the hold repair after it found
+  no violation. Its default setup margin of 0 was therefore not tested.
+- Port skew. The 364 port registers of ``lowpower_1`` lie within 9.5 ps of
+  the mean register arrival at SS and within 10.5 ps at FF, against the
+  limit of 44.5 ps. Release 1.2.1 gives 22.0 and 12.6 ps on the same query.
+  The tree's bound of 30 ps leaves the port registers well inside the limit,
+  even though the tree builder warns of 93.5 ps between all registers with
+  derates.
+- Frozen items. The release 1.4 sign-off configuration keeps the ports,
+  pins, pin order and outline of release 1.2.1's final layout, and the flow
+  keeps its die and core. The check was not run.
+- Macro power. The RTL and the accesses are those of release 1.2.1, so the
+  macros draw 3.310 and 2.267 mW at full and half load in ``lowpower_1``,
+  equal to release 1.2.1.

@@ -1353,44 +1353,69 @@ figure that breaks a limit is listed as a miss of its release.
 15.3 Measures
 -------------
 
-The table gives each measure with the power that it is estimated to save at
-full load, from the breakdown of section 15.1 and the grade's figures.
+The estimate starts from the grade's measured power scaled to 889 ps, with
+its dynamic power times 833/889 and its leakage unchanged, window by
+window. That gives 22.08 mW at full load, 57.7% at half load and 8.8% at
+idle, 1.28 mW under release 1.2.1 and only 0.12 mW under the target. The
+grade's figure already holds its SLVT purchase, its tree with the SRAM
+gates at their pins and the sizing of its repairs, so the target needs a
+saving beyond the grade's method, which the clock tree gives.
 
-==============================  ==============================================  ==========
-Measure                         Basis of the estimate                           Saving
-==============================  ==============================================  ==========
-Synthesis at 889 ps in RVT and  The grade holds 0.74% SLVT and 0.345 mW of      0.25 mW
-LVT, SLVT bought path by path   leakage at 833 ps, against 9.3% and 0.567 mW    leakage
-(section 14.4)                  in release 1.2.1
-Netlist sized for 889 ps        The grade's dynamic power, 23.229 mW at 833     0.6 to
-                                ps, scales to 21.77 mW at 889 ps, 1.07 mW       1.1 mW
-                                under release 1.2.1's 22.80 mW, with a
-                                netlist built for the faster clock
-Power recovery after the tree   Cells off the critical paths sized down, with   0.3 to
-                                a setup margin kept for routing; 3 to 5% of     0.6 mW
-                                the combinational 12.842 mW, judged after
-                                the tree
-Clock tree                      Tree rebuilt on the new placement, SRAM gates   0.1 to
-                                at their pins (section 14.6) in place of the    0.3 mW
-                                leaf-buffer copies of release 1.2.1
-Spare cells by the flow         Same groups and mix as release 1.2 (1.5 uW)     none
-==============================  ==============================================  ==========
+Leakage is read in the idle window, where it is highest, since it depends on
+the state of the cells. Release 1.2.1 leaks 0.567, 0.594 and 0.642 mW in
+the full, half and idle windows, and the grade 0.295, 0.312 and 0.345 mW.
 
-Together the estimates give 21.1 to 22.2 mW at full load, so the target of
-22.2 mW needs at least the low end of every measure. The power recovery
-works from the slack that the tree and the repairs leave, and its setup
-margin is judged after the tree with the period and OCV in, as the grade's
-SLVT purchase is. Leakage enters both ratios as in section 14.4. At 0.30 mW
-of leakage and the dynamic power of the half and idle runs scaled like full
-load, half load is about 58.9% and idle about 10.4%, since leakage no longer
-fills idle power. Both ratios depend on the clock tree, whose power is most
-of idle: each 0.1 mW taken from the tree lowers the idle ratio by about 0.4
-points, so the tree is judged on its idle power.
+The runs below judged each measure on the routed layout with ``make
+check-power-routed`` (mW, standard cells, SS). Leakage is that of the idle
+window, which the first runs give to about 1% through the spare cells'
+share, and Clock is the timer's clock group at full load.
 
-The SRAM clock gates are placed at their pins as in section 14.6, and the
-spare cells are placed by the grade's spare stage (section 14.7). Scan,
-the power grid, the floorplan and the tree settings are those of release
-1.2.1.
+============  ==============================================  =======  =====  =====  =======  =======
+Run           Change                                          Full     Half   Idle   Leakage  Clock
+============  ==============================================  =======  =====  =====  =======  =======
+lowpower_1    the grade's flow at 889 ps                      22.552   58.1%  9.9%   0.325    3.310
+lowpower_2    SRAM gates alone at their pins, macro read      23.026   57.9%  10.7%  0.359    3.404
+              derate, BUFx4 tree roots, power recovery
+lowpower_3    BUFx16f roots again, leaf slew aim of 60 ps     22.125   57.3%  9.4%   0.296    2.945
+lp3c          lowpower_3 without the macro read derate        22.238   58.5%  9.6%   0.345    2.912
+lowpower_4    lowpower_3 without the power recovery step      22.125   57.3%  9.4%   0.296    2.945
+============  ==============================================  =======  =====  =====  =======  =======
+
+Clock tree. The tree builder aims at about 40 ps of slew at the registers
+by default and built 1,803 to 1,832 buffers on release 1.4's placement,
+against 1,320 on the grade's. Trials on one placement, timed with the
+workload's and the idle window's activity, gave the tree's power for each
+setting. A BUFx4 root took 12% at full load but raised idle power on the
+routed layout of run ``lowpower_2``. A leaf slew aim of 60 ps built 1,349
+buffers and took 27% at full load and 45% at idle, with the flops' own power
+unchanged within 0.1%, and 80 ps gave no more. Release 1.4 builds its tree
+with a leaf slew aim of 60 ps and the 1.125 GHz part's other settings.
+
+SRAM clock gates. The tree builder put a BUFx16f between each SRAM gate
+and its macro in run ``lowpower_1``, so record macro 1 was clocked 43 ps
+after the mean register arrival. The macro clock pins leave their gates'
+nets while the tree is built and join them again after it, and the flow
+stops if a macro clock pin has any other driver.
+
+Macro read margin. The record macros' read data lost their buffers in the
+repairs of run ``lowpower_1``, and the worst read path kept +24.9 ps, where
+release 1.2.1 keeps +85.8 ps at sign-off (section 9.7 asks 100 ps). Every
+session of release 1.4's flow sees the macros' late delay 1.5 times as
+long as their views give, 327 against 218 ps, which stands for a slow
+silicon read. Run ``lp3c`` without the derate drew more, not less, so the
+derate costs no power that the runs can resolve.
+
+Power recovery. ``repair_timing -recover_power`` after the tree, before
+or after the SLVT purchase, took back every change in the flow's own
+sessions (runs ``lowpower_2`` to ``lowpower_4``), because the worst slack
+lay within the repair's allowance for wires of its margin. A trial in a
+session of its own resized 7,384 cells for 0.2% of power at the timer's
+default activity. Release 1.4 has no recovery step.
+
+Synthesis and threshold voltages are those of the grade (section 14.4) at
+889 ps, and the spare cells come from the grade's spare stage (section
+14.7). Scan, the power grid, the floorplan and the tree's other settings
+are those of release 1.2.1.
 
 15.4 Targets
 ------------
@@ -1405,13 +1430,16 @@ Target                  Limit                                     Check
 ======================  ========================================  ==========================
 Standard-cell power     <= 22.2 mW at full load, 5% under         ``make check-power-routed``
                         release 1.2.1's 23.364 mW
-Standard-cell leakage   <= 0.35 mW at SS                          ``make check-power-routed``
+Standard-cell leakage   <= 0.35 mW at SS, in the idle window      ``make check-power-routed``
 Power ratios            half load <= 58.5%, idle <= 10%           ``make check-power-routed``
 Macro power             full, half and idle not above release     ``make check-power-routed``
                         1.2.1's 3.310, 2.267 and 1.160 mW
 Timed activity          the three figures on release 1.2.1 and    ``make check-power-timed``
                         release 1.4, reported
 ======================  ========================================  ==========================
+
+The read margin of the macros is reported beside release 1.2.1's +85.8 ps
+and the 100 ps of section 9.7.
 
 If three different, well-founded attempts miss a power target, the best
 figure and what limits it stay open. A larger saving needs the RTL: the
