@@ -93,18 +93,18 @@ def outputs(design, name):
     return [net for pin, net in design.pins[name].items() if design.drivers.get(net) == (name, pin)]
 
 
-def attribute(design):
+def attribute(design, names=UNITS):
     """Unit set of every instance: its own for registers, clock gates and
     macros, else the units of the registers and macros that it feeds. Where
     those are several, the units of the registers that feed the cell are
-    given as well."""
+    given as well. The units are those of UNITS unless others are named."""
     units = {}
     for name, cell in design.cells.items():
         if is_anchor(cell):
-            units[name] = frozenset([unit_of(name)])
+            units[name] = frozenset([unit_of(name, names)])
 
     # Forward cones end at anchors and ports; the graph between them is acyclic.
-    port_unit = frozenset([unit_of("")])
+    port_unit = frozenset([unit_of("", names)])
     order = []
     state = {}
     for start in design.cells:
