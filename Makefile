@@ -284,17 +284,29 @@ metal: spares metal-synth
 	@$(MAKE) --no-print-directory $(METAL_RESULTS)/6_final.gds
 
 # ----------------------------------------------------------------------------
-# Release 1.3: 1.2 GHz grade
+# Releases 1.3 and 1.4: parts implemented anew
 # ----------------------------------------------------------------------------
 
-# The grade implements release 1.2.1's RTL, as the revision's patches leave
-# it, anew from synthesis in the same outline, with the core clock at
-# 833 ps. Synthesis and the flow's own repairs take RVT and LVT cells only;
-# SLVT is bought on late paths by the grade's own stage.
-# GRADE_SLVT = stock lets synthesis and the repairs choose SLVT as the
-# 1.125 GHz flow does, for comparison runs of their own GRADE_VARIANT.
+# The 1.2 GHz grade (release 1.3, PART=grade) and the low-power part
+# (release 1.4, PART=lowpower) implement release 1.2.1's RTL, as the
+# revision's patches leave it, anew from synthesis in the same outline, the
+# grade with the core clock at 833 ps. Synthesis and the flow's own repairs
+# take RVT and LVT cells only; SLVT is bought on late paths by a stage of
+# their own. GRADE_SLVT = stock lets synthesis and the repairs choose SLVT as
+# the 1.125 GHz flow does, for comparison runs of their own GRADE_VARIANT.
+# The targets lowpower and lowpower-% run the part targets with PART=lowpower.
+PART          ?= $(if $(filter lowpower,$(CHECK_VARIANT)),lowpower,grade)
+ifeq ($(PART),lowpower)
+GRADE          = 1125mhz
+PART_NAME      = lowpower
+PART_PERIOD    = 0.889
+else
 GRADE          = 1200mhz
-GRADE_VARIANT ?= grade_$(GRADE)_base
+PART_NAME      = grade_$(GRADE)
+PART_PERIOD    = 0.833
+endif
+GRADE_VARIANT ?= $(PART_NAME)_base
+PART_FINAL    ?= $(PART_NAME)
 GRADE_SLVT    ?= purchase
 GRADE_BUILD    = $(BUILD)/$(GRADE_VARIANT)
 GRADE_NETLIST  = $(GRADE_BUILD)/synth/$(TOP).v
@@ -302,17 +314,18 @@ GRADE_BASE     = $(FLOW_DIR)/results/asap7/$(TOP)/$(GRADE_VARIANT)
 GRADE_STAMPS   = $(STAMPS)/$(GRADE_VARIANT)
 GRADE_LIBS     = $(if $(filter stock,$(GRADE_SLVT)),$(SLOW_LIBS),$(filter-out %_SLVT_SS_nldm_211120.lib.gz %_SLVT_SS_nldm_220122.lib.gz %_SLVT_SS_nldm_220123.lib,$(SLOW_LIBS)))
 GRADE_ORFS     = $(PIN) $(MAKE) -f $(FLOW_HOME)/Makefile \
-                 DESIGN_CONFIG=$(CURDIR)/flow/grade_$(GRADE).mk FLOW_VARIANT=$(GRADE_VARIANT) \
+                 DESIGN_CONFIG=$(CURDIR)/flow/$(PART_NAME).mk FLOW_VARIANT=$(GRADE_VARIANT) \
                  ICU_BUILD=$(abspath $(BUILD)) THREADS=$(THREADS) GRADE_SLVT=$(GRADE_SLVT) \
                  -o $(abspath $(GRADE_BASE))/1_2_yosys.v -o $(abspath $(GRADE_BASE))/1_2_yosys.sdc
 
 STAMP_grade_synth     = $(STAMP_synth)
-STAMP_grade_floorplan = $(STAMP_floorplan) flow/grade_$(GRADE).mk
+STAMP_grade_floorplan = $(STAMP_floorplan) flow/grade_1200mhz.mk$(if $(filter lowpower,$(PART)), flow/lowpower.mk flow/lowpower_parasitics.tcl)
 STAMP_grade_pdn       = $(STAMP_pdn)
 STAMP_grade_place     = $(STAMP_place) flow/grade_macro_gates.tcl
-STAMP_grade_cts       = $(STAMP_cts) flow/grade_post_cts.tcl flow/grade_slvt.tcl
+STAMP_grade_cts       = $(STAMP_cts) $(if $(filter lowpower,$(PART)),flow/lowpower_cts.tcl flow/lowpower_post_cts.tcl \
+                        flow/lowpower_macro_gates.tcl,flow/grade_post_cts.tcl) flow/grade_slvt.tcl
 STAMP_grade_route     = $(STAMP_route)
-STAMP_grade_eco       = $(STAMP_eco) flow/grade_eco.tcl
+STAMP_grade_eco       = $(STAMP_eco) flow/grade_eco.tcl$(if $(filter lowpower,$(PART)), flow/lowpower_eco.tcl)
 STAMP_grade_final     = $(STAMP_final)
 GRADE_LAYOUT_STAMPS   = $(foreach step,floorplan pdn place cts route eco final,$(GRADE_STAMPS)/$(step).sha256)
 
@@ -357,41 +370,47 @@ grade-final: $(GRADE_INPUTS)
 
 # The spare groups go into the grade's routed layout by release 1.2's own
 # scripts, as the grade's last stage.
-GRADE_RESULTS        = $(FLOW_DIR)/results/asap7/$(TOP)/grade_$(GRADE)
-GRADE_SPARES_BUILD   = $(BUILD)/grade_$(GRADE)
+GRADE_RESULTS        = $(FLOW_DIR)/results/asap7/$(TOP)/$(PART_FINAL)
+GRADE_SPARES_BUILD   = $(BUILD)/$(PART_FINAL)
 GRADE_SPARES_GROUPS  = $(GRADE_SPARES_BUILD)/groups.tcl
 GRADE_SPARES_ORFS    = SPARE_GROUPS=$(abspath $(GRADE_SPARES_GROUPS)) \
-                       $(subst FLOW_VARIANT=$(GRADE_VARIANT),FLOW_VARIANT=grade_$(GRADE),$(GRADE_ORFS))
+                       $(subst FLOW_VARIANT=$(GRADE_VARIANT),FLOW_VARIANT=$(PART_FINAL),$(GRADE_ORFS))
 
-STAMP_grade_spares_groups = scripts/spare_groups.py $(GRADE_BASE)/6_final.def
-STAMP_grade_spares_layout = $(SPARES_SCRIPT) $(GRADE_BASE)/6_final.odb
+PART_STAMP_PREFIX = $(if $(filter lowpower,$(PART)),$(PART_FINAL),grade)
+STAMP_$(PART_STAMP_PREFIX)_spares_groups = scripts/spare_groups.py $(GRADE_BASE)/6_final.def
+STAMP_$(PART_STAMP_PREFIX)_spares_layout = $(SPARES_SCRIPT) $(GRADE_BASE)/6_final.odb
 
-$(GRADE_SPARES_GROUPS): $(STAMPS)/grade_spares_groups.sha256
+$(GRADE_SPARES_GROUPS): $(STAMPS)/$(PART_STAMP_PREFIX)_spares_groups.sha256
 	mkdir -p $(@D)
 	$(PIN) python3 scripts/spare_groups.py --def $(GRADE_BASE)/6_final.def --lefs $(CELL_LEFS) \
 	  --reach-um 18 --dense-reach-um 14 --out $@.new > $(GRADE_SPARES_BUILD)/groups.log
 	$(call replace_or_touch,$@.new,$@)
 
-$(GRADE_RESULTS)/6_1_fill.odb: $(STAMPS)/grade_spares_layout.sha256 $(GRADE_SPARES_GROUPS)
+$(GRADE_RESULTS)/6_1_fill.odb: $(STAMPS)/$(PART_STAMP_PREFIX)_spares_layout.sha256 $(GRADE_SPARES_GROUPS)
 	$(call routed_eco,$(GRADE_RESULTS),$(GRADE_BASE),$(SPARES_SCRIPT),spares,5_spares,$(GRADE_SPARES_BUILD),$(GRADE_SPARES_ORFS))
 
 $(GRADE_RESULTS)/6_final.gds: $(GRADE_RESULTS)/6_1_fill.odb
 	$(call finish_eco,$(GRADE_SPARES_BUILD),$(GRADE_SPARES_ORFS))
 
-# The grade's design description: release 1.2.1's, with the grade's core
-# period, its bench runs at that period, and the grade's flow settings
+# The part's design description: release 1.2.1's, with the part's core
+# period, its bench runs at that period, and the part's flow settings
 GRADE_DESIGN = $(GRADE_SPARES_BUILD)/design.json
 
 $(GRADE_DESIGN): $(METAL_BUILD)/stamp
 	mkdir -p $(@D)
-	sed -e 's|"period_ns": 0.889|"period_ns": 0.833|' -e 's|"target_ns": 0.889|"target_ns": 0.833|' \
-	  -e 's|"+test=|"+period_ns=0.833 +test=|' -e 's|"flow/config.mk"|"flow/grade_$(GRADE).mk"|' \
+	sed -e 's|"period_ns": 0.889|"period_ns": $(PART_PERIOD)|' -e 's|"target_ns": 0.889|"target_ns": $(PART_PERIOD)|' \
+	  -e 's|"+test=|"+period_ns=$(PART_PERIOD) +test=|' -e 's|"flow/config.mk"|"flow/$(PART_NAME).mk"|' \
 	  $(METAL_BUILD)/design.json > $@.new
-	grep -q '"period_ns": 0.833' $@.new && grep -q '"target_ns": 0.833' $@.new && grep -q '+period_ns=0.833' $@.new
+	grep -q '"period_ns": $(PART_PERIOD)' $@.new && grep -q '"target_ns": $(PART_PERIOD)' $@.new && \
+	  grep -q '+period_ns=$(PART_PERIOD)' $@.new
 	mv $@.new $@
 
 grade: grade-final $(GRADE_DESIGN)
 	@$(MAKE) --no-print-directory $(GRADE_RESULTS)/6_final.gds
+
+.PHONY: lowpower
+lowpower lowpower-synth lowpower-place lowpower-cts lowpower-route lowpower-final lowpower-views lowpower-picture:
+	@$(MAKE) --no-print-directory $(subst lowpower,grade,$@) PART=lowpower
 
 # ----------------------------------------------------------------------------
 # Hand-off views
@@ -418,9 +437,10 @@ define views_model
 	  || { tail -20 $(VIEWS_LOGS)/$(2)_$(1).log; exit 1; }
 endef
 
-# make views writes release 1.2.1's views and the 1.2 GHz grade's.
+# make views writes release 1.4's views and the 1.2 GHz grade's, and
+# release-views release 1.2.1's.
 .PHONY: release-views
-views: release-views grade-views
+views: lowpower-views grade-views
 
 release-views: $(if $(filter $(METAL_RESULTS),$(VIEWS_RESULTS)),metal,$(if $(filter $(SPARES_RESULTS),$(VIEWS_RESULTS)),spares,$(if $(filter $(ECO_RESULTS),$(VIEWS_RESULTS)),eco,$(if $(filter $(RESULTS),$(VIEWS_RESULTS)),final))))
 	rm -rf $(VIEWS)
@@ -452,12 +472,14 @@ define pin_timing
 	@tail -1 $(VIEWS)/pin_timing_$(1).rst
 endef
 
-# The 1.2 GHz grade's views, beside release 1.2.1's
-GRADE_VIEWS = $(BUILD)/views_grade_$(GRADE)
+# The parts' views, beside release 1.2.1's. Only the grade's constraints
+# name their speed grade, since 1125mhz is the constraints' default.
+GRADE_VIEWS = $(BUILD)/views_$(PART_NAME)
 
 .PHONY: grade-views
 grade-views: grade
-	$(MAKE) --no-print-directory release-views VIEWS_RESULTS=$(GRADE_RESULTS) VIEWS=$(GRADE_VIEWS) VIEWS_GRADE=$(GRADE)
+	$(MAKE) --no-print-directory release-views VIEWS_RESULTS=$(GRADE_RESULTS) VIEWS=$(GRADE_VIEWS) \
+	  VIEWS_GRADE=$(if $(filter grade,$(PART)),$(GRADE))
 
 .PHONY: pin-timing
 pin-timing:
@@ -518,12 +540,14 @@ grade-late-paths: metal
 	$(PIN) $(LAYOUT) scripts/report_late_paths.tcl > $(GRADE_LATE_DIR)/report.log 2>&1
 	grep -E '^(worst slack|tns|failing|late-paths vt|SLVT)' $(GRADE_LATE_DIR)/report.log
 
-# The 1.2 GHz grade's layout, beside the main one
+# The parts' layouts, beside release 1.2.1's
+PART_PICTURE = $(if $(filter grade,$(PART)),layout_$(GRADE),layout_$(PART_NAME))
+
 .PHONY: grade-picture
 grade-picture: grade
-	PICTURE_LEFS="$(CELL_LEFS)" PICTURE_DEF=$(GRADE_RESULTS)/6_final.def PICTURE_OUT=$(FLOW_DIR)/layout_grade.png \
-	$(PICTURE) flow/picture.tcl > $(FLOW_DIR)/layout_grade_picture.log 2>&1
-	convert $(FLOW_DIR)/layout_grade.png -resize 640x -colors 24 runs/layout_$(GRADE).png
+	PICTURE_LEFS="$(CELL_LEFS)" PICTURE_DEF=$(GRADE_RESULTS)/6_final.def PICTURE_OUT=$(FLOW_DIR)/$(PART_PICTURE).png \
+	$(PICTURE) flow/picture.tcl > $(FLOW_DIR)/$(PART_PICTURE)_picture.log 2>&1
+	convert $(FLOW_DIR)/$(PART_PICTURE).png -resize 640x -colors 24 runs/$(PART_PICTURE).png
 
 # ----------------------------------------------------------------------------
 # Project checks
@@ -544,7 +568,7 @@ CHECK_TIMER   = $(CHECK_PIN) openroad -exit -no_init -threads $(CHECK_THREADS)
 # metal read the layouts of releases 1.2 and 1.2.1 in the same way, and
 # metal runs the revision's patched testbench. CHECK_VARIANT=grade reads the
 # 1.2 GHz grade's placed and final layouts with release 1.2.1's RTL and
-# bench, at the grade's period.
+# bench, at the grade's period, and CHECK_VARIANT=lowpower release 1.4's.
 CHECK_VARIANT ?= base
 ifeq ($(CHECK_VARIANT),eco)
 CHECKS        = $(BUILD)/checks_eco
@@ -572,8 +596,8 @@ PLACED_ODB    = $(METAL_RESULTS)/6_final.odb
 FINAL_ODB     = $(METAL_RESULTS)/6_final.odb
 ROUTED_ODB    = $(METAL_RESULTS)/6_final.odb
 FINAL_DEF     = $(METAL_RESULTS)/6_final.def
-else ifeq ($(CHECK_VARIANT),grade)
-CHECKS        = $(BUILD)/checks_grade
+else ifneq ($(filter grade lowpower,$(CHECK_VARIANT)),)
+CHECKS        = $(BUILD)/checks_$(CHECK_VARIANT)
 CHECK_RTL     = $(METAL_RTL)
 CHECK_SYNTH   = $(GRADE_NETLIST)
 CHECK_DESIGN  = $(METAL_BUILD)/design.json
@@ -585,6 +609,7 @@ FINAL_DEF     = $(GRADE_RESULTS)/6_final.def
 M7_ABSTRACT   = $(GRADE_VIEWS)/$(TOP).lef
 GATING_NETLIST = $(CHECKS)/final/$(TOP).v
 GATING_DEF     = $(CHECKS)/final/$(TOP).def
+SCAN_NETLIST   = $(CHECKS)/final/$(TOP).v
 export ICU_GRADE = $(GRADE)
 else
 CHECKS        = $(BUILD)/checks
@@ -612,9 +637,12 @@ RESET_X_DIR         ?= $(CHECKS)/reset_x
 POWER_NETLIST       ?= $(SNAPSHOT)/$(TOP).v
 POWER_DEF           ?= $(SNAPSHOT)/$(TOP).def
 POWER_DIR           ?= $(CHECKS)/power
-POWER_MACRO_IDLE_MW ?= $(if $(filter eco spares metal grade,$(CHECK_VARIANT)),1.5)
-POWER_PERIOD_NS     ?= $(if $(filter grade,$(CHECK_VARIANT)),0.833,0.889)
+POWER_MACRO_IDLE_MW ?= $(if $(filter eco spares metal grade lowpower,$(CHECK_VARIANT)),1.5)
+POWER_PERIOD_NS     ?= $(if $(filter grade lowpower,$(CHECK_VARIANT)),$(PART_PERIOD),0.889)
 POWER_STEPS         ?= simulate report
+# Release 1.4's own power targets, against release 1.2.1's figures
+POWER_TARGETS       ?= $(if $(filter lowpower,$(CHECK_VARIANT)),--full-max-mw 22.2 --half-max 0.585 --idle-max 0.10 \
+                       --leakage-max-mw 0.35 --macro-max-mw 3.310 2.267 1.160)
 GATING_NETLIST      ?= $(SNAPSHOT)/$(TOP).v
 GATING_DEF          ?= $(SNAPSHOT)/$(TOP).def
 M7_DEF              ?=
@@ -645,7 +673,9 @@ $(CHECKS)/final/stamp: $(wildcard $(FINAL_ODB))
 $(CELL_MODELS): scripts/cell_models.py
 	python3 scripts/cell_models.py --kit-models $(PLATFORM)/verilog/stdcell --out $(@D) > /dev/null
 
-check-scan: $(SNAPSHOT)/stamp $(CELL_MODELS)
+# The parts' spare flops come after placement, so their routed netlist is
+# the one whose chains and spare flops are counted.
+check-scan: $(SNAPSHOT)/stamp $(CELL_MODELS) $(if $(filter grade lowpower,$(CHECK_VARIANT)),$(CHECKS)/final/stamp)
 	@$(CHECK_PIN) python3 scripts/check_scan.py --netlist $(SCAN_NETLIST) --cell-models $(CELL_MODELS) \
 	  --ram-models $(RAM_MODELS) --harness scripts/scan_shift_tb.sv --simulator $(SIMULATE) \
 	  --threads $(CHECK_THREADS) --out $(CHECKS)/scan
@@ -668,7 +698,8 @@ check-power: $(SNAPSHOT)/stamp $(CELL_MODELS)
 	  --wrapper scripts/power_window.sv --simulator $(SIMULATE) --threads $(CHECK_THREADS) \
 	  --timer "$(CHECK_TIMER)" --power-script scripts/report_power.tcl --lefs $(CELL_LEFS) \
 	  --libs $(SLOW_LIBS) $(MACRO_LIBS) --sdc $(SDC_FUNC) --corner slow --out $(POWER_DIR) \
-	  --period-ns $(POWER_PERIOD_NS) $(if $(POWER_MACRO_IDLE_MW),--macro-idle-max-mw $(POWER_MACRO_IDLE_MW))
+	  --period-ns $(POWER_PERIOD_NS) $(if $(POWER_MACRO_IDLE_MW),--macro-idle-max-mw $(POWER_MACRO_IDLE_MW)) \
+	  $(POWER_TARGETS)
 
 # The same on the routed netlist, whose clock tree the placed one lacks
 check-power-routed: $(CHECKS)/final/stamp
@@ -684,8 +715,8 @@ power-breakdown: $(CHECKS)/final/stamp
 	  --timer "$(CHECK_TIMER)" --power-script scripts/report_power_units.tcl --lefs $(CELL_LEFS) \
 	  --libs $(SLOW_LIBS) $(MACRO_LIBS) --sdc $(SDC_FUNC) --out $(CHECKS)/power_breakdown
 
-# The grade buys its SLVT after placement, so its routed layout is counted.
-check-gating: $(SNAPSHOT)/stamp $(if $(filter grade,$(CHECK_VARIANT)),$(CHECKS)/final/stamp)
+# The parts buy their SLVT after placement, so their routed layouts are counted.
+check-gating: $(SNAPSHOT)/stamp $(if $(filter grade lowpower,$(CHECK_VARIANT)),$(CHECKS)/final/stamp)
 	@python3 scripts/check_gating.py --netlist $(GATING_NETLIST) --def $(GATING_DEF) \
 	  --synthesized $(CHECK_SYNTH) --lefs $(CELL_LEFS)
 
@@ -779,11 +810,14 @@ report-macro-clocks:
 	  sed -n "s/^macro-clock /$$corner /p" $(MACRO_CLOCK_RUN)/macro_clocks_$$corner.log; \
 	done
 
+# Power from activity with the layout's delays
+include scripts/power_timed.mk
+
 # Every check runs, and the target fails if one of them did.
 # On the ECO's layout the placed and routed netlists are one, and the macro
 # clock check runs on the patched RTL and the routed netlist. The layouts
 # with spare cells add the spare check.
-ifeq ($(CHECK_VARIANT),grade)
+ifneq ($(filter grade lowpower,$(CHECK_VARIANT)),)
 CHECK_LIST = check-floorplan check-gating check-m7 check-scan check-reset-x check-reset-x-routed \
              check-quiet-lanes check-quiet-lanes-netlist equivalence check-power-routed \
              check-macro-clocks check-macro-clocks-netlist check-spares
@@ -819,10 +853,11 @@ check-selftest: $(SNAPSHOT)/stamp $(CELL_MODELS) $(ECO_RTL_DIR)/stamp
 
 # Function checks, the flow through global placement with its own checks,
 # equivalence of the placed netlist, and the early sign-off on it.
-CI_STEPS = ci-function ci-eco-function ci-metal-function ci-grade-function check-quiet-lanes ci-flow equivalence \
+CI_STEPS = ci-function ci-eco-function ci-metal-function ci-grade-function ci-lowpower-function check-quiet-lanes \
+           ci-flow equivalence \
            early check-floorplan
 
-.PHONY: ci-function ci-eco-function ci-metal-function ci-grade-function
+.PHONY: ci-function ci-eco-function ci-metal-function ci-grade-function ci-lowpower-function
 ci-function:
 	signoff run signoff/$(TOP).toml --only lock,design,bench,mutants,coverage -j $(THREADS) \
 	  --out $(BUILD)/signoff/ci
@@ -836,10 +871,16 @@ ci-metal-function: $(METAL_BUILD)/stamp
 	signoff run signoff/$(TOP)-metal.toml --only lock,design,bench -j $(THREADS) \
 	  --out $(BUILD)/signoff/ci_metal
 
-# The 1.2 GHz grade's limits and design description
-ci-grade-function: $(GRADE_DESIGN)
-	signoff run signoff/$(TOP)_$(GRADE).toml --only lock,design -j $(THREADS) \
+# The 1.2 GHz grade's and release 1.4's limits and design descriptions
+ci-grade-function:
+	$(MAKE) --no-print-directory $(BUILD)/grade_1200mhz/design.json PART=grade
+	signoff run signoff/$(TOP)_1200mhz.toml --only lock,design -j $(THREADS) \
 	  --out $(BUILD)/signoff/ci_grade
+
+ci-lowpower-function:
+	$(MAKE) --no-print-directory $(BUILD)/lowpower/design.json PART=lowpower
+	signoff run signoff/$(TOP)-lowpower.toml --only lock,design -j $(THREADS) \
+	  --out $(BUILD)/signoff/ci_lowpower
 
 ci:
 	@passed=0; failed=0; \
@@ -849,43 +890,55 @@ ci:
 	done; \
 	echo "ci: $$passed passed, $$failed failed"; test $$failed -eq 0
 
-# Final DEFs of the released layouts. A rebuild of release 1.0, 1.1, 1.2 or
-# 1.2.1 that differs from its recorded DEF stops make signoff.
+# Final DEFs of the released layouts. A rebuild of release 1.0, 1.1, 1.2,
+# 1.2.1 or 1.3 that differs from its recorded DEF stops make signoff.
 DEF_SHA256_1_0   ?= a918a449fe8dab633e94f632c861471bacdbda70d1522c5ea23af6b9df2e18ae
 DEF_SHA256_1_1   ?= 6d03e2b8893904d893398d9f6507b0fc3659bc35c02c8a744e8f36c9075956a4
 DEF_SHA256_1_2   ?= 01f4a318ba97aaeb1373b0754614b2918fccbf1fb7d8e3ab2cdcc8f79a9b3698
 DEF_SHA256_1_2_1 ?= 08e7eb0953e6c8934d30de74bb9050f097966479a3ce5b264520ed096429931b
+DEF_SHA256_1_3   ?= 730513037222bcb58ccdc86334271e3f0ec618d8e133f90ea3bcb84c1d57c593
+GRADE_DEF         = $(FLOW_DIR)/results/asap7/$(TOP)/grade_1200mhz/6_final.def
 
 .PHONY: check-release-defs
 check-release-defs: metal
+	@$(MAKE) --no-print-directory grade PART=grade
 	@status=0; \
 	for release in "1.0 $(RESULTS)/6_final.def $(DEF_SHA256_1_0)" "1.1 $(ECO_RESULTS)/6_final.def $(DEF_SHA256_1_1)" \
-	               "1.2 $(SPARES_RESULTS)/6_final.def $(DEF_SHA256_1_2)" "1.2.1 $(METAL_RESULTS)/6_final.def $(DEF_SHA256_1_2_1)"; do \
+	               "1.2 $(SPARES_RESULTS)/6_final.def $(DEF_SHA256_1_2)" "1.2.1 $(METAL_RESULTS)/6_final.def $(DEF_SHA256_1_2_1)" \
+	               "1.3 $(GRADE_DEF) $(DEF_SHA256_1_3)"; do \
 	  set -- $$release; \
 	  found=$$(sha256sum $$2 | cut -d' ' -f1); \
 	  if [ "$$found" = "$$3" ]; then echo "release $$1 DEF PASS: $$found"; \
 	  else echo "release $$1 DEF FAIL: $$found, recorded $$3"; status=1; fi; \
 	done; exit $$status
 
-# Every level from a clean checkout to GDS: releases 1.0 to 1.2.1, whose
-# final DEFs must equal the recorded ones, then the 1.2 GHz grade, the
-# views of release 1.2.1 and of the grade, and the pictures. The whole
-# sign-off of release 1.2.1 and then of the grade runs beside the project's
-# own checks on both layouts, which have cores of their own.
-signoff: check-release-defs grade views picture layout-picture grade-picture
+# Every level from a clean checkout to GDS: releases 1.0 to 1.3, whose
+# final DEFs must equal the recorded ones, then release 1.4, the views of
+# release 1.4 and of the grade, and the pictures. The whole sign-off of
+# release 1.4 and then of the grade runs beside the project's own checks on
+# both layouts, which have cores of their own.
+signoff: check-release-defs lowpower views picture layout-picture grade-picture lowpower-picture
 	$(MAKE) --no-print-directory -j 2 signoff-configs checks-both
 
 .PHONY: signoff-configs checks-both
 signoff-configs:
-	$(PIN) signoff run signoff/$(TOP)-metal.toml -j $(THREADS) --out $(BUILD)/signoff/metal
-	$(PIN) signoff run signoff/$(TOP)_$(GRADE).toml -j $(THREADS) --out $(BUILD)/signoff/grade_$(GRADE)
+	$(PIN) signoff run signoff/$(TOP)-lowpower.toml -j $(THREADS) --out $(BUILD)/signoff/lowpower
+	$(PIN) signoff run signoff/$(TOP)_1200mhz.toml -j $(THREADS) --out $(BUILD)/signoff/grade_1200mhz
 
 checks-both:
-	$(MAKE) --no-print-directory checks CHECK_VARIANT=metal; metal=$$?; \
+	$(MAKE) --no-print-directory checks CHECK_VARIANT=lowpower; lowpower=$$?; \
 	$(MAKE) --no-print-directory checks CHECK_VARIANT=grade; grade=$$?; \
-	echo "checks on release 1.2.1: $$([ $$metal = 0 ] && echo PASS || echo FAIL)"; \
+	echo "checks on release 1.4: $$([ $$lowpower = 0 ] && echo PASS || echo FAIL)"; \
 	echo "checks on the 1.2 GHz grade: $$([ $$grade = 0 ] && echo PASS || echo FAIL)"; \
-	test $$metal = 0 -a $$grade = 0
+	test $$lowpower = 0 -a $$grade = 0
+
+# Release 1.2.1 alone: the revision's layout and views, its whole sign-off
+# and the checks on its layout
+.PHONY: signoff-1.2.1
+signoff-1.2.1: metal
+	$(MAKE) --no-print-directory release-views
+	$(PIN) signoff run signoff/$(TOP)-metal.toml -j $(THREADS) --out $(BUILD)/signoff/metal
+	$(MAKE) --no-print-directory checks CHECK_VARIANT=metal
 
 # Release 1.2 alone: the spare cells' layout and views, its whole sign-off
 # and the checks on its layout

@@ -221,6 +221,13 @@ def main():
     parser.add_argument("--clocks", nargs="+", default=["core_clk", "fab_clk"])
     parser.add_argument("--macro-idle-max-mw", type=float,
                         help="bound on the macros' power in the idle run, where one is set")
+    parser.add_argument("--full-max-mw", type=float, help="bound on full-load standard-cell power")
+    parser.add_argument("--half-max", type=float, default=LIMITS["half"], help="bound on the half-load ratio")
+    parser.add_argument("--idle-max", type=float, default=LIMITS["idle"], help="bound on the idle ratio")
+    parser.add_argument("--leakage-max-mw", type=float,
+                        help="bound on standard-cell leakage, read in the idle window")
+    parser.add_argument("--macro-max-mw", type=float, nargs=3, metavar=("FULL", "HALF", "IDLE"),
+                        help="bounds on the macros' power in the full, half and idle windows")
     parser.add_argument("--root", default=".")
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
@@ -271,10 +278,20 @@ def main():
         full = power["workload"][0]
         if full <= 0:
             fail("no full-load power")
+        limits = {"half": args.half_max, "idle": args.idle_max}
         ratios = {run: power[run][0] / full for run in LIMITS}
-        missed = [run for run in LIMITS if ratios[run] > LIMITS[run] or power[run][2]]
-        figures = (f"full {full * 1e3:.3f} mW, half {ratios['half']:.1%} (limit 60%), "
-                   f"idle {ratios['idle']:.1%} (limit 15%), standard cells, {args.corner} corner")
+        missed = [run for run in LIMITS if ratios[run] > limits[run] or power[run][2]]
+        figures = f"full {full * 1e3:.3f} mW"
+        if args.full_max_mw is not None:
+            figures += f" (limit {args.full_max_mw} mW)"
+            if full * 1e3 > args.full_max_mw:
+                missed.append("full load")
+        figures += (f", half {ratios['half']:.1%} (limit {limits['half']:.1%}), "
+                    f"idle {ratios['idle']:.1%} (limit {limits['idle']:.0%}), standard cells, {args.corner} corner")
+        if args.leakage_max_mw is not None:
+            figures += f", leakage {leakage_watts * 1e3:.3f} mW at idle (limit {args.leakage_max_mw} mW)"
+            if leakage_watts * 1e3 > args.leakage_max_mw:
+                missed.append("leakage")
         if spare_count:
             figures += f", spare cells' leakage included ({spare_watts * 1e6:.3f} uW, {spare_share:.2%} of leakage)"
         if args.macro_idle_max_mw is not None:
@@ -282,7 +299,15 @@ def main():
             if macro_idle > args.macro_idle_max_mw:
                 missed.append("macros at idle")
             figures += (f"; macros {power['workload'][1] * 1e3:.3f} / {power['half'][1] * 1e3:.3f} / "
-                        f"{macro_idle:.3f} mW at full, half and idle (idle limit {args.macro_idle_max_mw} mW)")
+                        f"{macro_idle:.3f} mW at full, half and idle (idle limit {args.macro_idle_max_mw} mW")
+            if args.macro_max_mw is not None:
+                figures += ", each at most {:.3f} / {:.3f} / {:.3f} mW".format(*args.macro_max_mw)
+                macros = [power[run][1] * 1e3 for run in ("workload", "half", "idle")]
+                if any(round(value, 3) > bound for value, bound in zip(macros, args.macro_max_mw)):
+                    missed.append("macros")
+            figures += ")"
+        if missed:
+            figures += f"; over: {', '.join(missed)}"
         print(f"{CHECK} {'FAIL' if missed else 'PASS'}: {figures}")
         sys.exit(1 if missed else 0)
 
