@@ -33,9 +33,12 @@ SLOW_LIBS  = $(foreach vt,RVT LVT SLVT,$(sort $(wildcard $(PLATFORM)/lib/NLDM/as
 FAST_LIBS  = $(foreach vt,RVT LVT SLVT,$(sort $(wildcard $(PLATFORM)/lib/NLDM/asap7sc7p5t_*_$(vt)_FF_nldm_2[12]*.lib*)))
 MACRO_LIBS = $(foreach m,$(MACROS),$(PLATFORM)/lib/NLDM/$(m).lib)
 
+# The flow's own rules also follow the dates of three hooks, whose content
+# the stamps below cover, so that a checkout does not restart their stages.
+ORFS_OLD   = $(foreach hook,floorplan pdn global_route,-o $(CURDIR)/flow/$(hook).tcl)
 ORFS       = $(PIN) $(MAKE) -f $(FLOW_HOME)/Makefile \
              DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
-             ICU_BUILD=$(abspath $(BUILD)) THREADS=$(THREADS) \
+             ICU_BUILD=$(abspath $(BUILD)) THREADS=$(THREADS) $(ORFS_OLD) \
              -o $(abspath $(RESULTS))/1_2_yosys.v -o $(abspath $(RESULTS))/1_2_yosys.sdc
 
 .PHONY: FORCE synth floorplan place place-report cts cts-report route final views ci-flow early picture layout-picture clean-flow
@@ -315,7 +318,7 @@ GRADE_STAMPS   = $(STAMPS)/$(GRADE_VARIANT)
 GRADE_LIBS     = $(if $(filter stock,$(GRADE_SLVT)),$(SLOW_LIBS),$(filter-out %_SLVT_SS_nldm_211120.lib.gz %_SLVT_SS_nldm_220122.lib.gz %_SLVT_SS_nldm_220123.lib,$(SLOW_LIBS)))
 GRADE_ORFS     = $(PIN) $(MAKE) -f $(FLOW_HOME)/Makefile \
                  DESIGN_CONFIG=$(CURDIR)/flow/$(PART_NAME).mk FLOW_VARIANT=$(GRADE_VARIANT) \
-                 ICU_BUILD=$(abspath $(BUILD)) THREADS=$(THREADS) GRADE_SLVT=$(GRADE_SLVT) \
+                 ICU_BUILD=$(abspath $(BUILD)) THREADS=$(THREADS) GRADE_SLVT=$(GRADE_SLVT) $(ORFS_OLD) \
                  -o $(abspath $(GRADE_BASE))/1_2_yosys.v -o $(abspath $(GRADE_BASE))/1_2_yosys.sdc
 
 STAMP_grade_synth     = $(STAMP_synth)
@@ -812,6 +815,19 @@ report-macro-clocks:
 
 # Power from activity with the layout's delays
 include scripts/power_timed.mk
+
+# Read-data setup from the SRAM macros at SS and hold into their inputs at
+# FF, on the routed layout with the flow's extraction
+.PHONY: report-macro-margins
+report-macro-margins: $(CHECKS)/final/stamp
+	@for corner in slow fast; do \
+	  libs="$(SLOW_LIBS) $(MACRO_LIBS)"; [ $$corner = fast ] && libs="$(FAST_LIBS) $(MACRO_LIBS)"; \
+	  MARGIN_LIBS="$$libs" MARGIN_ODB=$(FINAL_ODB) MARGIN_SPEF=$(dir $(FINAL_ODB))6_final.spef \
+	  MARGIN_SDC=$(SDC_FUNC) MARGIN_CORNER=$$corner \
+	  $(CHECK_LAYOUT) scripts/report_macro_margins.tcl > $(CHECKS)/macro_margins_$$corner.log 2>&1 \
+	    || { tail -5 $(CHECKS)/macro_margins_$$corner.log; exit 1; }; \
+	  grep "^macro-margin" $(CHECKS)/macro_margins_$$corner.log || exit 1; \
+	done
 
 # Every check runs, and the target fails if one of them did.
 # On the ECO's layout the placed and routed netlists are one, and the macro

@@ -774,3 +774,111 @@ SLVT cells where release 1.2.1 has 6,582. For the supply, the standard
 cells and macros together draw 27.0 mW at full load and 3.2 mW at idle at
 SS, and the static drop of the grade is 0.92% on VDD and 1.01% on VSS,
 inside the block's share of section 4.3.
+
+11. Release 1.4
+===============
+
+Release 1.4 is the 1.125 GHz part implemented anew from synthesis for
+lower power (specification, section 15). It takes release 1.2.1's place in
+each front end of the chip, with the same RTL, function and ID
+(0x49435502), the same constraints and budgets (section 3), and the same
+ports, pin shapes, pin order and outline, which sign-off's frozen check
+compares with release 1.2.1's final DEF. The resets, the pins, M7 bands and
+supply pins and the DEPTH_BIAS rule are those of release 1.2.1. Release 1.4
+holds 96 groups of the spare cells of section 9.1, 1,248 spares (1.75% of
+its standard cells), with every standard cell within 15.53 um of a group
+and no spare in use.
+
+The figures of this section are read from the views that ``make
+lowpower-views`` writes from release 1.4's routed database (run
+``lowpower_4``) into ``build/views_lowpower``, beside release 1.2.1's views
+in ``build/views``.
+
+11.1 Timing at the pins
+-----------------------
+
+The pin-timing tables of release 1.4 are written as those of section 3.2
+into ``build/views_lowpower/pin_timing_func.rst`` and
+``pin_timing_shift.rst``. The table below is the ``func`` table as
+generated, for periods of 889 ps (``core_clk``) and 2,000 ps (``fab_clk``).
+
+==================  ====  ========  =========  ==========  ==========  =========  ==========  ==========
+Interface           Dir   Clock     Slow:      Slow:       Slow: hold  Fast:      Fast:       Fast: hold
+                                    setup or   left        or          setup or   left        or
+                                    latest     outside     earliest    latest     outside     earliest
+==================  ====  ========  =========  ==========  ==========  =========  ==========  ==========
+Instance stream     in    core      46         816         248         7          855         142
+Instance stream     out   core      670        192         570         372        490         303
+Hi-Z load           in    core      -50        912         231         -54        916         143
+Hi-Z load           out   core      562        300         489         319        543         277
+Survivor port       in    core      53         809         226         -6         868         139
+Survivor port       out   core      605        257         459         320        542         258
+AHB-Lite            in    fab       326        1,647       43          149        1,824       31
+AHB-Lite            out   fab       320        1,653       238         164        1,809       126
+Scan 0 to 6         in    core      -68        930         240         -60        922         141
+Scan 0 to 6         out   (none)    (no arc)
+Scan 7              in    fab       115        1,858       -23         45         1,928       -7
+Scan 7              out   (none)    (no arc)
+==================  ====  ========  =========  ==========  ==========  =========  ==========  ==========
+
+All figures are in ps. In ``shift`` every interface leaves at least
+4,647 ps outside at the slow corner and 4,820 ps at the fast corner, where
+release 1.2.1 leaves 4,624 and 4,807 ps.
+
+The next table compares the worst figures of the ``func`` tables with
+those of release 1.2.1.
+
+======================================  ===============  ===============
+Worst figure, mode ``func``             Release 1.2.1    Release 1.4
+======================================  ===============  ===============
+Core input, left outside, slow          825 ps           809 ps
+Core output, left outside, slow         214 ps           192 ps
+Core input, hold, fast                  146 ps           139 ps
+Core output, earliest, fast             269 ps           258 ps
+AHB-Lite, left outside, slow            1,624 ps         1,647 ps
+Scan 7 input, setup slow, hold fast     199, -43 ps      115, -7 ps
+======================================  ===============  ===============
+
+The instance stream's outputs leave 22 ps less outside than in release
+1.2.1, and the inputs of the survivor port 74 ps less. A top level that
+met release 1.2.1's tables with less margin than that must be timed again
+with release 1.4's models.
+
+11.2 Abstract and timing models
+-------------------------------
+
+The LEF abstract of release 1.4 (``build/views_lowpower/arlberg_icu.lef``)
+is identical, byte for byte, to release 1.2.1's and the grade's. Its timing
+models have the same pins and, in each mode, the same arcs by type as
+release 1.2.1's (618 in ``func``, 634 in ``shift``, section 10.3), with
+other values.
+
+11.3 Scan
+---------
+
+The chains are stitched anew on release 1.4's placement, so scan patterns
+must come from its netlist (``build/views_lowpower/arlberg_icu.v``). The
+scan-shift check on its routed netlist (``make check-scan
+CHECK_VARIANT=lowpower``) shifted 1,795 cycles at 200 MHz through eight
+chains of 1,730 and 1,731 flops with every pattern intact, with 96 spare
+flops and 8 other flops off the chains.
+
+11.4 Power
+----------
+
+Release 1.4's power comes from its routed netlist at the slow corner with
+the testbench's own runs (``make check-power-routed
+CHECK_VARIANT=lowpower``). The macro figures are estimates from the SRAMs'
+typical-only views. The table gives the three loads beside release 1.2.1.
+
+=======================  ==============  ==============  ==============  ==============
+Load                     Cells, 1.4      Cells, 1.2.1    Macros, 1.4     Macros, 1.2.1
+=======================  ==============  ==============  ==============  ==============
+Full (``workload``)      22.125 mW       23.364 mW       3.310 mW        3.310 mW
+Half (``half``)          57.3% of full   59.3% of full   2.267 mW        2.267 mW
+Idle (``idle``)          9.4% of full    11.6% of full   1.160 mW        1.160 mW
+=======================  ==============  ==============  ==============  ==============
+
+The standard cells leak 0.298 mW at SS in the idle run, against 0.642 mW,
+and draw 5.3% less at full load. For the supply, the standard cells and
+macros together draw 25.4 mW at full load and 3.2 mW at idle at SS.

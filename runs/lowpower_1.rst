@@ -106,7 +106,50 @@ and run ``lowpower_4`` is run ``lowpower_3`` without it. Its DEF
 the same. Run ``lowpower_5`` rebuilt it after a change of layout in the
 settings file alone, with the same DEF.
 
-5. Not checked
+5. Sign-off
+===========
+
+The whole sign-off of run ``lowpower_4``'s layout (run
+``signoff_lowpower_1``, 38 minutes on cores 0 to 7) passed 29 checks and
+failed record alone, because ``runs/signoff.csv`` held no row for
+``arlberg_icu-lowpower`` yet. Run ``signoff_lowpower_record`` repeated the
+checks that give the recorded figures with ``--record``, in three parts
+(bench, size, design, routing, power, slack, exceptions and goals; then
+placement; then constrained, for the timed endpoints), and wrote the 30
+rows of ``arlberg_icu-lowpower`` in ``runs/signoff.csv``. Its goals check
+failed in the first two parts only because those parts measured no die
+area or not every figure.
+
+::
+
+   PASS  frozen       4 of 4 items passed
+   PASS  slack        42 of 42 items passed
+   PASS  clocks       16 of 16 items passed
+   PASS  ir           2 of 2 items passed
+   PASS  drc          3 of 3 items passed
+   PASS  mutants      2 of 2 items passed
+   ERROR record       0 of 1 items passed
+         error run: runs/signoff.csv has no row for arlberg_icu-lowpower: run once with --record, and commit it
+   figures: setup_slack_ns=0.032568 hold_slack_ns=0.011235 synth_cells=58635 cell_area_um2=11337 power_mw=39.83
+
+The table sets the sign-off's figures beside release 1.2.1's (run
+``release_1_2_1``). The SRAM margins come from ``make report-macro-margins``
+on each routed layout with the flow's extraction.
+
+====================================  ===============  ===============
+Figure                                Release 1.2.1    Release 1.4
+====================================  ===============  ===============
+Setup slack, func SS                  +10.8 ps         +32.6 ps
+Hold slack, func FF                   +12.6 ps         +11.2 ps
+Port register skew, core_clk, SS      24.7 ps          16.5 ps
+Clock slew at the registers, TT       (not read)       45.2 ps (limit 60)
+Static drop, VDD and VSS              0.74%, 0.81%     0.77%, 0.83%
+Read-data setup from an SRAM, SS      +81.7 ps         +92.1 ps
+Hold into an SRAM input, FF           +41.0 ps         +31.0 ps
+Cells after synthesis                 58,200           58,635
+====================================  ===============  ===============
+
+6. Not checked
 ==============
 
 * The trials of section 3 use the flow's wire estimates and the routed

@@ -59,6 +59,36 @@ arlberg_icu-eco,setup_slack_ns,0.010897
 arlberg_icu-eco,synth_cells,58035
 arlberg_icu-eco,timed_endpoints,56941
 arlberg_icu-eco,wire_length_um,738369
+arlberg_icu-lowpower,bench_bypass_end_ns,2819.46
+arlberg_icu-lowpower,bench_bypass_latency_cycles,4
+arlberg_icu-lowpower,bench_bypass_start_ns,510.731
+arlberg_icu-lowpower,bench_cycles_per_instance,10.669
+arlberg_icu-lowpower,bench_draw_1_cycles_per_instance,33.806
+arlberg_icu-lowpower,bench_draw_2_cycles_per_instance,17.581
+arlberg_icu-lowpower,bench_draw_4_cycles_per_instance,10.589
+arlberg_icu-lowpower,bench_draw_8_cycles_per_instance,10.782
+arlberg_icu-lowpower,bench_half_cycles_per_instance,21.334
+arlberg_icu-lowpower,bench_half_end_ns,48770.1
+arlberg_icu-lowpower,bench_half_start_ns,9681.64
+arlberg_icu-lowpower,bench_idle_end_ns,2370.52
+arlberg_icu-lowpower,bench_idle_start_ns,592.519
+arlberg_icu-lowpower,bench_lanes,3
+arlberg_icu-lowpower,bench_workload_end_ns,44687.8
+arlberg_icu-lowpower,bench_workload_start_ns,5089.06
+arlberg_icu-lowpower,cell_area_um2,11337.4
+arlberg_icu-lowpower,core_area_um2,31210.9
+arlberg_icu-lowpower,die_area_um2,33043
+arlberg_icu-lowpower,excepted_endpoints,254
+arlberg_icu-lowpower,exceptions,16
+arlberg_icu-lowpower,hold_slack_ns,0.011235
+arlberg_icu-lowpower,lane_cycles_per_instance,32.007
+arlberg_icu-lowpower,max_delays_ns,0.889
+arlberg_icu-lowpower,period_ns,0.889
+arlberg_icu-lowpower,power_mw,39.8302
+arlberg_icu-lowpower,setup_slack_ns,0.032568
+arlberg_icu-lowpower,synth_cells,58635
+arlberg_icu-lowpower,timed_endpoints,56941
+arlberg_icu-lowpower,wire_length_um,717938
 arlberg_icu-metal,bench_bypass_end_ns,2819.46
 arlberg_icu-metal,bench_bypass_latency_cycles,4
 arlberg_icu-metal,bench_bypass_start_ns,510.731

@@ -241,6 +241,25 @@ at full load are in the lanes' other cells (1.32 million, among them the
 read multiplexers and the rounding logic into the context words) and in the
 multiplier and aligner (0.50 million).
 
+5.1 Release 1.4
+---------------
+
+Run ``timed_lowpower_1`` is the same command on release 1.4's layout (run
+``lowpower_4``), on cores 8 to 11 in 53 minutes. It ends in the same FAIL
+line for the same two reasons, and gives:
+
+::
+
+   power-timed FAIL: timed full 26.228 mW (zero-delay 22.085), half 57.1% (57.5%, limit 60%), idle 7.9%
+     (9.4%, limit 15%), standard cells, slow corner; macros 3.245 / 2.255 / 1.160 mW timed at workload,
+     half, idle (idle limit 1.5 mW); timing check violations in the windows 0
+
+Glitches add 18.8% at full load, between release 1.2.1's 19.7% and the
+grade's 15.8%. The multiply-add stages of the three lanes toggle 1.28 to
+1.30 times as often into s2, 1.31 to 1.35 into s3, 1.47 to 1.51 into s4
+and 1.30 to 1.40 into s5 at full load, and the clock tree's toggles agree
+to within 0.1%.
+
 6. Failure on a bad input
 =========================
 
@@ -281,16 +300,16 @@ The count leaves out the 588 tie cells of the netlist, which have no arc.
   with the netlist. That comparison was added afterwards and passed on
   release 1.2.1's idle window with the same SDF
   (``build/checks_metal/power_timed_idle``). The grade's was not rerun.
-* Release 1.4 (``CHECK_VARIANT=lowpower``) was not run. The target takes its
-  inputs from the Makefile's variables of the variant and needs that
-  variant's ``check-power-routed`` first.
+* Release 1.4's run (``CHECK_VARIANT=lowpower``, section 5.1) used the
+  check with the cell-count comparison.
 
 8. Commands
 ===========
 
 The check reads the zero-delay activity of ``make check-power-routed`` of
-the same variant, which must be newer than the routed netlist. Until
-``scripts/power_timed.mk`` is included by the Makefile, the commands are:
+the same variant, which must be newer than the routed netlist. The runs of
+section 5 gave the Makefile ``-f scripts/power_timed.mk``, which the
+Makefile now includes, so ``make check-power-timed`` serves as well:
 
 ::
 
