@@ -310,7 +310,7 @@ gives the findings and what was done about each.
        sections 9.5 and 11.3).
      - ECO sign-off timing in ``shift``
 
-The reviewer found no fault in the other cases. The gate's enable meets its
+The review found no fault in the other cases. The gate's enable meets its
 setup with at least 49 ps left at SS, and whenever it does, ``ce_in`` meets
 its own. Hold into the macros gains at least 3 ps at FF. In shift mode the
 macros are clocked only when the scan state asserts ``ce``, as in release

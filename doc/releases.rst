@@ -868,7 +868,20 @@ the power check with release 1.4's targets:
 The README's table gives every target with release 1.4's figure beside
 release 1.2.1's and the grade's.
 
-7.3 Open items and known weaknesses
+7.3 Release run
+---------------
+
+Release 1.4 is commit b7b7779. ``make signoff`` from a clean clone of it,
+with an empty build folder and an empty HOME (run ``release_1_4``, record
+"Clean-clone sign-off of release 1.4"), rebuilt releases 1.0 to 1.3 with
+their five recorded final DEFs and release 1.4 with the DEF of run
+``lowpower_4``, wrote the views of release 1.4 and of the grade (11 of 11
+each), and gave SIGNOFF PASS for release 1.4 (30 checks, record 32 of 32)
+and for the grade (30 checks, record 32 of 32), with checks PASS on both
+layouts, in 82 minutes 45 seconds. ``make signoff-1.2.1``
+gave SIGNOFF PASS for release 1.2.1 and checks PASS on its layout.
+
+7.4 Open items and known weaknesses
 -----------------------------------
 
 - Full-load power has 0.075 mW in hand. The tree builder answers small

@@ -62,5 +62,7 @@ lowpower_5,2026-12-24,lowpower_4 rebuilt after a layout-only edit of the setting
 timed_metal_1,2026-12-24,"make check-power-timed on release 1.2.1, first 500 ns of workload and half, idle whole: timed 27.934 mW (zero-delay 23.341), half 58.0%, idle 9.7%; bench fails its 10 ps reset check, run does not count",simulation,,,,,,,timed simulation,timed_activity_1.rst,,,58.0,27.934,9.7
 timed_grade_1,2026-12-24,"the same on the grade: timed 27.247 mW (zero-delay 23.524), half 57.7%, idle 7.6%; does not count",simulation,,,,,,,timed simulation,timed_activity_1.rst,,,57.7,27.247,7.6
 timed_lowpower_1,2026-12-24,"make check-power-timed on release 1.4 (lowpower_4): timed 26.228 mW (zero-delay 22.085), half 57.1%, idle 7.9%; does not count",simulation,,,,,,,timed simulation,timed_activity_1.rst,,,57.1,26.228,7.9
-signoff_lowpower_1,2026-12-24,"whole sign-off of lowpower_4: 29 passed, record failed for want of rows",sign-off,32.6,0.0,11.2,,0,11337,sign-off (whole),lowpower_1.rst,0.56,0.298,57.3,22.125,9.4
-signoff_lowpower_record,2026-12-24,"--record runs of the checks that give figures (bench size design routing power slack exceptions goals, then placement, then constrained): 30 rows",sign-off (partial),32.6,0.0,11.2,,,11337,sign-off (partial),lowpower_1.rst,,,,,
+signoff_lowpower_1,2026-12-24,"whole sign-off of lowpower_4: 29 passed, record failed for want of rows",sign-off,32.6,0.0,11.2,,0,18487,sign-off (whole),lowpower_1.rst,0.56,0.298,57.3,22.125,9.4
+signoff_lowpower_record,2026-12-24,"--record runs of the checks that give figures (bench size design routing power slack exceptions goals, then placement, then constrained): 30 rows",sign-off (partial),32.6,0.0,11.2,,,18487,sign-off (partial),lowpower_1.rst,,,,,
+release_1_4,2026-12-24,"make signoff from a clean clone of commit b7b7779 (releases 1.0 to 1.3 with five DEF checksums, release 1.4, the grade)",sign-off,32.6,0.0,11.2,,0,18487,sign-off (whole) of release 1.4 and the grade and make checks on both,release_1_4.rst,0.56,0.298,57.3,22.125,9.4
+signoff_1_2_1,2026-12-24,"make signoff-1.2.1: views, whole sign-off and checks of release 1.2.1",sign-off,10.8,0.0,12.6,,0,18568,sign-off (whole) and make checks CHECK_VARIANT=metal,release_1_4.rst,9.26,0.642,59.3,23.364,11.6

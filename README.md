@@ -20,21 +20,23 @@ The picture shows release 1.4 (run `lowpower_4`).
 
 ## Status
 
-Release 1.4 meets every target in development: the whole sign-off of run
-`lowpower_4` (runs `signoff_lowpower_1` and `signoff_lowpower_record`) passed
-every check, and `make checks CHECK_VARIANT=lowpower` passed with release
-1.4's power targets. Its release run follows.
-
-Release 1.2.1 (commit 5bd47e5) and the 1.2 GHz grade (release 1.3, commit
-f54063f) are **signed off**. `make signoff` from a clean clone of f54063f
-(run `release_1_3`) gave SIGNOFF PASS for both (30 checks, record 32 of
-32) and `checks PASS` on both layouts. Releases 1.0 to 1.2 are signed off
-as well ([doc/releases.rst](doc/releases.rst) has every release's history).
+**Release 1.4 is commit b7b7779 and is signed off.** `make signoff` from a
+clean clone of b7b7779 with an empty build folder and an empty HOME (run
+`release_1_4`, record `runs/release_1_4.rst`) rebuilt releases 1.0 to 1.3
+with their five recorded final DEFs and release 1.4 with the DEF of its
+development runs, and gave SIGNOFF PASS for release 1.4
+(`signoff/arlberg_icu-lowpower.toml`, 30 checks, record 32 of 32) and for
+the grade (30 checks, record 32 of 32), and `checks PASS` on both layouts.
+`make signoff-1.2.1` gave SIGNOFF PASS for release 1.2.1 (30 checks, record
+32 of 32) and `checks PASS` on its layout. Releases 1.0 to 1.2.1 and the
+grade (release 1.3, commit f54063f) are signed off as well
+([doc/releases.rst](doc/releases.rst) has every release's history).
 
 ## Targets and results
 
 Release 1.4's figures come from run `lowpower_4`, its whole sign-off
-`signoff_lowpower_1` and `make checks CHECK_VARIANT=lowpower`; (a) marks
+`signoff_lowpower_1` and `make checks CHECK_VARIANT=lowpower`, which run
+`release_1_4` of commit b7b7779 rebuilt to the same DEF and signed off; (a) marks
 figures of `make report-macro-margins` on the flow's own extraction. Release 1.2.1's come
 from run `release_1_2_1` of commit 5bd47e5. The grade's come
 from `signoff_grade_1` and `make checks CHECK_VARIANT=grade` on the layout
@@ -81,7 +83,8 @@ differ. Macro figures are estimates from typical-only views.
 ## Closed and open
 
 Release 1.4 meets every target of the block at 889 ps and its own power
-targets, with 0.075 mW in hand at full load. Its sign-off configuration
+targets, with 0.075 mW in hand at full load. Figures in this README come
+from commit b7b7779 and the runs named above. Its sign-off configuration
 `signoff/arlberg_icu-lowpower.toml` passed every check, and
 `signoff/pending` holds nothing. Its macro read margin is +92.1 ps on the
 flow's extraction, over release 1.2.1's and under the 100 ps aimed at. The
@@ -102,7 +105,7 @@ Every target of release 1.2.1 and of the grade is met, and
 misses the 58% aimed at. No release from 1.0 to 1.3 meets the 100 ps macro
 read margin (+85.8 ps in 1.2.1, +72.8 ps in the grade). DRC judges 71 of 352 windows,
 and power comes from zero-delay activity. The releases document lists
-every weakness (sections 5.5, 6.5).
+every weakness (sections 5.5, 6.5, 7.4).
 
 ## Releases
 
@@ -113,7 +116,7 @@ every weakness (sections 5.5, 6.5).
 | 1.2 | none of its own | `signoff_spares_3` (1f6e974), `signoff_1_2` (f54063f) |
 | 1.2.1 | 5bd47e5 | `release_1_2_1` |
 | 1.3, 1.2 GHz grade | f54063f | `release_1_3` |
-| 1.4 | — | — |
+| 1.4 | b7b7779 | `release_1_4` |
 
 ## Using the repository
 
