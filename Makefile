@@ -299,14 +299,23 @@ metal: spares metal-synth
 # the 1.125 GHz flow does, for comparison runs of their own GRADE_VARIANT.
 # The targets lowpower and lowpower-% run the part targets with PART=lowpower.
 PART          ?= $(if $(filter lowpower,$(CHECK_VARIANT)),lowpower,grade)
+# Each part's own hooks join the grade's in the stamps of their stages.
 ifeq ($(PART),lowpower)
 GRADE          = 1125mhz
 PART_NAME      = lowpower
 PART_PERIOD    = 0.889
+PART_FLOORPLAN = flow/lowpower.mk flow/lowpower_parasitics.tcl
+PART_CTS       = flow/lowpower_cts.tcl flow/lowpower_post_cts.tcl flow/lowpower_macro_gates.tcl
+PART_ECO       = flow/lowpower_eco.tcl
+PART_VIEWS     =
 else
 GRADE          = 1200mhz
 PART_NAME      = grade_$(GRADE)
 PART_PERIOD    = 0.833
+PART_FLOORPLAN =
+PART_CTS       = flow/grade_post_cts.tcl
+PART_ECO       =
+PART_VIEWS     = $(GRADE)
 endif
 GRADE_VARIANT ?= $(PART_NAME)_base
 PART_FINAL    ?= $(PART_NAME)
@@ -322,13 +331,12 @@ GRADE_ORFS     = $(PIN) $(MAKE) -f $(FLOW_HOME)/Makefile \
                  -o $(abspath $(GRADE_BASE))/1_2_yosys.v -o $(abspath $(GRADE_BASE))/1_2_yosys.sdc
 
 STAMP_grade_synth     = $(STAMP_synth)
-STAMP_grade_floorplan = $(STAMP_floorplan) flow/grade_1200mhz.mk$(if $(filter lowpower,$(PART)), flow/lowpower.mk flow/lowpower_parasitics.tcl)
+STAMP_grade_floorplan = $(STAMP_floorplan) flow/grade_1200mhz.mk $(PART_FLOORPLAN)
 STAMP_grade_pdn       = $(STAMP_pdn)
 STAMP_grade_place     = $(STAMP_place) flow/grade_macro_gates.tcl
-STAMP_grade_cts       = $(STAMP_cts) $(if $(filter lowpower,$(PART)),flow/lowpower_cts.tcl flow/lowpower_post_cts.tcl \
-                        flow/lowpower_macro_gates.tcl,flow/grade_post_cts.tcl) flow/grade_slvt.tcl
+STAMP_grade_cts       = $(STAMP_cts) $(PART_CTS) flow/grade_slvt.tcl
 STAMP_grade_route     = $(STAMP_route)
-STAMP_grade_eco       = $(STAMP_eco) flow/grade_eco.tcl$(if $(filter lowpower,$(PART)), flow/lowpower_eco.tcl)
+STAMP_grade_eco       = $(STAMP_eco) flow/grade_eco.tcl $(PART_ECO)
 STAMP_grade_final     = $(STAMP_final)
 GRADE_LAYOUT_STAMPS   = $(foreach step,floorplan pdn place cts route eco final,$(GRADE_STAMPS)/$(step).sha256)
 
@@ -482,7 +490,7 @@ GRADE_VIEWS = $(BUILD)/views_$(PART_NAME)
 .PHONY: grade-views
 grade-views: grade
 	$(MAKE) --no-print-directory release-views VIEWS_RESULTS=$(GRADE_RESULTS) VIEWS=$(GRADE_VIEWS) \
-	  VIEWS_GRADE=$(if $(filter grade,$(PART)),$(GRADE))
+	  VIEWS_GRADE=$(PART_VIEWS)
 
 .PHONY: pin-timing
 pin-timing:
@@ -544,7 +552,7 @@ grade-late-paths: metal
 	grep -E '^(worst slack|tns|failing|late-paths vt|SLVT)' $(GRADE_LATE_DIR)/report.log
 
 # The parts' layouts, beside release 1.2.1's
-PART_PICTURE = $(if $(filter grade,$(PART)),layout_$(GRADE),layout_$(PART_NAME))
+PART_PICTURE = layout_$(or $(PART_VIEWS),$(PART_NAME))
 
 .PHONY: grade-picture
 grade-picture: grade

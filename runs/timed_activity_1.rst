@@ -265,14 +265,14 @@ to within 0.1%.
 
 The check was run twice on release 1.2.1's idle window with a damaged SDF
 in place of the timer's (``POWER_TIMED_STEPS="simulate report"``). A file
-cut after its first 100 MB stopped the simulator at once, and a complete
-file without the cell of one register (``g_lane[0].u_lane.active``) ran,
-but timed one cell fewer than the netlist holds:
+cut after its first 100 MB stopped the simulator at once, which reported
+that the SDF file ends too soon, and a complete file without the cell of
+one register (``g_lane[0].u_lane.active``) ran, but timed one cell fewer
+than the netlist holds:
 
 ::
 
    power-timed FAIL: no annotation summary for delays.sdf, see build/checks_metal/power_timed_selftest/idle.log
-   poppy: error: the SDF file .../power_timed_selftest/delays.sdf ends too soon
    power-timed FAIL: delays.sdf times 70524 cells, the netlist has 70525 with arcs and the top, see build/checks_metal/power_timed_selftest2/idle.log
 
 The count leaves out the 588 tie cells of the netlist, which have no arc.
