@@ -84,7 +84,10 @@ differ. Macro figures are estimates from typical-only views.
 
 Release 1.4 meets every target of the block at 889 ps and its own power
 targets, with 0.075 mW in hand at full load. Figures in this README come
-from commit b7b7779 and the runs named above. Its sign-off configuration
+from commit b7b7779 and the runs named above. The later commits record the
+release runs, mend wording and comments, and derive the parts' settings once
+in the Makefile; release 1.4 rebuilt after the last of them to the same DEF
+(681bbb3f...). Its sign-off configuration
 `signoff/arlberg_icu-lowpower.toml` passed every check, and
 `signoff/pending` holds nothing. Its macro read margin is +92.1 ps on the
 flow's extraction, over release 1.2.1's and under the 100 ps aimed at. The
