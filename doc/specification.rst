@@ -1448,3 +1448,174 @@ run at 75% of their full rate with their control registers clocked in every
 cycle, and the multiply-add logic toggles more for each operation (closure
 record, section 5). That excess is 0.8 mW over a line from idle to full
 load. Starting a lane's contexts in step would remove most of it.
+
+16. Compact outline (release 1.5)
+=================================
+
+Release 1.5 is release 1.4 in a smaller outline, so that the eight copies
+on the chip give area back. It implements release 1.2.1's RTL as its patches
+leave it, with release 1.2.1's function, ID, testbench, mutants and
+coverage, and release 1.4's flow: RVT and LVT synthesis at 889 ps, SLVT
+bought path by path after the tree, the tree's leaf slew aim of 60 ps, each
+SRAM gate driving its macro alone, the macro late derate of 1.5 in every
+flow session, the repair on the routed layout, and the spare groups as the
+last stage. Clocks, port budgets, layers, the drop limit and the macro
+power for the drop analysis are those of section 9.7 and section 10. The
+die area limit is 28,100 um2, 15% under the 33,043 um2 of releases 1.0 to
+1.4. The ports, their edges and their order along each edge stay those of
+release 1.4, so that the chip's routes to the block keep their order and
+only their coordinates change.
+
+16.1 Outline
+------------
+
+The core keeps the 1.4:1 ratio in whole rows and sites, and the die keeps
+the margins of 8 rows and 56 sites that hold the pins and the ends of the
+supply straps. The largest such die under the limit is derived in the
+following table. Cell area is that of release 1.4's netlist, which release
+1.5 synthesizes from the same RTL and settings.
+
+==========================  ====================  ===========================
+Item                        Value                 Derivation
+==========================  ====================  ===========================
+Cell area                   9,052 um2             synthesis at 889 ps
+Cell area, floorplan        9,220 um2             with tie cells, as placed
+Macro area                  7,022.4 um2           nine fakerams
+Die                         198.072 x 141.480 um  3,668 sites by 524 rows
+Die area                    28,023 um2            limit 28,100 um2
+Core                        192.024 x 137.160 um  die less 2 x (3.024, 2.160)
+Core area                   26,338 um2            79.7% of release 1.4's
+Starting utilization        61.0%                 (cells + macros) / core
+Free area for cells         about 18,700 um2      core less macros and halos
+==========================  ====================  ===========================
+
+Release 1.4 grew from 52% at the start to 58% after the tree and 59% when
+routed, so release 1.5 is planned for about 68% after the tree and 70%
+routed. The flow reads 61.7% at the start, since it counts the tie cells.
+The cells fill about 49% of the free area at the start, where release 1.4's
+filled 40%, so the placement density goes from 0.52 to 0.60.
+
+16.2 Macros and channels
+------------------------
+
+The data flow is that of section 10.2. Records enter in the west, go to
+the record macros and from there to the four lanes as a 384-bit broadcast;
+the lanes' cull results go north to the Hi-Z test and its four banks, and
+the survivors go east to the compactor and the survivor macros. The core
+shrinks by 17 um in width and 12 um in height, almost all of it in the
+lane area between the macro groups, so the groups keep their edges and
+orientations and the channels are derived again from the new core.
+
+================================  ===========  ===========  ================================
+Channel                           Release 1.4  Release 1.5  Use
+================================  ===========  ===========  ================================
+Record column (macros 0 and 1)    24.0 um      24.0 um      parser and draw table, both
+                                                            macros' pins
+Record row to the south edge      65.3 um      53.2 um      input unit, ``in_*`` pins
+Record macro 2 to pyramid pair 0  12.0 um      12.0 um      issue unit, macro 2's pins
+Pyramid pair channels             8.0 um       8.0 um       two banks' pins each
+Between the pyramid pairs         14.0 um      14.0 um      ``hz_*`` pins and the loader
+Pyramid to survivor macros        42.7 um      25.7 um      compactor, survivor pins
+Survivor macros to north edge     31.6 um      25.6 um      replay, ``surv_*`` control
+================================  ===========  ===========  ================================
+
+The pyramid's west edge is set by the 12 um channel to record macro 2 in
+both outlines, because the centred position (55% of the core width) would
+put it closer. The survivor macros stay centred on the east edge with the
+2.16 um gap between them. The 4 um soft blockage at the south-east corner
+of the record row stays, since the record broadcast turns east there.
+
+16.3 Pins
+---------
+
+Pins keep their edges, layers, pitch and order (section 10.3): four M4
+tracks (0.192 um) apart on the west and east edges, four M5 tracks apart on
+the north and south edges, with the clock and reset 1 um apart. The pin
+rows take the following parts of the shorter edges.
+
+=====  =======  =============  ==========  ======================================
+Edge   Pins     Span           Edge        Position
+=====  =======  =============  ==========  ======================================
+West   130      25.0 um        141.48 um   centred in the 53.2 um below the record
+                                           macros, 16.3 to 41.1 um
+North  67       12.9 um        198.07 um   between the pyramid pairs, 114.9 to
+                                           127.6 um
+East   34       6.5 um         141.48 um   below the survivor macros, 20.1 to
+                                           26.4 um
+South  108      32.2 um        198.07 um   scan at 18.4 um, clock and reset at
+                                           99.0 um, AHB-Lite from 133.6 um
+=====  =======  =============  ==========  ======================================
+
+No edge is short of tracks. The north row is the tightest, with 0.14 um to
+the east pair's west bank, as in release 1.4.
+
+16.4 M7 reservation, power grid and spares
+------------------------------------------
+
+The die is 3,095 M7 tracks wide. Seven bands of 148 tracks (9.47 um) every
+28.3 um leave 1,036 tracks, 33.5%, to the top level, against seven bands of
+160 tracks in release 1.4. The grid keeps its layers and pitches (section
+10.4): M5 straps every 5.4 um, M6 and M8 every 10.8 um, M9 every 21.6 um,
+with the M6 to M8 stacks through M7 pads in the gaps between the bands.
+The macros keep their power of 1.5, 0.8 and 0.5 mW, and the cells draw
+about what they drew in release 1.4 over 80% of the area, so the current
+per strap rises by about a fifth. Release 1.4's drop of 0.77% (VDD) and
+0.83% (VSS) then becomes about 0.9% and 1.0%, against the 3% limit.
+
+The spare groups are placed by the same script, which covers every cell
+within 18 um (14 um in dense areas). A core of 80% of the area needs about
+80 groups in place of 96, about 1,050 cells or 1.5% of the cells, inside
+the 1% to 2% of section 12.
+
+16.5 Routing
+------------
+
+The record broadcast leaves record macro 2 eastward as 384 wires. A
+vertical cut through the lanes below the pyramid, about 95 um tall, crosses
+about 2,600 M2, 2,000 M4 and 1,500 M6 tracks, of which the rails, the M6
+straps and the 10% routing reserve take about a sixth, so the broadcast
+needs about 7% of what the cut offers. The Hi-Z path carries an 8-bit
+address and a 32-bit word for each of the four banks, about 170 wires
+north into the pyramid's channels, against about 9,000 vertical tracks on
+M3, M5 and two thirds of M7 across the core. Neither bus sets the
+congestion. The demand is the lanes' own logic, whose wire length changes
+little while the supply falls with the area. Release 1.4 used 26.6% of
+the global routing resources (34.8% on M4) with 3 overflowing edges.
+Scaled by wire length over area, release 1.5 needs about 29% (38% on M4).
+
+Congestion will sit where it sat in release 1.4: at record macro 2's pin
+edge, where the broadcast and the issue unit's fan-out meet, and on M4,
+the lowest layer over the macros. The floorplan keeps the channels of
+section 16.2 at their full width there, the corner blockage, and the
+routing reserve of 10%. A trial of release 1.4's floorplan in this outline
+(run ``compact_1``) used 32.1% of the resources, 42.7% on M4, with 8
+overflowing tracks and no edge short of tracks, and routed without a
+violation.
+
+16.6 Targets
+------------
+
+Every target of release 1.4 holds at 889 ps in the new outline, measured by
+the same checks (sections 14.8 and 15.4). The targets that change or are
+new are given in the following table.
+
+======================  ========================================  ==========================
+Target                  Limit                                     Check
+======================  ========================================  ==========================
+Die                     <= 28,100 um2, 1.4:1                      sign-off goal
+Starting utilization    61.0% +- 1%, reported with the placed     ``make check-floorplan``
+                        and post-tree figures
+Standard-cell power     <= 22.2 mW at full load                   ``make check-power-routed``
+Standard-cell leakage   <= 0.35 mW at SS, in the idle window      ``make check-power-routed``
+Power ratios            half load <= 58.5%, idle <= 10%           ``make check-power-routed``
+Macro power             not above release 1.2.1's 3.310, 2.267    ``make check-power-routed``
+                        and 1.160 mW
+Timed activity          beside release 1.4's, reported            ``make check-power-timed``
+Macro read margin       reported for releases 1.4 and 1.5 from    ``make report-macro-margins``
+                        the sign-off run's extraction, beside
+                        the 100 ps of section 9.7
+======================  ========================================  ==========================
+
+The ports and their order along each edge must equal release 1.4's, and
+the sign-off configuration holds them so. If three different, well-founded
+floorplans miss a target, the best figure and what limits it stay open.
