@@ -298,14 +298,18 @@ metal: spares metal-synth
 # their own. GRADE_SLVT = stock lets synthesis and the repairs choose SLVT as
 # the 1.125 GHz flow does, for comparison runs of their own GRADE_VARIANT.
 # The targets lowpower and lowpower-% run the part targets with PART=lowpower.
-PART          ?= $(if $(filter lowpower,$(CHECK_VARIANT)),lowpower,grade)
+PARTS          = grade lowpower compact
+PART          ?= $(if $(filter lowpower compact,$(CHECK_VARIANT)),$(CHECK_VARIANT),grade)
 # Each part's own hooks join the grade's in the stamps of their stages.
-ifeq ($(PART),lowpower)
+# Release 1.5 (PART=compact) is release 1.4's flow in a smaller outline.
+LOWPOWER_FLOORPLAN = flow/lowpower.mk flow/lowpower_parasitics.tcl
+LOWPOWER_CTS       = flow/lowpower_cts.tcl flow/lowpower_post_cts.tcl flow/lowpower_macro_gates.tcl
+ifneq ($(filter lowpower compact,$(PART)),)
 GRADE          = 1125mhz
-PART_NAME      = lowpower
+PART_NAME      = $(PART)
 PART_PERIOD    = 0.889
-PART_FLOORPLAN = flow/lowpower.mk flow/lowpower_parasitics.tcl
-PART_CTS       = flow/lowpower_cts.tcl flow/lowpower_post_cts.tcl flow/lowpower_macro_gates.tcl
+PART_FLOORPLAN = $(LOWPOWER_FLOORPLAN) $(if $(filter compact,$(PART)),flow/compact.mk)
+PART_CTS       = $(LOWPOWER_CTS)
 PART_ECO       = flow/lowpower_eco.tcl
 PART_VIEWS     =
 else
@@ -345,7 +349,7 @@ $(GRADE_STAMPS)/%.sha256: FORCE
 	@sha256sum $(STAMP_grade_$*) > $@.new
 	@$(call replace_if_changed,$@.new,$@)
 
-.PHONY: grade grade-synth grade-place grade-cts grade-route grade-final
+.PHONY: grade grade-synth grade-place grade-cts grade-grt grade-route grade-final
 
 grade-synth: $(GRADE_NETLIST)
 
@@ -376,6 +380,10 @@ grade-cts: $(GRADE_INPUTS)
 grade-route: $(GRADE_INPUTS)
 	$(GRADE_ORFS) route
 
+# Global route only, where a floorplan is judged before detailed routing
+grade-grt: $(GRADE_INPUTS)
+	$(GRADE_ORFS) grt
+
 grade-final: $(GRADE_INPUTS)
 	$(GRADE_ORFS) finish
 
@@ -387,7 +395,7 @@ GRADE_SPARES_GROUPS  = $(GRADE_SPARES_BUILD)/groups.tcl
 GRADE_SPARES_ORFS    = SPARE_GROUPS=$(abspath $(GRADE_SPARES_GROUPS)) \
                        $(subst FLOW_VARIANT=$(GRADE_VARIANT),FLOW_VARIANT=$(PART_FINAL),$(GRADE_ORFS))
 
-PART_STAMP_PREFIX = $(if $(filter lowpower,$(PART)),$(PART_FINAL),grade)
+PART_STAMP_PREFIX = $(if $(filter lowpower compact,$(PART)),$(PART_FINAL),grade)
 STAMP_$(PART_STAMP_PREFIX)_spares_groups = scripts/spare_groups.py $(GRADE_BASE)/6_final.def
 STAMP_$(PART_STAMP_PREFIX)_spares_layout = $(SPARES_SCRIPT) $(GRADE_BASE)/6_final.odb
 
@@ -419,9 +427,13 @@ $(GRADE_DESIGN): $(METAL_BUILD)/stamp
 grade: grade-final $(GRADE_DESIGN)
 	@$(MAKE) --no-print-directory $(GRADE_RESULTS)/6_final.gds
 
-.PHONY: lowpower
+.PHONY: lowpower compact
 lowpower lowpower-synth lowpower-place lowpower-cts lowpower-route lowpower-final lowpower-views lowpower-picture:
 	@$(MAKE) --no-print-directory $(subst lowpower,grade,$@) PART=lowpower
+
+compact compact-synth compact-place compact-cts compact-grt compact-route compact-final compact-views compact-picture \
+compact-density-picture:
+	@$(MAKE) --no-print-directory $(subst compact,grade,$@) PART=compact
 
 # ----------------------------------------------------------------------------
 # Hand-off views
@@ -448,10 +460,10 @@ define views_model
 	  || { tail -20 $(VIEWS_LOGS)/$(2)_$(1).log; exit 1; }
 endef
 
-# make views writes release 1.4's views and the 1.2 GHz grade's, and
-# release-views release 1.2.1's.
+# make views writes the views of releases 1.5 and 1.4 and of the 1.2 GHz
+# grade, and release-views release 1.2.1's.
 .PHONY: release-views
-views: lowpower-views grade-views
+views: compact-views lowpower-views grade-views
 
 release-views: $(if $(filter $(METAL_RESULTS),$(VIEWS_RESULTS)),metal,$(if $(filter $(SPARES_RESULTS),$(VIEWS_RESULTS)),spares,$(if $(filter $(ECO_RESULTS),$(VIEWS_RESULTS)),eco,$(if $(filter $(RESULTS),$(VIEWS_RESULTS)),final))))
 	rm -rf $(VIEWS)
@@ -560,6 +572,14 @@ grade-picture: grade
 	$(PICTURE) flow/picture.tcl > $(FLOW_DIR)/$(PART_PICTURE)_picture.log 2>&1
 	convert $(FLOW_DIR)/$(PART_PICTURE).png -resize 640x -colors 24 runs/$(PART_PICTURE).png
 
+# Placement density of a part, from its placed database
+.PHONY: grade-density-picture
+grade-density-picture: grade-place
+	DEF_ODB=$(GRADE_BASE)/3_place.odb DEF_OUT=$(FLOW_DIR)/placed_$(PART_NAME).def \
+	$(LAYOUT) flow/write_def.tcl > $(FLOW_DIR)/placed_$(PART_NAME)_def.log 2>&1
+	python3 scripts/density_picture.py --def $(FLOW_DIR)/placed_$(PART_NAME).def \
+	  --lefs $(filter-out %tech_1x_201209.lef,$(CELL_LEFS)) --out runs/density_$(PART_NAME).png
+
 # ----------------------------------------------------------------------------
 # Project checks
 # ----------------------------------------------------------------------------
@@ -607,7 +627,7 @@ PLACED_ODB    = $(METAL_RESULTS)/6_final.odb
 FINAL_ODB     = $(METAL_RESULTS)/6_final.odb
 ROUTED_ODB    = $(METAL_RESULTS)/6_final.odb
 FINAL_DEF     = $(METAL_RESULTS)/6_final.def
-else ifneq ($(filter grade lowpower,$(CHECK_VARIANT)),)
+else ifneq ($(filter $(PARTS),$(CHECK_VARIANT)),)
 CHECKS        = $(BUILD)/checks_$(CHECK_VARIANT)
 CHECK_RTL     = $(METAL_RTL)
 CHECK_SYNTH   = $(GRADE_NETLIST)
@@ -648,11 +668,11 @@ RESET_X_DIR         ?= $(CHECKS)/reset_x
 POWER_NETLIST       ?= $(SNAPSHOT)/$(TOP).v
 POWER_DEF           ?= $(SNAPSHOT)/$(TOP).def
 POWER_DIR           ?= $(CHECKS)/power
-POWER_MACRO_IDLE_MW ?= $(if $(filter eco spares metal grade lowpower,$(CHECK_VARIANT)),1.5)
-POWER_PERIOD_NS     ?= $(if $(filter grade lowpower,$(CHECK_VARIANT)),$(PART_PERIOD),0.889)
+POWER_MACRO_IDLE_MW ?= $(if $(filter eco spares metal $(PARTS),$(CHECK_VARIANT)),1.5)
+POWER_PERIOD_NS     ?= $(if $(filter $(PARTS),$(CHECK_VARIANT)),$(PART_PERIOD),0.889)
 POWER_STEPS         ?= simulate report
 # Release 1.4's own power targets, against release 1.2.1's figures
-POWER_TARGETS       ?= $(if $(filter lowpower,$(CHECK_VARIANT)),--full-max-mw 22.2 --half-max 0.585 --idle-max 0.10 \
+POWER_TARGETS       ?= $(if $(filter lowpower compact,$(CHECK_VARIANT)),--full-max-mw 22.2 --half-max 0.585 --idle-max 0.10 \
                        --leakage-max-mw 0.35 --macro-max-mw 3.310 2.267 1.160)
 GATING_NETLIST      ?= $(SNAPSHOT)/$(TOP).v
 GATING_DEF          ?= $(SNAPSHOT)/$(TOP).def
@@ -661,6 +681,8 @@ M7_ABSTRACT         ?= $(VIEWS)/$(TOP).lef
 FLOORPLAN_DEF       ?= $(SNAPSHOT)/$(TOP).def
 EQUIVALENCE_NETLIST ?= $(SNAPSHOT)/$(TOP).v
 SPARES_DEF          ?= $(FINAL_DEF)
+# Release 1.5's smaller core starts fuller (specification, section 16.1).
+START_UTILIZATION   ?= $(if $(filter compact,$(CHECK_VARIANT)),0.616,0.52)
 
 .PHONY: checks check-scan check-reset-x check-power check-power-routed check-gating check-m7 check-floorplan \
         check-spares equivalence check-selftest
@@ -686,7 +708,7 @@ $(CELL_MODELS): scripts/cell_models.py
 
 # The parts' spare flops come after placement, so their routed netlist is
 # the one whose chains and spare flops are counted.
-check-scan: $(SNAPSHOT)/stamp $(CELL_MODELS) $(if $(filter grade lowpower,$(CHECK_VARIANT)),$(CHECKS)/final/stamp)
+check-scan: $(SNAPSHOT)/stamp $(CELL_MODELS) $(if $(filter $(PARTS),$(CHECK_VARIANT)),$(CHECKS)/final/stamp)
 	@$(CHECK_PIN) python3 scripts/check_scan.py --netlist $(SCAN_NETLIST) --cell-models $(CELL_MODELS) \
 	  --ram-models $(RAM_MODELS) --harness scripts/scan_shift_tb.sv --simulator $(SIMULATE) \
 	  --threads $(CHECK_THREADS) --out $(CHECKS)/scan
@@ -727,9 +749,9 @@ power-breakdown: $(CHECKS)/final/stamp
 	  --libs $(SLOW_LIBS) $(MACRO_LIBS) --sdc $(SDC_FUNC) --out $(CHECKS)/power_breakdown
 
 # The parts buy their SLVT after placement, so their routed layouts are counted.
-check-gating: $(SNAPSHOT)/stamp $(if $(filter grade lowpower,$(CHECK_VARIANT)),$(CHECKS)/final/stamp)
+check-gating: $(SNAPSHOT)/stamp $(if $(filter $(PARTS),$(CHECK_VARIANT)),$(CHECKS)/final/stamp)
 	@python3 scripts/check_gating.py --netlist $(GATING_NETLIST) --def $(GATING_DEF) \
-	  --synthesized $(CHECK_SYNTH) --lefs $(CELL_LEFS)
+	  --synthesized $(CHECK_SYNTH) --lefs $(CELL_LEFS) --start-utilization $(START_UTILIZATION)
 
 # The routed layout is read when the flow has one, else the placed one.
 check-m7: $(SNAPSHOT)/stamp
@@ -754,6 +776,7 @@ check-spares:
 
 check-floorplan: $(SNAPSHOT)/stamp
 	@FLOORPLAN_LEFS="$(CELL_LEFS)" FLOORPLAN_DEF=$(FLOORPLAN_DEF) FLOORPLAN_CONFIG=flow/config.mk \
+	FLOORPLAN_START=$(START_UTILIZATION) \
 	FLOORPLAN_NETLIST=$(CHECK_SYNTH) $(CHECK_TIMER) scripts/check_floorplan.tcl > $(CHECKS)/floorplan.log 2>&1; \
 	status=$$?; grep -E '^(  (pass|FAIL)  |floorplan (PASS|FAIL))' $(CHECKS)/floorplan.log; \
 	if ! grep -qE '^floorplan (PASS|FAIL)' $(CHECKS)/floorplan.log; then \
@@ -825,23 +848,32 @@ report-macro-clocks:
 include scripts/power_timed.mk
 
 # Read-data setup from the SRAM macros at SS and hold into their inputs at
-# FF, on the routed layout with the flow's extraction
+# FF, on the routed layout with the flow's extraction, or with MARGIN_RUN
+# set to a sign-off run's folder, on that run's layout and extraction
+MARGIN_RUN ?=
+MARGIN_ODB  = $(if $(MARGIN_RUN),$(MARGIN_RUN)/layout/final.odb,$(FINAL_ODB))
+MARGIN_SPEF = $(if $(MARGIN_RUN),$(MARGIN_RUN)/parasitics/$(if $(filter slow,$(1)),SS,FF).spef,$(dir $(FINAL_ODB))6_final.spef)
+MARGIN_LOGS = $(or $(MARGIN_RUN),$(CHECKS))
+# Sign-off writes its database in the timer's own format.
+MARGIN_TOOL = $(if $(MARGIN_RUN),$(CHECK_TIMER),$(CHECK_LAYOUT))
+
 .PHONY: report-macro-margins
-report-macro-margins: $(CHECKS)/final/stamp
+report-macro-margins: $(if $(MARGIN_RUN),,$(CHECKS)/final/stamp)
 	@for corner in slow fast; do \
-	  libs="$(SLOW_LIBS) $(MACRO_LIBS)"; [ $$corner = fast ] && libs="$(FAST_LIBS) $(MACRO_LIBS)"; \
-	  MARGIN_LIBS="$$libs" MARGIN_ODB=$(FINAL_ODB) MARGIN_SPEF=$(dir $(FINAL_ODB))6_final.spef \
+	  libs="$(SLOW_LIBS) $(MACRO_LIBS)"; spef=$(call MARGIN_SPEF,slow); \
+	  [ $$corner = fast ] && { libs="$(FAST_LIBS) $(MACRO_LIBS)"; spef=$(call MARGIN_SPEF,fast); }; \
+	  MARGIN_LIBS="$$libs" MARGIN_ODB=$(MARGIN_ODB) MARGIN_SPEF=$$spef \
 	  MARGIN_SDC=$(SDC_FUNC) MARGIN_CORNER=$$corner \
-	  $(CHECK_LAYOUT) scripts/report_macro_margins.tcl > $(CHECKS)/macro_margins_$$corner.log 2>&1 \
-	    || { tail -5 $(CHECKS)/macro_margins_$$corner.log; exit 1; }; \
-	  grep "^macro-margin" $(CHECKS)/macro_margins_$$corner.log || exit 1; \
+	  $(MARGIN_TOOL) scripts/report_macro_margins.tcl > $(MARGIN_LOGS)/macro_margins_$$corner.log 2>&1 \
+	    || { tail -5 $(MARGIN_LOGS)/macro_margins_$$corner.log; exit 1; }; \
+	  grep "^macro-margin" $(MARGIN_LOGS)/macro_margins_$$corner.log || exit 1; \
 	done
 
 # Every check runs, and the target fails if one of them did.
 # On the ECO's layout the placed and routed netlists are one, and the macro
 # clock check runs on the patched RTL and the routed netlist. The layouts
 # with spare cells add the spare check.
-ifneq ($(filter grade lowpower,$(CHECK_VARIANT)),)
+ifneq ($(filter $(PARTS),$(CHECK_VARIANT)),)
 CHECK_LIST = check-floorplan check-gating check-m7 check-scan check-reset-x check-reset-x-routed \
              check-quiet-lanes check-quiet-lanes-netlist equivalence check-power-routed \
              check-macro-clocks check-macro-clocks-netlist check-spares
@@ -877,11 +909,11 @@ check-selftest: $(SNAPSHOT)/stamp $(CELL_MODELS) $(ECO_RTL_DIR)/stamp
 
 # Function checks, the flow through global placement with its own checks,
 # equivalence of the placed netlist, and the early sign-off on it.
-CI_STEPS = ci-function ci-eco-function ci-metal-function ci-grade-function ci-lowpower-function check-quiet-lanes \
+CI_STEPS = ci-function ci-eco-function ci-metal-function $(foreach part,$(PARTS),ci-$(part)-function) check-quiet-lanes \
            ci-flow equivalence \
            early check-floorplan
 
-.PHONY: ci-function ci-eco-function ci-metal-function ci-grade-function ci-lowpower-function
+.PHONY: ci-function ci-eco-function ci-metal-function $(foreach part,$(PARTS),ci-$(part)-function)
 ci-function:
 	signoff run signoff/$(TOP).toml --only lock,design,bench,mutants,coverage -j $(THREADS) \
 	  --out $(BUILD)/signoff/ci
@@ -895,16 +927,18 @@ ci-metal-function: $(METAL_BUILD)/stamp
 	signoff run signoff/$(TOP)-metal.toml --only lock,design,bench -j $(THREADS) \
 	  --out $(BUILD)/signoff/ci_metal
 
-# The 1.2 GHz grade's and release 1.4's limits and design descriptions
-ci-grade-function:
-	$(MAKE) --no-print-directory $(BUILD)/grade_1200mhz/design.json PART=grade
-	signoff run signoff/$(TOP)_1200mhz.toml --only lock,design -j $(THREADS) \
-	  --out $(BUILD)/signoff/ci_grade
+# The parts' limits and design descriptions
+PART_CONFIG_grade    = $(TOP)_1200mhz
+PART_CONFIG_lowpower = $(TOP)-lowpower
+PART_CONFIG_compact  = $(TOP)_compact
+PART_FOLDER_grade    = grade_1200mhz
+PART_FOLDER_lowpower = lowpower
+PART_FOLDER_compact  = compact
+PARTS_LATEST_FIRST   = compact lowpower grade
 
-ci-lowpower-function:
-	$(MAKE) --no-print-directory $(BUILD)/lowpower/design.json PART=lowpower
-	signoff run signoff/$(TOP)-lowpower.toml --only lock,design -j $(THREADS) \
-	  --out $(BUILD)/signoff/ci_lowpower
+$(foreach part,$(PARTS),ci-$(part)-function): ci-%-function:
+	$(MAKE) --no-print-directory $(BUILD)/$(PART_FOLDER_$*)/design.json PART=$*
+	signoff run signoff/$(PART_CONFIG_$*).toml --only lock,design -j $(THREADS) --out $(BUILD)/signoff/ci_$*
 
 ci:
 	@passed=0; failed=0; \
@@ -921,40 +955,48 @@ DEF_SHA256_1_1   ?= 6d03e2b8893904d893398d9f6507b0fc3659bc35c02c8a744e8f36c90759
 DEF_SHA256_1_2   ?= 01f4a318ba97aaeb1373b0754614b2918fccbf1fb7d8e3ab2cdcc8f79a9b3698
 DEF_SHA256_1_2_1 ?= 08e7eb0953e6c8934d30de74bb9050f097966479a3ce5b264520ed096429931b
 DEF_SHA256_1_3   ?= 730513037222bcb58ccdc86334271e3f0ec618d8e133f90ea3bcb84c1d57c593
+DEF_SHA256_1_4   ?= 681bbb3f6d1f7e8fe315fb55827090eff19e8213381b6d39c8df4c7229bc2d68
 GRADE_DEF         = $(FLOW_DIR)/results/asap7/$(TOP)/grade_1200mhz/6_final.def
+LOWPOWER_DEF      = $(FLOW_DIR)/results/asap7/$(TOP)/lowpower/6_final.def
 
 .PHONY: check-release-defs
 check-release-defs: metal
 	@$(MAKE) --no-print-directory grade PART=grade
+	@$(MAKE) --no-print-directory lowpower
 	@status=0; \
 	for release in "1.0 $(RESULTS)/6_final.def $(DEF_SHA256_1_0)" "1.1 $(ECO_RESULTS)/6_final.def $(DEF_SHA256_1_1)" \
 	               "1.2 $(SPARES_RESULTS)/6_final.def $(DEF_SHA256_1_2)" "1.2.1 $(METAL_RESULTS)/6_final.def $(DEF_SHA256_1_2_1)" \
-	               "1.3 $(GRADE_DEF) $(DEF_SHA256_1_3)"; do \
+	               "1.3 $(GRADE_DEF) $(DEF_SHA256_1_3)" "1.4 $(LOWPOWER_DEF) $(DEF_SHA256_1_4)"; do \
 	  set -- $$release; \
 	  found=$$(sha256sum $$2 | cut -d' ' -f1); \
 	  if [ "$$found" = "$$3" ]; then echo "release $$1 DEF PASS: $$found"; \
 	  else echo "release $$1 DEF FAIL: $$found, recorded $$3"; status=1; fi; \
 	done; exit $$status
 
-# Every level from a clean checkout to GDS: releases 1.0 to 1.3, whose
-# final DEFs must equal the recorded ones, then release 1.4, the views of
-# release 1.4 and of the grade, and the pictures. The whole sign-off of
-# release 1.4 and then of the grade runs beside the project's own checks on
-# both layouts, which have cores of their own.
-signoff: check-release-defs lowpower views picture layout-picture grade-picture lowpower-picture
-	$(MAKE) --no-print-directory -j 2 signoff-configs checks-both
+# Every level from a clean checkout to GDS: releases 1.0 to 1.4, whose
+# final DEFs must equal the recorded ones, then release 1.5, the views of
+# releases 1.5 and 1.4 and of the grade, and the pictures. The whole
+# sign-off of release 1.5, release 1.4 and the grade runs one after the
+# other beside the project's own checks on the three layouts, which have
+# cores of their own.
+signoff: check-release-defs compact views picture layout-picture grade-picture lowpower-picture \
+         compact-picture compact-density-picture
+	$(MAKE) --no-print-directory -j 2 signoff-configs checks-parts
 
-.PHONY: signoff-configs checks-both
+.PHONY: signoff-configs checks-parts
 signoff-configs:
-	$(PIN) signoff run signoff/$(TOP)-lowpower.toml -j $(THREADS) --out $(BUILD)/signoff/lowpower
-	$(PIN) signoff run signoff/$(TOP)_1200mhz.toml -j $(THREADS) --out $(BUILD)/signoff/grade_1200mhz
+	@status=0; \
+	$(foreach part,$(PARTS_LATEST_FIRST),$(PIN) signoff run signoff/$(PART_CONFIG_$(part)).toml -j $(THREADS) \
+	  --out $(BUILD)/signoff/$(PART_FOLDER_$(part)) || status=1;) \
+	exit $$status
 
-checks-both:
-	$(MAKE) --no-print-directory checks CHECK_VARIANT=lowpower; lowpower=$$?; \
-	$(MAKE) --no-print-directory checks CHECK_VARIANT=grade; grade=$$?; \
-	echo "checks on release 1.4: $$([ $$lowpower = 0 ] && echo PASS || echo FAIL)"; \
-	echo "checks on the 1.2 GHz grade: $$([ $$grade = 0 ] && echo PASS || echo FAIL)"; \
-	test $$lowpower = 0 -a $$grade = 0
+checks-parts:
+	@status=0; verdicts=""; \
+	for part in $(PARTS_LATEST_FIRST); do \
+	  if $(MAKE) --no-print-directory checks CHECK_VARIANT=$$part; then verdict=PASS; else verdict=FAIL; status=1; fi; \
+	  verdicts="$$verdicts checks-on-$$part:$$verdict"; \
+	done; \
+	for verdict in $$verdicts; do echo "$$verdict" | sed 's/-/ /g; s/:/: /'; done; exit $$status
 
 # Release 1.2.1 alone: the revision's layout and views, its whole sign-off
 # and the checks on its layout

@@ -911,3 +911,126 @@ The following cases were worked and found correct.
 - Macro power. The RTL and the accesses are those of release 1.2.1, so the
   macros draw 3.310 and 2.267 mW at full and half load in ``lowpower_1``,
   equal to release 1.2.1.
+
+7. Release 1.5 compact outline
+==============================
+
+The review read the requirements, the compact part's sign-off limits,
+sections 9.6, 9.7, 10, 12, 14, 15 and 16 of the specification, the release
+1.5 flow settings (``compact.mk``), the floorplan and power-grid scripts,
+the functional constraints and the kit's technology and SRAM LEFs. It then
+worked the cases on the trial layout of the plan (run ``compact_1``) and on
+release 1.4's routed layout: timing at SS and FF from the flow's SPEF
+(setup, hold, port-register arrival, SRAM margins), a static drop estimate
+by the sign-off tool's method with release 1.4's instance powers (which
+reproduces release 1.4's 0.77% and 0.83%), and parses of both final DEFs
+for pin rows, M7 bands, spare distances and the routed wires across fixed
+cuts. Flow logs were read for both layouts. The review ran no sign-off, no
+flow step and no power check, and measured neither power nor DRC nor LVS.
+
+The table lists the findings.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 22 33 8 20 12
+
+   * - ID
+     - Finding
+     - Failing case (concrete)
+     - Severity
+     - Fix
+     - Covered by
+   * - C-1
+     - Section 16.5 checked the record broadcast against a cut through the
+       lanes, which has room to spare. The binding cut lies below the
+       record row and over record macro 2, where only M6 crosses the
+       macros, and it lost all 12.15 um of the core's height.
+     - At x = 79 um below the record row, ``compact_1``'s wires take 777
+       of 1,477 M2, 641 of 1,108 M4 and 588 of 831 M6 tracks (59% of the
+       raw tracks, 42% in release 1.4). M6 is at about 89% of what the
+       straps and the 10% reserve leave. Over macro 2's read pins 271 of
+       571 M6 tracks are taken (133 in release 1.4). Global routing's
+       tightest area is over macro 2's pin edge at 121%, with 8.4% of the
+       die above 100% (3.0% in release 1.4), and release 1.4's tightest
+       area was 25 um east of that edge, not on it.
+     - Moderate
+     - Section 16.5 derives the cut below the row and over macro 2 and
+       gives the trial's figures. No floorplan change: the row's height
+       is fixed by the macros, the whole height loss has to come out of
+       the row's south clearance, and the trial routes without a
+       violation. The over-full share of the die is recorded with each
+       run.
+     - Global and detailed routing of release 1.5 (runs ``compact_1``
+       onwards), ``signoff`` routing and DRC
+   * - C-2
+     - The usage estimate of section 16.5 does not follow from the section's
+       own premise.
+     - Demand unchanged over 0.820 of release 1.4's resources (0.804 on
+       M4) gives 32.5% and 43.2%, not 29% and 38%. The trial measured
+       32.09% and 42.69%.
+     - Minor
+     - Fixed. Section 16.5 gives 32.5% and 43%.
+     - Global route of ``compact_1``
+   * - C-3
+     - Section 16.1 compared the new core with release 1.4's die.
+     - The core is 26,338 / 31,211 = 84.4% of release 1.4's, not 79.7%
+       (that is 26,338 / 33,043). The spare estimate becomes 81 groups,
+       as the trial has, and the power density 1.185 times.
+     - Minor
+     - Fixed in sections 16.1 and 16.4.
+     - ``make check-spares CHECK_VARIANT=compact``
+   * - C-4
+     - Sections 10.3 and 16.4 gave 160 tracks for release 1.4's M7 bands.
+     - The floorplan log reads 7 bands of 161 tracks, 1,127 of 3,361, and
+       161 tracks are 10.304 um.
+     - Minor
+     - Fixed in sections 10.3 and 16.4 and in the integration notes
+       (section 4.2).
+     - ``make check-m7`` on releases 1.4 and 1.5
+   * - C-5
+     - Two figures of the pin table in section 16.3 were wrong.
+     - The last ``hz_*`` pin is 0.308 um from bank 2, not 0.14 um. The
+       108 south pins take 21.0 um in three rows, not 32.2 um.
+     - Minor
+     - Fixed in section 16.3.
+     - ``make check-floorplan CHECK_VARIANT=compact`` (pin sides)
+   * - C-6
+     - The Hi-Z wire count left out the read data and was compared with
+       the whole core.
+     - Each 256x32 bank has 74 signal pins, so 296 wires go to the banks,
+       148 in each pair channel, against about 220 M3 and 170 M5 tracks
+       there (about 40%), with M7 band 3 over 6.25 um of pair 0's channel.
+     - Minor
+     - Fixed. Section 16.5 counts each channel against its own tracks.
+     - Global routing of release 1.5
+   * - C-7
+     - The plan gave no estimate for the tree or for setup, and the tree
+       grows deeper in the smaller core.
+     - The trial's tree has 10 levels and 407 to 435 ps of latency (release
+       1.4: 9 levels, 348 to 379 ps). Setup at SS reads +3.1 ps on the
+       flow's SPEF and +18.1 ps at sign-off (release 1.4: +32.6 ps), worst
+       on ``g_lane[0].u_lane.term_slot[1]`` to ``s1_raw_b[8]``. The trial
+       needed 1,177 hold buffers against 1,000.
+     - Minor
+     - Fixed. Section 16.5 states the trial's tree and setup and names the
+       tree's root and leaf slew aim as the settings to revisit.
+     - Sign-off timing of release 1.5 (setup, hold, clocks)
+
+The following cases were worked and found correct.
+
+- Outline. 3,668 sites by 524 rows give 28,023.2 um2 at 1.4:1, and the
+  next size (3,675 by 525) gives 28,130 um2, over the limit. The core is
+  3,556 sites by 508 rows at 1.4:1 inside margins of 56 sites and 8 rows.
+- Channels. From the placed macros: 53.18 um below the record row,
+  25.70 um from the pyramid to the survivor macros, 25.61 um above them.
+- Pins. All 339 signal pins stand on tracks, four apart, and clear the
+  macros. The west edge uses 520 of its 2,947 M4 tracks.
+- M7. Seven bands of 148 tracks leave 1,036 of 3,095 (33.47%), and none of
+  the trial's 8,271 M7 route points lies in a band.
+- Hold at FF. +13.3 ps worst, SRAM inputs +32.4 ps.
+- Port registers. Within -4.7 to +8.0 ps of the mean arrival at SS and
+  -3.6 to +7.4 ps at FF, against 44.5 ps.
+- Static drop. Estimated 0.99% on VDD and 0.89% on VSS, and the trial's
+  sign-off run read 0.94% on VDD.
+- Spares. 81 groups, 1,053 cells (1.53%), every cell within 16.5 um of a
+  group.

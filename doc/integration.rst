@@ -225,7 +225,7 @@ AHB-Lite, scan, ``test_mode``, clocks, resets             South   M5
 A third of the M7 tracks is left to the top level for the command
 processor's buses to the raster blocks. The block draws no wire, via or pin
 in seven vertical bands that run over the whole height (0 to 153.630 um).
-Each band is 10.304 um wide, holding 160 tracks of 64 nm, and the bands
+Each band is 10.304 um wide, holding 161 tracks of 64 nm, and the bands
 repeat every 30.72 um.
 
 The table gives the x range of each band from the block's origin.

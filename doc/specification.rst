@@ -649,7 +649,7 @@ South             AHB-Lite, scan and test pins, clocks and resets.
 ------------------------------------------
 
 Signals use M1 to M7. A third of the M7 tracks is left to the top level as
-seven vertical bands of 160 tracks (10.24 um), spread evenly over the width,
+seven vertical bands of 161 tracks (10.30 um), spread evenly over the width,
 which carry no wire, via or pin of the block and stay open in the LEF
 abstract. Pins sit on M4 on the west and east edges and on M5 on the north
 and south edges.
@@ -1478,14 +1478,14 @@ following table. Cell area is that of release 1.4's netlist, which release
 ==========================  ====================  ===========================
 Item                        Value                 Derivation
 ==========================  ====================  ===========================
-Cell area                   9,052 um2             synthesis at 889 ps
+Cell area                   9,195 um2             synthesis at 889 ps
 Cell area, floorplan        9,220 um2             with tie cells, as placed
 Macro area                  7,022.4 um2           nine fakerams
 Die                         198.072 x 141.480 um  3,668 sites by 524 rows
 Die area                    28,023 um2            limit 28,100 um2
 Core                        192.024 x 137.160 um  die less 2 x (3.024, 2.160)
-Core area                   26,338 um2            79.7% of release 1.4's
-Starting utilization        61.0%                 (cells + macros) / core
+Core area                   26,338 um2            84.4% of release 1.4's
+Starting utilization        61.6%                 (cells + macros) / core
 Free area for cells         about 18,700 um2      core less macros and halos
 ==========================  ====================  ===========================
 
@@ -1542,55 +1542,76 @@ North  67       12.9 um        198.07 um   between the pyramid pairs, 114.9 to
                                            127.6 um
 East   34       6.5 um         141.48 um   below the survivor macros, 20.1 to
                                            26.4 um
-South  108      32.2 um        198.07 um   scan at 18.4 um, clock and reset at
+South  108      21.0 um        198.07 um   scan at 18.4 um, clock and reset at
                                            99.0 um, AHB-Lite from 133.6 um
 =====  =======  =============  ==========  ======================================
 
-No edge is short of tracks. The north row is the tightest, with 0.14 um to
-the east pair's west bank, as in release 1.4.
+No edge is short of tracks. The north row is the tightest, with 0.31 um
+between its last pin and the east pair's west bank, as in release 1.4.
 
 16.4 M7 reservation, power grid and spares
 ------------------------------------------
 
 The die is 3,095 M7 tracks wide. Seven bands of 148 tracks (9.47 um) every
 28.3 um leave 1,036 tracks, 33.5%, to the top level, against seven bands of
-160 tracks in release 1.4. The grid keeps its layers and pitches (section
+161 tracks in release 1.4. The grid keeps its layers and pitches (section
 10.4): M5 straps every 5.4 um, M6 and M8 every 10.8 um, M9 every 21.6 um,
 with the M6 to M8 stacks through M7 pads in the gaps between the bands.
 The macros keep their power of 1.5, 0.8 and 0.5 mW, and the cells draw
-about what they drew in release 1.4 over 80% of the area, so the current
-per strap rises by about a fifth. Release 1.4's drop of 0.77% (VDD) and
-0.83% (VSS) then becomes about 0.9% and 1.0%, against the 3% limit.
+about what they drew in release 1.4 over 84% of the core, so the current
+per strap rises by about a fifth (1 / 0.844). Release 1.4's drop of 0.77%
+(VDD) and 0.83% (VSS) then becomes about 0.9% and 1.0%, against the 3%
+limit.
 
 The spare groups are placed by the same script, which covers every cell
-within 18 um (14 um in dense areas). A core of 80% of the area needs about
-80 groups in place of 96, about 1,050 cells or 1.5% of the cells, inside
-the 1% to 2% of section 12.
+within 18 um (14 um in dense areas). A core of 84% of release 1.4's needs
+about 81 groups in place of 96, about 1,050 cells or 1.5% of the cells,
+inside the 1% to 2% of section 12.
 
 16.5 Routing
 ------------
 
-The record broadcast leaves record macro 2 eastward as 384 wires. A
-vertical cut through the lanes below the pyramid, about 95 um tall, crosses
-about 2,600 M2, 2,000 M4 and 1,500 M6 tracks, of which the rails, the M6
-straps and the 10% routing reserve take about a sixth, so the broadcast
-needs about 7% of what the cut offers. The Hi-Z path carries an 8-bit
-address and a 32-bit word for each of the four banks, about 170 wires
-north into the pyramid's channels, against about 9,000 vertical tracks on
-M3, M5 and two thirds of M7 across the core. Neither bus sets the
-congestion. The demand is the lanes' own logic, whose wire length changes
-little while the supply falls with the area. Release 1.4 used 26.6% of
-the global routing resources (34.8% on M4) with 3 overflowing edges.
-Scaled by wire length over area, release 1.5 needs about 29% (38% on M4).
+The record buffer's read data leaves the record row eastward as 384 wires.
+Macro 2's 128 bits leave its east pin edge directly, while macros 0 and 1
+read into the record column, so their 256 bits and the column's other
+wires must cross macros 1 and 2, where only M6 runs east, or pass below the
+record row. That cut binds. All 12.15 um of lost core height comes out of
+the 53.2 um below the row, and it offers about 1,480 M2, 1,110 M4 and
+830 M6 tracks, of which the rails, the M6 straps and the 10% reserve take
+about a sixth. Over macro 2's read pins (36.6 um) only M6 crosses, about
+570 tracks. The cut through the lanes below the pyramid, about 95 um tall,
+offers about 2,600 M2, 2,000 M4 and 1,500 M6 tracks and is far from full.
 
-Congestion will sit where it sat in release 1.4: at record macro 2's pin
-edge, where the broadcast and the issue unit's fan-out meet, and on M4,
-the lowest layer over the macros. The floorplan keeps the channels of
-section 16.2 at their full width there, the corner blockage, and the
-routing reserve of 10%. A trial of release 1.4's floorplan in this outline
-(run ``compact_1``) used 32.1% of the resources, 42.7% on M4, with 8
-overflowing tracks and no edge short of tracks, and routed without a
-violation.
+The Hi-Z test reads and writes the four banks through their pair channels.
+Each bank has an 8-bit address, a 32-bit write word, a 32-bit read word
+and two enables, so each 8 um channel carries 148 wires against about 220
+M3 and 170 M5 tracks, and M7 band 3 covers 6.25 um of pair 0's channel.
+The channels are about 40% loaded.
+
+The demand elsewhere is the lanes' own logic, whose wire length changes
+little while the supply falls with the core. Release 1.4 used 26.6% of
+the global routing resources (34.8% on M4) with 3 overflowing edges. The
+resources fall to 0.82 of release 1.4's (0.80 on M4), so release 1.5 needs
+about 32.5% (43% on M4).
+
+Congestion will sit on the record row's south-east corner and over macro
+2's pin edge, where the crossing wires come down from M6, and on M4, the
+lowest layer over the macros. The floorplan keeps the channels of section
+16.2 at their full width, the corner blockage and the routing reserve of
+10%. A trial of release 1.4's floorplan in this outline (run
+``compact_1``) used 32.1% of the resources, 42.7% on M4, with 8
+overflowing tracks and no edge short of tracks. Its tightest area was over
+macro 2's pin edge at 121% of what detailed routing can fill, with 8.4% of
+the die above 100% (3.0% in release 1.4), and it routed without a
+violation. Below the row, the trial's wires take 777 of the M2, 641 of
+the M4 and 588 of the M6 tracks (release 1.4: 571, 625 and 573 in 65.3 um),
+and over macro 2's read pins 271 M6 tracks (release 1.4: 133).
+
+The tree grows deeper in the smaller core. The trial's tree has 10 levels
+and a latency of 407 to 435 ps, where release 1.4's has 9 levels and 348 to
+379 ps, and setup at sign-off falls from +32.6 ps to +18.1 ps, with the
+worst path in the lanes. If a later run loses setup, the tree's root and
+its leaf slew aim are the first settings to revisit.
 
 16.6 Targets
 ------------
@@ -1603,7 +1624,7 @@ new are given in the following table.
 Target                  Limit                                     Check
 ======================  ========================================  ==========================
 Die                     <= 28,100 um2, 1.4:1                      sign-off goal
-Starting utilization    61.0% +- 1%, reported with the placed     ``make check-floorplan``
+Starting utilization    61.6% +- 1%, reported with the placed     ``make check-floorplan``
                         and post-tree figures
 Standard-cell power     <= 22.2 mW at full load                   ``make check-power-routed``
 Standard-cell leakage   <= 0.35 mW at SS, in the idle window      ``make check-power-routed``

@@ -34,7 +34,9 @@ export GRADE_SLVT
 # Placement, clock tree and repair
 # ----------------------------------------------------------------------------
 
+# Each SRAM's clock gate: the strongest ICG, in SLVT, beside the macro's pin
 export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(PROJECT_DIR)/flow/grade_macro_gates.tcl
+export SRAM_GATE_MASTER             = ICGx8DC_ASAP7_75t_SL
 export POST_CTS_TCL                 = $(PROJECT_DIR)/flow/grade_post_cts.tcl
 
 export PRE_FILLCELL_TCL             = $(PROJECT_DIR)/flow/grade_eco.tcl

@@ -8,7 +8,7 @@ set block [ord::get_db_block]
 # gate in SLVT and stands in the first free sites outside the macro's halo,
 # on the edge that holds the pin. The pin is found from the placed macro,
 # so a mirrored macro gets its gate on its own pin edge, not inside it.
-set gate_master [[ord::get_db] findMaster ICGx8DC_ASAP7_75t_SL]
+set gate_master [[ord::get_db] findMaster $::env(SRAM_GATE_MASTER)]
 set gate_width  [$gate_master getWidth]
 set halo        [ord::microns_to_dbu 1.08]
 set step        [ord::microns_to_dbu 0.054]

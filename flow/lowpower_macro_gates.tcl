@@ -8,7 +8,7 @@ foreach inst [[ord::get_db_block] getInsts] {
   }
   set net [[$inst findITerm clk] getNet]
   set driver [expr {$net eq "NULL" ? "NULL" : [$net getFirstOutput]}]
-  if {$driver eq "NULL" || [[[$driver getInst] getMaster] getName] ne "ICGx8DC_ASAP7_75t_SL" ||
+  if {$driver eq "NULL" || [[[$driver getInst] getMaster] getName] ne $::env(SRAM_GATE_MASTER) ||
       [llength [$net getITerms]] != 2} {
     error "SRAM clock pin of [$inst getName] is not driven by its gate alone"
   }

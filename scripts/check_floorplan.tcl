@@ -4,7 +4,7 @@
 
 set aspect_target      1.4
 set aspect_tolerance   0.01
-set start_target       0.52
+set start_target       [expr {[info exists ::env(FLOORPLAN_START)] ? $::env(FLOORPLAN_START) : 0.52}]
 set start_tolerance    0.01
 set chain_count        8
 set chain_spread_most  0.02

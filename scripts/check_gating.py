@@ -11,9 +11,9 @@ from netlist import Netlist, is_buffer, is_flop, is_inverter
 CHECK = "gating"
 GATED_LEAST = 0.92
 SLVT_MOST = 0.25
-START_UTILIZATION = 0.52
 UTILIZATION_TOLERANCE = 0.01
 PHYSICAL_ONLY = ("TAPCELL", "FILLER", "DECAP")
+FILL = ("FILLER", "DECAP")
 
 LEF_SIZE = re.compile(r"^(MACRO|SITE)\s+(\S+).*?^\s*SIZE\s+([\d.]+)\s+BY\s+([\d.]+)\s*;", re.S | re.M)
 COMPONENT = re.compile(r"^\s*-\s+(\S+)\s+(\S+)", re.M)
@@ -40,10 +40,12 @@ def gate_of(design, net):
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("--netlist", required=True, help="placed netlist")
-    parser.add_argument("--def", dest="def_file", required=True, help="placed DEF")
+    parser.add_argument("--netlist", required=True, help="netlist of the layout")
+    parser.add_argument("--def", dest="def_file", required=True, help="DEF of the layout")
     parser.add_argument("--synthesized", required=True, help="netlist from synthesis")
     parser.add_argument("--lefs", nargs="+", required=True)
+    parser.add_argument("--start-utilization", type=float, default=0.52,
+                        help="planned utilization of the core at the start")
     args = parser.parse_args()
 
     try:
@@ -113,20 +115,22 @@ def main():
     core_x1 = max(corner[2] for corner in corners)
     core_y1 = max(corner[3] for corner in corners)
     core_area = (core_x1 - core_x0) * (core_y1 - core_y0)
-    placed_area = sum(sizes[master] for _name, master in components)
+    # Fill and decap cells only pad the rows, so the used area leaves them out.
+    used_area = sum(sizes[master] for _name, master in components if not master.startswith(FILL))
     start_area = sum(sizes.get(master, 0.0) for master in INSTANCE_CELL.findall(synthesized))
     start = start_area / core_area
-    placed = placed_area / core_area
-    lines.append((abs(start - START_UTILIZATION) <= UTILIZATION_TOLERANCE,
+    used = used_area / core_area
+    lines.append((abs(start - args.start_utilization) <= UTILIZATION_TOLERANCE,
                   f"utilization {start:.1%} at the start (synthesized cells and macros, target "
-                  f"{START_UTILIZATION:.0%} within {UTILIZATION_TOLERANCE:.0%}), {placed:.1%} placed "
-                  f"(with taps, scan and repair), core {core_x1 - core_x0:.3f} x {core_y1 - core_y0:.3f} um"))
+                  f"{args.start_utilization:.1%} within {UTILIZATION_TOLERANCE:.0%}), {used:.1%} in this layout "
+                  f"(macros and cells with taps, scan, tree, repair and spares, without fill and decap), "
+                  f"core {core_x1 - core_x0:.3f} x {core_y1 - core_y0:.3f} um"))
 
     for passed, text in lines:
         print(f"  {'pass' if passed else 'FAIL'}  {text}")
     verdict = all(passed for passed, _ in lines)
     print(f"{CHECK} {'PASS' if verdict else 'FAIL'}: gated {share:.1%} ({len(spares)} spare flops apart), "
-          f"SLVT {slvt_share:.1%}, utilization {start:.1%} at the start and {placed:.1%} placed")
+          f"SLVT {slvt_share:.1%}, utilization {start:.1%} at the start and {used:.1%} without fill")
     sys.exit(0 if verdict else 1)
 
 
