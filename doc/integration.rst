@@ -882,3 +882,116 @@ Idle (``idle``)          9.4% of full    11.6% of full   1.160 mW        1.160 m
 The standard cells leak 0.298 mW at SS in the idle run, against 0.642 mW,
 and draw 5.3% less at full load. For the supply, the standard cells and
 macros together draw 25.4 mW at full load and 3.2 mW at idle at SS.
+
+12. Release 1.5
+===============
+
+Release 1.5 is release 1.4 in a smaller outline (specification, section
+16). It has release 1.2.1's RTL, function and ID (0x49435502), the same
+constraints and budgets (section 3) and the same ports, on the same edges
+and in the same order along each edge as release 1.4, which sign-off's
+frozen check compares with release 1.4's final DEF. Only the coordinates
+change. The figures of this section are read from the views that ``make
+compact-views`` writes from release 1.5's routed database (run
+``compact_1``) into ``build/views_compact``.
+
+12.1 Outline and pins
+---------------------
+
+The table compares the outline and the pin rows with release 1.4's. Pin
+positions are pin centres from the block's origin, the first and last pin
+of each row in bus order.
+
+=======================  ==========================  ==========================
+Item                     Release 1.4                 Release 1.5
+=======================  ==========================  ==========================
+Die                      215.082 x 153.630 um        198.072 x 141.480 um
+Die area                 33,043 um2                  28,023 um2
+Core                     3.024 to 212.058 um,        3.024 to 195.048 um,
+                         2.160 to 151.470 um         2.160 to 139.320 um
+West, ``in_*``           y 22.332 to 47.100 um       y 16.284 to 41.052 um
+East, ``surv_*``         y 26.316 to 32.652 um       y 20.076 to 26.412 um
+North, ``hz_*``          x 114.924 to 127.596 um     x 114.924 to 127.596 um
+South, scan              x 19.740 to 23.004 um       x 18.396 to 21.660 um
+South, clock and reset   x 107.532, 108.540 um       x 99.036, 100.044 um
+South, AHB-Lite          x 145.164 to 161.868 um     x 133.596 to 150.300 um
+=======================  ==========================  ==========================
+
+The pins keep their layers (M4 west and east, M5 north and south), shapes
+and pitch of 0.192 um (section 4.1). The north row keeps its place, because
+the pyramid stands 12 um east of the record macros in both outlines.
+
+12.2 M7 bands and supply pins
+-----------------------------
+
+Seven bands of 148 tracks (9.472 um) leave 1,036 of the 3,095 M7 tracks
+(33.5%) to the top level over the whole height (0 to 141.480 um). They
+repeat every 28.288 um, where release 1.4's bands of 161 tracks repeat every
+30.720 um, so the top level's M7 buses over the block must be placed again.
+The table gives the x range of each band from the block's origin.
+
+====  ==================  ==================
+Band  Release 1.4 (um)    Release 1.5 (um)
+====  ==================  ==================
+1     10.224 to 20.528    9.392 to 18.864
+2     40.944 to 51.248    37.680 to 47.152
+3     71.664 to 81.968    65.968 to 75.440
+4     102.384 to 112.688  94.320 to 103.792
+5     133.104 to 143.408  122.608 to 132.080
+6     163.824 to 174.128  150.896 to 160.368
+7     194.544 to 204.848  179.184 to 188.656
+====  ==================  ==================
+
+The supply pins keep their x positions and pitch: ``VSS`` straps start at
+x = 4.224 um and ``VDD`` straps at x = 15.024 um, 1.6 um wide, each net
+repeating every 21.6 um, now nine of each, running from y = 2.151 to
+139.329 um. A top-level M9 grid that landed on release 1.4's pins lands on
+release 1.5's first nine of each net. Sign-off reads a static drop of
+0.94% on VDD and 0.92% on VSS with its own sources (release 1.4: 0.77% and
+0.83%), so the block's own share rises by about 0.1 to 0.2 points, and the
+top level's share of the 3% must be checked again with release 1.5's
+figures.
+
+12.3 Timing at the pins
+-----------------------
+
+The pin-timing tables of release 1.5 are written as those of section 3.2
+into ``build/views_compact/pin_timing_func.rst`` and
+``pin_timing_shift.rst``. The clock tree is one level deeper than release
+1.4's (latency 407 to 435 ps at SS in the flow, against 348 to 379 ps), so
+outputs leave the block later and inputs may arrive later. The table
+compares the worst figures of the ``func`` tables.
+
+======================================  ===============  ===============
+Worst figure, mode ``func``             Release 1.4      Release 1.5
+======================================  ===============  ===============
+Core input, left outside, slow          809 ps           834 ps
+Core output, left outside, slow         192 ps           144 ps
+Core input, hold, fast                  139 ps           140 ps
+Core output, earliest, fast             258 ps           267 ps
+AHB-Lite, left outside, slow            1,647 ps         1,608 ps
+Scan 7 input, setup slow, hold fast     115, -7 ps       120, -20 ps
+======================================  ===============  ===============
+
+The instance stream's outputs leave 48 ps less outside than in release 1.4,
+and the Hi-Z load's outputs 81 ps less. A top level that balances its clock
+to the block's insertion delay keeps its margins, and one that met release
+1.4's tables with less margin than that must be timed again with release
+1.5's models.
+
+12.4 Power and what the chip must change
+----------------------------------------
+
+Release 1.5's standard cells draw 22.061 mW at full load, 56.6% of it at
+half load and 8.1% at idle, and leak 0.324 mW at SS in the idle run (``make
+check-power-routed CHECK_VARIANT=compact``). The macros draw 3.310, 2.267
+and 1.160 mW, as in release 1.4 (estimates from typical-only views).
+
+To take release 1.5, the chip's floorplan must shrink each front end's
+block site to 198.072 x 141.480 um, move the pin rows to the coordinates of
+section 12.1 while keeping their order, place the M7 buses over the block
+in the bands of section 12.2, end its M9 grid over the block on nine straps
+of each net, and time the boundary again with release 1.5's models. Scan
+patterns must come from release 1.5's own netlist
+(``build/views_compact/arlberg_icu.v``), since the chains are stitched anew
+on its placement.

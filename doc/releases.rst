@@ -16,7 +16,8 @@ the metal layers alone, and release 1.3 is a speed grade at 1.2 GHz that is
 implemented anew from synthesis in the same outline. Release 1.4 implements
 the 1.125 GHz part anew from synthesis, with the RTL and function of
 release 1.2.1 in the same outline and abstract, to lower its standard-cell
-power and leakage. Every release is rebuilt by make from the committed
+power and leakage. Release 1.5 is release 1.4's flow in a die 15% smaller,
+with the same RTL, ports and pin order. Every release is rebuilt by make from the committed
 files. A release run is ``make signoff`` from a clean clone of the release
 commit with an empty build folder.
 
@@ -62,11 +63,16 @@ place of a release run.
      - Clean-clone sign-off of release 1.3
    * - 1.4
      - 1.125 GHz part implemented anew for power
-     - —
-     - —
-     - —
+     - b7b7779
+     - ``release_1_4``
+     - Clean-clone sign-off of release 1.4
+   * - 1.5
+     - 1.125 GHz part in a 15% smaller outline
+     - see section 8.3
+     - see section 8.3
+     - see section 8.3
 
-The layouts of releases 1.0 to 1.3 rebuild unchanged. ``make signoff``
+The layouts of releases 1.0 to 1.4 rebuild unchanged. ``make signoff``
 stops if the rebuilt final DEF of one of them differs from its recorded
 checksum (``make check-release-defs``). The table gives the recorded
 SHA-256 of each final DEF.
@@ -93,6 +99,9 @@ SHA-256 of each final DEF.
    * - 1.3
      - 730513037222bcb58ccdc86334271e3f0ec618d8e133f90ea3bcb84c1d57c593
      - ``grade_3``, ``grade_4``
+   * - 1.4
+     - 681bbb3f6d1f7e8fe315fb55827090eff19e8213381b6d39c8df4c7229bc2d68
+     - ``lowpower_4``, ``release_1_4``
 
 2. Release 1.0
 ==============
@@ -896,3 +905,261 @@ gave SIGNOFF PASS for release 1.2.1 and checks PASS on its layout.
   windows, and power comes from zero-delay activity, as for release 1.2.1.
 - Scan patterns must come from release 1.4's own netlist (integration
   notes, section 11.3).
+
+7.5 Figures beside release 1.2.1
+--------------------------------
+
+The table gives every target with release 1.4's figure beside release
+1.2.1's and the grade's, as the README gave them at release 1.4. Release
+1.4's figures come from run ``lowpower_4``, its whole sign-off
+``signoff_lowpower_1`` and ``make checks CHECK_VARIANT=lowpower``, release
+1.2.1's from run ``release_1_2_1`` and the grade's from ``signoff_grade_1``.
+Limits are the 1.125 GHz part's, with the grade's (G) and release 1.4's
+(1.4) where they differ. (a) marks figures of ``make report-macro-margins``
+on the flow's own extraction, and (b) power with the layout's delays, for
+information. Macro figures are estimates from typical-only views.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 20 20 20
+
+   * - Target
+     - Limit
+     - Release 1.4 (``lowpower_4``)
+     - Release 1.2.1 (``release_1_2_1``)
+     - 1.2 GHz grade (``signoff_grade_1``)
+   * - Setup at SS with OCV
+     - 889 ps (G 833 ps), slack >= 0
+     - +32.6 ps
+     - +10.8 ps
+     - +16.4 ps
+   * - Hold at FF; SRAM inputs
+     - slack >= 0; >= 10 ps
+     - +11.2 ps; +31.0 ps (a)
+     - +12.6 ps; +35.6 ps
+     - +13.3 ps; +22.8 ps
+   * - Fabric clock, shift, crossings
+     - 2.0 ns, 5 ns, one core period
+     - met
+     - met
+     - met
+   * - Port budgets; port register skew
+     - 356/489/400 ps (G 334/458/375 ps), AHB-Lite 1.0 ns; 44.5 ps (G 41.7 ps)
+     - met; 16.5 ps
+     - met; 24.7 ps
+     - met; 9.5 ps
+   * - Slew, load, fanout
+     - Liberty and SDC limits
+     - none over
+     - none over
+     - none over
+   * - Cycles per instance x lanes
+     - <= 32.4
+     - 32.007
+     - 32.007
+     - 32.007
+   * - Bypass latency
+     - <= 7 cycles
+     - 4
+     - 4
+     - 4
+   * - Lanes, cells after synthesis
+     - 3 to 5, about 50,000
+     - 3, 58,635
+     - 3, 58,200
+     - 3, 59,210
+   * - Outline; utilization at start
+     - 1.4:1, die <= 33,100 um2; 52%
+     - 1.2.1's outline; 52.0%
+     - 1.400:1, 33,043 um2; 51.8%
+     - 1.2.1's outline
+   * - Ports, pins, pin order (1.4, G)
+     - as release 1.2.1
+     - kept, LEF equal byte for byte
+     -  
+     - kept, LEF equal byte for byte
+   * - Metal only on release 1.2 (1.2.1)
+     - spares and metal
+     -  
+     - 9 spares, no cell changed
+     -  
+   * - Pin sides, macro orientation, keep-outs
+     - specification, section 10
+     - pass
+     - pass
+     - pass
+   * - M7 left to the top
+     - a third of the tracks
+     - 33.5%
+     - 33.5%
+     - 33.5%
+   * - Static IR drop per rail
+     - <= 3%; G: share 1.73% VDD, 2.06% VSS
+     - 0.77%, 0.83%
+     - 0.74%, 0.81%
+     - 0.92%, 1.01%
+   * - SLVT share
+     - <= 25% of cells
+     - 0.6%
+     - 9.3%
+     - 0.7%
+   * - Flops behind clock gates
+     - >= 92%
+     - 97.1%
+     - 97.1%
+     - 97.1%
+   * - Standard cells, full load
+     - reported; 1.4: <= 22.2 mW
+     - 22.125 mW
+     - 23.364 mW
+     - 23.574 mW
+   * - Standard-cell leakage at SS
+     - reported; 1.4: <= 0.35 mW
+     - 0.298 mW
+     - 0.642 mW
+     - 0.345 mW
+   * - Half load / full load
+     - <= 60% (1.4: 58.5%)
+     - 57.3%
+     - 59.3%
+     - 57.7%
+   * - Idle / full load
+     - <= 15% (1.4: 10%)
+     - 9.4%
+     - 11.6%
+     - 8.7%
+   * - Macros, full, half and idle
+     - idle <= 1.5 mW; 1.4: not above 1.2.1
+     - 3.310, 2.267, 1.160 mW
+     - 3.310, 2.267, 1.160 mW
+     - 3.454, 2.342, 1.160 mW
+   * - Power from timed activity (1.4)
+     - reported
+     - 26.228 mW, 57.1%, 7.9% (b)
+     - 27.934 mW, 58.0%, 9.7% (b)
+     - 27.247 mW, 57.7%, 7.6% (b)
+   * - Macro read margin (reported)
+     - 100 ps aimed at
+     - +92.1 ps (a)
+     - +85.8 ps; +81.7 ps (a)
+     - +72.8 ps; +60.4 ps (a)
+   * - Macro clock edges without access
+     - none
+     - 0 of 58,703
+     - 0 of 58,703
+     - 0 of 58,703
+   * - Quiet lanes in idle and bypass
+     - no operand gate open
+     - 12 of 12 clean
+     - 12 of 12 clean
+     - 12 of 12 clean
+   * - Unknown control output after reset
+     - none
+     - none
+     - none
+     - none
+   * - Scan
+     - 8 chains, shift at 200 MHz
+     - patterns intact
+     - patterns intact
+     - patterns intact
+   * - Spare cells
+     - <= 20 um to a group, 1% to 2%, every type
+     - 15.53 um, 1.75%
+     - 17.36 um, 1.77%
+     - 16.09 um, 1.88%
+   * - DEPTH_BIAS reset, ID
+     - 5, 0x49435502
+     - as 1.2.1
+     - as specified
+     - ID as 1.2.1
+   * - DRC, LVS
+     - clean
+     - clean
+     - clean
+     - clean
+   * - Equivalence with the RTL
+     - proved
+     - proved
+     - proved
+     - proved
+   * - Mutants caught; coverage
+     - 85% of 30, 70% of 20; 90% lines, branches
+     - 29 of 30, 20 of 20; 99.9%, 98.2%
+     - 29 of 30, 20 of 20; 99.9%, 98.2%
+     - as 1.2.1
+
+8. Release 1.5
+==============
+
+8.1 Change
+----------
+
+Release 1.5 is the 1.125 GHz part in a die of 198.072 x 141.480 um
+(28,023 um2), 15% under the 33,043 um2 of releases 1.0 to 1.4, so that the
+chip's eight front ends give area back (specification, section 16, and
+review table, section 7). It implements release 1.2.1's RTL as its patches
+leave it, with release 1.2.1's function and ID, by release 1.4's flow, and
+keeps release 1.4's ports on the same edges and in the same order. The
+floorplan, pin, grid and band scripts derive every place from the core, so
+the channels, pin rows, seven M7 bands of 148 tracks and the grid's M7
+pads are computed anew for the smaller outline. The placement density
+rises from 0.52 to 0.60, since the cells fill 49% of the free area at the
+start where release 1.4's filled 40%. Its sign-off configuration is
+``signoff/arlberg_icu_compact.toml``, with the compact limits and a frozen
+table on release 1.4's ports and pin order, and ``make compact`` builds it.
+The layout is drawn in ``runs/layout_compact.png`` and its placement
+density in ``runs/density_compact.png``.
+
+The run is recorded in "Release 1.5 layout in the compact outline".
+
+8.2 Development runs
+--------------------
+
+The first floorplan (run ``compact_1``, final DEF b9c92195...) met every
+target, and no second one was needed. Its whole sign-off
+(``signoff_compact_1``) passed 29 checks, and record failed only because
+``runs/signoff.csv`` had no rows for the configuration. Run
+``signoff_compact_record`` (``--record``, the checks that give figures)
+wrote them. ``make checks CHECK_VARIANT=compact`` passed every check, the
+power check with release 1.4's targets:
+
+::
+
+   power PASS: full 22.061 mW (limit 22.2 mW), half 56.6% (limit 58.5%), idle 8.1% (limit 10%), standard
+     cells, slow corner, leakage 0.324 mW at idle (limit 0.35 mW), spare cells' leakage included (1.222 uW,
+     0.38% of leakage); macros 3.310 / 2.267 / 1.160 mW at full, half and idle
+
+The grade, release 1.4 and release 1.5 were rebuilt after the SRAM gate's
+cell name moved into the flow settings, to the same three DEFs.
+
+8.3 Release run
+---------------
+
+The release run is recorded in "Clean-clone sign-off of release 1.5".
+
+8.4 Open items and known weaknesses
+-----------------------------------
+
+- Global routing is fuller than in release 1.4. The cells and wires of the
+  record column cross record macros 1 and 2 on M6 or pass below the record
+  row, which lost all 12.15 um of the core's height. The tightest area
+  (121%) lies over macro 2's pin edge and 8.4% of the die is above what
+  detailed routing can fill (3.0% in release 1.4). Detailed routing ends
+  clean, but a change that adds wires there may not.
+- The clock tree is one level deeper (407 to 435 ps in the flow against 348
+  to 379 ps), setup falls from +32.6 to +18.1 ps, and the block's outputs
+  leave 48 ps less outside at SS.
+- The macro read margin is +100.2 ps on sign-off's extraction, 0.2 ps over
+  the 100 ps of section 9.7 of the specification. Release 1.4 reads
+  +102.7 ps on the same basis, against +92.1 ps on the flow's extraction.
+- Full-load power has 0.139 mW in hand and leakage 0.026 mW. The tree
+  builder answers small changes of placement, so a change to any stage may
+  cost either target.
+- Power with the layout's delays does not count, as for release 1.4
+  (26.342 mW timed against 22.013 mW).
+- Release 1.5 reads the same ID as releases 1.2.1 and 1.4. The SRAM macros
+  have typical-only views, DRC runs on 71 of 352 windows, and power comes
+  from zero-delay activity.
+- Scan patterns must come from release 1.5's own netlist (integration
+  notes, section 12.4).
