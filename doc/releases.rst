@@ -68,9 +68,9 @@ place of a release run.
      - Clean-clone sign-off of release 1.4
    * - 1.5
      - 1.125 GHz part in a 15% smaller outline
-     - see section 8.3
-     - see section 8.3
-     - see section 8.3
+     - 4344b9e
+     - ``release_1_5``
+     - Clean-clone sign-off of release 1.5
 
 The layouts of releases 1.0 to 1.4 rebuild unchanged. ``make signoff``
 stops if the rebuilt final DEF of one of them differs from its recorded
@@ -102,6 +102,9 @@ SHA-256 of each final DEF.
    * - 1.4
      - 681bbb3f6d1f7e8fe315fb55827090eff19e8213381b6d39c8df4c7229bc2d68
      - ``lowpower_4``, ``release_1_4``
+   * - 1.5
+     - b9c92195053b25f9c270aa963b3df37020fe4b0af88fb8fba318dd5634631178
+     - ``compact_1``, ``release_1_5`` (not yet checked by ``make signoff``)
 
 2. Release 1.0
 ==============
@@ -1136,7 +1139,15 @@ cell name moved into the flow settings, to the same three DEFs.
 8.3 Release run
 ---------------
 
-The release run is recorded in "Clean-clone sign-off of release 1.5".
+Release 1.5 is commit 4344b9e. ``make signoff`` from a clean clone of it,
+with an empty build folder and an empty HOME (run ``release_1_5``, record
+"Clean-clone sign-off of release 1.5"), rebuilt releases 1.0 to 1.4 with
+their six recorded final DEFs and release 1.5 with the DEF of run
+``compact_1``, wrote the views of releases 1.5 and 1.4 and of the grade (11
+of 11 each), and gave SIGNOFF PASS for release 1.5, release 1.4 and the
+grade (30 checks each, record 32 of 32), with checks PASS on the three
+layouts, in 111 minutes 49 seconds. ``make ci`` passed 11 of 11 steps from
+a clean clone with an empty HOME in 14 minutes 14 seconds.
 
 8.4 Open items and known weaknesses
 -----------------------------------
@@ -1159,7 +1170,7 @@ The release run is recorded in "Clean-clone sign-off of release 1.5".
 - Power with the layout's delays does not count, as for release 1.4
   (26.342 mW timed against 22.013 mW).
 - Release 1.5 reads the same ID as releases 1.2.1 and 1.4. The SRAM macros
-  have typical-only views, DRC runs on 71 of 352 windows, and power comes
-  from zero-delay activity.
+  have typical-only views, DRC runs on 60 of the die's 300 windows, and
+  power comes from zero-delay activity.
 - Scan patterns must come from release 1.5's own netlist (integration
   notes, section 12.4).

@@ -44,6 +44,7 @@ Overflowing tracks at global route  3                 8
 Die above 100% at global route      3.0%              8.4%
 Setup, hold (flow, final)           +15.0, +11.4 ps   +1.7, +13.3 ps
 SLVT cells bought after the tree    78                53
+SLVT share of the routed cells      0.6%              0.4%
 Spare groups, cells                 96, 1,248         81, 1,053
 ==================================  ================  ================
 

@@ -71,3 +71,5 @@ signoff_compact_1,2026-12-24,"whole sign-off of compact_1: 29 passed, record fai
 signoff_compact_record,2026-12-24,--record run of the checks that give figures (bench size design routing power slack exceptions goals placement constrained): 30 rows,sign-off (partial),18.1,0.0,13.3,,,18375,sign-off (partial),compact_1.rst,,,,,,28023,61.6,68.4
 compact_rebuild,2026-12-24,"grade, release 1.4 and release 1.5 rebuilt after the SRAM gate's cell name moved into the settings: DEFs 73051303, 681bbb3f and b9c92195 unchanged",GDS,1.7,0.0,13.3,8,0,18375,flow after spares,compact_1.rst,,,,,,28023,61.6,68.4
 timed_compact_1,2026-12-24,"make check-power-timed on release 1.5 (compact_1): timed 26.342 mW (zero-delay 22.013), half 56.2%, idle 6.8%; does not count",simulation,,,,,,,timed simulation,compact_1.rst,,,56.2,26.342,6.8,,,
+release_1_5,2026-12-25,"make signoff from a clean clone of commit 4344b9e (releases 1.0 to 1.4 with six DEF checksums, release 1.5, release 1.4, the grade): 111 min 49 s, rc 0",sign-off,18.1,0.0,13.3,,0,18375,sign-off (whole) of releases 1.5 and 1.4 and the grade and make checks on the three,release_1_5.rst,0.4,0.324,56.6,22.061,8.1,28023,61.6,68.4
+ci_1_5,2026-12-25,".ci/run (make ci) from a clean clone of commit 4344b9e with an empty HOME, three threads: 11 of 11 steps in 14 min 14 s",ci,,,,,,,ci,release_1_5.rst,,,,,,,,

@@ -23,16 +23,17 @@ density. [runs/layout_lowpower.png](runs/layout_lowpower.png) shows release
 
 ## Status
 
-**Release 1.5 is signed off in development; its release run is recorded
-below once it has run.** Its layout (run `compact_1`, final DEF
-b9c92195...) passed 29 checks of its whole sign-off (`signoff_compact_1`),
-with the record check failing only for want of rows, which
-`signoff_compact_record` then wrote, and `make checks
-CHECK_VARIANT=compact` passed. **Release 1.4 is commit b7b7779 and is
-signed off** (run `release_1_4`, record `runs/release_1_4.rst`), as are
-releases 1.0 to 1.2.1 and the grade (release 1.3, commit f54063f).
-[doc/releases.rst](doc/releases.rst) has every release's history and
-release 1.4's figures beside release 1.2.1's.
+**Release 1.5 is commit 4344b9e and is signed off.** `make signoff` from a
+clean clone of 4344b9e with an empty build folder and an empty HOME (run
+`release_1_5`, record `runs/release_1_5.rst`, 111 minutes 49 seconds)
+rebuilt releases 1.0 to 1.4 with their six recorded final DEFs and release
+1.5 with the DEF of its development run `compact_1`, and gave SIGNOFF PASS
+for release 1.5 (`signoff/arlberg_icu_compact.toml`, 30 checks, record 32
+of 32), for release 1.4 and for the grade (30 checks, record 32 of 32
+each), and `checks PASS` on the three layouts. `make ci` passed 11 of 11
+steps from a clean clone with an empty HOME. Releases 1.0 to 1.4 and the
+grade are signed off as well. [doc/releases.rst](doc/releases.rst) has
+every release's history and release 1.4's figures beside release 1.2.1's.
 
 ## Targets and results
 
@@ -89,8 +90,8 @@ from typical-only views.
 Release 1.5 meets every target of the block at 889 ps in a die of
 28,023 um2, under the 28,100 um2 limit, with release 1.4's power targets:
 0.139 mW in hand at full load and 0.026 mW of leakage. Figures in this
-README come from the commits named in the Releases table and the runs
-named above. `signoff/pending` holds nothing. The smaller core is fuller
+README come from commit 4344b9e and the runs named above; the later
+commits record the release run and mend records and wording only. `signoff/pending` holds nothing. The smaller core is fuller
 where the record row's crossing wires run: global routing's tightest area
 lies over record macro 2's pin edge (121%), 8.4% of the die is above what
 detailed routing can fill (3.0% in release 1.4), and detailed routing
@@ -111,7 +112,8 @@ add 15 to 20% at full and half load.
 
 Every target of releases 1.0 to 1.4 and of the grade is met. No release
 from 1.0 to 1.3 meets the 100 ps macro read margin. DRC judges 71 of 352
-windows, power comes from zero-delay activity, and the SRAMs have
+windows of the larger die and 60 of 300 of release 1.5's, power comes from
+zero-delay activity, and the SRAMs have
 typical-only views. The releases document lists every weakness (sections
 5.5, 6.5, 7.4 and 8.4).
 
@@ -125,7 +127,7 @@ typical-only views. The releases document lists every weakness (sections
 | 1.2.1 | 5bd47e5 | `release_1_2_1` |
 | 1.3, 1.2 GHz grade | f54063f | `release_1_3` |
 | 1.4 | b7b7779 | `release_1_4` |
-| 1.5 | the release commit, named once its release run is recorded | `release_1_5` |
+| 1.5 | 4344b9e | `release_1_5` |
 
 ## Using the repository
 
