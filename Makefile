@@ -299,12 +299,13 @@ metal: spares metal-synth
 # the 1.125 GHz flow does, for comparison runs of their own GRADE_VARIANT.
 # The targets lowpower and lowpower-% run the part targets with PART=lowpower.
 PARTS          = grade lowpower compact
-PART          ?= $(if $(filter lowpower compact,$(CHECK_VARIANT)),$(CHECK_VARIANT),grade)
+PARTS_1125MHZ  = lowpower compact
+PART          ?= $(if $(filter $(PARTS_1125MHZ),$(CHECK_VARIANT)),$(CHECK_VARIANT),grade)
 # Each part's own hooks join the grade's in the stamps of their stages.
 # Release 1.5 (PART=compact) is release 1.4's flow in a smaller outline.
 LOWPOWER_FLOORPLAN = flow/lowpower.mk flow/lowpower_parasitics.tcl
 LOWPOWER_CTS       = flow/lowpower_cts.tcl flow/lowpower_post_cts.tcl flow/lowpower_macro_gates.tcl
-ifneq ($(filter lowpower compact,$(PART)),)
+ifneq ($(filter $(PARTS_1125MHZ),$(PART)),)
 GRADE          = 1125mhz
 PART_NAME      = $(PART)
 PART_PERIOD    = 0.889
@@ -395,7 +396,7 @@ GRADE_SPARES_GROUPS  = $(GRADE_SPARES_BUILD)/groups.tcl
 GRADE_SPARES_ORFS    = SPARE_GROUPS=$(abspath $(GRADE_SPARES_GROUPS)) \
                        $(subst FLOW_VARIANT=$(GRADE_VARIANT),FLOW_VARIANT=$(PART_FINAL),$(GRADE_ORFS))
 
-PART_STAMP_PREFIX = $(if $(filter lowpower compact,$(PART)),$(PART_FINAL),grade)
+PART_STAMP_PREFIX = $(if $(filter $(PARTS_1125MHZ),$(PART)),$(PART_FINAL),grade)
 STAMP_$(PART_STAMP_PREFIX)_spares_groups = scripts/spare_groups.py $(GRADE_BASE)/6_final.def
 STAMP_$(PART_STAMP_PREFIX)_spares_layout = $(SPARES_SCRIPT) $(GRADE_BASE)/6_final.odb
 
@@ -427,13 +428,10 @@ $(GRADE_DESIGN): $(METAL_BUILD)/stamp
 grade: grade-final $(GRADE_DESIGN)
 	@$(MAKE) --no-print-directory $(GRADE_RESULTS)/6_final.gds
 
-.PHONY: lowpower compact
-lowpower lowpower-synth lowpower-place lowpower-cts lowpower-route lowpower-final lowpower-views lowpower-picture:
-	@$(MAKE) --no-print-directory $(subst lowpower,grade,$@) PART=lowpower
-
-compact compact-synth compact-place compact-cts compact-grt compact-route compact-final compact-views compact-picture \
-compact-density-picture:
-	@$(MAKE) --no-print-directory $(subst compact,grade,$@) PART=compact
+.PHONY: $(PARTS_1125MHZ)
+PART_STEPS = synth place cts grt route final views picture density-picture
+$(PARTS_1125MHZ) $(foreach part,$(PARTS_1125MHZ),$(addprefix $(part)-,$(PART_STEPS))):
+	@$(MAKE) --no-print-directory grade$(patsubst $(firstword $(subst -, ,$@))%,%,$@) PART=$(firstword $(subst -, ,$@))
 
 # ----------------------------------------------------------------------------
 # Hand-off views
@@ -671,8 +669,9 @@ POWER_DIR           ?= $(CHECKS)/power
 POWER_MACRO_IDLE_MW ?= $(if $(filter eco spares metal $(PARTS),$(CHECK_VARIANT)),1.5)
 POWER_PERIOD_NS     ?= $(if $(filter $(PARTS),$(CHECK_VARIANT)),$(PART_PERIOD),0.889)
 POWER_STEPS         ?= simulate report
-# Release 1.4's own power targets, against release 1.2.1's figures
-POWER_TARGETS       ?= $(if $(filter lowpower compact,$(CHECK_VARIANT)),--full-max-mw 22.2 --half-max 0.585 --idle-max 0.10 \
+# Release 1.4's power targets, against release 1.2.1's figures, which
+# release 1.5 keeps
+POWER_TARGETS       ?= $(if $(filter $(PARTS_1125MHZ),$(CHECK_VARIANT)),--full-max-mw 22.2 --half-max 0.585 --idle-max 0.10 \
                        --leakage-max-mw 0.35 --macro-max-mw 3.310 2.267 1.160)
 GATING_NETLIST      ?= $(SNAPSHOT)/$(TOP).v
 GATING_DEF          ?= $(SNAPSHOT)/$(TOP).def
@@ -994,9 +993,9 @@ checks-parts:
 	@status=0; verdicts=""; \
 	for part in $(PARTS_LATEST_FIRST); do \
 	  if $(MAKE) --no-print-directory checks CHECK_VARIANT=$$part; then verdict=PASS; else verdict=FAIL; status=1; fi; \
-	  verdicts="$$verdicts checks-on-$$part:$$verdict"; \
+	  verdicts="$$verdicts $$part:$$verdict"; \
 	done; \
-	for verdict in $$verdicts; do echo "$$verdict" | sed 's/-/ /g; s/:/: /'; done; exit $$status
+	for entry in $$verdicts; do echo "checks on $${entry%%:*}: $${entry#*:}"; done; exit $$status
 
 # Release 1.2.1 alone: the revision's layout and views, its whole sign-off
 # and the checks on its layout

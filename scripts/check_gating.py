@@ -12,8 +12,8 @@ CHECK = "gating"
 GATED_LEAST = 0.92
 SLVT_MOST = 0.25
 UTILIZATION_TOLERANCE = 0.01
-PHYSICAL_ONLY = ("TAPCELL", "FILLER", "DECAP")
 FILL = ("FILLER", "DECAP")
+PHYSICAL_ONLY = ("TAPCELL",) + FILL
 
 LEF_SIZE = re.compile(r"^(MACRO|SITE)\s+(\S+).*?^\s*SIZE\s+([\d.]+)\s+BY\s+([\d.]+)\s*;", re.S | re.M)
 COMPONENT = re.compile(r"^\s*-\s+(\S+)\s+(\S+)", re.M)

@@ -90,8 +90,11 @@ from typical-only views.
 Release 1.5 meets every target of the block at 889 ps in a die of
 28,023 um2, under the 28,100 um2 limit, with release 1.4's power targets:
 0.139 mW in hand at full load and 0.026 mW of leakage. Figures in this
-README come from commit 4344b9e and the runs named above; the later
-commits record the release run and mend records and wording only. `signoff/pending` holds nothing. The smaller core is fuller
+README come from commit 4344b9e and the runs named above. The later
+commits record the release run, mend records and wording, and write the
+Makefile's lists of parts once; `make -n` gives the same commands for the
+parts' layout, view, picture, check and sign-off targets before and after,
+and the layouts did not rebuild. `signoff/pending` holds nothing. The smaller core is fuller
 where the record row's crossing wires run: global routing's tightest area
 lies over record macro 2's pin edge (121%), 8.4% of the die is above what
 detailed routing can fill (3.0% in release 1.4), and detailed routing
