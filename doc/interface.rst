@@ -142,7 +142,9 @@ Meeting                                     Outcome
 ==========================================  ====================================
 Record-buffer read and write, same cycle    The read goes first. The write
                                             waits a cycle, and the input skid
-                                            holds the beat.
+                                            holds the beat. In release 1.6
+                                            this holds for row 1, whose beat
+                                            writes rows 0 and 1 together.
 Hi-Z test read and load write, same cycle   The test read goes first. The load
                                             write waits, and ``hz_ready`` may
                                             fall for a cycle.
@@ -230,7 +232,9 @@ copy. A scan image built from register values must invert those positions,
 and scan patterns must come from the release 1.2.1 netlist. The chains of
 the 1.2 GHz grade (release 1.3) are stitched on its placement, so its scan
 patterns must come from the grade's netlist. The spare flops
-of release 1.2 are on no chain.
+of release 1.2 are on no chain. Release 1.6 adds the 128 flops of its held
+record row to the chains, which are stitched on its own placement, so its
+scan patterns must come from release 1.6's netlist.
 
 7. Integration rules
 ====================

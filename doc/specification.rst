@@ -1640,3 +1640,257 @@ Macro read margin       reported for releases 1.4 and 1.5 from    ``make report-
 The ports and their order along each edge must equal release 1.4's, and
 the sign-off configuration holds them so. If three different, well-founded
 floorplans miss a target, the best figure and what limits it stay open.
+
+17. Wide record store (release 1.6)
+===================================
+
+Release 1.6 is release 1.5 with the 256 instance records held in one
+256x256 macro (``fakeram7_256x256``) and one 256x128 macro in place of three
+256x128 macros, so that the block carries eight macros instead of nine. It
+has release 1.5's outline, pins, clocks, port budgets, layers and targets,
+and release 1.2.1's function, ID and DEPTH_BIAS reset. Attribute fetch and
+the fetch unit see the same block. The 256x256 macro is 33.25 x 84.0 um,
+has every pin on one 84 um edge and has no write mask. The sign-off limits
+take it at 3.0 mW for the drop analysis.
+
+The RTL change is confined to the record buffer and its memory wrappers and
+is applied to a copy of release 1.2.1's RTL as a patch. The flow is release
+1.5's, with the record row laid out anew.
+
+17.1 Record store
+-----------------
+
+Rows 0 and 1 of a record are stored as one 256-bit word of the wide macro,
+row 0 in bits 0 to 127, and row 2 in the 256x128 macro, both at the record's
+entry. Since the wide macro has no write mask, row 0 is captured in a
+128-bit held row and written into the wide macro together with row 1. The
+held row is a plain register without reset, loaded by every accepted row 0
+beat through its own clock gate.
+
+The table gives each macro's enables.
+
+==================  ==============================  ===========================
+Macro               Write (``ce`` and ``we``)       Read (``ce``)
+==================  ==============================  ===========================
+256x256, rows 0-1   Accepted row 1 beat, word       Issue's record read, at
+                    {row 1, held row} at the        the read pointer
+                    write pointer
+256x128, row 2      Accepted row 2 beat, at the     Issue's record read, at
+                    write pointer                   the read pointer
+Held row            Accepted row 0 beat             Not a macro
+==================  ==============================  ===========================
+
+The acceptance rule, the pointers, the fill level and both flags are those
+of section 9 and stay as release 1.2.1 has them. A beat is accepted only in
+a cycle without a record read, and a row 0 beat also waits while all 256
+entries hold unread records. Rows 0, 1 and 2 arrive in that order, because
+the input unit counts them from 0 after every reset. A read returns rows 0
+and 1 from the wide macro and row 2 from the other in the cycle after the
+read, which is when release 1.2.1 returned them from its three macros. Every
+port, ``in_ready`` included, therefore behaves cycle for cycle as in release
+1.2.1. A record now costs four macro accesses where it cost six: one write
+and one read of each macro.
+
+The following cases were worked through the design, and each has a test in
+the side-by-side simulation of section 17.7.
+
+=================================  =============================================
+Case                               Outcome
+=================================  =============================================
+Rows of a record arrive with       The held row keeps row 0 until row 1 is
+gaps while issue reads records     accepted. Reads proceed meanwhile. A read
+                                   never addresses the entry being filled,
+                                   since that entry is free
+Row 0 when the buffer is full      Row 0 waits in the input skid, as in release
+                                   1.2.1, and nothing is held. The buffer
+                                   cannot fill while a row is held, because the
+                                   level rises only when row 2 is accepted
+Record read and row 1 beat in      The read goes first. Row 1 waits a cycle in
+the same cycle                     the skid and the held row stays loaded, so
+                                   the pair write follows in a cycle without a
+                                   read
+Core reset between rows            Pointers, level and beat count return to 0.
+                                   The held row keeps its stale value, which
+                                   the next row 0 overwrites before any pair
+                                   write, so the partial record is lost as in
+                                   release 1.2.1
+Fabric reset in mid-record         No effect on the record store
+Header between records             Headers go to the draw table, so the held
+                                   row is untouched
+Scan shift                         The held row's flops are on the chains. The
+                                   macros are on none, and their gates stay
+                                   closed in shift as in section 11
+=================================  =============================================
+
+17.2 Area and utilization
+-------------------------
+
+The held row adds 128 scan flops and a clock gate, and the record buffer
+loses one macro clock gate. The macro area is almost unchanged, since the
+wide macro is as large as two 256x128 macros less 16 um2, but only two
+record macros need halos. The table gives the figures against release 1.5.
+
+==========================  ===========  ===========  ============================
+Item                        Release 1.5  Release 1.6  Derivation
+==========================  ===========  ===========  ============================
+Held row                    none         46.7 um2     128 x SDFHx1 (0.3645 um2)
+Record macro clock gates    3            2            one per macro
+Cell area, synthesis        9,195 um2    9,261 um2    release 1.6's netlist, which
+                                                      also differs by synthesis
+                                                      noise of about 20 um2
+Record macros               4,213 um2    4,197 um2    33.25 x 84 + 16.72 x 84
+All macros                  7,022 um2    7,006 um2    eight macros
+Record macro halos          3            2            1.08 um, row cut
+Starting utilization        61.6%        61.9%        (cells + macros) / 26,338 um2
+==========================  ===========  ===========  ============================
+
+Release 1.5 grew to 68.4% after the tree and 69.8% when routed, and release
+1.6 is planned for about the same, with the placement density of 0.60.
+
+17.3 Record row
+---------------
+
+The record broadcast now leaves two pin edges: 256 bits from the wide macro
+and 128 bits from the 256x128 macro. The wide macro therefore faces the
+lanes. It is placed in MY with its pin edge to the east, at the top of the
+core, and the 256x128 macro stands at the west edge of the core in MY with
+its pins facing a column between the two. The wide macro's 256 read pins
+span 36.7 um at the bottom of its pin edge, below the pyramid, so its read
+data leaves directly into the lane area. Its 256 write pins (39.7 to
+76.5 um) face the channel beside the pyramid, where the held row's flops
+belong.
+
+The row keeps release 1.5's east limit, so the pyramid keeps its position
+and the pins keep theirs. The column carries half the pins it carried in
+release 1.5 and is narrowed, and the channel in front of the wide macro,
+which carries twice the pins of release 1.5's macro 2, gets the width. The
+table gives the channels.
+
+================================  ===========  ===========  ===================================
+Channel                           Release 1.5  Release 1.6  Use
+================================  ===========  ===========  ===================================
+Record column                     24.0 um      16.0 um      256x128 macro's pins, input unit
+Record row to the south edge      53.2 um      53.2 um      input unit, ``in_*`` pins
+East record macro to pyramid      12.0 um      20.2 um      wide macro's write pins, held row,
+                                                            issue unit
+================================  ===========  ===========  ===================================
+
+The 4 um soft blockage stays at the row's south-east corner, now the wide
+macro's. The pyramid pairs, the survivor macros, the pins, the M7 bands and
+the grid stay as in section 16.
+
+The wide macro's pins stand 0.144 um apart, every third M4 track, where the
+256x128 macro's stand 0.288 um apart. Each pin is reached on its own M4
+track from the east, and the first vias to M5 (0.048 um pitch) have three
+tracks a pin to stagger in, so pin access is not expected to bind.
+
+17.4 Routing
+------------
+
+In release 1.5 the cut that bound was the 256 read bits of macros 0 and 1,
+which crossed macros 1 and 2 on M6 or passed below the record row (section
+16.5). In release 1.6 the wide macro's 256 bits leave its pin edge into the
+lane area, and only row 2's 128 bits cross. They cross the wide macro on
+M6, the only horizontal layer free over it, or pass below the row. The
+table gives supply and demand across the record row, from release 1.5's
+trial and the change in crossing wires.
+
+===============================  ================  =================  ===================
+Cut                              Tracks            Release 1.5 used   Release 1.6 estimate
+===============================  ================  =================  ===================
+Below the row, 53.2 um           1,480 M2, 1,110   777, 641, 588      about 130 fewer
+                                 M4, 830 M6                           in all
+Over the crossed macro's read    570 M6            271 (macro 2)      about 140 (wide
+pins, 36.6 um                                                         macro)
+Column, 16 um, downward          444 M3, 333 M5,   (24 um column,     about 300 of 940
+                                 167 M7            two pin edges)
+East channel, 20.2 um,           561 M3, 421 M5,   (12 um channel)    about 280 of 1,190
+downward                         210 M7
+===============================  ================  =================  ===================
+
+M7 is counted at two thirds of its tracks, since the bands of section 16.4
+take the rest. The wide macro's read bits that feed lane cells south of the
+row turn down at its south-east corner, which therefore takes over from the
+column as the place where the demand gathers. Release 1.5 used 32.1% of
+the global routing resources (42.7% on M4) with 8 overflowing tracks, and
+release 1.6 is expected near 31.5% with fewer overflowing tracks, since
+about 130 wires no longer cross the row.
+
+17.5 Power grid, drop, scan and spares
+--------------------------------------
+
+The grid is that of section 16.4. The record row's macros draw 3.0 + 1.5 mW
+in the drop analysis, as release 1.5's three drew 3 x 1.5 mW, but the wide
+macro concentrates 3.0 mW under 33.25 um of M5 straps where two 256x128
+macros spread it over 33.44 um. The drop is therefore expected near release
+1.5's 0.94% (VDD) and 0.92% (VSS), against the 3% limit.
+
+The 128 held-row flops join the eight scan chains, which the stitching
+balances on placement, so each chain grows by about 16 flops. The spare
+groups are placed by release 1.5's script in the same core, about 81 groups
+of 13 cells.
+
+17.6 Power
+----------
+
+The kit's macros draw the same energy per access at every size: 1.345 on
+each clock edge in the kit's Liberty, 2.72 pJ an access in release 1.5's
+full-load window with the data pins included. Macro power is therefore
+estimated from the accesses. In release 1.5's full-load window the record
+macros took 24,201 accesses, the pyramid 6,760 and the survivor macros 344,
+and the record macros take two thirds of theirs in release 1.6. Idle power
+is the macros' leakage, 128.9 uW each. The table gives the estimate.
+
+======  ===========================  ============  ========================
+Load    Release 1.5, measured        Release 1.6   Change
+======  ===========================  ============  ========================
+Full    3.310 mW                     2.63 mW       a third of the record
+                                                   macros' accesses
+Half    2.267 mW                     1.85 mW       as at full load
+Idle    1.160 mW                     1.03 mW       one macro's leakage
+======  ===========================  ============  ========================
+
+This is an estimate from the kit's views. A real 256x256 macro would draw
+about twice a 256x128's energy per access, and the record store would then
+cost about what three 256x128 macros cost. The held row is clocked once a
+record, and with its data and gate it adds about 0.04 mW at full load and
+0.5 uW of leakage, against the 0.139 mW and 0.026 mW that release 1.5 has in
+hand of the 22.2 mW and 0.35 mW targets.
+
+17.7 Verification
+-----------------
+
+Release 1.6 runs release 1.2.1's testbench, cases and runs unchanged, on its
+RTL and on its synthesized and routed netlists, with mutants and coverage
+at the sign-off thresholds. A side-by-side simulation runs release 1.2.1's
+RTL and release 1.6's RTL on the same inputs and compares every output port
+in every cycle: on every case of the testbench and on random traffic with
+gaps, backpressure and resets of both domains. It counts the cases of
+section 17.1 and the macro accesses of each record, and fails when a case
+was not reached. Mutants of the changed record buffer are run through it.
+
+17.8 Targets
+------------
+
+Every target of release 1.5 holds at 889 ps, measured by the same checks
+(sections 14.8, 15.4 and 16.6). The targets that change or are new are
+given in the following table.
+
+======================  ========================================  ==========================
+Target                  Limit                                     Check
+======================  ========================================  ==========================
+Outline and pins        equal to release 1.5's, 28,023 um2        sign-off frozen
+                        against 28,100 um2
+Starting utilization    61.9% +- 1%, reported with the placed     ``make check-floorplan``
+                        and post-tree figures
+Global routing          no overflowing track, share of the die    global route report
+                        above 100% beside release 1.5's 8.4%
+Macro power             not above release 1.5's 3.310, 2.267      ``make check-power-routed``
+                        and 1.160 mW
+Port behaviour          equal to release 1.2.1's in every cycle   ``make side-by-side``
+Macro read margin       reported beside release 1.5's +100.2 ps   ``make report-macro-margins``
+                        and the 100 ps of section 9.7
+======================  ========================================  ==========================
+
+If three different, well-founded floorplans miss a target, the best figure
+and what limits it stay open.
