@@ -24,7 +24,8 @@ VIEWS      = $(BUILD)/views
 
 CHECK_RECORD = $(FLOW_DIR)/ci_record.json
 
-MACROS     = fakeram_256x128 fakeram_256x64 fakeram7_256x32
+# Release 1.6 (PART=wide_record) adds the wide record macro.
+MACROS     = fakeram_256x128 fakeram_256x64 fakeram7_256x32 $(if $(filter wide_record,$(PART)),fakeram7_256x256)
 VT         = R L SL
 CELL_LEFS  = $(PLATFORM)/lef/asap7_tech_1x_201209.lef \
              $(foreach vt,$(VT),$(PLATFORM)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
@@ -287,6 +288,37 @@ metal: spares metal-synth
 	@$(MAKE) --no-print-directory $(METAL_RESULTS)/6_final.gds
 
 # ----------------------------------------------------------------------------
+# Release 1.6: the record store in one 256x256 and one 256x128 macro
+# ----------------------------------------------------------------------------
+
+# Release 1.6's RTL is release 1.2.1's as its patches leave it, with the
+# record buffer and its memory wrappers changed by one more patch, applied
+# to a copy. Its design description is release 1.2.1's with the patched
+# copy's files, the wide macro's wrapper and the wide macro added; the bench,
+# its cases and its runs stay release 1.2.1's.
+WIDE_PATCH   = eco/wide_record.patch
+WIDE_BUILD   = $(BUILD)/wide_record_rtl
+WIDE_RTL     = $(patsubst $(METAL_BUILD)/rtl/%,$(WIDE_BUILD)/rtl/%,$(METAL_RTL)) $(WIDE_BUILD)/rtl/icu_ram_record_wide.sv
+
+STAMP_wide_rtl = $(WIDE_PATCH)
+
+.PHONY: wide-rtl
+wide-rtl: $(WIDE_BUILD)/stamp
+
+$(WIDE_BUILD)/stamp: $(STAMPS)/wide_rtl.sha256 $(METAL_BUILD)/stamp
+	rm -rf $(WIDE_BUILD)
+	mkdir -p $(WIDE_BUILD)/rtl
+	cp $(METAL_RTL) $(WIDE_BUILD)/rtl/
+	patch -p1 -s -d $(WIDE_BUILD) < $(WIDE_PATCH)
+	sed -e 's|"$(METAL_BUILD)/rtl/|"$(WIDE_BUILD)/rtl/|' \
+	  -e 's|^\( *\)"$(WIDE_BUILD)/rtl/icu_ram_record.sv",|&\n\1"$(WIDE_BUILD)/rtl/icu_ram_record_wide.sv",|' \
+	  -e 's|^\( *\)"fakeram_256x128",|&\n\1"fakeram7_256x256",|' $(METAL_BUILD)/design.json > $(WIDE_BUILD)/design.json
+	grep -q '"$(WIDE_BUILD)/rtl/icu_ram_record_wide.sv"' $(WIDE_BUILD)/design.json
+	grep -q '"fakeram7_256x256"' $(WIDE_BUILD)/design.json
+	! grep -q '$(METAL_BUILD)/rtl/' $(WIDE_BUILD)/design.json
+	touch $@
+
+# ----------------------------------------------------------------------------
 # Releases 1.3 and 1.4: parts implemented anew
 # ----------------------------------------------------------------------------
 
@@ -298,18 +330,20 @@ metal: spares metal-synth
 # their own. GRADE_SLVT = stock lets synthesis and the repairs choose SLVT as
 # the 1.125 GHz flow does, for comparison runs of their own GRADE_VARIANT.
 # The targets lowpower and lowpower-% run the part targets with PART=lowpower.
-PARTS          = grade lowpower compact
-PARTS_1125MHZ  = lowpower compact
+PARTS          = grade lowpower compact wide_record
+PARTS_1125MHZ  = lowpower compact wide_record
 PART          ?= $(if $(filter $(PARTS_1125MHZ),$(CHECK_VARIANT)),$(CHECK_VARIANT),grade)
 # Each part's own hooks join the grade's in the stamps of their stages.
-# Release 1.5 (PART=compact) is release 1.4's flow in a smaller outline.
+# Release 1.5 (PART=compact) is release 1.4's flow in a smaller outline,
+# and release 1.6 (PART=wide_record) release 1.5's with its own RTL.
 LOWPOWER_FLOORPLAN = flow/lowpower.mk flow/lowpower_parasitics.tcl
 LOWPOWER_CTS       = flow/lowpower_cts.tcl flow/lowpower_post_cts.tcl flow/lowpower_macro_gates.tcl
 ifneq ($(filter $(PARTS_1125MHZ),$(PART)),)
 GRADE          = 1125mhz
 PART_NAME      = $(PART)
 PART_PERIOD    = 0.889
-PART_FLOORPLAN = $(LOWPOWER_FLOORPLAN) $(if $(filter compact,$(PART)),flow/compact.mk)
+PART_FLOORPLAN = $(LOWPOWER_FLOORPLAN) $(if $(filter compact wide_record,$(PART)),flow/compact.mk) \
+                 $(if $(filter wide_record,$(PART)),flow/wide_record.mk)
 PART_CTS       = $(LOWPOWER_CTS)
 PART_ECO       = flow/lowpower_eco.tcl
 PART_VIEWS     =
@@ -323,6 +357,9 @@ PART_ECO       =
 PART_VIEWS     = $(GRADE)
 endif
 GRADE_VARIANT ?= $(PART_NAME)_base
+# The part's RTL and design description: release 1.2.1's, or release 1.6's
+PART_BUILD     = $(if $(filter wide_record,$(PART)),$(WIDE_BUILD),$(METAL_BUILD))
+PART_RTL       = $(if $(filter wide_record,$(PART)),$(WIDE_RTL),$(METAL_RTL))
 PART_FINAL    ?= $(PART_NAME)
 GRADE_SLVT    ?= purchase
 GRADE_BUILD    = $(BUILD)/$(GRADE_VARIANT)
@@ -354,9 +391,9 @@ $(GRADE_STAMPS)/%.sha256: FORCE
 
 grade-synth: $(GRADE_NETLIST)
 
-$(GRADE_NETLIST): $(METAL_BUILD)/stamp $(GRADE_STAMPS)/synth.sha256
+$(GRADE_NETLIST): $(PART_BUILD)/stamp $(GRADE_STAMPS)/synth.sha256
 	mkdir -p $(@D)
-	ICU_GRADE=$(GRADE) SYNTH_TOP=$(TOP) SYNTH_SOURCES="$(METAL_RTL)" SYNTH_SDC=$(SDC_FUNC) \
+	ICU_GRADE=$(GRADE) SYNTH_TOP=$(TOP) SYNTH_SOURCES="$(PART_RTL)" SYNTH_SDC=$(SDC_FUNC) \
 	SYNTH_NETLIST=$@.new SYNTH_REPORTS=$(@D)/reports SYNTH_THREADS=$(THREADS) \
 	SYNTH_CELL_LIBS="$(GRADE_LIBS)" SYNTH_MACRO_LIBS="$(MACRO_LIBS)" \
 	$(PIN) $(SYNTHESIS) > $(@D)/synth.log 2>&1
@@ -416,11 +453,11 @@ $(GRADE_RESULTS)/6_final.gds: $(GRADE_RESULTS)/6_1_fill.odb
 # period, its bench runs at that period, and the part's flow settings
 GRADE_DESIGN = $(GRADE_SPARES_BUILD)/design.json
 
-$(GRADE_DESIGN): $(METAL_BUILD)/stamp
+$(GRADE_DESIGN): $(PART_BUILD)/stamp
 	mkdir -p $(@D)
 	sed -e 's|"period_ns": 0.889|"period_ns": $(PART_PERIOD)|' -e 's|"target_ns": 0.889|"target_ns": $(PART_PERIOD)|' \
 	  -e 's|"+test=|"+period_ns=$(PART_PERIOD) +test=|' -e 's|"flow/config.mk"|"flow/$(PART_NAME).mk"|' \
-	  $(METAL_BUILD)/design.json > $@.new
+	  $(PART_BUILD)/design.json > $@.new
 	grep -q '"period_ns": $(PART_PERIOD)' $@.new && grep -q '"target_ns": $(PART_PERIOD)' $@.new && \
 	  grep -q '+period_ns=$(PART_PERIOD)' $@.new
 	mv $@.new $@
@@ -458,10 +495,12 @@ define views_model
 	  || { tail -20 $(VIEWS_LOGS)/$(2)_$(1).log; exit 1; }
 endef
 
-# make views writes the views of releases 1.5 and 1.4 and of the 1.2 GHz
-# grade, and release-views release 1.2.1's.
+# make views writes the views of releases 1.6 and 1.5 and of the 1.2 GHz
+# grade, and release-views release 1.2.1's. Release 1.6's abstract must show
+# release 1.5's pins.
 .PHONY: release-views
-views: compact-views lowpower-views grade-views
+views: wide_record-views compact-views grade-views
+	python3 scripts/lef_pins.py --lef $(BUILD)/views_wide_record/$(TOP).lef --reference $(BUILD)/views_compact/$(TOP).lef
 
 release-views: $(if $(filter $(METAL_RESULTS),$(VIEWS_RESULTS)),metal,$(if $(filter $(SPARES_RESULTS),$(VIEWS_RESULTS)),spares,$(if $(filter $(ECO_RESULTS),$(VIEWS_RESULTS)),eco,$(if $(filter $(RESULTS),$(VIEWS_RESULTS)),final))))
 	rm -rf $(VIEWS)
@@ -627,9 +666,9 @@ ROUTED_ODB    = $(METAL_RESULTS)/6_final.odb
 FINAL_DEF     = $(METAL_RESULTS)/6_final.def
 else ifneq ($(filter $(PARTS),$(CHECK_VARIANT)),)
 CHECKS        = $(BUILD)/checks_$(CHECK_VARIANT)
-CHECK_RTL     = $(METAL_RTL)
+CHECK_RTL     = $(PART_RTL)
 CHECK_SYNTH   = $(GRADE_NETLIST)
-CHECK_DESIGN  = $(METAL_BUILD)/design.json
+CHECK_DESIGN  = $(PART_BUILD)/design.json
 CHECK_BENCH   = $(METAL_BUILD)/rtl/icu_pkg.sv $(METAL_BUILD)/tb/$(TOP)_tb.sv
 PLACED_ODB    = $(GRADE_BASE)/3_place.odb
 FINAL_ODB     = $(GRADE_RESULTS)/6_final.odb
@@ -650,6 +689,7 @@ ROUTED_ODB    = $(RESULTS)/5_route.odb
 FINAL_DEF     = $(RESULTS)/6_final.def
 endif
 SNAPSHOT      = $(CHECKS)/place
+MACRO_COUNT   = $(if $(filter wide_record,$(CHECK_VARIANT)),8,9)
 CELL_MODELS   = $(CHECKS)/models/cells.f
 RAM_MODELS    = $(sort $(wildcard tests/models/fakeram*.sv))
 RTL_MODELS    = $(sort $(wildcard tests/models/*.sv))
@@ -680,8 +720,9 @@ M7_ABSTRACT         ?= $(VIEWS)/$(TOP).lef
 FLOORPLAN_DEF       ?= $(SNAPSHOT)/$(TOP).def
 EQUIVALENCE_NETLIST ?= $(SNAPSHOT)/$(TOP).v
 SPARES_DEF          ?= $(FINAL_DEF)
-# Release 1.5's smaller core starts fuller (specification, section 16.1).
-START_UTILIZATION   ?= $(if $(filter compact,$(CHECK_VARIANT)),0.616,0.52)
+# Release 1.5's smaller core starts fuller (specification, section 16.1),
+# and release 1.6's record store changes the start (section 17.2).
+START_UTILIZATION   ?= $(if $(filter compact,$(CHECK_VARIANT)),0.616,$(if $(filter wide_record,$(CHECK_VARIANT)),0.618,0.52))
 
 .PHONY: checks check-scan check-reset-x check-power check-power-routed check-gating check-m7 check-floorplan \
         check-spares equivalence check-selftest
@@ -817,6 +858,7 @@ MACRO_CLOCK_NETLIST_DIR ?= $(CHECKS)/macro_clocks_netlist
 MACRO_CLOCK_RUNS         = workload half idle
 MACRO_CLOCK_CHECK        = $(CHECK_PIN) python3 scripts/check_macro_clocks.py --design design.json \
                            --runs $(MACRO_CLOCK_RUNS) --bench $(BENCH) --monitor scripts/macro_clock_monitor.sv \
+                           --macros $(MACRO_COUNT) \
                            --simulator $(SIMULATE) --threads $(CHECK_THREADS)
 
 .PHONY: check-macro-clocks check-macro-clocks-netlist
@@ -862,7 +904,7 @@ report-macro-margins: $(if $(MARGIN_RUN),,$(CHECKS)/final/stamp)
 	  libs="$(SLOW_LIBS) $(MACRO_LIBS)"; spef=$(call MARGIN_SPEF,slow); \
 	  [ $$corner = fast ] && { libs="$(FAST_LIBS) $(MACRO_LIBS)"; spef=$(call MARGIN_SPEF,fast); }; \
 	  MARGIN_LIBS="$$libs" MARGIN_ODB=$(MARGIN_ODB) MARGIN_SPEF=$$spef \
-	  MARGIN_SDC=$(SDC_FUNC) MARGIN_CORNER=$$corner \
+	  MARGIN_SDC=$(SDC_FUNC) MARGIN_CORNER=$$corner MARGIN_MACROS=$(MACRO_COUNT) \
 	  $(MARGIN_TOOL) scripts/report_macro_margins.tcl > $(MARGIN_LOGS)/macro_margins_$$corner.log 2>&1 \
 	    || { tail -5 $(MARGIN_LOGS)/macro_margins_$$corner.log; exit 1; }; \
 	  grep "^macro-margin" $(MARGIN_LOGS)/macro_margins_$$corner.log || exit 1; \
@@ -909,7 +951,7 @@ check-selftest: $(SNAPSHOT)/stamp $(CELL_MODELS) $(ECO_RTL_DIR)/stamp
 # Function checks, the flow through global placement with its own checks,
 # equivalence of the placed netlist, and the early sign-off on it.
 CI_STEPS = ci-function ci-eco-function ci-metal-function $(foreach part,$(PARTS),ci-$(part)-function) check-quiet-lanes \
-           ci-flow equivalence \
+           side-by-side ci-flow equivalence \
            early check-floorplan
 
 .PHONY: ci-function ci-eco-function ci-metal-function $(foreach part,$(PARTS),ci-$(part)-function)
@@ -930,14 +972,20 @@ ci-metal-function: $(METAL_BUILD)/stamp
 PART_CONFIG_grade    = $(TOP)_1200mhz
 PART_CONFIG_lowpower = $(TOP)-lowpower
 PART_CONFIG_compact  = $(TOP)_compact
+PART_CONFIG_wide_record = $(TOP)_wide_record
 PART_FOLDER_grade    = grade_1200mhz
 PART_FOLDER_lowpower = lowpower
 PART_FOLDER_compact  = compact
-PARTS_LATEST_FIRST   = compact lowpower grade
+PART_FOLDER_wide_record = wide_record
+PARTS_LATEST_FIRST   = wide_record compact grade
+
+# Release 1.6 changes the RTL, so its bench runs as well.
+PART_CI_CHECKS       = lock,design$(if $(filter wide_record,$*),$(comma)bench)
+comma               := ,
 
 $(foreach part,$(PARTS),ci-$(part)-function): ci-%-function:
 	$(MAKE) --no-print-directory $(BUILD)/$(PART_FOLDER_$*)/design.json PART=$*
-	signoff run signoff/$(PART_CONFIG_$*).toml --only lock,design -j $(THREADS) --out $(BUILD)/signoff/ci_$*
+	signoff run signoff/$(PART_CONFIG_$*).toml --only $(PART_CI_CHECKS) -j $(THREADS) --out $(BUILD)/signoff/ci_$*
 
 ci:
 	@passed=0; failed=0; \
@@ -955,31 +1003,35 @@ DEF_SHA256_1_2   ?= 01f4a318ba97aaeb1373b0754614b2918fccbf1fb7d8e3ab2cdcc8f79a9b
 DEF_SHA256_1_2_1 ?= 08e7eb0953e6c8934d30de74bb9050f097966479a3ce5b264520ed096429931b
 DEF_SHA256_1_3   ?= 730513037222bcb58ccdc86334271e3f0ec618d8e133f90ea3bcb84c1d57c593
 DEF_SHA256_1_4   ?= 681bbb3f6d1f7e8fe315fb55827090eff19e8213381b6d39c8df4c7229bc2d68
+DEF_SHA256_1_5   ?= b9c92195053b25f9c270aa963b3df37020fe4b0af88fb8fba318dd5634631178
 GRADE_DEF         = $(FLOW_DIR)/results/asap7/$(TOP)/grade_1200mhz/6_final.def
 LOWPOWER_DEF      = $(FLOW_DIR)/results/asap7/$(TOP)/lowpower/6_final.def
+COMPACT_DEF       = $(FLOW_DIR)/results/asap7/$(TOP)/compact/6_final.def
 
 .PHONY: check-release-defs
 check-release-defs: metal
 	@$(MAKE) --no-print-directory grade PART=grade
 	@$(MAKE) --no-print-directory lowpower
+	@$(MAKE) --no-print-directory compact
 	@status=0; \
 	for release in "1.0 $(RESULTS)/6_final.def $(DEF_SHA256_1_0)" "1.1 $(ECO_RESULTS)/6_final.def $(DEF_SHA256_1_1)" \
 	               "1.2 $(SPARES_RESULTS)/6_final.def $(DEF_SHA256_1_2)" "1.2.1 $(METAL_RESULTS)/6_final.def $(DEF_SHA256_1_2_1)" \
-	               "1.3 $(GRADE_DEF) $(DEF_SHA256_1_3)" "1.4 $(LOWPOWER_DEF) $(DEF_SHA256_1_4)"; do \
+	               "1.3 $(GRADE_DEF) $(DEF_SHA256_1_3)" "1.4 $(LOWPOWER_DEF) $(DEF_SHA256_1_4)" \
+	               "1.5 $(COMPACT_DEF) $(DEF_SHA256_1_5)"; do \
 	  set -- $$release; \
 	  found=$$(sha256sum $$2 | cut -d' ' -f1); \
 	  if [ "$$found" = "$$3" ]; then echo "release $$1 DEF PASS: $$found"; \
 	  else echo "release $$1 DEF FAIL: $$found, recorded $$3"; status=1; fi; \
 	done; exit $$status
 
-# Every level from a clean checkout to GDS: releases 1.0 to 1.4, whose
-# final DEFs must equal the recorded ones, then release 1.5, the views of
-# releases 1.5 and 1.4 and of the grade, and the pictures. The whole
-# sign-off of release 1.5, release 1.4 and the grade runs one after the
+# Every level from a clean checkout to GDS: releases 1.0 to 1.5, whose
+# final DEFs must equal the recorded ones, then release 1.6, the views of
+# releases 1.6 and 1.5 and of the grade, and the pictures. The whole
+# sign-off of release 1.6, release 1.5 and the grade runs one after the
 # other beside the project's own checks on the three layouts, which have
 # cores of their own.
-signoff: check-release-defs compact views picture layout-picture grade-picture lowpower-picture \
-         compact-picture compact-density-picture
+signoff: check-release-defs wide_record views picture layout-picture grade-picture compact-picture \
+         compact-density-picture wide_record-picture wide_record-density-picture
 	$(MAKE) --no-print-directory -j 2 signoff-configs checks-parts
 
 .PHONY: signoff-configs checks-parts
@@ -996,6 +1048,13 @@ checks-parts:
 	  verdicts="$$verdicts $$part:$$verdict"; \
 	done; \
 	for entry in $$verdicts; do echo "checks on $${entry%%:*}: $${entry#*:}"; done; exit $$status
+
+# Release 1.4 alone: its layout, views and picture, its whole sign-off and
+# the checks on its layout
+.PHONY: signoff-1.4
+signoff-1.4: lowpower-views lowpower-picture
+	$(PIN) signoff run signoff/$(PART_CONFIG_lowpower).toml -j $(THREADS) --out $(BUILD)/signoff/$(PART_FOLDER_lowpower)
+	$(MAKE) --no-print-directory checks CHECK_VARIANT=lowpower
 
 # Release 1.2.1 alone: the revision's layout and views, its whole sign-off
 # and the checks on its layout
@@ -1028,3 +1087,6 @@ signoff-1.0: final
 	$(MAKE) --no-print-directory release-views VIEWS_RESULTS=$(RESULTS) VIEWS=$(BUILD)/views_1_0
 	signoff run signoff/$(TOP).toml -j $(THREADS) --out $(BUILD)/signoff/full
 	$(MAKE) --no-print-directory checks VIEWS=$(BUILD)/views_1_0
+
+# Port behaviour of release 1.6 against release 1.2.1
+include tests/side_by_side.mk

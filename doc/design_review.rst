@@ -1034,3 +1034,257 @@ The following cases were worked and found correct.
   sign-off run read 0.94% on VDD.
 - Spares. 81 groups, 1,053 cells (1.53%), every cell within 16.5 um of a
   group.
+
+8. Release 1.6 wide record store
+================================
+
+The review read the requirements, sections 9, 9.7, 10, 11, 16 and 17 of the
+specification with the rest skimmed, the interface description, the record
+buffer patch and the patched record buffer, release 1.2.1's input unit and
+top level, the record row branch of the floorplan script, the release 1.6
+flow settings, sign-off configuration and limits, and the kit's LEF and
+Liberty views of the 256x256 and 256x128 macros. It then worked the cases on
+the trial layout of the plan (runs ``wide_record_base`` and ``wide_record``)
+against release 1.5's (``compact_base`` and ``compact``). Timing came from
+the routed databases with the flow's SPEF, the functional constraints and
+the kit's SS or FF cell libraries with the macros' single views: setup and
+hold at every macro pin, the input port paths, and the held row's power at
+SS with every data input quiet. Both final DEFs were parsed for macro and
+register places, pin rows, M7 bands and the routed wires across fixed cuts,
+and the global and detailed routing logs and congestion reports of both
+layouts were read. The record buffers of releases 1.2.1 and 1.6 were
+compared alone in an event-driven simulation outside the repository, with
+random rows, gaps, reads and core resets (three seeds of 200,000 cycles).
+For the drop, the grid and drop logs of the sign-off run ``wide_record_1``
+were read while that run was still going, and its report did not exist yet.
+The review ran no flow step, no sign-off, no power check with activity and
+no side-by-side simulation, and measured neither DRC nor LVS. It covers
+section 17 as committed with the plan, whose 16 um column the trial has. A
+later edit of sections 17.3 and 17.4 to a 12 um column was not reviewed.
+
+The table lists the findings.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 22 33 8 20 12
+
+   * - ID
+     - Finding
+     - Failing case (concrete)
+     - Severity
+     - Fix
+     - Covered by
+   * - W-1
+     - The held row has no clock gate. The patch writes it as a plain
+       enable register, so synthesis gives 128 flops with a feedback
+       multiplexer on the ungated core clock, where sections 17.1, 17.2
+       and 17.6 count on a gate of its own and one clock edge a record.
+     - In the trial all 128 ``held_row`` flops hang on
+       ``clknet_leaf_*_core_clk`` leaves, and the layout holds 339 clock
+       gates against release 1.5's 340 (one record macro gate fewer, none
+       added). At SS with the data inputs quiet the flops draw 0.125 mW
+       and the eight leaf buffers that drive them 0.061 mW,
+       so the held row costs about 0.19 mW in every cycle, idle included.
+       Section 17.6 counts 0.04 mW, and release 1.5 leaves 0.139 mW under
+       the 22.2 mW full-load target. The gated share of the flops falls
+       by about 0.9 points from release 1.5's 97.1%.
+     - Serious
+     - Fixed. The held row is clocked through ``icu_clock_gate`` with
+       ``hold_write`` as the enable and ``scan_en`` as the test enable,
+       which the record buffer's instance now receives. Section 17.1
+       describes the gate, and the routed run's power is recorded with
+       run ``wide_record_3``.
+     - ``make check-power-routed`` and ``make check-gating`` with
+       ``CHECK_VARIANT=wide_record``; ``make side-by-side`` for the gated
+       row's function
+   * - W-2
+     - The input register has left its pins. Section 9.7 requires every
+       port to be registered next to its pins, but the channel table of
+       section 17.3 gives the record column to the input unit, and the
+       trial placed part of the input register there, beside the 256x128
+       macro's write pins.
+     - 26 of the 128 ``beat_data`` flops and 13 ``skid_data`` flops stand
+       more than 60 um (Manhattan) from their ``in_data`` pin, up to
+       116 um (``beat_data[122]`` at (21.4, 135.0) um), where release 1.5
+       kept every one within 29 um. Seven port nets are longer than 50 um,
+       and ``in_data[122]`` loads the fetch unit with 11.4 fF and a 95 ps
+       edge at the pin (release 1.5: 1.0 fF and 14 ps). Input setup at SS
+       falls from +176.0 ps to +129.7 ps.
+     - Moderate
+     - Fixed. The port register, the skid and their gates stand in an
+       inclusive region of 12 x 38 um beside the ``in_*`` pins (section
+       17.3), which holds every one within 32 um of its pin in run
+       ``wide_record_3``. The scan swap now keeps a flop's region, which
+       it had dropped. The floorplan check was not extended.
+     - ``make check-floorplan CHECK_VARIANT=wide_record``; sign-off port
+       budgets and port register skew
+   * - W-3
+     - The trial misses the global routing target of section 17.8 (no
+       overflowing track), at the corner that section 17.4 foresaw.
+     - The final global route of ``wide_record_base`` leaves 1
+       overflowing M5 track on the gcell edge from (68.97, 54.72) to
+       (69.54, 55.29) um at the wide macro's south-east corner, where 23
+       of the 24 nets are the macro's read data turning south. The
+       tightest area, from (66.1, 59.3) to (68.4, 61.6) um, is at 115%
+       over the read pin edge, and 1.2% of the die is above 100%
+       (release 1.5: 8 tracks, 121% and 8.4%). Usage is 31.16% (M4
+       41.22%) against the 31.5% of section 17.4, and detailed routing
+       ends with no violation. The corner lies under M7 band 2 (65.97 to
+       75.44 um), so the wires turning south there have only M3 and M5,
+       and the 4 um soft blockage keeps cells out but adds no track.
+     - Moderate
+     - Fixed. A 12 um column puts the corner at 65.0 um, west of band 2,
+       and with the regions of W-2 and the column kept free of placed
+       logic the global route has no overflowing track (section 17.4,
+       runs ``wide_record_t3`` to ``wide_record_t8``).
+     - Global route report of each release 1.6 run; ``signoff`` routing
+       and DRC
+   * - W-4
+     - The crossing and channel estimates of section 17.4 miss the trial's
+       wires, and two of its supplies are miscounted.
+     - One micron east of the record row the trial's wires take 391 M2,
+       588 M4 and 367 M6 tracks, 1,346 in all against release 1.5's 2,037
+       at the same place, so about 690 wires left the cut, not 130. Over
+       the wide macro's read pins 169 to 224 M6 tracks are taken (estimate
+       140), of which row 2's read bits are only about 30. At the foot of
+       the column 509 of 1,027 tracks are used (estimate 300 of 940), and
+       just below the pyramid in the east channel 458 of 1,197 (estimate
+       280 of 1,190), mostly by wires outside the record store (427 of the
+       509 and 332 of the 458) from the lane and draw table cells that the
+       placer put into both. M2 has
+       seven tracks in each 0.27 um row, one of them under the rail, so
+       53.2 um give 1,182 signal tracks, not 1,480. The column lies between
+       M7 bands 0 and 1 and keeps all 250 of its M7 tracks, and band 2
+       covers 6.45 um of the east channel, which keeps 215.
+     - Minor
+     - Section 17.4 gives the trial runs' global routing figures. The cut
+       estimates of its first table stay as planned, and the measured
+       counts of the release layout are in its run record.
+     - Global and detailed routing of the release 1.6 runs
+   * - W-5
+     - The starting utilization of section 17.2 does not follow from its
+       own figures, and the area leaves out the hold cells of the held
+       row.
+     - (9,261 + 7,006) / 26,338 gives 61.8%, not 61.9%. The floorplan
+       reads 61.9% because it counts the tie cells (9,295.7 um2 of cells).
+       At FF the held row is clocked about 50 ps before the wide macro
+       (166 ps against 217 ps at the pins), so each bit reaches ``wd_in``
+       through two delay cells (``held_row[27]``: HB3xp67 and HB4xp67,
+       +33.1 ps of hold), and the tree stage inserted 1,302 hold buffers
+       against release 1.5's 1,177.
+     - Minor
+     - Fixed. Section 17.2 gives 61.8% from the synthesis and 61.9% as
+       the flow reads it, and counts the hold cells. The target is 61.8%
+       +- 1%.
+     - ``make check-floorplan CHECK_VARIANT=wide_record``
+   * - W-6
+     - The scan case of section 17.1 says that the macros' gates stay
+       closed in shift, which contradicts section 11.3.
+     - In shift the wide macro's gate follows ``read_enable |
+       pair_write``, whose inputs are scan flops (``record_read``, the
+       input register's valid flag and beat count), so a shift cycle whose
+       scan state sets either term clocks the macro, and a pair write
+       also writes it. The gate's test enable is tied low in the trial, as
+       section 11.3 describes.
+     - Minor
+     - Fixed. Section 17.1 refers the scan case to section 11.3 and says
+       that the memories' contents are undefined after a scan test.
+     - ``make check-scan CHECK_VARIANT=wide_record``
+   * - W-7
+     - The read margin target of section 17.8 names ``make
+       report-macro-margins``, which cannot run on release 1.6.
+     - ``report_macro_margins.tcl`` stops unless it finds 9 SRAM macros,
+       and release 1.6 has 8. Timed on the trial's flow SPEF, read setup
+       at SS is +99.4 ps from the wide macro (into
+       ``g_lane[0].u_lane.s1_raw_a[3]``) and +127.8 ps from the 256x128
+       macro, against +88.6 ps for release 1.5 on its own flow SPEF.
+     - Minor
+     - Fixed. The script and the macro clock check take the macro count
+       from the part (8 for release 1.6).
+     - ``make report-macro-margins`` on the release 1.6 sign-off run
+   * - W-8
+     - The interface description's note on release 1.6 reads as if only
+       row 1 waited for a record read.
+     - ``write_ready`` is low in every cycle with a record read, for rows
+       0, 1 and 2, in both releases. A row 0 offered with a read also
+       waits a cycle in release 1.6, although it goes to the held row and
+       not to a macro.
+     - Minor
+     - Fixed. Section 4 of the interface description says that every row
+       waits for a read in every release, and that row 1's beat writes
+       rows 0 and 1 together in release 1.6.
+     - ``make side-by-side``
+
+The following cases were worked and found correct.
+
+- Rows with gaps while reads continue. Row 0 taken in cycle t loads the
+  held row at the end of t. A read in t+1 holds ``write_ready`` low, so a
+  row 1 offered in t+1 waits in the input register and is taken in t+2,
+  which writes {row 1, held row} at the write pointer. Row 2 taken in t+4
+  writes the 256x128 macro, the level rises at the end of t+4 and
+  ``has_record`` is set in t+5, as in release 1.2.1. No read can address
+  the entry being filled. The standalone comparison matched
+  ``write_ready``, both flags and the read data in every cycle, with about
+  3,000 reads in a gap and 9,000 row 1 beats meeting a read in each seed.
+- Full buffer with a row held. The state cannot occur. ``full`` is set only
+  when a row 2 is taken, and a row 0 is taken only while ``full`` is 0, so
+  no other record completes between a record's rows 0 and 2. With 255
+  records stored, a row 0 is taken, its row 2 makes the level 256, and the
+  next row 0 waits in the input register and the skid with ``in_ready``
+  low. The comparison met about 1,700 cycles of row 0 waiting on a full
+  buffer in each seed and no cycle of a full buffer with a row held.
+- Core reset in mid-record. The pointers, the level and the input unit's
+  beat count return to 0 at the first edge with the synchronized reset low,
+  and the held row keeps the cut record's row 0. The next row 1 needs a new
+  row 0 first, which overwrites it, so stale data never reaches the macro.
+  A pair write already decided may still complete on that first edge, into
+  a free entry, as the row writes of release 1.2.1 do. About 30 resets with
+  a row held in each seed matched.
+- Fabric reset in mid-record. The record buffer and the input unit take
+  only the synchronized core reset, so the record store does not change.
+- Header between records. A header goes only to the draw table
+  (``in_records`` low), so the held row keeps the last record's row 0
+  until the next record's row 0 replaces it.
+- Reset state of the held row. It is unknown from power-up until the first
+  row 0 is taken, no pair write can come before that row 0, and it drives
+  only ``wd_in[127:0]``, so no control output depends on it.
+- Macro gates and the access rule. The wide macro's ``ce_in`` and its
+  gate's enable are one net in the trial, the gate alone drives the
+  macro's clock pin, and each record costs one write and one read of each
+  macro, four accesses where release 1.5 made six. The estimate of section
+  17.6 follows from its figures (3.310 - 0.554 - 0.129 = 2.63 mW, then
+  1.85 mW and 1.03 mW).
+- Pin access. The wide macro's pins stand 0.144 um apart on every third M4
+  track, since its origin lies on the M4 grid. 263 M4 wires leave the read
+  pin span eastward, of 768 tracks there, and detailed routing ends with
+  no violation.
+- Hold at FF. On the trial's SPEF with the FF libraries, hold into the wide
+  macro is +33.1 ps on ``wd_in`` (+38.1 ps at the 10th percentile of the
+  256 pins), +34.9 ps on the address, +70.2 ps on ``we_in`` and +57.0 ps on
+  ``ce_in``, and +36.1 ps into the 256x128 macro, against the 10 ps of
+  section 11.6 (release 1.5: +33.0 ps). Setup into the wide macro at SS is
+  +96.2 ps, on row 1's write data from the input register, which crosses
+  the row to the macro's east edge (release 1.5: at least +168.4 ps into
+  its record macros). The flow reports +12.9 ps of hold and +13.0 ps of
+  setup for the whole block.
+- Drop over the wide macro. The macro draws 3.0 mW, 4.3 mA at the
+  analysis's 0.7 V, through six M5 strap pairs and about eight M6 straps,
+  which reach M8 only through the M7 pads at x = 28.3 and 56.6 um. That is
+  the current per M5 strap of release 1.5's record macros 1 and 2, which
+  drew 3.0 mW through the same six pairs. Summed along the straps,
+  the M5 runs between M6 straps give about 0.5 mV and the M6 runs to the
+  pads 1 to 1.5 mV, about 0.3% at the macro. The sign-off run's drop logs
+  read 2.07 mV (0.30%) on VDD and 2.47 mV (0.35%) on VSS at the wide macro,
+  and 1.04% (VDD) and 0.95% (VSS) for the block, whose worst point lies in
+  the lanes at (103.8, 100.7) um in pyramid pair 0's channel, as in release
+  1.5 (0.94% and 0.92%), not over the record row.
+- Outline, pins and M7. The die and the 341 entries of the pin section
+  equal release 1.5's final DEF, and none of the trial's 5,796 M7 segments
+  lies in a band.
+- Area and channels. The wide macro is 15.96 um2 smaller than two 256x128
+  macros, the record macros take 4,197.5 um2 and all eight 7,006.4 um2, and
+  the synthesized cells 16,141.2 less 6,879.7 um2 of macros in the Liberty
+  views, 9,261.5 um2. The placed macros leave a 16.00 um column, 20.19 um
+  from the wide macro to the pyramid and 53.18 um below the row. The read
+  pins span 55.39 to 92.11 um, below the pyramid's 97.34 um, and the write
+  pins 95.09 to 131.81 um, beside it.

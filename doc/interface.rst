@@ -142,9 +142,10 @@ Meeting                                     Outcome
 ==========================================  ====================================
 Record-buffer read and write, same cycle    The read goes first. The write
                                             waits a cycle, and the input skid
-                                            holds the beat. In release 1.6
-                                            this holds for row 1, whose beat
-                                            writes rows 0 and 1 together.
+                                            holds the beat. This holds for
+                                            every row in every release. In
+                                            release 1.6 the row 1 beat writes
+                                            rows 0 and 1 together.
 Hi-Z test read and load write, same cycle   The test read goes first. The load
                                             write waits, and ``hz_ready`` may
                                             fall for a cycle.

@@ -1653,8 +1653,9 @@ the fetch unit see the same block. The 256x256 macro is 33.25 x 84.0 um,
 has every pin on one 84 um edge and has no write mask. The sign-off limits
 take it at 3.0 mW for the drop analysis.
 
-The RTL change is confined to the record buffer and its memory wrappers and
-is applied to a copy of release 1.2.1's RTL as a patch. The flow is release
+The RTL change is confined to the record buffer and its memory wrappers,
+with ``scan_en`` passed to the record buffer's instance for the held row's
+clock gate, and is applied to a copy of release 1.2.1's RTL as a patch. The flow is release
 1.5's, with the record row laid out anew.
 
 17.1 Record store
@@ -1664,8 +1665,9 @@ Rows 0 and 1 of a record are stored as one 256-bit word of the wide macro,
 row 0 in bits 0 to 127, and row 2 in the 256x128 macro, both at the record's
 entry. Since the wide macro has no write mask, row 0 is captured in a
 128-bit held row and written into the wide macro together with row 1. The
-held row is a plain register without reset, loaded by every accepted row 0
-beat through its own clock gate.
+held row is a register without reset, clocked through its own clock gate,
+which opens on every accepted row 0 beat and, like the block's other
+register gates, in shift.
 
 The table gives each macro's enables.
 
@@ -1691,8 +1693,9 @@ port, ``in_ready`` included, therefore behaves cycle for cycle as in release
 1.2.1. A record now costs four macro accesses where it cost six: one write
 and one read of each macro.
 
-The following cases were worked through the design, and each has a test in
-the side-by-side simulation of section 17.7.
+The following cases were worked through the design. Each case but scan
+shift has a test in the side-by-side simulation of section 17.7, and the
+chains are flushed on the routed netlist by the project's scan check.
 
 =================================  =============================================
 Case                               Outcome
@@ -1717,9 +1720,13 @@ Core reset between rows            Pointers, level and beat count return to 0.
 Fabric reset in mid-record         No effect on the record store
 Header between records             Headers go to the draw table, so the held
                                    row is untouched
-Scan shift                         The held row's flops are on the chains. The
-                                   macros are on none, and their gates stay
-                                   closed in shift as in section 11
+Scan shift                         The held row's flops are on the chains, and
+                                   its gate is open in shift. The macros are on
+                                   none, and their gates follow ``ce`` as in
+                                   section 11.3, so a shift cycle whose scan
+                                   state asserts a pair write writes the wide
+                                   macro, whose contents are undefined after a
+                                   scan test in every release
 =================================  =============================================
 
 17.2 Area and utilization
@@ -1738,11 +1745,18 @@ Record macro clock gates    3            2            one per macro
 Cell area, synthesis        9,195 um2    9,261 um2    release 1.6's netlist, which
                                                       also differs by synthesis
                                                       noise of about 20 um2
+Hold cells                  1,177        about 1,300  the first trial's count,
+                                                      most of the rise on the
+                                                      held row's paths to the
+                                                      wide macro's write pins
 Record macros               4,213 um2    4,197 um2    33.25 x 84 + 16.72 x 84
 All macros                  7,022 um2    7,006 um2    eight macros
 Record macro halos          3            2            1.08 um, row cut
-Starting utilization        61.6%        61.9%        (cells + macros) / 26,338 um2
+Starting utilization        61.6%        61.8%        (cells + macros) / 26,338 um2
 ==========================  ===========  ===========  ============================
+
+The flow counts the tie cells too and reads 61.9% at the start, as it read
+61.7% for release 1.5, and the hold cells come after the tree.
 
 Release 1.5 grew to 68.4% after the tree and 69.8% when routed, and release
 1.6 is planned for about the same, with the placement density of 0.60.
@@ -1760,24 +1774,43 @@ data leaves directly into the lane area. Its 256 write pins (39.7 to
 76.5 um) face the channel beside the pyramid, where the held row's flops
 belong.
 
-The row keeps release 1.5's east limit, so the pyramid keeps its position
-and the pins keep theirs. The column carries half the pins it carried in
-release 1.5 and is narrowed, and the channel in front of the wide macro,
-which carries twice the pins of release 1.5's macro 2, gets the width. The
-table gives the channels.
+The pyramid keeps its position, and the pins keep theirs. The column now
+faces a single pin edge of 267 pins and is 12 um wide, as release 1.5's
+channel in front of macro 2 was for the same pin edge. The channel in front
+of the wide macro, which faces twice the pins of release 1.5's macro 2,
+takes the rest of the row's width. The table gives the channels.
 
 ================================  ===========  ===========  ===================================
 Channel                           Release 1.5  Release 1.6  Use
 ================================  ===========  ===========  ===================================
-Record column                     24.0 um      16.0 um      256x128 macro's pins, input unit
+Record column                     24.0 um      12.0 um      256x128 macro's pins, input unit
 Record row to the south edge      53.2 um      53.2 um      input unit, ``in_*`` pins
-East record macro to pyramid      12.0 um      20.2 um      wide macro's write pins, held row,
+East record macro to pyramid      12.0 um      24.2 um      wide macro's write pins, held row,
                                                             issue unit
 ================================  ===========  ===========  ===================================
+
+The wide macro's read bits that feed lane cells south of the row turn down
+at its south-east corner, so that corner must not lie under an M7 band,
+where the vertical wires have only M3 and M5. M7 band 2 spans 65.97 to
+75.44 um. A 12 um column puts the corner at 65.0 um, 1 um west of the band.
+A 16 um column would put it at 69.0 um, inside the band, and a 24 um column
+at 77.0 um, east of it, with only a 12.2 um channel in front of the wide
+macro. The three were tried at global routing (section 17.4).
 
 The 4 um soft blockage stays at the row's south-east corner, now the wide
 macro's. The pyramid pairs, the survivor macros, the pins, the M7 bands and
 the grid stay as in section 16.
+
+Three placement constraints keep the record row's data flow short. The
+input unit's port register, skid and their gates stand in a region of 12 x
+38 um beside the ``in_*`` pins, since the write pins of both record macros
+otherwise pulled them up to 127 um from their pins. The held row and its
+gate stand in a region of 8.9 x 22 um in front of the wide macro's row 0
+write pins, since the held row otherwise went into the column and its 128
+outputs crossed the wide macro. The column itself is a soft placement
+blockage, so that global placement puts no lane or draw-table cell there
+whose wires would cross the wide macro on M6, and only the cells that
+repair adds at the 256x128 macro's pins stand in it.
 
 The wide macro's pins stand 0.144 um apart, every third M4 track, where the
 256x128 macro's stand 0.288 um apart. Each pin is reached on its own M4
@@ -1795,26 +1828,64 @@ M6, the only horizontal layer free over it, or pass below the row. The
 table gives supply and demand across the record row, from release 1.5's
 trial and the change in crossing wires.
 
-===============================  ================  =================  ===================
-Cut                              Tracks            Release 1.5 used   Release 1.6 estimate
-===============================  ================  =================  ===================
-Below the row, 53.2 um           1,480 M2, 1,110   777, 641, 588      about 130 fewer
-                                 M4, 830 M6                           in all
-Over the crossed macro's read    570 M6            271 (macro 2)      about 140 (wide
-pins, 36.6 um                                                         macro)
-Column, 16 um, downward          444 M3, 333 M5,   (24 um column,     about 300 of 940
-                                 167 M7            two pin edges)
-East channel, 20.2 um,           561 M3, 421 M5,   (12 um channel)    about 280 of 1,190
-downward                         210 M7
-===============================  ================  =================  ===================
+===============================  ================  ================  ====================  ==================
+Cut                              Tracks            Release 1.5 used  Release 1.6 estimate  ``wide_record_3``
+===============================  ================  ================  ====================  ==================
+Below the row, 53.2 um, 1 um     1,182 M2, 1,108   2,037 in all      about 130 fewer       348, 715, 412:
+east of it                       M4, 831 M6                                                1,475
+Over the crossed macro's read    570 M6            271 (macro 2)     about 140 (wide       162
+pins, 36.6 um                                                        macro)
+Column, 12 um, at its foot       333 M3, 250 M5,   (24 um column,    about 300             85
+                                 187 M7            two pin edges)
+East channel, 24.2 um, below     672 M3, 504 M5,   (12 um channel)   about 280             315, 330, 110:
+the pyramid                      230 M7                                                    755
+===============================  ================  ================  ====================  ==================
 
-M7 is counted at two thirds of its tracks, since the bands of section 16.4
-take the rest. The wide macro's read bits that feed lane cells south of the
+M2 has seven tracks in each 0.27 um row, one of them under the rail. The
+column lies between M7 bands 0 and 1 and keeps all its M7 tracks, and band
+2 covers 9.5 um of the east channel. The counts of ``wide_record_3`` are
+the routed wires that cross each cut, from its final DEF. Below the row
+they are 562 fewer than release 1.5's, where about 130 were estimated,
+because the soft blockage keeps lane and draw-table logic out of the
+column, so that far fewer lane wires pass under the row, and the channel
+in front of the wide macro carries about three times the estimate for the
+same reason.
+
+The wide macro's read bits that feed lane cells south of the
 row turn down at its south-east corner, which therefore takes over from the
 column as the place where the demand gathers. Release 1.5 used 32.1% of
 the global routing resources (42.7% on M4) with 8 overflowing tracks, and
-release 1.6 is expected near 31.5% with fewer overflowing tracks, since
+release 1.6 was expected near 31.5% with fewer overflowing tracks, since
 about 130 wires no longer cross the row.
+
+The floorplan was judged at global routing in the runs of the following
+table, each on release 1.6's netlist of its time. The first three have the
+held row without its clock gate, as the plan's first RTL had it (review
+finding W-1). Setup is the flow's at global routing.
+
+==================  ==========================================  ============  ========  ==========  ==========
+Run                 Floorplan                                   Usage (M4)    Overflow  Above 100%  Setup
+==================  ==========================================  ============  ========  ==========  ==========
+``wide_record_1``   16 um column, corner at 69.0 um in band 2   31.2% (41.2)  1         1.2%        +27.9 ps
+``wide_record_t2``  24 um column, corner at 77.0 um             32.0% (42.1)  5         7.8%        +30.0 ps
+``wide_record_t3``  12 um column, corner at 65.0 um             30.3% (39.6)  0         2.4%        +13.9 ps
+``wide_record_2``   as ``wide_record_t3``, held row gated       30.5%         2         6.4%        +9.7 ps
+``wide_record_t5``  as ``wide_record_2``, input register        32.0% (41.1)  5         8.2%        +5.4 ps
+                    region, wide macro in R180
+``wide_record_t6``  as ``wide_record_2``, input and held-row    31.3% (41.7)  5         6.7%        +10.7 ps
+                    regions
+``wide_record_t8``  as ``wide_record_t6``, column a soft        29.6% (41.3)  0         3.1%        +12.0 ps
+                    placement blockage
+==================  ==========================================  ============  ========  ==========  ==========
+
+The 16 um column put the corner where the read bits turn down under M7
+band 2, and its one overflowing track was an M5 track there. With the held
+row gated and the input registers at their pins, the remaining overflow was
+on M6 at the wide macro's west edge, carried by lane and draw-table nets
+from the column and by row 2's read bits, and it went once the column held
+no placed logic. Turning the wide macro by 180 degrees brings its write pins
+down towards the input unit but sends its read bits into the channel beside
+the pyramid, and it was worse.
 
 17.5 Power grid, drop, scan and spares
 --------------------------------------
@@ -1881,7 +1952,7 @@ Target                  Limit                                     Check
 ======================  ========================================  ==========================
 Outline and pins        equal to release 1.5's, 28,023 um2        sign-off frozen
                         against 28,100 um2
-Starting utilization    61.9% +- 1%, reported with the placed     ``make check-floorplan``
+Starting utilization    61.8% +- 1%, reported with the placed     ``make check-floorplan``
                         and post-tree figures
 Global routing          no overflowing track, share of the die    global route report
                         above 100% beside release 1.5's 8.4%

@@ -19,6 +19,22 @@ proc instances_of {master_name} {
   lsort -dictionary $names
 }
 
+# An inclusive placement region for the instances whose names match
+proc region_of {name box pattern} {
+  set block [ord::get_db_block]
+  set region [odb::dbRegion_create $block $name]
+  $region setRegionType INCLUSIVE
+  lassign $box x0 y0 x1 y1
+  odb::dbBox_create $region [um $x0] [um $y0] [um $x1] [um $y1]
+  set group [odb::dbGroup_create $region $name]
+  foreach inst [$block getInsts] {
+    if {[regexp $pattern [$inst getName]]} {
+      $group addInst $inst
+    }
+  }
+  puts "Region $name: [llength [$group getInsts]] cells"
+}
+
 proc place_fixed {name x y orientation} {
   place_macro -macro_name $name -location [list $x $y] -orientation $orientation
   [[ord::get_db_block] findInst $name] setPlacementStatus FIRM
@@ -39,27 +55,63 @@ set core_height [expr {$core_y1 - $core_y0}]
 # Record buffer, west
 # ----------------------------------------------------------------------------
 
-# Macro 0 and macro 1 face each other across the parser and draw-table
-# column; macro 2 stands back to back with macro 1 and faces the issue unit.
-# Every fakeram has its pins on its west edge in R0.
 set record_width  16.72
 set record_height 84.0
 set record_column 24.0
 set record_y      [expr {$core_y1 - $record_height}]
-lassign [instances_of fakeram_256x128] record_0 record_1 record_2
+set record_east   [expr {$core_x0 + 3 * $record_width + $record_column}]
+set wide_records  [instances_of fakeram7_256x256]
 
-place_fixed $record_0 $core_x0 $record_y MY
-place_fixed $record_1 [expr {$core_x0 + $record_width + $record_column}] $record_y R0
-place_fixed $record_2 [expr {$core_x0 + 2 * $record_width + $record_column}] $record_y MY
+if {[llength $wide_records] == 0} {
+  # Macro 0 and macro 1 face each other across the parser and draw-table
+  # column; macro 2 stands back to back with macro 1 and faces the issue
+  # unit. Every fakeram has its pins on its west edge in R0.
+  lassign [instances_of fakeram_256x128] record_0 record_1 record_2
 
-set record_east [expr {$core_x0 + 3 * $record_width + $record_column}]
+  place_fixed $record_0 $core_x0 $record_y MY
+  place_fixed $record_1 [expr {$core_x0 + $record_width + $record_column}] $record_y R0
+  place_fixed $record_2 [expr {$core_x0 + 2 * $record_width + $record_column}] $record_y MY
 
-# The wires of the record column and of macro 2's pins turn east at the
-# macro row's south-east corner, where the global route overflowed by a
+  set row_east $record_east
+} else {
+  # Rows 0 and 1 in the wide macro, which faces the lanes so that 256 bits
+  # of the broadcast leave its pin edge directly; row 2's macro stands at
+  # the west edge and faces a narrower column. The row keeps its east limit,
+  # so the pyramid and the pins stay where they were, and the channel in
+  # front of the wide macro takes what the column gives up.
+  set wide_width  33.25
+  set wide_column 12.0
+  set wide_x      [expr {$core_x0 + $record_width + $wide_column}]
+
+  place_fixed [instances_of fakeram_256x128] $core_x0 $record_y MY
+  place_fixed [lindex $wide_records 0] $wide_x $record_y MY
+
+  set row_east [expr {$wide_x + $wide_width}]
+
+  # The write pins of both record macros pulled the input register and the
+  # skid away from their pins, up to 127 um, which loaded the fetch unit
+  # with the long wires, and the held row went west of the wide macro, so
+  # that its 128 outputs crossed it on M6. Each is held in a region: the
+  # input registers beside the in_* pins, the held row beside the wide
+  # macro's row 0 write pins.
+  region_of input_registers [list $core_x0 10.0 [expr {$core_x0 + 12.0}] 48.0] \
+    {^u_input\.(beat_data|skid_data|beat_valid|skid_valid|ready_q|u_beat_gate|u_skid_gate)}
+  region_of held_row [list [expr {$row_east + 1.08}] [expr {$record_y + 38.0}] \
+    [expr {$row_east + 10.0}] [expr {$record_y + 60.0}]] {^u_record_buffer\.(held_row|u_held_gate)}
+
+  # Lane and draw-table cells placed in the column talk to the lanes over
+  # the wide macro, where only M6 crosses and where row 2's read bits cross
+  # too, and M6 overflowed at the macro's west edge. Global placement leaves
+  # the column to the cells that repair adds at the 256x128 macro's pins.
+  create_blockage -region [list [expr {$core_x0 + $record_width}] $record_y $wide_x $core_y1] -soft
+}
+
+# The wires of the record column and of the east macro's pins turn east at
+# the macro row's south-east corner, where the global route overflowed by a
 # track or two. No cell stands in a 4 um square there.
 set corner_size 4.0
-create_blockage -region [list $record_east [expr {$record_y - $corner_size}] \
-  [expr {$record_east + $corner_size}] $record_y] -soft
+create_blockage -region [list $row_east [expr {$record_y - $corner_size}] \
+  [expr {$row_east + $corner_size}] $record_y] -soft
 
 # ----------------------------------------------------------------------------
 # Hi-Z pyramid, north

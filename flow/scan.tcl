@@ -118,7 +118,8 @@ if {![llength [scan_flops]]} {
   # Every DFFHQN becomes the SDFH of its size and threshold, under the same
   # name. The scan flop has two pins more, so the cell is replaced rather
   # than swapped. The reset synchronizers use flops with an asynchronous
-  # reset, which stay as they are and out of the chains.
+  # reset, which stay as they are and out of the chains. A flop in a
+  # placement region keeps its group.
   set swapped 0
   foreach inst [$block getInsts] {
     if {![regexp {^DFFHQN(x[0-9]+_ASAP7_75t_.*)$} [[$inst getMaster] getName] -> suffix]} continue
@@ -127,8 +128,12 @@ if {![llength [scan_flops]]} {
     foreach pin {D CLK QN} {
       lappend nets $pin [[$inst findITerm $pin] getNet]
     }
+    set group [$inst getGroup]
     odb::dbInst_destroy $inst
     set scan [odb::dbInst_create $block [$db findMaster SDFH$suffix] $name]
+    if {$group ne "NULL"} {
+      $group addInst $scan
+    }
     foreach {pin net} $nets {
       if {$net ne "NULL"} {
         [$scan findITerm $pin] connect $net

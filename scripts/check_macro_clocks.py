@@ -16,7 +16,6 @@ import time
 from check_quiet_lanes import bench_runs
 
 CHECK = "macro-clocks"
-MACROS = 9
 MONITOR_SUFFIX = ".u_clock_monitor"
 SUMMARY_START = "MACRO CLOCK"
 SUMMARY = re.compile(r"^MACRO CLOCK edges (\d+) accesses (\d+) without-access (\d+) unknown-edges (\d+) at (.+)$")
@@ -76,8 +75,8 @@ def simulate(args, files, top, label, plusargs, threads, gates, out):
         problems.append("no BENCH PASS")
     if unparsed:
         problems.append(f"{len(unparsed)} summary lines not parsed (first '{unparsed[0]}')")
-    if len(macros) != MACROS:
-        problems.append(f"{len(macros)} macros reported, {MACROS} expected")
+    if len(macros) != args.macros:
+        problems.append(f"{len(macros)} macros reported, {args.macros} expected")
     return {"label": label, "macros": macros, "problems": problems, "seconds": seconds, "log": log}
 
 
@@ -92,6 +91,7 @@ def main():
     parser.add_argument("--ram-models", nargs="+", default=[])
     parser.add_argument("--bench", nargs="+", required=True, help="package and testbench sources")
     parser.add_argument("--monitor", required=True, help="monitor bound into the macro models")
+    parser.add_argument("--macros", type=int, default=9, help="macros that each run must report")
     parser.add_argument("--simulator", required=True)
     parser.add_argument("--threads", type=int, default=4)
     parser.add_argument("--timeout", type=int, default=900, help="seconds for each run")
@@ -175,7 +175,7 @@ def main():
         sys.exit(1)
     accesses_total = sum(values[1] for result in results for values in result["macros"].values())
     unknown_total = sum(values[3] for result in results for values in result["macros"].values())
-    print(f"{CHECK} PASS: {MACROS} macros in runs {labels} on the {design}, {accesses_total} of {edges_total} "
+    print(f"{CHECK} PASS: {args.macros} macros in runs {labels} on the {design}, {accesses_total} of {edges_total} "
           f"edges with access, {unknown_total} rises through X with the enable not 0")
     sys.exit(0)
 

@@ -23,7 +23,7 @@ RUNS = ("workload", "half", "idle")
 LIMITS = check_power.LIMITS
 SCOPE = "power_window.bench.dut"
 BENCH_SCOPE = "arlberg_icu_tb.dut"
-MACROS = "fakeram_256x128,fakeram_256x64,fakeram7_256x32"
+MACROS = "fakeram_256x128,fakeram_256x64,fakeram7_256x32,fakeram7_256x256"
 NO_ARCS = ("TIEHI", "TIELO")
 # The timed windows are named apart from the power check's, which also
 # writes instance tables for its idle window.

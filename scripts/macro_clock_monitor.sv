@@ -52,3 +52,4 @@ endmodule
 bind fakeram_256x128 macro_clock_monitor u_clock_monitor (.clk(clk), .ce_in(ce_in));
 bind fakeram_256x64  macro_clock_monitor u_clock_monitor (.clk(clk), .ce_in(ce_in));
 bind fakeram7_256x32 macro_clock_monitor u_clock_monitor (.clk(clk), .ce_in(ce_in));
+bind fakeram7_256x256 macro_clock_monitor u_clock_monitor (.clk(clk), .ce_in(ce_in));

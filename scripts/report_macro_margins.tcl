@@ -11,8 +11,8 @@ read_sdc $::env(MARGIN_SDC)
 read_spef $::env(MARGIN_SPEF)
 
 set macros [get_cells -filter "ref_name =~ fakeram*" *]
-if {[llength $macros] != 9} {
-  error "expected 9 SRAM macros, found [llength $macros]"
+if {[llength $macros] != $::env(MARGIN_MACROS)} {
+  error "expected $::env(MARGIN_MACROS) SRAM macros, found [llength $macros]"
 }
 
 # Slack in the library unit, ps

@@ -1,0 +1,32 @@
+# ----------------------------------------------------------------------------
+# arlberg_icu_wide_record.toml  Sign-off configuration of release 1.6
+# ----------------------------------------------------------------------------
+
+include = ["signoff/arlberg_icu_wide_record.limits.toml", "signoff/arlberg_icu.ports.toml",
+           "signoff/arlberg_icu.settings.toml"]
+name = "arlberg_icu_wide_record"
+design = "build/wide_record/design.json"
+
+# Rows 0 and 1 of each record are stored in the wide macro.
+[[macro]]
+name = "fakeram7_256x256"
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/shift.sdc"]
+
+[files]
+synth = "build/wide_record_base/synth/arlberg_icu.v"
+def   = "build/flow/results/asap7/arlberg_icu/wide_record/6_final.def"
+gds   = "build/flow/results/asap7/arlberg_icu/wide_record/6_final.gds"
+
+# Release 1.6 takes release 1.5's place on the chip, with the same outline
+# and pins.
+[frozen]
+start  = "build/flow/results/asap7/arlberg_icu/compact/6_final.def"
+keep   = ["ports", "pins", "pin_order", "outline"]
+reason = "release 1.6 replaces release 1.5 on the chip with the same outline, ports, pin shapes and pin order, so the chip's routes to it do not change"
