@@ -77,6 +77,35 @@ proc first_stage {flop clock} {
   return 0
 }
 
+# A register whose D input comes from a register of another clock through
+# at most depth - 1 gates, such as a synchronizer stage with a reset gate
+proc takes_other_clock {flop clock depth} {
+  set nets [list [[$flop findITerm D] getNet]]
+  for {set level 0} {$level < $depth && [llength $nets]} {incr level} {
+    set inputs {}
+    foreach net $nets {
+      if {$net eq "NULL"} continue
+      set driver [driver_of $net]
+      if {$driver eq ""} continue
+      set inst [$driver getInst]
+      set clock_pin [$inst findITerm CLK]
+      if {$clock_pin ne "NULL"} {
+        if {[clock_root [$clock_pin getNet]] ne $clock} {
+          return 1
+        }
+        continue
+      }
+      foreach iterm [$inst getITerms] {
+        if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+          lappend inputs [$iterm getNet]
+        }
+      }
+    }
+    set nets $inputs
+  }
+  return 0
+}
+
 proc output_net {inst pin} {
   set iterm [$inst findITerm $pin]
   set net [$iterm getNet]
@@ -206,6 +235,15 @@ if {![llength [scan_flops]]} {
     set order [chain_order $group]
     if {$chain == $chain_count - 1 && [llength $fabric_flops]} {
       set fabric_order [lmap entry [lsort -integer -index 1 $fabric_flops] { lindex $entry 2 }]
+
+      # The lockup latch takes its D input like any data pin, so the
+      # fabric flops do not end on a synchronizer's first stage either,
+      # whose synchronous reset puts a gate before its D input.
+      set last [expr {[llength $fabric_order] - 1}]
+      while {$last > 0 && [takes_other_clock [lindex $fabric_order $last] fab_clk 2]} {
+        incr last -1
+      }
+      set fabric_order [concat [lreplace $fabric_order $last $last] [list [lindex $fabric_order $last]]]
       set order [concat $fabric_order [list lockup] $order]
     }
 
