@@ -1113,8 +1113,8 @@ The table lists the findings.
      - Moderate
      - Fixed. The port register, the skid and their gates stand in an
        inclusive region of 12 x 38 um beside the ``in_*`` pins (section
-       17.3), which holds every one within 32 um of its pin in run
-       ``wide_record_3``. The scan swap now keeps a flop's region, which
+       17.3), which holds every one within 33 um of its pin in run
+       ``wide_record_4``. The scan swap now keeps a flop's region, which
        it had dropped. The floorplan check was not extended.
      - ``make check-floorplan CHECK_VARIANT=wide_record``; sign-off port
        budgets and port register skew

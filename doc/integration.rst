@@ -995,3 +995,101 @@ of each net, and time the boundary again with release 1.5's models. Scan
 patterns must come from release 1.5's own netlist
 (``build/views_compact/arlberg_icu.v``), since the chains are stitched anew
 on its placement.
+
+13. Release 1.6
+===============
+
+Release 1.6 is release 1.5 with the instance records stored in one 256x256
+and one 256x128 macro in place of three 256x128 macros (specification,
+section 17). It has release 1.2.1's function and ID (0x49435502), release
+1.5's constraints and budgets, and release 1.5's outline, pins and pin
+order, which sign-off's frozen check compares with release 1.5's final DEF.
+The figures of this section are read from the views that ``make
+wide_record-views`` writes from release 1.6's routed database (run
+``wide_record_4``) into ``build/views_wide_record``.
+
+13.1 Pins, outline and abstract
+-------------------------------
+
+Nothing changes at the block's boundary. The die, the 339 signal pins with
+their layers and shapes, the supply pins and the M7 bands are those of
+section 12, and the abstract's obstructions are the same. ``make views``
+compares the signal pins and the outline of release 1.6's LEF with release
+1.5's and stops if one differs.
+
+13.2 Memories
+-------------
+
+The block holds eight SRAM macros. The table lists them for the chip's
+memory test and repair lists. Each record's rows 0 and 1 stand in one word
+of the 256x256 macro, row 0 in bits 0 to 127, and row 2 in the 256x128
+macro, at the same address.
+
+=============================================  ================  ======  ==================
+Instance                                       Macro             Count   Content
+=============================================  ================  ======  ==================
+``u_record_buffer.u_ram_pair.u_macro``         fakeram7_256x256  1       record rows 0, 1
+``u_record_buffer.u_ram_row_2.u_macro``        fakeram_256x128   1       record row 2
+``u_cull.u_hiz.g_bank[k].u_ram.u_macro``       fakeram7_256x32   4       Hi-Z pyramid
+``u_survivor.u_buffer.u_even.u_macro``,        fakeram_256x64    2       survivor IDs
+``u_survivor.u_buffer.u_odd.u_macro``
+=============================================  ================  ======  ==================
+
+Release 1.5's record macros ``u_record_buffer.g_row[k].u_ram.u_macro`` (k
+= 0 to 2) are gone. The wide macro has no write mask, so a memory test must
+write whole 256-bit words. Every macro is clocked through its own clock
+gate, whose test enable is tied low, as in every release since 1.1.
+
+13.3 Timing at the pins
+-----------------------
+
+The pin-timing tables of release 1.6 are written as those of section 3.2
+into ``build/views_wide_record/pin_timing_func.rst`` and
+``pin_timing_shift.rst``. The table compares the worst figures of the
+``func`` tables with release 1.5's.
+
+======================================  ===============  ===============
+Worst figure, mode ``func``             Release 1.5      Release 1.6
+======================================  ===============  ===============
+Core input, left outside, slow          834 ps           822 ps
+Core output, left outside, slow         144 ps           176 ps
+Core input, hold, fast                  140 ps           119 ps
+Core output, earliest, fast             267 ps           243 ps
+AHB-Lite, left outside, slow            1,608 ps         1,606 ps
+Scan 7 input, setup slow, hold fast     120, -20 ps      450, -131 ps
+======================================  ===============  ===============
+
+The clock tree is shorter than release 1.5's (latency 348 to 367 ps at SS
+in the flow, against 407 to 435 ps), so outputs leave the block sooner:
+they leave 32 ps more outside at SS, and the earliest core output at FF
+comes 24 ps sooner, which a top level that met release 1.5's hold at the
+block's outputs with less than 24 ps must time again. Inputs leave 12 ps
+less outside at SS. ``scan_in[7]`` now needs its data 450 ps before the
+fabric clock at SS, where release 1.5 needed 120 ps, because the path from the pin to chain 7's first flop,
+stitched anew on release 1.6's placement, is longer. Shift runs at 200 MHz with a 1.0 ns budget on the scan
+ports, which sign-off meets.
+
+13.4 Power and what the chip must change
+----------------------------------------
+
+Release 1.6's standard cells draw 21.401 mW at full load, 57.8% of it at
+half load and 8.4% at idle, and leak 0.292 mW at SS in the idle run
+(``make check-power-routed CHECK_VARIANT=wide_record``), against 22.061 mW,
+56.6%, 8.1% and 0.324 mW in release 1.5. The macros draw 2.627, 1.851 and
+1.031 mW at full, half and idle load, against 3.310, 2.267 and 1.160 mW,
+since a record costs four macro accesses in place of six and one macro's
+leakage is gone. These are estimates from the kit's typical-only views, in
+which every macro draws the same energy per access, and a real 256x256
+macro would draw more per access than a 256x128. Sign-off reads a static
+drop of 0.97% on VDD and 1.08% on VSS with its own sources, with the wide
+macro taken at 3.0 mW (release 1.5: 0.94% and 0.92%).
+
+The block's placement regions and blockages are internal to it and do not
+appear in the abstract. To take release 1.6, the chip needs no change to
+its floorplan, pin routes, M7 buses or supply grid. Its memory test and
+repair lists must name the eight macros of section 13.2, its power budget
+may take the lower figures above, the top level's hold at the block's
+outputs must be checked with release 1.6's models (section 13.3), and scan
+patterns must come from release 1.6's own netlist
+(``build/views_wide_record/arlberg_icu.v``), since the chains are stitched
+anew on its placement.

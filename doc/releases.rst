@@ -1174,3 +1174,238 @@ a clean clone with an empty HOME in 14 minutes 14 seconds.
   power comes from zero-delay activity.
 - Scan patterns must come from release 1.5's own netlist (integration
   notes, section 12.4).
+
+9. Release 1.6
+==============
+
+9.1 Change
+----------
+
+Release 1.6 is release 1.5 with the 256 instance records stored in one
+256x256 macro and one 256x128 macro in place of three 256x128 macros, so
+that each block carries eight macros instead of nine (specification,
+section 17, and review table, section 8). Rows 0 and 1 of a record go into
+one word of the wide macro, row 0 waiting in a gated 128-bit held row until
+row 1 arrives, and row 2 into the 256x128 macro. The RTL is release 1.2.1's
+with one patch, ``eco/wide_record.patch``, on the record buffer, a wrapper
+of its own for the wide macro and the record buffer's instance, with
+release 1.2.1's function, ID and DEPTH_BIAS reset. A side-by-side
+simulation of releases 1.2.1 and 1.6 (``make side-by-side``) compares every
+output port in every cycle. The flow is release 1.5's in release 1.5's
+outline and pins, with the record row laid out anew: the wide macro faces
+the lanes, a 12 um column keeps its south-east corner out of M7 band 2, two
+placement regions hold the input register at its pins and the held row at
+the wide macro's write pins, and the column is a soft blockage. Its
+sign-off configuration is ``signoff/arlberg_icu_wide_record.toml``, with
+the wide-record limits and a frozen table on release 1.5's ports, pins, pin
+order and outline, and ``make wide_record`` builds it. The layout is drawn
+in ``runs/layout_wide_record.png`` and its placement density in
+``runs/density_wide_record.png``.
+
+The runs are recorded in "Release 1.6 layouts with the wide record store"
+and "Mutants of release 1.6's record store".
+
+9.2 Development runs
+--------------------
+
+The plan's floorplan (run ``wide_record_1``) signed off in 29 checks but
+left one overflowing track in global routing, at the wide macro's
+south-east corner under M7 band 2. A 12 um column moved the corner out of
+the band. The review then found the held row without a clock gate (W-1)
+and the input register placed up to 116 um from its pins (W-2). With the
+gate added, two placement regions and the column kept free of placed logic
+(run ``wide_record_t8``), the global route had no overflowing track again.
+Its release variant ``wide_record_3`` failed sign-off's crossing check,
+because scan chain 7's fabric part ended on a synchronizer's first stage in
+front of the lockup latch, and the stitching now avoids that. Run
+``wide_record_4`` (final DEF 3c2aaccb...) is the release layout. Its whole
+sign-off ``signoff_wide_record_4`` ran with ``--record`` and wrote the
+configuration's rows in ``runs/signoff.csv``. The earlier releases were
+rebuilt after each change to the floorplan and scan scripts, to the seven
+recorded DEFs.
+
+9.3 Open items and known weaknesses
+-----------------------------------
+
+- The macro power figures are estimates from the kit's views, whose macros
+  draw the same energy per access at every size. A real 256x256 macro
+  would draw about twice a 256x128's energy per access, and the record
+  store would then cost about what three 256x128 macros cost (specification,
+  section 17.6).
+- Half-load power is 57.8% of full load against the 58.5% target, 0.7 points
+  in hand, since full load fell more than half load.
+- The floorplan check does not report the distance from each pin to its
+  register. The input register's region holds it within 33 um of its pins,
+  against 29 um in release 1.5, and a change of the region's box would go
+  unnoticed by the checks.
+- The side-by-side simulation does not cover scan shift, starts both
+  designs from unknown state rather than from a random one, and runs at the
+  889 ps period with two fabric phases only. Scan shift is covered by the
+  scan check on the routed netlist.
+- Three mutants of the record store change no port (an extra wide write in
+  a read cycle, twice, and the wide macro's gate held open). Only the
+  side-by-side simulation's access and clock-edge checks catch them.
+- ``scan_in[7]`` needs its data 450 ps before the fabric clock at SS, where
+  release 1.5 needed 120 ps (integration notes, section 13.3).
+- Power with the layout's delays does not count, as for releases 1.4 and
+  1.5. The SRAM macros have typical-only views, DRC runs on 60 of the die's
+  300 windows, and power comes from zero-delay activity. Release 1.6 reads
+  the same ID as releases 1.2.1, 1.4 and 1.5.
+- Scan patterns must come from release 1.6's own netlist.
+
+9.4 Figures of release 1.4
+--------------------------
+
+The table gives every target with release 1.4's figure beside release
+1.5's, as the README gave them at release 1.5. Release 1.4's figures come
+from run ``lowpower_4``, its whole sign-off ``signoff_lowpower_1`` and
+``make checks CHECK_VARIANT=lowpower``, release 1.5's from run
+``compact_1``, ``signoff_compact_1`` and ``make checks
+CHECK_VARIANT=compact``. Limits are the 1.125 GHz part's, with release
+1.4's (1.4), release 1.5's (1.5) and the grade's (G) where they differ.
+(s) marks figures of ``make report-macro-margins`` on a sign-off run's
+layout and extraction, (a) on the flow's own extraction, and (b) power
+with the layout's delays, for information. Macro figures are estimates
+from typical-only views. Release 1.4's whole sign-off and checks run by
+``make signoff-1.4``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 25 25 25
+
+   * - Target
+     - Limit
+     - Release 1.4 (``lowpower_4``)
+     - Release 1.5 (``compact_1``)
+   * - Die; ratio
+     - <= 33,100 um2 (1.5: <= 28,100 um2); 1.4:1
+     - 33,043 um2; 1.400:1
+     - 28,023 um2; 1.400:1
+   * - Utilization at start, placed, after tree, routed
+     - 52% at start (1.5: 61.6% planned); the rest reported
+     - 52.0%, 57.0%, 57.9%, 59.2%
+     - 61.6%, 67.4%, 68.4%, 69.8%
+   * - Setup at SS with OCV
+     - 889 ps (G 833 ps), slack >= 0
+     - +32.6 ps
+     - +18.1 ps
+   * - Hold at FF; SRAM inputs
+     - slack >= 0; >= 10 ps
+     - +11.2 ps; +28.1 ps (s), +31.0 ps (a)
+     - +13.3 ps; +28.5 ps (s), +33.0 ps (a)
+   * - Fabric clock, shift, crossings
+     - 2.0 ns, 5 ns, one core period
+     - met
+     - met
+   * - Port budgets; port register skew
+     - 356/489/400 ps (G 334/458/375 ps), AHB-Lite 1.0 ns; 44.5 ps (G 41.7 ps)
+     - met; 16.5 ps
+     - met; 10.0 ps
+   * - Slew, load, fanout
+     - Liberty and SDC limits
+     - none over
+     - none over
+   * - Cycles per instance x lanes
+     - <= 32.4
+     - 32.007
+     - 32.007
+   * - Bypass latency
+     - <= 7 cycles
+     - 4
+     - 4
+   * - Lanes, cells after synthesis
+     - 3 to 5, about 50,000
+     - 3, 58,635
+     - 3, 58,635
+   * - Ports, pin order (1.5); pins and outline (1.4, G)
+     - 1.5: as release 1.4; 1.4, G: as release 1.2.1
+     - kept, LEF equal byte for byte
+     - kept, new coordinates
+   * - Pin sides, macro orientation, keep-outs
+     - specification, sections 10 and 16
+     - pass
+     - pass
+   * - M7 left to the top
+     - a third of the tracks
+     - 33.5%
+     - 33.5%
+   * - Static IR drop per rail
+     - <= 3%
+     - 0.77%, 0.83%
+     - 0.94%, 0.92%
+   * - Global route: usage, overflow, over-full die
+     - reported
+     - 26.6%, 3 tracks, 3.0%
+     - 32.1%, 8 tracks, 8.4%
+   * - SLVT share
+     - <= 25% of cells
+     - 0.6%
+     - 0.4%
+   * - Flops behind clock gates
+     - >= 92%
+     - 97.1%
+     - 97.1%
+   * - Standard cells, full load
+     - reported; 1.4, 1.5: <= 22.2 mW
+     - 22.125 mW
+     - 22.061 mW
+   * - Standard-cell leakage at SS, idle
+     - reported; 1.4, 1.5: <= 0.35 mW
+     - 0.298 mW
+     - 0.324 mW
+   * - Half load / full load
+     - <= 60% (1.4, 1.5: 58.5%)
+     - 57.3%
+     - 56.6%
+   * - Idle / full load
+     - <= 15% (1.4, 1.5: 10%)
+     - 9.4%
+     - 8.1%
+   * - Macros, full, half and idle
+     - idle <= 1.5 mW; 1.4, 1.5: not above 1.2.1
+     - 3.310, 2.267, 1.160 mW
+     - 3.310, 2.267, 1.160 mW
+   * - Power from timed activity
+     - reported (b)
+     - 26.228 mW, 57.1%, 7.9%
+     - 26.342 mW, 56.2%, 6.8%
+   * - Macro read margin
+     - 100 ps aimed at
+     - +102.7 ps (s), +92.1 ps (a)
+     - +100.2 ps (s), +88.6 ps (a)
+   * - Macro clock edges without access
+     - none
+     - 0 of 58,703
+     - 0 of 58,703
+   * - Quiet lanes in idle and bypass
+     - no operand gate open
+     - 12 of 12 clean
+     - 12 of 12 clean
+   * - Unknown control output after reset
+     - none
+     - none
+     - none
+   * - Scan
+     - 8 chains, shift at 200 MHz
+     - patterns intact
+     - patterns intact
+   * - Spare cells
+     - <= 20 um to a group, 1% to 2%, every type
+     - 15.53 um, 1.75%
+     - 16.69 um, 1.53%
+   * - DEPTH_BIAS reset, ID
+     - 5, 0x49435502
+     - as 1.2.1
+     - as 1.2.1
+   * - DRC, LVS
+     - clean
+     - clean
+     - clean
+   * - Equivalence with the RTL
+     - proved
+     - proved
+     - proved
+   * - Mutants caught; coverage
+     - 85% of 30, 70% of 20; 90% lines, branches
+     - 29 of 30, 20 of 20; 99.9%, 98.2%
+     - 29 of 30, 20 of 20; 99.9%, 98.2%

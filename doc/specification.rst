@@ -1745,10 +1745,9 @@ Record macro clock gates    3            2            one per macro
 Cell area, synthesis        9,195 um2    9,261 um2    release 1.6's netlist, which
                                                       also differs by synthesis
                                                       noise of about 20 um2
-Hold cells                  1,177        about 1,300  the first trial's count,
-                                                      most of the rise on the
-                                                      held row's paths to the
-                                                      wide macro's write pins
+Hold cells                  1,177        1,629        inserted by the tree stage
+                                                      of ``compact_1`` and of
+                                                      ``wide_record_4``
 Record macros               4,213 um2    4,197 um2    33.25 x 84 + 16.72 x 84
 All macros                  7,022 um2    7,006 um2    eight macros
 Record macro halos          3            2            1.08 um, row cut
@@ -1829,23 +1828,23 @@ table gives supply and demand across the record row, from release 1.5's
 trial and the change in crossing wires.
 
 ===============================  ================  ================  ====================  ==================
-Cut                              Tracks            Release 1.5 used  Release 1.6 estimate  ``wide_record_3``
+Cut                              Tracks            Release 1.5 used  Release 1.6 estimate  ``wide_record_4``
 ===============================  ================  ================  ====================  ==================
-Below the row, 53.2 um, 1 um     1,182 M2, 1,108   2,037 in all      about 130 fewer       348, 715, 412:
-east of it                       M4, 831 M6                                                1,475
-Over the crossed macro's read    570 M6            271 (macro 2)     about 140 (wide       162
+Below the row, 53.2 um, 1 um     1,182 M2, 1,108   2,037 in all      about 130 fewer       370, 721, 429:
+east of it                       M4, 831 M6                                                1,520
+Over the crossed macro's read    570 M6            271 (macro 2)     about 140 (wide       157
 pins, 36.6 um                                                        macro)
-Column, 12 um, at its foot       333 M3, 250 M5,   (24 um column,    about 300             85
+Column, 12 um, at its foot       333 M3, 250 M5,   (24 um column,    about 300             90
                                  187 M7            two pin edges)
-East channel, 24.2 um, below     672 M3, 504 M5,   (12 um channel)   about 280             315, 330, 110:
-the pyramid                      230 M7                                                    755
+East channel, 24.2 um, below     672 M3, 504 M5,   (12 um channel)   about 280             269, 327, 116:
+the pyramid                      230 M7                                                    712
 ===============================  ================  ================  ====================  ==================
 
 M2 has seven tracks in each 0.27 um row, one of them under the rail. The
 column lies between M7 bands 0 and 1 and keeps all its M7 tracks, and band
-2 covers 9.5 um of the east channel. The counts of ``wide_record_3`` are
+2 covers 9.5 um of the east channel. The counts of ``wide_record_4`` are
 the routed wires that cross each cut, from its final DEF. Below the row
-they are 562 fewer than release 1.5's, where about 130 were estimated,
+they are 517 fewer than release 1.5's, where about 130 were estimated,
 because the soft blockage keeps lane and draw-table logic out of the
 column, so that far fewer lane wires pass under the row, and the channel
 in front of the wide macro carries about three times the estimate for the
@@ -1876,6 +1875,8 @@ Run                 Floorplan                                   Usage (M4)    Ov
                     regions
 ``wide_record_t8``  as ``wide_record_t6``, column a soft        29.6% (41.3)  0         3.1%        +12.0 ps
                     placement blockage
+``wide_record_4``   as ``wide_record_t8``, chain 7's fabric     29.7% (41.5)  0         3.4%        +18.0 ps
+                    part not ending on a synchronizer
 ==================  ==========================================  ============  ========  ==========  ==========
 
 The 16 um column put the corner where the read bits turn down under M7
@@ -1885,7 +1886,10 @@ on M6 at the wide macro's west edge, carried by lane and draw-table nets
 from the column and by row 2's read bits, and it went once the column held
 no placed logic. Turning the wide macro by 180 degrees brings its write pins
 down towards the input unit but sends its read bits into the channel beside
-the pyramid, and it was worse.
+the pyramid, and it was worse. The release layout ``wide_record_4`` differs
+from ``wide_record_t8`` only in the order of scan chain 7, whose fabric part
+had ended on a synchronizer's first stage in front of the lockup latch,
+which sign-off's crossing check rejects.
 
 17.5 Power grid, drop, scan and spares
 --------------------------------------

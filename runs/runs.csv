@@ -73,3 +73,21 @@ compact_rebuild,2026-12-24,"grade, release 1.4 and release 1.5 rebuilt after the
 timed_compact_1,2026-12-24,"make check-power-timed on release 1.5 (compact_1): timed 26.342 mW (zero-delay 22.013), half 56.2%, idle 6.8%; does not count",simulation,,,,,,,timed simulation,compact_1.rst,,,56.2,26.342,6.8,,,
 release_1_5,2026-12-25,"make signoff from a clean clone of commit 4344b9e (releases 1.0 to 1.4 with six DEF checksums, release 1.5, release 1.4, the grade): 111 min 49 s, rc 0",sign-off,18.1,0.0,13.3,,0,18375,sign-off (whole) of releases 1.5 and 1.4 and the grade and make checks on the three,release_1_5.rst,0.4,0.324,56.6,22.061,8.1,28023,61.6,68.4
 ci_1_5,2026-12-25,".ci/run (make ci) from a clean clone of commit 4344b9e with an empty HOME, three threads: 11 of 11 steps in 14 min 14 s",ci,,,,,,,ci,release_1_5.rst,,,,,,,,
+wide_record_1,2026-12-25,"plan's floorplan: 16 um column with the wide macro's corner under M7 band 2, held row without its own clock gate; tightest area 115% at the corner",GDS,13.0,0.0,12.9,1,0,,flow after spares; global route,wide_record_1.rst,,,,,,28023,61.8,
+signoff_wide_record_1,2026-12-25,"whole sign-off of wide_record_1: 29 passed, record failed for want of rows",sign-off,32.6,0.0,12.3,,0,,sign-off (whole),wide_record_1.rst,,,,,,28023,61.8,
+wide_record_t2,2026-12-25,"24 um column, corner east of band 2, 12.2 um channel: 5 tracks overflow below the row",global route,30.0,,,5,,,flow at global route,wide_record_1.rst,,,,,,28023,,
+wide_record_t3,2026-12-25,"12 um column, corner 1 um west of band 2: no overflow",GDS,13.9,,,0,0,,flow at global route,wide_record_1.rst,,,,,,28023,,
+wide_record_2,2026-12-25,wide_record_t3 with the held row behind its own clock gate (review W-1): 162 input and skid flops over 60 um from their pins,GDS,9.7,,,2,0,,flow at global route,wide_record_1.rst,,,,,,28023,,
+wide_record_t4,2026-12-25,"input register region, whose flops the scan swap dropped from the group",global route,7.0,,,0,,,flow at global route,wide_record_1.rst,,,,,,28023,,
+wide_record_t5,2026-12-25,input register region with the wide macro in R180,global route,5.4,,,5,,,flow at global route,wide_record_1.rst,,,,,,28023,,
+wide_record_t6,2026-12-25,"input and held-row regions, the scan swap keeping a flop's group: 5 M6 tracks overflow at the wide macro's west edge",global route,10.7,,,5,,,flow at global route,wide_record_1.rst,,,,,,28023,,
+wide_record_t7,2026-12-25,"column as a 30% partial blockage: detailed placement stopped (DPL-0033, fixed cells under the blockage)",placement,,,,,,,flow log,wide_record_1.rst,,,,,,28023,,
+wide_record_t8,2026-12-25,"wide_record_t6 with the column a soft blockage: no overflow, 3.1% of the die above 100%",global route,12.0,,,0,,,flow at global route,wide_record_1.rst,,,,,,28023,,
+wide_record_3,2026-12-25,"wide_record_t8 as the release variant: DEF 9c77c6a1; make checks CHECK_VARIANT=wide_record passed (21.470 mW, 57.8%, 8.4%, 0.318 mW)",GDS,15.1,0.0,,0,0,18760,flow after spares; make checks,wide_record_1.rst,0.4,0.318,57.8,21.470,8.4,28023,61.8,69.0
+signoff_wide_record_record,2026-12-25,--record run on wide_record_3 of the checks that give figures: 30 rows,sign-off (partial),21.5,0.0,10.9,,,,sign-off (partial),wide_record_1.rst,,,,,,28023,61.8,69.0
+signoff_wide_record_3,2026-12-25,"whole sign-off of wide_record_3: 29 passed, crossings failed (chain 7's fabric part ended on u_snapshot_acknowledge_sync.stage1 in front of scan_lockup_7)",sign-off,21.5,0.0,10.9,,0,,sign-off (whole),wide_record_1.rst,,,,,,28023,61.8,69.0
+wide_record_4,2026-12-25,wide_record_3 with chain 7's fabric part not ending on a synchronizer: DEF 3c2aaccb; make checks CHECK_VARIANT=wide_record passed,GDS,24.1,0.0,13.7,0,0,18760,flow after spares; make checks,wide_record_1.rst,0.5,0.292,57.8,21.401,8.4,28023,61.8,69.1
+signoff_wide_record_4,2026-12-25,"whole sign-off of wide_record_4 with --record: SIGNOFF PASS, 29 passed, record wrote 30 rows",sign-off,32.6,0.0,13.2,,0,,sign-off (whole),wide_record_1.rst,0.5,0.292,57.8,21.401,8.4,28023,61.8,69.1
+side_by_side_1,2026-12-25,"make side-by-side of releases 1.2.1 and 1.6: 14 runs, 974,652 core cycles, every port equal; selftest and 15 of 15 record-store mutants caught",simulation,,,,,,,side-by-side simulation,record_mutants_1.rst,,,,,,,,
+wide_rebuild,2026-12-25,releases 1.0 to 1.5 rebuilt after the floorplan and scan-stitching changes of release 1.6: seven DEFs equal to the recorded ones,GDS,,,,,,,check-release-defs,wide_record_1.rst,,,,,,,,
+timed_wide_record_3,2026-12-25,"make check-power-timed on release 1.6's wide_record_3: timed 25.303 mW (zero-delay 21.431), half 57.6%, idle 7.1%; does not count",simulation,,,,,,,timed simulation,wide_record_1.rst,,,57.6,25.303,7.1,,,

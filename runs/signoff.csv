@@ -209,3 +209,33 @@ arlberg_icu_compact,setup_slack_ns,0.018084
 arlberg_icu_compact,synth_cells,58635
 arlberg_icu_compact,timed_endpoints,56941
 arlberg_icu_compact,wire_length_um,712103
+arlberg_icu_wide_record,bench_bypass_end_ns,2819.46
+arlberg_icu_wide_record,bench_bypass_latency_cycles,4
+arlberg_icu_wide_record,bench_bypass_start_ns,510.731
+arlberg_icu_wide_record,bench_cycles_per_instance,10.669
+arlberg_icu_wide_record,bench_draw_1_cycles_per_instance,33.806
+arlberg_icu_wide_record,bench_draw_2_cycles_per_instance,17.581
+arlberg_icu_wide_record,bench_draw_4_cycles_per_instance,10.589
+arlberg_icu_wide_record,bench_draw_8_cycles_per_instance,10.782
+arlberg_icu_wide_record,bench_half_cycles_per_instance,21.334
+arlberg_icu_wide_record,bench_half_end_ns,48770.1
+arlberg_icu_wide_record,bench_half_start_ns,9681.64
+arlberg_icu_wide_record,bench_idle_end_ns,2370.52
+arlberg_icu_wide_record,bench_idle_start_ns,592.519
+arlberg_icu_wide_record,bench_lanes,3
+arlberg_icu_wide_record,bench_workload_end_ns,44687.8
+arlberg_icu_wide_record,bench_workload_start_ns,5089.06
+arlberg_icu_wide_record,cell_area_um2,11638.8
+arlberg_icu_wide_record,core_area_um2,26338
+arlberg_icu_wide_record,die_area_um2,28023.2
+arlberg_icu_wide_record,excepted_endpoints,254
+arlberg_icu_wide_record,exceptions,16
+arlberg_icu_wide_record,hold_slack_ns,0.013176
+arlberg_icu_wide_record,lane_cycles_per_instance,32.007
+arlberg_icu_wide_record,max_delays_ns,0.889
+arlberg_icu_wide_record,period_ns,0.889
+arlberg_icu_wide_record,power_mw,38.2193
+arlberg_icu_wide_record,setup_slack_ns,0.032603
+arlberg_icu_wide_record,synth_cells,59758
+arlberg_icu_wide_record,timed_endpoints,57433
+arlberg_icu_wide_record,wire_length_um,657059
