@@ -636,7 +636,8 @@ CHECK_TIMER   = $(CHECK_PIN) openroad -exit -no_init -threads $(CHECK_THREADS)
 # metal read the layouts of releases 1.2 and 1.2.1 in the same way, and
 # metal runs the revision's patched testbench. CHECK_VARIANT=grade reads the
 # 1.2 GHz grade's placed and final layouts with release 1.2.1's RTL and
-# bench, at the grade's period, and CHECK_VARIANT=lowpower release 1.4's.
+# bench, at the grade's period, CHECK_VARIANT=lowpower release 1.4's,
+# compact release 1.5's and wide_record release 1.6's with its own RTL.
 CHECK_VARIANT ?= base
 ifeq ($(CHECK_VARIANT),eco)
 CHECKS        = $(BUILD)/checks_eco
@@ -995,8 +996,8 @@ ci:
 	done; \
 	echo "ci: $$passed passed, $$failed failed"; test $$failed -eq 0
 
-# Final DEFs of the released layouts. A rebuild of release 1.0, 1.1, 1.2,
-# 1.2.1 or 1.3 that differs from its recorded DEF stops make signoff.
+# Final DEFs of the released layouts. A rebuild of a release from 1.0 to
+# 1.5 that differs from its recorded DEF stops make signoff.
 DEF_SHA256_1_0   ?= a918a449fe8dab633e94f632c861471bacdbda70d1522c5ea23af6b9df2e18ae
 DEF_SHA256_1_1   ?= 6d03e2b8893904d893398d9f6507b0fc3659bc35c02c8a744e8f36c9075956a4
 DEF_SHA256_1_2   ?= 01f4a318ba97aaeb1373b0754614b2918fccbf1fb7d8e3ab2cdcc8f79a9b3698

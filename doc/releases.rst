@@ -17,8 +17,10 @@ implemented anew from synthesis in the same outline. Release 1.4 implements
 the 1.125 GHz part anew from synthesis, with the RTL and function of
 release 1.2.1 in the same outline and abstract, to lower its standard-cell
 power and leakage. Release 1.5 is release 1.4's flow in a die 15% smaller,
-with the same RTL, ports and pin order. Every release is rebuilt by make from the committed
-files. A release run is ``make signoff`` from a clean clone of the release
+with the same RTL, ports and pin order. Release 1.6 is release 1.5 with
+its records in one 256x256 and one 256x128 macro, eight macros in all, in
+the same outline and pins. Every release is rebuilt by make from the
+committed files. A release run is ``make signoff`` from a clean clone of the release
 commit with an empty build folder.
 
 The table lists the releases with their commits and release runs. Release
@@ -71,8 +73,13 @@ place of a release run.
      - 4344b9e
      - ``release_1_5``
      - Clean-clone sign-off of release 1.5
+   * - 1.6
+     - Record store in one 256x256 and one 256x128 macro
+     - d52852e
+     - ``release_1_6``
+     - Clean-clone sign-off of release 1.6
 
-The layouts of releases 1.0 to 1.4 rebuild unchanged. ``make signoff``
+The layouts of releases 1.0 to 1.5 rebuild unchanged. ``make signoff``
 stops if the rebuilt final DEF of one of them differs from its recorded
 checksum (``make check-release-defs``). The table gives the recorded
 SHA-256 of each final DEF.
@@ -104,7 +111,10 @@ SHA-256 of each final DEF.
      - ``lowpower_4``, ``release_1_4``
    * - 1.5
      - b9c92195053b25f9c270aa963b3df37020fe4b0af88fb8fba318dd5634631178
-     - ``compact_1``, ``release_1_5`` (not yet checked by ``make signoff``)
+     - ``compact_1``, ``release_1_5``
+   * - 1.6
+     - 3c2aaccb42ce5d90cba44185477b5cea03990b3761c1ed53f8e6f66e616f6e8b
+     - ``wide_record_4``, ``release_1_6`` (not yet checked by ``make signoff``)
 
 2. Release 1.0
 ==============
@@ -1224,7 +1234,21 @@ configuration's rows in ``runs/signoff.csv``. The earlier releases were
 rebuilt after each change to the floorplan and scan scripts, to the seven
 recorded DEFs.
 
-9.3 Open items and known weaknesses
+9.3 Release run
+---------------
+
+Release 1.6 is commit d52852e. ``make signoff`` from a clean clone of it,
+with an empty build folder and an empty HOME (run ``release_1_6``, record
+"Clean-clone sign-off of release 1.6"), rebuilt releases 1.0 to 1.5 with
+their seven recorded final DEFs and release 1.6 with the DEF of run
+``wide_record_4``, wrote the views of releases 1.6 and 1.5 and of the grade
+(11 of 11 each, release 1.6's LEF pins equal to release 1.5's), and gave
+SIGNOFF PASS for release 1.6, release 1.5 and the grade (30 checks each,
+record 32 of 32), with checks PASS on the three layouts, in 103 minutes 13 seconds.
+``make ci`` passed 13 of 13 steps from a clean clone with an empty HOME in
+10 minutes 53 seconds.
+
+9.4 Open items and known weaknesses
 -----------------------------------
 
 - The macro power figures are estimates from the kit's views, whose macros
@@ -1253,7 +1277,7 @@ recorded DEFs.
   the same ID as releases 1.2.1, 1.4 and 1.5.
 - Scan patterns must come from release 1.6's own netlist.
 
-9.4 Figures of release 1.4
+9.5 Figures of release 1.4
 --------------------------
 
 The table gives every target with release 1.4's figure beside release

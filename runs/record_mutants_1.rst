@@ -18,7 +18,7 @@ as ``make wide-rtl`` builds it, and run through the side-by-side simulation
 against release 1.2.1.
 
 The side-by-side simulation holds both releases behind one set of ports. It
-runs the locked bench's twelve runs of release 1.2.1 and two random-traffic
+runs the testbench's twelve runs of release 1.2.1 and two random-traffic
 runs of about 200,000 core cycles each, and compares every output port
 before each edge of both clocks. It also checks each macro access against
 release 1.2.1's row writes and reads in the same cycle, every macro clock

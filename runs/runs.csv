@@ -91,3 +91,6 @@ signoff_wide_record_4,2026-12-25,"whole sign-off of wide_record_4 with --record:
 side_by_side_1,2026-12-25,"make side-by-side of releases 1.2.1 and 1.6: 14 runs, 974,652 core cycles, every port equal; selftest and 15 of 15 record-store mutants caught",simulation,,,,,,,side-by-side simulation,record_mutants_1.rst,,,,,,,,
 wide_rebuild,2026-12-25,releases 1.0 to 1.5 rebuilt after the floorplan and scan-stitching changes of release 1.6: seven DEFs equal to the recorded ones,GDS,,,,,,,check-release-defs,wide_record_1.rst,,,,,,,,
 timed_wide_record_3,2026-12-25,"make check-power-timed on release 1.6's wide_record_3: timed 25.303 mW (zero-delay 21.431), half 57.6%, idle 7.1%; does not count",simulation,,,,,,,timed simulation,wide_record_1.rst,,,57.6,25.303,7.1,,,
+timed_wide_record_4,2026-12-25,"make check-power-timed on release 1.6 (wide_record_4): timed 25.602 mW (zero-delay 21.363), half 57.4%, idle 7.0%; does not count",simulation,,,,,,,timed simulation,wide_record_1.rst,,,57.4,25.602,7.0,,,
+release_1_6,2026-12-25,"make signoff from a clean clone of commit d52852e (releases 1.0 to 1.5 with seven DEF checksums, release 1.6, release 1.5, the grade): 103 min 13 s, rc 0; DEF 3c2aaccb",sign-off,32.6,0.0,13.2,0,0,18760,sign-off (whole) of releases 1.6 and 1.5 and the grade and make checks on the three,release_1_6.rst,0.5,0.292,57.8,21.401,8.4,28023,61.8,69.1
+ci_1_6,2026-12-25,".ci/run (make ci) from a clean clone of commit d52852e with an empty HOME, three threads: 13 of 13 steps in 10 min 53 s",ci,,,,,,,ci,release_1_6.rst,,,,,,,,

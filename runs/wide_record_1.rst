@@ -184,8 +184,13 @@ samples), so its figures are for information::
    power-timed FAIL: timed full 25.303 mW (zero-delay 21.431), half 57.6% (58.0%, limit 60%), idle 7.1% (8.4%, limit 15%), standard cells, slow corner; macros 2.590 / 1.841 / 1.031 mW timed at workload, half, idle (idle limit 1.5 mW); timing check violations in the windows 0
 
 Glitches add 18.1% at full load, against 19.7% on release 1.5. The same
-run on ``wide_record_4`` was still in its report step when the release was
-committed.
+run on ``wide_record_4`` (run ``timed_wide_record_4``, cores 12 to 14, about
+40 minutes) finished after the release was committed, with the same FAIL
+line for the same reasons::
+
+   power-timed FAIL: timed full 25.602 mW (zero-delay 21.363), half 57.4% (58.0%, limit 60%), idle 7.0% (8.4%, limit 15%), standard cells, slow corner; macros 2.587 / 1.838 / 1.031 mW timed at workload, half, idle (idle limit 1.5 mW); timing check violations in the windows 0
+
+Glitches add 19.8% at full load there.
 
 6. Not run or not met
 =====================

@@ -2,7 +2,7 @@
 // arlberg_icu_pair.sv  Releases 1.2.1 and 1.6 behind one set of ports
 // ----------------------------------------------------------------------------
 
-// The pair takes the block's name and ports, so that the locked bench runs
+// The pair takes the block's name and ports, so that the testbench runs
 // it unchanged. Its two copies have their modules renamed reference_*
 // (release 1.2.1) and candidate_* (release 1.6).
 module arlberg_icu (

@@ -80,7 +80,7 @@ def renamed_copy(rtl_dir, prefix, out):
 
 
 def bench_runs(design):
-    """Runs of the locked bench, labelled by their first test."""
+    """Runs of the testbench, labelled by their first test."""
     plusargs = json.loads(pathlib.Path(design).read_text())["bench"]["plusargs"]
     runs = []
     seen = {}
@@ -95,7 +95,7 @@ def bench_runs(design):
 
 
 def prepare(args, out):
-    """File lists for the locked bench and for the random-traffic bench."""
+    """File lists for the testbench and for the random-traffic bench."""
     out.mkdir(parents=True, exist_ok=True)
     reference = renamed_copy(args.reference_rtl, "reference_", out / "reference")
     candidate = renamed_copy(args.candidate_rtl, "candidate_", out / "candidate")
@@ -345,8 +345,8 @@ def report(results, planned, seconds, jobs):
 def add_arguments(parser):
     parser.add_argument("--reference-rtl", required=True, help="release 1.2.1's RTL folder")
     parser.add_argument("--models", required=True, help="folder of the macro and clock gate models")
-    parser.add_argument("--design", required=True, help="design description with the locked bench's runs")
-    parser.add_argument("--bench", required=True, help="the locked bench")
+    parser.add_argument("--design", required=True, help="design description with the testbench's runs")
+    parser.add_argument("--bench", required=True, help="the testbench")
     parser.add_argument("--cases", required=True, help="test vectors for the random traffic")
     parser.add_argument("--simulator", required=True)
     parser.add_argument("--threads", type=int, default=4, help="simulations at a time, one thread each")

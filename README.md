@@ -24,17 +24,18 @@ density. [runs/layout_compact.png](runs/layout_compact.png) shows release
 
 ## Status
 
-**Release 1.6 is signed off in development; its release run is recorded
-below once it has run.** Its layout (run `wide_record_4`, final DEF
-3c2aaccb...) gave SIGNOFF PASS in its whole sign-off
-(`signoff_wide_record_4`, `signoff/arlberg_icu_wide_record.toml`, 29
-checks, which wrote the configuration's rows in `runs/signoff.csv`), `make
-checks CHECK_VARIANT=wide_record` passed, and `make side-by-side` found the
-ports of releases 1.2.1 and 1.6 equal in every cycle. **Release 1.5 is
-commit 4344b9e and is signed off** (run `release_1_5`, record
-`runs/release_1_5.rst`), as are releases 1.0 to 1.4 and the grade (release
-1.3, commit f54063f). [doc/releases.rst](doc/releases.rst) has every
-release's history and release 1.4's figures beside release 1.5's.
+**Release 1.6 is commit d52852e and is signed off.** `make signoff` from a
+clean clone of d52852e with an empty build folder and an empty HOME (run
+`release_1_6`, record `runs/release_1_6.rst`, 103 minutes 13 seconds) rebuilt releases 1.0
+to 1.5 with their seven recorded final DEFs and release 1.6 with the DEF of
+its development run `wide_record_4`, and gave SIGNOFF PASS for release 1.6
+(`signoff/arlberg_icu_wide_record.toml`, 30 checks, record 32 of 32), for
+release 1.5 and for the grade (30 checks, record 32 of 32 each), and
+`checks PASS` on the three layouts. `make ci` passed 13 of 13 steps from a
+clean clone with an empty HOME, among them the side-by-side simulation of
+releases 1.2.1 and 1.6. Releases 1.0 to 1.5 and the grade are signed off as
+well. [doc/releases.rst](doc/releases.rst) has every release's history and
+release 1.4's figures beside release 1.5's.
 
 ## Targets and results
 
@@ -49,7 +50,7 @@ report-macro-margins` on a sign-off run's layout and extraction, (a) on the
 flow's own extraction. Limits are the 1.125 GHz part's, with release 1.6's
 (1.6), release 1.5's (1.5), release 1.4's (1.4) and the grade's (G) where
 they differ. Macro figures are estimates from typical-only views.
-Release 1.4's figures are in the releases document (section 9.4).
+Release 1.4's figures are in the releases document (section 9.5).
 
 | Target | Limit | Release 1.6 (`wide_record_4`) | Release 1.5 (`compact_1`) | 1.2 GHz grade (`signoff_grade_1`) |
 |---|---|---|---|---|
@@ -75,7 +76,7 @@ Release 1.4's figures are in the releases document (section 9.4).
 | Half load / full load | <= 60% (1.4 to 1.6: 58.5%) | 57.8% | 56.6% | 57.7% |
 | Idle / full load | <= 15% (1.4 to 1.6: 10%) | 8.4% | 8.1% | 8.7% |
 | Macros, full, half and idle | idle <= 1.5 mW; 1.4, 1.5: not above 1.2.1; 1.6: not above 1.5 | 2.627, 1.851, 1.031 mW | 3.310, 2.267, 1.160 mW | 3.454, 2.342, 1.160 mW |
-| Power from timed activity | reported (b) | 25.303 mW, 57.6%, 7.1% (on `wide_record_3`) | 26.342 mW, 56.2%, 6.8% | 27.247 mW, 57.7%, 7.6% |
+| Power from timed activity | reported (b) | 25.602 mW, 57.4%, 7.0% | 26.342 mW, 56.2%, 6.8% | 27.247 mW, 57.7%, 7.6% |
 | Macro read margin | 100 ps aimed at | +118.2 ps (s), +114.4 ps (a) | +100.2 ps (s), +88.6 ps (a) | +72.8 ps; +60.4 ps (a) |
 | Port behaviour against release 1.2.1 | 1.6: equal in every cycle | equal in 974,652 cycles (`make side-by-side`) | same RTL | same RTL |
 | Macro clock edges without access | none | 0 of 44,263 | 0 of 58,703 | 0 of 58,703 |
@@ -96,9 +97,10 @@ as release 1.2.1's in every cycle of the side-by-side simulation. Global
 routing has no overflowing track (release 1.5: 8), and 3.4% of the die is
 above what detailed routing can fill (release 1.5: 8.4%). Figures in this
 README come from the commits named in the Releases table and the runs
-named above. Power with the layout's delays was measured on
-`wide_record_3`, whose layout differs from `wide_record_4` only in the
-order of scan chain 7. `signoff/pending` holds nothing.
+named above. The commit after d52852e records the release run and the
+timed power of `wide_record_4`, and changes only comments and help texts
+in the Makefile and the side-by-side files, whose `make side-by-side`
+passed again with the same counts. `signoff/pending` holds nothing.
 
 The macro power figures are estimates from the kit's views, whose macros
 draw the same energy per access at every size. The saving of 0.68 mW at
@@ -122,7 +124,7 @@ from 1.0 to 1.3 meets the 100 ps macro read margin. DRC judges 71 of 352
 windows of the larger die and 60 of 300 of the compact one, power comes
 from zero-delay activity, and the SRAMs have typical-only views. The
 releases document lists every weakness (sections 5.5, 6.5, 7.4, 8.4 and
-9.3).
+9.4).
 
 ## Releases
 
@@ -135,7 +137,7 @@ releases document lists every weakness (sections 5.5, 6.5, 7.4, 8.4 and
 | 1.3, 1.2 GHz grade | f54063f | `release_1_3` |
 | 1.4 | b7b7779 | `release_1_4` |
 | 1.5 | 4344b9e | `release_1_5` |
-| 1.6 | the release commit, named once its release run is recorded | `release_1_6` |
+| 1.6 | d52852e | `release_1_6` |
 
 ## Using the repository
 
