@@ -8,4 +8,4 @@
 # row out anew when it finds the wide macro. Later assignments win.
 include $(dir $(lastword $(MAKEFILE_LIST)))compact.mk
 
-MACRO_NAMES = fakeram_256x128 fakeram_256x64 fakeram7_256x32 fakeram7_256x256
+MACRO_NAMES += fakeram7_256x256
