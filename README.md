@@ -100,7 +100,9 @@ README come from the commits named in the Releases table and the runs
 named above. The commit after d52852e records the release run and the
 timed power of `wide_record_4`, and changes only comments and help texts
 in the Makefile and the side-by-side files, whose `make side-by-side`
-passed again with the same counts. `signoff/pending` holds nothing.
+passed again with the same counts. The next writes release 1.6's macro
+list in its flow settings as an addition to the shared list, and the flow
+reran to the same routed database. `signoff/pending` holds nothing.
 
 The macro power figures are estimates from the kit's views, whose macros
 draw the same energy per access at every size. The saving of 0.68 mW at
