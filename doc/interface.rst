@@ -102,13 +102,16 @@ STATUS bit 0 is also 1 during a reset of either domain and until the
 settings resent after it have been taken, so STATUS reads 0x00000003 while
 the core is held in reset.
 
-DEPTH_BIAS must hold a value from 5 to 65,535, and any such value may be
-written at any time. The lanes' reciprocal can make an instance's nearest
-depth up to about 5 codes too large close to the near plane (specification,
-section 3.2), and a smaller bias makes the Hi-Z test non-conservative, so it
-can cull a visible instance. The reset value meets the rule. The register
-takes any value written and does not check it. In releases 1.0 to 1.2 the reset value was 0, and DEPTH_BIAS had to
-be written after every reset before a draw met a loaded pyramid.
+DEPTH_BIAS may hold any value from 5 to 65,535 and may be written at any
+time. With every such value the Hi-Z test is conservative, and it culls no
+instance whose exact nearest depth lies in front of the texels that it reads
+(specification, sections 3.2 and 13.1). The register takes any value written
+and does not check it. In releases 1.0 to 1.2 the reset value was 0, and
+DEPTH_BIAS had to be written after every reset before a draw met a loaded
+pyramid. In releases 1.0 to 1.6 the lanes' depth could lie above the exact
+depth, by up to 9 codes where ``far`` is twice ``near`` and 22 where it is
+1.25 times, so a bias of 5 was conservative only where ``far`` is about ten
+times ``near`` or more.
 
 3. AHB-Lite timing
 ==================

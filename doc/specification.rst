@@ -142,14 +142,19 @@ i = 0 to 63, with halves rounded up.
    i = 48..55    35   33   30   28   25   23   21   18
    i = 56..63    16   14   11    9    7    5    3    1
 
-One Newton step r = s0 + s0 (1 - z s0), with s0 = seed(z), then gives the
-reciprocal with a relative error below 7e-5 (about 14 bits). The one-texel
-widening of section 5 covers that error in the rectangle. In the depth it can
-make D up to about 5 codes too large close to the near plane, and 1 code at
-depth, so a strictly conservative Hi-Z test needs a ``depth_bias`` of at
-least 5. From release 1.2.1 that is the reset value of DEPTH_BIAS and of the
-core's copy of the settings, and a smaller value must not be programmed
-(section 13.1).
+One Newton step r = s0 + s0 (1 - z s0), with s0 = seed(z), gives
+r = (1 - e^2) / z with e = 1 - z s0 and ``|e|`` below 0.0084, so r lies up to
+7e-5 below 1 / z. Operation 11 takes this step for 1 / zmax, and the
+one-texel widening of section 5 covers its error in the rectangle.
+
+For 1 / zmin, operation 9 forms the Newton error against 1 + 2^-12 instead
+of 1, which adds 2^-12 s0 to r. After the roundings of operations 9 and 13,
+r then lies between 1.7e-4 and 2.5e-4 above 1 / zmin, so s / zmin (qn) is
+an upper bound. The rectangle uses qn only on the edges where a larger
+factor widens it, and with Bs <= 0 (a depth that grows with z) operation 31
+gives a d that lies below the exact depth at the lanes' zmin by 1.7e-4 to
+2.5e-4 of A - d. The depth code D is then never above the exact code
+(section 13.1 gives the bound and the depth bias).
 
 3.3 Fused multiply-add
 ----------------------
@@ -184,7 +189,8 @@ Every instance runs the same 32 operations in one lane context. The context
 holds 16 words, w0 to w15. The record is loaded into w0 to w11 in row order
 (w0 = m00, w1 = m01, ..., w11 = m23) before operation 0, and w12 to w15 are
 undefined then. Header terms come from the instance's draw, and the
-constants are +0.0, 1.0, 24.0 and 16.0 (half the level-0 width and height).
+constants are +0.0, 1.0, 1 + 2^-12 (0x3F800800), 24.0 and 16.0 (half the
+level-0 width and height).
 
 In the table, ``|x|`` is the absolute-value modifier, ``-x`` negation and
 ``seed(x)`` the seed modifier. ``sel(q : n, p)`` is an operand b that is word n
@@ -203,7 +209,7 @@ Op    Dest        Operation                                    Result
 6     w3          w0 * cx + w3                                 centre x, step 1
 7     w8, w9      w11 +/- w12 * 1.0                            zmax, zmin
 8     w13         ``|w0|`` * ex + 0                            extent x, step 1
-9     w10         -w9 * seed(w9) + 1.0                         Newton error, zmin
+9     w10         -w9 * seed(w9) + (1 + 2^-12)                 Newton error, zmin
 10    w3          w1 * cy + w3                                 centre x, step 2
 11    w11         -w8 * seed(w8) + 1.0                         Newton error, zmax
 12    w13         ``|w1|`` * ey + w13                          extent x, step 2
@@ -941,29 +947,31 @@ DEPTH_BIAS and the core's copy of the settings reset to 5 instead of 0, and
 the low byte of ID, which holds the layout revision, changes from 0x01 to
 0x02. The RTL change is a patch to ``icu_settings_sync`` and ``icu_regs``.
 
-13.1 Reason and programming rule
---------------------------------
+13.1 Depth bias rule
+--------------------
 
-Up to release 1.2, CONTROL resets to 0x3, with ``hiz_enable`` set, and
-DEPTH_BIAS to 0. After a reset of either domain or of both, once the
-depth-summary block has loaded the pyramid, a block whose DEPTH_BIAS has not
-been written tests without a bias. Close to the near plane the reciprocal of
-section 3.2 can make D about 5 codes larger than the exact depth, so the
-Hi-Z test can cull a visible instance.
+DEPTH_BIAS may hold any value from 5 to 65,535 and may be written at any
+time. The register does not check the value written. CONTROL resets with
+``hiz_enable`` set, so the reset value of 5 is the bias of every draw until
+software writes another.
 
-The reference model's case has near 1.0, far 100 and s 32, with a cube of
-half-size 1/32 on the view axis whose near face lies at z = 1.0625. Its
-exact depth is 3,893.999 codes and the lanes give D = 3,898. Against a
-pyramid with every texel at 3,894 the instance is culled with a
-``depth_bias`` of 0 and kept with 5.
+With any such bias, with 0 < ``near`` < ``far`` and with Bs <= 0, the Hi-Z
+test culls no instance whose exact nearest depth lies in front of the
+largest texel of its footprint. Section 3.2 puts d below the exact depth at
+the lanes' zmin by at least 1.7e-4 (A - d), against at most 0.01 code of
+rounding in operations 17 and 31, so D is not above the exact code at the
+lanes' zmin. The lanes' zmin carries the rounding of operations 0 to 7,
+at most 2^-24 of each partial sum. For a box whose terms ``|m23|``,
+``|m2k ck|`` and ``|m2k| ek`` are each below 50 times its exact zmin, that
+error stays below 5e-5 of zmin, which the margin covers without a bias.
+Larger terms are covered as long as the relative error of zmin stays below
+1.7e-4 + bias / (65,536 (A - d)).
 
-A core reset alone also returned the core's copy to a bias of 0 until the
-fabric's values had crossed again, so a draw accepted in that window was
-tested without a bias even where software had written DEPTH_BIAS.
-
-A DEPTH_BIAS below 5 makes the Hi-Z test non-conservative. DEPTH_BIAS
-must hold a value from 5 to 65,535, and any such value may be written at
-any time. The register does not check the value written.
+The reference model's case has near 1.0, far 2.0 and s 32, with a cube of
+half-size 1/64 on the view axis whose near face lies at z = 1.01562727. Its
+exact depth is 2,016.78 codes, and the lanes give D = 1,994. Against a
+pyramid with every texel at 2,017 the instance is kept with a
+``depth_bias`` of 5, and also with 0.
 
 13.2 Register values
 --------------------

@@ -22,10 +22,11 @@ MAGNITUDE = 0x7FFFFFFF
 INFINITY  = 0x7F800000
 QNAN      = 0x7FC00000
 
-ZERO_BITS = 0x00000000
-ONE_BITS  = 0x3F800000
-U_CENTRE  = 0x41C00000
-V_CENTRE  = 0x41800000
+ZERO_BITS       = 0x00000000
+ONE_BITS        = 0x3F800000
+ONE_MARGIN_BITS = 0x3F800800
+U_CENTRE        = 0x41C00000
+V_CENTRE        = 0x41800000
 
 
 def exponent_field(x):
@@ -197,10 +198,11 @@ TERM_NAMES = ('cx', 'cy', 'cz', 'ex', 'ey', 'ez', 's', 'A', 'Bs', 'near', 'far')
 TERM_INDEX = {name: index for index, name in enumerate(TERM_NAMES)}
 
 CONSTANT_NAMES = {
-    ZERO_BITS: '0',
-    ONE_BITS:  '1.0',
-    U_CENTRE:  '24.0',
-    V_CENTRE:  '16.0',
+    ZERO_BITS:       '0',
+    ONE_BITS:        '1.0',
+    ONE_MARGIN_BITS: '(1 + 2^-12)',
+    U_CENTRE:        '24.0',
+    V_CENTRE:        '16.0',
 }
 
 RESULT_WORDS = {
@@ -264,7 +266,7 @@ _PROGRAM_TABLE = (
     ((3,),   w(0),         term('cx'),      w(3),             'centre x, step 1'),
     ((8, 9), w(12),        const(ONE_BITS), w(11),            'zmax, zmin'),
     ((13,),  w(0, 'abs'),  term('ex'),      const(ZERO_BITS), 'extent x, step 1'),
-    ((10,),  w(9, 'neg'),  w(9, 'seed'),    const(ONE_BITS),  'Newton error, zmin'),
+    ((10,),  w(9, 'neg'),  w(9, 'seed'),    const(ONE_MARGIN_BITS), 'Newton error, zmin'),
     ((3,),   w(1),         term('cy'),      w(3),             'centre x, step 2'),
     ((11,),  w(8, 'neg'),  w(8, 'seed'),    const(ONE_BITS),  'Newton error, zmax'),
     ((13,),  w(1, 'abs'),  term('ey'),      w(13),            'extent x, step 2'),

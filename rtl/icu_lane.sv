@@ -31,6 +31,7 @@ module icu_lane
   localparam int SOURCE_ONE         = 28;
   localparam int SOURCE_HALF_WIDTH  = 29;
   localparam int SOURCE_HALF_HEIGHT = 30;
+  localparam int SOURCE_ONE_MARGIN  = 31;
 
   // Operand modifiers, 0 being none
   localparam logic [1:0] NEGATE   = 2'd1;
@@ -49,6 +50,7 @@ module icu_lane
     logic                    one;
     logic                    half_width;
     logic                    half_height;
+    logic                    one_margin;
   } source_select_t;
 
   logic [31:0] context_words [CONTEXTS][WORDS];
@@ -181,6 +183,7 @@ module icu_lane
     select.one         = source == 5'(SOURCE_ONE);
     select.half_width  = source == 5'(SOURCE_HALF_WIDTH);
     select.half_height = source == 5'(SOURCE_HALF_HEIGHT);
+    select.one_margin  = source == 5'(SOURCE_ONE_MARGIN);
     return select;
   endfunction
 
@@ -301,6 +304,7 @@ module icu_lane
     value |= {32{select.one}} & 32'h3F80_0000;
     value |= {32{select.half_width}} & 32'h41C0_0000;
     value |= {32{select.half_height}} & 32'h4180_0000;
+    value |= {32{select.one_margin}} & 32'h3F80_0800;
     return value;
   endfunction
 

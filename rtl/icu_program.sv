@@ -47,6 +47,7 @@ module icu_program (
   localparam logic [4:0] ONE         = 5'd28;
   localparam logic [4:0] HALF_WIDTH  = 5'd29;
   localparam logic [4:0] HALF_HEIGHT = 5'd30;
+  localparam logic [4:0] ONE_MARGIN  = 5'd31;
 
   // Operand modifiers
   localparam logic [1:0] PLAIN       = 2'd0;
@@ -113,7 +114,7 @@ module icu_program (
       5'd6:    operation = encode(W3,  NO_SECOND, W0,      PLAIN,    CENTRE_X,    PLAIN, W3,          PLAIN, NO_SELECT);
       5'd7:    operation = encode(W8,  W9,        W12,     PLAIN,    ONE,         PLAIN, W11,         PLAIN, NO_SELECT);
       5'd8:    operation = encode(W13, NO_SECOND, W0,      ABSOLUTE, EXTENT_X,    PLAIN, ZERO,        PLAIN, NO_SELECT);
-      5'd9:    operation = encode(W10, NO_SECOND, W9,      NEGATE,   W9,          SEED,  ONE,         PLAIN, NO_SELECT);
+      5'd9:    operation = encode(W10, NO_SECOND, W9,      NEGATE,   W9,          SEED,  ONE_MARGIN,  PLAIN, NO_SELECT);
       5'd10:   operation = encode(W3,  NO_SECOND, W1,      PLAIN,    CENTRE_Y,    PLAIN, W3,          PLAIN, NO_SELECT);
       5'd11:   operation = encode(W11, NO_SECOND, W8,      NEGATE,   W8,          SEED,  ONE,         PLAIN, NO_SELECT);
       5'd12:   operation = encode(W13, NO_SECOND, W1,      ABSOLUTE, EXTENT_Y,    PLAIN, W13,         PLAIN, NO_SELECT);
