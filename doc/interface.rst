@@ -12,10 +12,11 @@ Arlberg-ICU interface
 The block has two clocks and five interfaces. Every port is registered next
 to its pins, and each valid and ready pair has a skid buffer. A stream
 transfer happens on a rising edge of ``core_clk`` with valid and ready both
-high. The block's valid outputs never depend on the same cycle's ready
-inputs, and its data outputs hold while valid waits for ready. ``in_ready``
-and ``hz_ready`` fall only in the cycle after a transfer or when the core
-reset asserts, because only a taken beat can fill their skid buffers.
+high. A source may withdraw valid before a transfer. The block's valid
+outputs never depend on the same cycle's ready inputs, and its data outputs
+hold while valid waits for ready. ``in_ready`` and ``hz_ready`` fall only in
+the cycle after a transfer or when the core reset asserts, because only a
+taken beat can fill their skid buffers.
 
 The table lists the ports.
 
@@ -54,7 +55,9 @@ test_mode           in   1                  Test mode, holds resets inactive
 
 ``core_clk`` runs at 1.125 GHz (889 ps) in releases 1.0 to 1.2.1. The
 1.2 GHz speed grade (release 1.3) runs it at 833 ps and has its own port
-budgets (integration notes, section 10, 1.2 GHz grade).
+budgets (integration notes, section 10, 1.2 GHz grade). ``core_clk`` may run
+at any longer period or stop. The counter-read timing of section 3 holds at
+the rated periods.
 
 The beat formats are defined in the specification, sections 2.1 and 2.2.
 
@@ -76,18 +79,27 @@ Offset  Name            Type  Reset        Content
                                            revision seen at the registers.
                                            0x49435501 in releases 1.0 to 1.2
 0x004   CONTROL         RW    0x00000003   Bit 0 hiz_enable, bit 1
-                                           frustum_enable, bit 2 cull_disable
+                                           frustum_enable, bit 2 cull_disable.
+                                           Bits 31:3 read 0, writes ignored
 0x008   DEPTH_BIAS      RW    0x00000005   Bits 15:0, added to the pyramid
-                                           depth in the Hi-Z compare. Reset
-                                           value 0 in releases 1.0 to 1.2
+                                           depth in the Hi-Z compare. Bits
+                                           31:16 read 0, writes ignored.
+                                           Reset value 0 in releases 1.0 to
+                                           1.2
 0x00C   STATUS          RO    ...          Bit 0 settings update in flight,
-                                           bit 1 core in reset
-0x100   DRAWS           SN    0            Headers accepted
+                                           set from the data phase of a
+                                           CONTROL or DEPTH_BIAS write. Bit 1
+                                           core in reset, set within two
+                                           fabric cycles after the core reset
+                                           asserts and cleared within four
+                                           after it is released
+0x100   DRAWS           SN    0            Headers taken into the draw table
 0x104   INSTANCES       SN    0            Instances started in the lanes
 0x108   BYPASS_IDS      SN    0            IDs generated for bypass draws
 0x10C   FRUSTUM_CULLED  SN    0            Instances culled by rules 3 to 5
 0x110   HIZ_CULLED      SN    0            Instances culled by rule 6
-0x114   SURVIVORS       SN    0            ID beats sent
+0x114   SURVIVORS       SN    0            ID beats transferred on the
+                                           survivor port
 0x118   HIZ_LOADS       SN    0            Loads that set the pyramid-valid
                                            flag
 0x11C   STALL_CYCLES    SN    0            Core cycles with ``surv_valid``
@@ -116,20 +128,23 @@ be written after every reset before a draw met a loaded pyramid.
 A write completes with no wait state. Its data is taken in the data phase
 and is visible to a read whose address phase is in that data phase or later.
 A read of an RW, RO or unmapped register takes one wait state. A read of an
-SN register waits for its snapshot and ends four to eight fabric cycles
-after its address phase.
+SN register waits for its snapshot and takes three to seven wait states.
 
 A read of an SN register while the core is in reset, or one that waits when
 a core reset starts, ends with an ERROR response (one cycle with
 ``hreadyout`` low and ``hresp`` high, then one with both high) within eight
-fabric cycles. A stopped core clock without a reset makes the read wait.
+fabric cycles of the later of its address phase and the reset's start. A
+read that the reset meets in its last two fabric cycles may instead end OKAY
+with the counts from before the reset. A stopped core clock without a reset
+makes the read wait.
 
-``hreadyout`` is low while the fabric reset is asserted and stays low until
-the slave can take a transfer. The interconnect must include ``hreadyout``
-in the ``hready`` that it sends to the block and to the master from reset
-onwards, so that no transfer is offered to the block while its slave is in
-reset. The AHB-Lite master must be reset with the fabric reset. A transfer
-whose data phase is cut by the fabric reset is dropped.
+``hreadyout`` is low while the fabric reset is asserted and rises within
+four fabric cycles after ``fab_rst_n`` is released. The interconnect must
+include ``hreadyout`` in the ``hready`` that it sends to the block and to
+the master from reset onwards, so that no transfer is offered to the block
+while its slave is in reset. The AHB-Lite master must be reset with the
+fabric reset. A transfer whose data phase is cut by the fabric reset is
+dropped.
 
 4. Shared resources
 ===================
@@ -147,8 +162,10 @@ Record-buffer read and write, same cycle    The read goes first. The write
                                             release 1.6 the row 1 beat writes
                                             rows 0 and 1 together.
 Hi-Z test read and load write, same cycle   The test read goes first. The load
-                                            write waits, and ``hz_ready`` may
-                                            fall for a cycle.
+                                            write waits for each test read, so
+                                            ``hz_ready`` can stay low for up to
+                                            12 cycles in a row (three lanes of
+                                            four contexts).
 Hi-Z load and instance stream               The order is free. An instance
                                             tested while the flag is clear
                                             passes Hi-Z as visible.
@@ -157,7 +174,8 @@ Survivor write and replay read, one macro   The write goes first and replay
 Settings write and header acceptance        Which draw first sees a new
                                             setting is free. Every draw whose
                                             header arrives after the update
-                                            has crossed sees it.
+                                            has crossed (STATUS bit 0 reads 0)
+                                            sees it.
 Two settings writes during one update       The last value written is sent
                                             after the update in flight.
 Write then read of one register             The read returns the written
@@ -170,9 +188,9 @@ Counter increment and snapshot, same cycle  The snapshot holds the count
 =========
 
 Each reset is asserted asynchronously and released through a two-flop
-synchronizer of its own clock. A reset must be held low for at least 8 ns
-(four ``fab_clk`` cycles and nine ``core_clk`` cycles) with both clocks
-running, so that both domains' crossing endpoints see it.
+synchronizer of its own clock. A reset must be held low for at least four
+``fab_clk`` cycles and nine ``core_clk`` cycles (8 ns at the rated clocks)
+with both clocks running, so that both domains' crossing endpoints see it.
 
 The table gives what each reset does.
 
@@ -194,7 +212,7 @@ Settings, core copy    Reset values, then     Replaced by the reset  Reset value
                        reset                                         reset
 Settings registers     Kept                   Reset values           Reset values
 AHB-Lite slave         SN reads end with      ``hreadyout`` low      ``hreadyout`` low
-                       ERROR
+                       ERROR (section 3)
 =====================  =====================  =====================  =====================
 
 The reset values of the settings are those of the register table (section
