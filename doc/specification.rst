@@ -443,19 +443,10 @@ A draw holds its slot from its header until its last verdict has been
 grouped, about 128 + 32/``LANES`` (n - 1) + 15 cycles for n instances, and
 a slot freed in one cycle takes a new header two cycles later. Four slots
 therefore keep the full rate for draws of about eight instances and more.
-
-The table gives the rate of back-to-back draws of n instances at the chosen
-three lanes, from testbench run ``bypass``, against the full rate of
-32/3 = 10.67 cycles per instance.
-
-============  ======================
-Instances n   Cycles per instance
-============  ======================
-1             33.81
-2             17.58
-4             10.59
-8             10.78
-============  ======================
+Draws through the lanes never run faster than the full rate of 32/``LANES``
+cycles per instance (32/3 = 10.67 at the chosen three lanes), whatever their
+size, because each instance holds one of the 4 x ``LANES`` lane contexts for
+128 cycles.
 
 9.4 Lane pipeline
 -----------------
