@@ -1,5 +1,5 @@
 # ----------------------------------------------------------------------------
-# arlberg_icu_wide_record.toml  Sign-off configuration of release 1.6
+# arlberg_icu_wide_record.toml  Sign-off configuration of release 1.6.1
 # ----------------------------------------------------------------------------
 
 include = ["signoff/arlberg_icu_wide_record.limits.toml", "signoff/arlberg_icu.ports.toml",
@@ -24,9 +24,9 @@ synth = "build/wide_record_base/synth/arlberg_icu.v"
 def   = "build/flow/results/asap7/arlberg_icu/wide_record/6_final.def"
 gds   = "build/flow/results/asap7/arlberg_icu/wide_record/6_final.gds"
 
-# Release 1.6 takes release 1.5's place on the chip, with the same outline
-# and pins.
+# The layout takes release 1.6's place on the chip, with the same outline
+# and pins. Release 1.6's DEF is rebuilt from its release commit by make.
 [frozen]
-start  = "build/flow/results/asap7/arlberg_icu/compact/6_final.def"
+start  = "build/release_1_6/build/flow/results/asap7/arlberg_icu/wide_record/6_final.def"
 keep   = ["ports", "pins", "pin_order", "outline"]
-reason = "release 1.6 replaces release 1.5 on the chip with the same outline, ports, pin shapes and pin order, so the chip's routes to it do not change"
+reason = "release 1.6.1 replaces release 1.6 on the chip with the same outline, ports, pin shapes and pin order, so the chip's routes to it do not change"
