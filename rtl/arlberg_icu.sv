@@ -335,6 +335,7 @@ module arlberg_icu
   icu_survivor u_survivor (
     .clk             (core_clk),
     .rst_n           (core_rst_sync_n),
+    .test_mode       (test_mode),
     .scan_en         (scan_en),
     .verdict_valid   (verdict_valid),
     .verdict_visible (verdict_visible),

@@ -8,6 +8,7 @@ module icu_counters
   input  logic                       clk,
   input  logic                       rst_n,
   input  logic                       endpoint_rst_n,
+  input  logic                       test_mode,
   input  logic                       scan_en,
 
   // Events
@@ -111,7 +112,7 @@ module icu_counters
   end
 
   // Handshake check
-  assert property (@(posedge clk) disable iff (!endpoint_rst_n)
+  assert property (@(posedge clk) disable iff (!endpoint_rst_n || test_mode)
                    snapshot_acknowledge |=> $stable(snapshot_counts) && $stable(snapshot_pyramid));
 
 endmodule

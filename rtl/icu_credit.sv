@@ -7,6 +7,7 @@ module icu_credit
 (
   input  logic       clk,
   input  logic       rst_n,
+  input  logic       test_mode,
 
   input  logic       credit_take,
   input  logic [2:0] reserve_ids,
@@ -52,6 +53,6 @@ module icu_credit
     end
   end
 
-  assert property (@(posedge clk) disable iff (!rst_n || $isunknown(credit_used)) credit_used <= 12'(SURVIVOR_IDS));
+  assert property (@(posedge clk) disable iff (!rst_n || test_mode || $isunknown(credit_used)) credit_used <= 12'(SURVIVOR_IDS));
 
 endmodule

@@ -7,6 +7,7 @@ module icu_eod_queue
 (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        test_mode,
   input  logic        scan_en,
 
   input  logic        eod_reserve,
@@ -129,7 +130,7 @@ module icu_eod_queue
   // Checks
   // --------------------------------------------------------------------------
 
-  assert property (@(posedge clk) disable iff (!rst_n || $isunknown({eod_reserve, reserved})) eod_reserve |-> reserved < 4'(EOD_ENTRIES));
-  assert property (@(posedge clk) disable iff (!rst_n || $isunknown({release_head, head_open, head_closed})) release_head |-> head_open & head_closed);
+  assert property (@(posedge clk) disable iff (!rst_n || test_mode || $isunknown({eod_reserve, reserved})) eod_reserve |-> reserved < 4'(EOD_ENTRIES));
+  assert property (@(posedge clk) disable iff (!rst_n || test_mode || $isunknown({release_head, head_open, head_closed})) release_head |-> head_open & head_closed);
 
 endmodule

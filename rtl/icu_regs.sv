@@ -275,6 +275,7 @@ module icu_regs
   // ==========================================================================
 
   icu_settings_sync u_settings_sync (
+    .test_mode           (test_mode),
     .fab_clk             (fab_clk),
     .fab_rst_n           (fab_rst_n),
     .fab_endpoint_rst_n  (fab_cross_rst_n),
@@ -293,6 +294,7 @@ module icu_regs
     .clk                  (core_clk),
     .rst_n                (core_rst_n),
     .endpoint_rst_n       (core_cross_rst_n),
+    .test_mode            (test_mode),
     .scan_en              (scan_en),
     .count_draw           (count_draw),
     .count_instance       (count_instance),

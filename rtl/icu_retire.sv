@@ -5,6 +5,7 @@
 module icu_retire (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        test_mode,
   input  logic        scan_en,
 
   input  logic        verdict_valid,
@@ -378,12 +379,13 @@ module icu_retire (
   // --------------------------------------------------------------------------
 
   // Checks wait for a known state, because a fabric reset may come first at
-  // power-up while the core is still unreset.
+  // power-up while the core is still unreset. They are off in test mode,
+  // where open clock gates and scan loads leave no functional state.
 
   // The front-end barrier keeps verdicts and the head path's own work apart.
-  assert property (@(posedge clk) disable iff (!rst_n || $isunknown({draw_end, head_done})) !(draw_end & head_done));
-  assert property (@(posedge clk) disable iff (!rst_n || $isunknown({verdict_close, bypass_run})) !(verdict_close & bypass_run));
-  assert property (@(posedge clk) disable iff (!rst_n || $isunknown({verdict_valid_q, verdict_slot_q, close_seq})) verdict_valid_q |-> verdict_slot_q == close_seq[1:0]);
-  assert property (@(posedge clk) disable iff (!rst_n || $isunknown({head_done, close_seq, retire_seq})) head_done |-> close_seq == retire_seq);
+  assert property (@(posedge clk) disable iff (!rst_n || test_mode || $isunknown({draw_end, head_done})) !(draw_end & head_done));
+  assert property (@(posedge clk) disable iff (!rst_n || test_mode || $isunknown({verdict_close, bypass_run})) !(verdict_close & bypass_run));
+  assert property (@(posedge clk) disable iff (!rst_n || test_mode || $isunknown({verdict_valid_q, verdict_slot_q, close_seq})) verdict_valid_q |-> verdict_slot_q == close_seq[1:0]);
+  assert property (@(posedge clk) disable iff (!rst_n || test_mode || $isunknown({head_done, close_seq, retire_seq})) head_done |-> close_seq == retire_seq);
 
 endmodule

@@ -5,6 +5,8 @@
 module icu_settings_sync
   import icu_pkg::*;
 (
+  input  logic        test_mode,
+
   input  logic        fab_clk,
   input  logic        fab_rst_n,
   input  logic        fab_endpoint_rst_n,
@@ -126,7 +128,7 @@ module icu_settings_sync
   end
 
   // Handshake check
-  assert property (@(posedge fab_clk) disable iff (!fab_endpoint_rst_n)
+  assert property (@(posedge fab_clk) disable iff (!fab_endpoint_rst_n || test_mode)
                    send_request |=> $stable(send_data));
 
 endmodule

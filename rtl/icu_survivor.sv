@@ -5,6 +5,7 @@
 module icu_survivor (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        test_mode,
   input  logic        scan_en,
 
   input  logic        verdict_valid,
@@ -77,6 +78,7 @@ module icu_survivor (
   icu_retire u_retire (
     .clk             (clk),
     .rst_n           (rst_n),
+    .test_mode       (test_mode),
     .scan_en         (scan_en),
     .verdict_valid   (verdict_valid),
     .verdict_visible (verdict_visible),
@@ -108,6 +110,7 @@ module icu_survivor (
   icu_credit u_credit (
     .clk           (clk),
     .rst_n         (rst_n),
+    .test_mode     (test_mode),
     .credit_take   (credit_take),
     .reserve_ids   (reserve_ids),
     .return_culled (return_culled),
@@ -148,6 +151,7 @@ module icu_survivor (
   icu_eod_queue u_eod_queue (
     .clk          (clk),
     .rst_n        (rst_n),
+    .test_mode    (test_mode),
     .scan_en      (scan_en),
     .eod_reserve  (eod_reserve),
     .eod_ok       (eod_ok),
