@@ -247,8 +247,8 @@ METAL_NETLIST = $(METAL_BUILD)/synth/$(TOP).v
 METAL_RESULTS = $(FLOW_DIR)/results/asap7/$(TOP)/metal
 METAL_ORFS    = $(ORFS) FLOW_VARIANT=metal
 
-STAMP_metal_rtl    = $(RTL) $(ECO_PATCH) $(METAL_PATCH) design.json $(wildcard tb/*.sv) tests/make_cases.py \
-                     $(sort $(wildcard tests/cases/*))
+STAMP_metal_rtl    = $(RTL) $(ECO_PATCH) $(METAL_PATCH) eco/scan_entry.patch design.json $(wildcard tb/*.sv) \
+                     tests/make_cases.py $(sort $(wildcard tests/cases/*))
 STAMP_metal_layout = $(METAL_SCRIPT) $(SPARES_RESULTS)/6_final.odb
 
 .PHONY: metal metal-rtl metal-synth
@@ -263,6 +263,7 @@ $(METAL_BUILD)/stamp: $(STAMPS)/metal_rtl.sha256 $(ECO_RTL_DIR)/stamp
 	cp -r tests/cases tests/make_cases.py $(METAL_BUILD)/tests/
 	cp design.json $(METAL_BUILD)/design.json
 	patch -p1 -s -d $(METAL_BUILD) < $(METAL_PATCH)
+	patch -p1 -s -d $(METAL_BUILD) < eco/scan_entry.patch
 	sed -i -e 's|"rtl/|"$(METAL_BUILD)/rtl/|' -e 's|"tb/|"$(METAL_BUILD)/tb/|' \
 	  -e 's|"tests/cases"|"$(METAL_BUILD)/tests/cases"|' \
 	  -e 's|^\( *"+test=[^"]*\)"|\1 +cases=$(METAL_BUILD)/tests/cases"|' $(METAL_BUILD)/design.json
