@@ -99,7 +99,8 @@ endef
 # The delivered RTL is rtl/ with three patches, each applied to a copy of
 # the one before: the SRAM clock gates (release 1.1), the DEPTH_BIAS reset
 # value with its testbench, cases and bench runs (release 1.2.1), and the
-# wide record store (release 1.6). The routed-database ECO scripts of
+# wide record store (release 1.6). A fourth adds the scan-entry test to the
+# testbench copy. The routed-database ECO scripts of
 # releases 1.1, 1.2 and 1.2.1 in eco/ are not part of this build.
 ECO_PATCH     = eco/macro_clock_gates.patch
 ECO_BUILD     = $(BUILD)/eco
@@ -123,13 +124,14 @@ $(ECO_RTL_DIR)/stamp: $(STAMPS)/eco_rtl.sha256
 
 # The DEPTH_BIAS patch applies to a copy of the gated RTL and of the
 # testbench, its cases and the design description, whose bench runs read
-# the copied cases.
+# the copied cases. The scan-entry test follows it on the testbench copy.
 METAL_PATCH   = eco/depth_bias_reset.patch
 METAL_BUILD   = $(BUILD)/metal
 METAL_RTL     = $(patsubst rtl/%,$(METAL_BUILD)/rtl/%,$(RTL))
 
-STAMP_metal_rtl    = $(RTL) $(ECO_PATCH) $(METAL_PATCH) design.json $(wildcard tb/*.sv) tests/make_cases.py \
-                     $(sort $(wildcard tests/cases/*))
+SCAN_ENTRY_PATCH   = eco/scan_entry.patch
+STAMP_metal_rtl    = $(RTL) $(ECO_PATCH) $(METAL_PATCH) $(SCAN_ENTRY_PATCH) design.json $(wildcard tb/*.sv) \
+                     tests/make_cases.py $(sort $(wildcard tests/cases/*))
 
 metal-rtl: $(METAL_BUILD)/stamp
 
@@ -141,6 +143,7 @@ $(METAL_BUILD)/stamp: $(STAMPS)/metal_rtl.sha256 $(ECO_RTL_DIR)/stamp
 	cp -r tests/cases tests/make_cases.py $(METAL_BUILD)/tests/
 	cp design.json $(METAL_BUILD)/design.json
 	patch -p1 -s -d $(METAL_BUILD) < $(METAL_PATCH)
+	patch -p1 -s -d $(METAL_BUILD) < $(SCAN_ENTRY_PATCH)
 	sed -i -e 's|"rtl/|"$(METAL_BUILD)/rtl/|' -e 's|"tb/|"$(METAL_BUILD)/tb/|' \
 	  -e 's|"tests/cases"|"$(METAL_BUILD)/tests/cases"|' \
 	  -e 's|^\( *"+test=[^"]*\)"|\1 +cases=$(METAL_BUILD)/tests/cases"|' $(METAL_BUILD)/design.json
