@@ -55,8 +55,8 @@ run that covers it. Testbench runs are named by their ``+test`` argument.
    * - DR-5
      - Four slots cap the rate of back-to-back small draws.
      - Serious
-     - No further slots. The specification states the rate against draw
-       size.
+     - No further slots. The specification states the slot rule and the
+       full rate that no draw size beats (section 9.3).
      - ``test=bypass`` measures draws of 1, 2 and 4 instances
    * - DR-6
      - The header was described as twelve FP32 words and a control word.
