@@ -315,7 +315,7 @@ def test_program_matches_specification_table():
         return
     rows = []
     for line in SPECIFICATION.read_text().splitlines():
-        fields = [f.strip() for f in line.split('  ') if f.strip()]
+        fields = [f.strip().replace('``', '') for f in line.split('  ') if f.strip()]
         if len(fields) == 4 and fields[0].isdigit() and fields[1].startswith('w'):
             rows.append(fields)
     assert len(rows) == 32
