@@ -332,8 +332,9 @@ def test_program_on_identity_transform():
     terms = [m.from_float(v) for v in (0, 0, 0, 1, 1, 1, 24, 1.0, -0.25, 1, 100)]
     results = m.run_program(record, terms)
 
-    # seed(9) = 113/1024, Newton error 7/1024, 1/9 ~ 116503/2^20, qn = 349509/2^17
-    qn = Fraction(349509, 2 ** 17)
+    # seed(9) = 113/1024, Newton error 29/4096 against 1 + 2^-12, 1/9 ~ 466125/2^22,
+    # qn = 1398375/2^19
+    qn = Fraction(1398375, 2 ** 19)
     assert m.run_program(record, terms)['words'][10] == bits(qn)
     assert results['zmax'] == bits(11)
     assert results['zmin'] == bits(9)
@@ -523,60 +524,133 @@ def test_hiz_reads_the_footprint_texels():
 
 
 # ----------------------------------------------------------------------------
-# Depth bias near the near plane
+# Nearest depth against the exact geometry
 # ----------------------------------------------------------------------------
 
-# Found by depth_bias_search(). A cube of half-size 1/32 on the axis, near face
-# at z = 1.0625 in front of a near plane at 1.0, against a flat pyramid.
-# Exact depth 3893.9986 codes, lane depth D = 3898, every texel 3894 (0x0F36).
-DEPTH_BIAS_TERMS = (
-    0x00000000, 0x00000000, 0x00000000, 0x3D000000,
-    0x3D000000, 0x3D000000, 0x42000000, 0x3F814AFD,
-    0xBD014AFD, 0x3F800000, 0x42C80000,
+# The case of specification section 13.1. A cube of half-size 1/64 on the
+# axis with its near face at z = 1.01562727, near 1.0, far 2.0 and s 32, has
+# an exact nearest depth of 2016.78 codes and lies in front of texels at 2017.
+EXAMPLE_TERMS = (
+    0x00000000, 0x00000000, 0x00000000, 0x3C800000,
+    0x3C800000, 0x3C800000, 0x42000000, 0x40000000,
+    0xBD800000, 0x3F800000, 0x40000000,
 )
-DEPTH_BIAS_RECORD = (
+EXAMPLE_RECORD = (
     0x3F800000, 0x00000000, 0x00000000, 0x00000000,
     0x00000000, 0x3F800000, 0x00000000, 0x00000000,
-    0x00000000, 0x00000000, 0x3F800000, 0x3F8C0000,
+    0x00000000, 0x00000000, 0x3F800000, 0x3F840013,
 )
-DEPTH_BIAS_TEXEL = 0x0F36
+EXAMPLE_TEXEL = 0x07E1
+
+RECIPROCAL_LOW  = Fraction(17, 100000)
+RECIPROCAL_HIGH = Fraction(25, 100000)
+TERM_LIMIT      = 50
+FAR_RATIOS      = (1.25, 1.5, 2.0, 3.0, 4.0, 6.0, 10.0, 100.0, 1000.0)
+
+
+def exact_view_z(record, terms):
+    # zmin and the terms that form it, on the words as sent
+    t = [Fraction(m.to_float(m.flush(x))) for x in terms]
+    r = [Fraction(m.to_float(m.flush(x))) for x in record]
+    centre = [r[8 + k] * t[k] for k in range(3)]
+    extent = [abs(r[8 + k]) * t[3 + k] for k in range(3)]
+    zmin = sum(centre) + r[11] - sum(extent)
+    return zmin, [r[11]] + centre + extent
 
 
 def exact_nearest_depth(record, terms):
-    # d = A + Bs s / zmin on the words as sent, without the lane's reciprocal
+    # d = A + Bs s / zmin without the lanes' reciprocal
     t = [Fraction(m.to_float(m.flush(x))) for x in terms]
-    r = [Fraction(m.to_float(m.flush(x))) for x in record]
-    centre = r[8] * t[0] + r[9] * t[1] + r[10] * t[2] + r[11]
-    extent = abs(r[8]) * t[3] + abs(r[9]) * t[4] + abs(r[10]) * t[5]
-    return t[7] + t[8] * t[6] / (centre - extent)
+    return t[7] + t[8] * t[6] / exact_view_z(record, terms)[0]
 
 
-def depth_bias_search(steps=512):
-    # Near faces stepped away from the near plane by 1/4096. The case kept is the
-    # first whose lane depth lies the most codes beyond the nearest texel that
-    # still leaves the exact depth visible.
-    half = 1 / 32
-    terms = m.header_terms([0.0, 0.0, 0.0], [half] * 3, (32.0, 1.0, 100.0))
-    best = None
-    for k in range(1, steps):
-        record = identity_record(z=1 + k / 4096 + half)
-        texel = math.ceil(65536 * exact_nearest_depth(record, terms))
-        code = m.depth_code(m.run_program(record, terms)['d'])
-        if best is None or code - texel > best[0]:
-            best = (code - texel, record, texel)
-    return tuple(terms), tuple(best[1]), best[2]
+def exact_code(depth):
+    return min(max(math.floor(65536 * depth), 0), 0xFFFF)
+
+
+def bounded_reciprocal(z):
+    # Operations 0 to 13 on a point at depth z leave the lanes' 1 / zmin in w10
+    record = [m.ONE_BITS, 0, 0, 0, 0, m.ONE_BITS, 0, 0, 0, 0, m.ONE_BITS, z]
+    terms = [0] * 6 + terms_from()[6:]
+    return m.run_program(record, terms, m.PROGRAM[:14])['words'][10]
+
+
+def f32(value):
+    return m.to_float(m.from_float(value))
+
+
+def random_camera(rng, ratio):
+    near = f32(math.exp(rng.uniform(math.log(0.05), math.log(20.0))))
+    scale = rng.choice((32.0, 32.0, 24.0, 60.0, f32(rng.uniform(16.0, 64.0))))
+    return scale, near, f32(near * ratio)
+
+
+def near_faces(rng, near, far, count):
+    # from the near plane to 1.7 near, and short of a far plane closer than that
+    top = min(1.7, 0.999 * far / near) - 1
+    return [f32(near * (1 + top * (k + rng.random()) / count)) for k in range(count)] + [near]
+
+
+def axis_box(camera, face, half, depth):
+    terms = m.header_terms([0.0, 0.0, 0.0], [half, half, depth], camera)
+    record = identity_record(z=face + depth)
+    return record, terms
+
+
+def rotated_box(rng, camera, face):
+    # A scaled rotation with the box placed on screen, its centre words up to
+    # 40 times zmin for cancellation. Draws outside the term limit are redrawn.
+    scale, near, _ = camera
+    while True:
+        linear = m._random_linear(rng)
+        extent = [f32(face * rng.uniform(0.002, 0.03) * 32 / scale) for _ in range(3)]
+        reach = rng.choice((0.1, 1.0, 40.0))
+        centre = [f32(face * reach * rng.uniform(-1.0, 1.0) / max(abs(linear[2][j]), 0.05))
+                  for j in range(3)]
+
+        view_extent = sum(abs(linear[2][j]) * extent[j] for j in range(3))
+        target = ((rng.uniform(6.0, 42.0) - 24.0) * face / scale,
+                  (rng.uniform(6.0, 26.0) - 16.0) * face / scale,
+                  face + view_extent)
+        record = []
+        for k in range(3):
+            record += [m.from_float(x) for x in linear[k]]
+            record.append(m.from_float(target[k] - sum(linear[k][j] * centre[j] for j in range(3))))
+        terms = m.header_terms(centre, extent, camera)
+
+        zmin, parts = exact_view_z(record, terms)
+        if zmin >= near and all(abs(part) < TERM_LIMIT * zmin for part in parts):
+            return record, terms
+
+
+def words_text(words):
+    return ' '.join(f'{x:08X}' for x in words)
+
+
+def check_nearest_depth(record, terms, tally):
+    results = m.run_program(record, terms)
+    exact = exact_nearest_depth(record, terms)
+    lane = m.depth_code(results['d'])
+    case = f'D {lane}, exact {float(65536 * exact):.2f}, terms {words_text(terms)}, record {words_text(record)}'
+    assert lane <= exact_code(exact), case
+
+    pyramid = flat_pyramid(min(max(math.ceil(65536 * exact), 0), 0xFFFF))
+    for bias in range(6):
+        visible, reason = m.verdict(results, terms, m.Settings(depth_bias=bias), pyramid)
+        assert visible, f'culled at depth bias {bias}: {case}'
+    tested = reason == 'visible' and m.hiz_footprint(m.widened_rectangle(results)) is not None
+    tally[tested] = tally.get(tested, 0) + 1
 
 
 def depth_bias_case_lines(tag=0):
-    terms, record, texel = list(DEPTH_BIAS_TERMS), list(DEPTH_BIAS_RECORD), DEPTH_BIAS_TEXEL
+    terms, record, texel = list(EXAMPLE_TERMS), list(EXAMPLE_RECORD), EXAMPLE_TEXEL
     draw = m.Draw(tag, 1, False, terms, [record])
     results = m.run_program(record, terms)
     level, xb, yb = m.hiz_footprint(m.widened_rectangle(results))
     pyramid = flat_pyramid(texel)
     exact = exact_nearest_depth(record, terms)
 
-    lines = ['header terms  ' + ' '.join(f'{x:08X}' for x in terms),
-             'record        ' + ' '.join(f'{x:08X}' for x in record)]
+    lines = ['header terms  ' + words_text(terms), 'record        ' + words_text(record)]
     for number, beat in enumerate(draw.header_beats() + draw.record_beats(0)):
         lines.append(f'in_data {number}     {beat:032X}')
     lines.append(f'hz_data       {pyramid.beats()[0][0]:016X} on all 512 beats, hz_last on beat 511')
@@ -584,28 +658,53 @@ def depth_bias_case_lines(tag=0):
     lines.append(f'depth         exact {float(65536 * exact):.4f} codes, lane D {m.depth_code(results["d"])}')
     for bias in (0, 5):
         stream = m.survivor_stream([draw], m.Settings(depth_bias=bias), pyramid)
-        lines.append(f'depth_bias {bias}  surv_data ' + ' '.join(f'{x:08X}' for x in stream))
+        lines.append(f'depth_bias {bias}  surv_data ' + words_text(stream))
     return lines
 
 
-def test_depth_bias_search_finds_the_case():
-    assert depth_bias_search() == (DEPTH_BIAS_TERMS, DEPTH_BIAS_RECORD, DEPTH_BIAS_TEXEL)
+def test_bounded_reciprocal_is_an_upper_bound():
+    # both ends of every seed interval, then a sample of mantissas and exponents
+    words = [(127 << 23) | (i << 17) | end for i in range(64) for end in (0, 0x1FFFF)]
+    rng = random.Random(41)
+    words += [(rng.randint(100, 160) << 23) | rng.randrange(1 << 23) for _ in range(3000)]
+    for z in words:
+        error = Fraction(m.to_float(bounded_reciprocal(z))) * Fraction(m.to_float(z)) - 1
+        assert RECIPROCAL_LOW <= error <= RECIPROCAL_HIGH, (f'{z:08X}', float(error))
 
 
-def test_hiz_culls_visible_instance_without_depth_bias():
-    terms, record = list(DEPTH_BIAS_TERMS), list(DEPTH_BIAS_RECORD)
-    pyramid = flat_pyramid(DEPTH_BIAS_TEXEL)
+def test_culled_instances_hold_to_the_exact_depth():
+    rng = random.Random(42)
+    ratios = list(FAR_RATIOS) + [math.exp(rng.uniform(math.log(1.25), math.log(1000.0)))
+                                 for _ in range(27)]
+    tally = {}
+    for ratio in ratios:
+        for _ in range(2):
+            camera = random_camera(rng, ratio)
+            _, near, far = camera
+            for face in near_faces(rng, near, far, 24):
+                half = f32(near * rng.choice((1 / 64, 1 / 32, 0.1)))
+                depth = rng.choice((half, half, f32(face * rng.uniform(1.0, 45.0))))
+                check_nearest_depth(*axis_box(camera, face, half, depth), tally)
+            for face in near_faces(rng, near, far, 24):
+                check_nearest_depth(*rotated_box(rng, camera, face), tally)
 
-    # visible in exact arithmetic
-    results = m.run_program(record, terms)
-    level, xb, yb = m.hiz_footprint(m.widened_rectangle(results))
-    largest = max(pyramid.texel(level, xb + i, yb + j) for i in (0, 1) for j in (0, 1))
-    assert 65536 * exact_nearest_depth(record, terms) <= largest
+    # the fault's own family, near 1, far 2 and s 32, near faces 1/4096 apart
+    camera = (32.0, 1.0, 2.0)
+    for k in range(2867):
+        check_nearest_depth(*axis_box(camera, 1 + k / 4096, 1 / 64, 1 / 64), tally)
+    assert tally.get(True, 0) >= 0.9 * sum(tally.values()), tally
 
-    # culled at the release 1.1 reset value, kept at 5
+
+def test_example_kept_at_the_reset_bias():
+    terms, record = list(EXAMPLE_TERMS), list(EXAMPLE_RECORD)
+    exact = 65536 * exact_nearest_depth(record, terms)
+    assert abs(exact - Fraction(201678, 100)) < Fraction(1, 100)
+    assert m.depth_code(m.run_program(record, terms)['d']) == 1994
+
     draw = m.Draw(0, 1, False, terms, [record])
-    assert m.draw_verdicts(draw, m.Settings(depth_bias=0), pyramid) == [(False, 'hiz')]
-    assert m.draw_verdicts(draw, m.Settings(depth_bias=5), pyramid) == [(True, 'visible')]
+    pyramid = flat_pyramid(EXAMPLE_TEXEL)
+    for bias in (0, 5):
+        assert m.draw_verdicts(draw, m.Settings(depth_bias=bias), pyramid) == [(True, 'visible')]
 
 
 # ----------------------------------------------------------------------------
