@@ -948,15 +948,25 @@ software writes another.
 
 With any such bias, with 0 < ``near`` < ``far`` and with Bs <= 0, the Hi-Z
 test culls no instance whose exact nearest depth lies in front of the
-largest texel of its footprint. Section 3.2 puts d below the exact depth at
-the lanes' zmin by at least 1.7e-4 (A - d), against at most 0.01 code of
-rounding in operations 17 and 31, so D is not above the exact code at the
-lanes' zmin. The lanes' zmin carries the rounding of operations 0 to 7,
-at most 2^-24 of each partial sum. For a box whose terms ``|m23|``,
-``|m2k ck|`` and ``|m2k| ek`` are each below 50 times its exact zmin, that
-error stays below 5e-5 of zmin, which the margin covers without a bias.
-Larger terms are covered as long as the relative error of zmin stays below
-1.7e-4 + bias / (65,536 (A - d)).
+largest texel of its footprint, for every box whose depth terms ``|m23|``,
+``|m2k ck|`` and ``|m2k| ek`` are each below 50 times its exact zmin.
+Section 3.2 puts d below the exact depth at the lanes' zmin by at least
+1.7e-4 (A - d), which is 11 (A - d) codes, against at most
+(A - d) / 256 + 1/512 code of rounding in operations 17 and 31. D is
+therefore less than one code above 65,536 times the exact depth at the
+lanes' zmin, and a culled instance's exact depth lies behind the texel.
+The lanes' zmin carries the rounding of operations 0 to 7, at most 2^-24 of
+each partial sum, and for such a box that error stays below 5e-5 of zmin,
+which the margin covers without a bias.
+
+A box that lies thousands of times its zmin from its object's origin, so
+that those terms cancel, can have a zmin that is too large by more than the
+margin. The bias then covers a relative error of zmin up to
+1.7e-4 + bias / (65,536 (A - d)), and beyond it the instance can be culled.
+With m23 at 3,236 times zmin, for example, the lanes' zmin was 2.7e-4 too
+large and D was 6.5 codes above the exact depth, so the instance was culled
+with a bias of 5 and kept with 16. Software that draws such meshes should
+move their origin close to them or raise DEPTH_BIAS.
 
 The reference model's case has near 1.0, far 2.0 and s 32, with a cube of
 half-size 1/64 on the view axis whose near face lies at z = 1.01562727. Its
