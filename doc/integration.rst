@@ -21,7 +21,9 @@ Figures marked (R) in this document come from the routed layout of run
 runs table, its hand-off views and the project's own checks on it. Release
 1.0 (commit 236d66e) rebuilt that layout from a clean clone
 and gave the same figures (run ``release_1_0``). The other figures are set
-by the specification or the constraints.
+by the specification or the constraints. The make targets that sections 1
+to 13 name for releases 1.0 to 1.6 run at commit d52852e. Section 14 gives
+what changes with the delivered release, 1.6.1.
 
 2. Clocks and resets
 ====================
@@ -1093,3 +1095,42 @@ outputs must be checked with release 1.6's models (section 13.3), and scan
 patterns must come from release 1.6's own netlist
 (``build/views_wide_record/arlberg_icu.v``), since the chains are stitched
 anew on its placement.
+
+14. Release 1.6.1
+=================
+
+Release 1.6.1 is release 1.6 laid out anew from synthesis, with the Hi-Z
+test's depth made a lower bound of the exact depth (specification, section
+13.1) and the design's assertions off in test mode. Its ports, pins, pin
+order and outline are release 1.6's, which sign-off's frozen check compares
+with release 1.6's final DEF, and its memories are those of section 13.2.
+The figures of this section are read from the views that ``make
+wide_record-views`` writes from its routed database (run ``depth_bound_1``)
+into ``build/views_wide_record``.
+
+The table compares the worst figures of the ``func`` pin-timing tables with
+release 1.6's.
+
+======================================  ===============  ===============
+Worst figure, mode ``func``             Release 1.6      Release 1.6.1
+======================================  ===============  ===============
+Core input, left outside, slow          822 ps           799 ps
+Core output, left outside, slow         176 ps           233 ps
+Core input, hold, fast                  119 ps           140 ps
+Core output, earliest, fast             243 ps           247 ps
+AHB-Lite, left outside, slow            1,606 ps         1,601 ps
+Scan 7 input, setup slow, hold fast     450, -131 ps     50, 15 ps
+======================================  ===============  ===============
+
+Core inputs need 21 ps more hold at FF than in release 1.6, so a top level
+that met release 1.6's hold at the block's inputs with less than 21 ps must
+time them again with release 1.6.1's models. ``scan_in[7]`` needs its data
+50 ps before the fabric clock at SS, since the chains are stitched anew on
+the new placement. The standard cells draw 21.857 mW at full load, 56.7% of
+it at half load and 8.8% at idle, and leak 0.307 mW at SS in the idle run,
+and the macros draw as in release 1.6. Sign-off reads a static drop of
+0.93% on VDD and 1.14% on VSS. To take release 1.6.1 the chip needs no
+change to its floorplan, pin routes, M7 buses, supply grid or memory lists.
+Its hold at the block's inputs must be checked with the new models, and
+scan patterns must come from release 1.6.1's netlist
+(``build/views_wide_record/arlberg_icu.v``).

@@ -122,9 +122,9 @@ nearest depth lies in front of the texels that it reads, for every
 and does not check it. In releases 1.0 to 1.2 the reset value was 0, and
 DEPTH_BIAS had to be written after every reset before a draw met a loaded
 pyramid. In releases 1.0 to 1.6 the lanes' depth could lie above the exact
-depth, by up to 9 codes where ``far`` is twice ``near`` and 22 where it is
-1.25 times, so a bias of 5 was conservative only where ``far`` is about ten
-times ``near`` or more.
+depth, by up to 9 codes where ``far`` is twice ``near`` and 21 where it is
+1.25 times in the reference model's test, so a bias of 5 was conservative
+only where ``far`` is about ten times ``near`` or more.
 
 3. AHB-Lite timing
 ==================

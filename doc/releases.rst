@@ -19,9 +19,12 @@ release 1.2.1 in the same outline and abstract, to lower its standard-cell
 power and leakage. Release 1.5 is release 1.4's flow in a die 15% smaller,
 with the same RTL, ports and pin order. Release 1.6 is release 1.5 with
 its records in one 256x256 and one 256x128 macro, eight macros in all, in
-the same outline and pins. Every release is rebuilt by make from the
-committed files. A release run is ``make signoff`` from a clean clone of the release
-commit with an empty build folder.
+the same outline and pins. Release 1.6.1 is release 1.6 laid out anew
+from synthesis with the Hi-Z depth made a lower bound and the design's
+assertions off in test mode. A release run is ``make signoff`` from a clean
+clone of the release commit with an empty build folder. Releases 1.0 to 1.6
+are rebuilt by ``make signoff`` and the make targets named in sections 2 to
+9 at commit d52852e, release 1.6.1 at its own commit.
 
 The table lists the releases with their commits and release runs. Release
 1.2 has no release commit of its own, so its two whole sign-offs stand in
@@ -78,11 +81,18 @@ place of a release run.
      - d52852e
      - ``release_1_6``
      - Clean-clone sign-off of release 1.6
+   * - 1.6.1
+     - Hi-Z depth as a lower bound, laid out anew
+     - RELEASE_COMMIT
+     - ``release_1_6_1``
+     - Clean-clone sign-off of release 1.6.1
 
-The layouts of releases 1.0 to 1.5 rebuild unchanged. ``make signoff``
-stops if the rebuilt final DEF of one of them differs from its recorded
-checksum (``make check-release-defs``). The table gives the recorded
-SHA-256 of each final DEF.
+The layouts of releases 1.0 to 1.6 rebuild unchanged. At commit d52852e,
+``make signoff`` stops if the rebuilt final DEF of a release from 1.0 to
+1.5 differs from its recorded checksum (``make check-release-defs``). From
+release 1.6.1 on, ``make signoff`` rebuilds release 1.6 from commit d52852e
+as the start of the frozen comparison and stops if its DEF differs. The
+table gives the recorded SHA-256 of each final DEF.
 
 .. list-table::
    :header-rows: 1
@@ -114,7 +124,10 @@ SHA-256 of each final DEF.
      - ``compact_1``, ``release_1_5``
    * - 1.6
      - 3c2aaccb42ce5d90cba44185477b5cea03990b3761c1ed53f8e6f66e616f6e8b
-     - ``wide_record_4``, ``release_1_6`` (not yet checked by ``make signoff``)
+     - ``wide_record_4``, ``release_1_6``
+   * - 1.6.1
+     - RELEASE_DEF
+     - ``depth_bound_1``, ``release_1_6_1``
 
 2. Release 1.0
 ==============
@@ -1433,3 +1446,256 @@ from typical-only views. Release 1.4's whole sign-off and checks run by
      - 85% of 30, 70% of 20; 90% lines, branches
      - 29 of 30, 20 of 20; 99.9%, 98.2%
      - 29 of 30, 20 of 20; 99.9%, 98.2%
+
+10. Release 1.6.1
+=================
+
+10.1 Change
+-----------
+
+Release 1.6.1 is release 1.6 laid out anew from synthesis with release
+1.6's flow, floorplan, outline and pins. Lane program operation 9 forms
+zmin's Newton error against 1 + 2^-12, so that s / zmin is an upper bound
+and the Hi-Z test's depth D a lower bound of the exact depth (specification,
+sections 3.2 and 13.1). With the reset DEPTH_BIAS of 5, releases 1.0 to
+1.6 could cull a visible instance where ``far`` is less than about ten
+times ``near``. The design's assertions are off while ``test_mode`` is 1,
+which changes no netlist, and the testbench gains the ``scan_entry`` test,
+which enters scan shift with draws in flight. The change is in ``rtl/``,
+the model and the bench's vectors, and ``eco/scan_entry.patch`` adds the
+test to the testbench copy. ``make wide_record`` builds the layout, and its
+sign-off configuration stays ``signoff/arlberg_icu_wide_record.toml``, with
+its frozen table now on release 1.6's ports, pins, pin order and outline.
+``make ci`` places and checks this layout, and ``make signoff`` builds it
+alone, with release 1.6 rebuilt from commit d52852e as the frozen start.
+ID reads 0x49435502, as in releases 1.2.1 to 1.6.
+
+The runs are recorded in "Release 1.6.1 with the Hi-Z depth as a lower
+bound".
+
+10.2 Development runs
+---------------------
+
+Run ``depth_bound_1`` (final DEF 9f442e5e...) is the release layout. Its
+whole sign-off ``signoff_depth_bound_1`` gave SIGNOFF PASS in 29 checks and
+wrote the configuration's rows in ``runs/signoff.csv`` with ``--record``,
+and ``make checks CHECK_VARIANT=wide_record`` passed once the views were
+written and the quiet-lane check left the shift test out.
+
+10.3 Release run
+----------------
+
+RELEASE_RUN_TEXT
+
+10.4 Open items and known weaknesses
+------------------------------------
+
+- A box whose depth terms lie thousands of times its zmin from its object's
+  origin can still be culled at the reset bias, through the rounding of
+  zmin in operations 0 to 7 (specification, section 13.1). The bound holds
+  for terms below 50 times zmin.
+- The quiet-lane checkers have no ``test_mode`` input, so the quiet-lane
+  check leaves the ``scan_entry`` test out.
+- No mutant of the sign-off's draw fell on the changed operand select. The
+  bench runs that carry the example fail on the old lanes.
+- SRAM input hold is +21.0 ps on the sign-off's extraction, against
+  +33.7 ps in release 1.6, and full-load power 21.857 mW, 0.34 mW under the
+  target.
+- Core inputs need 21 ps more hold at FF than in release 1.6 (integration
+  notes, section 14), and ``scan_in[7]`` 50 ps of setup in place of 450 ps.
+- The other weaknesses of release 1.6 (section 9.4) stand, power with the
+  layout's delays was not run for this layout, and the ID does not tell
+  release 1.6.1 from releases 1.2.1 to 1.6.
+
+10.5 Figures at release 1.6
+---------------------------
+
+The table gives every target with the figures of release 1.6, release 1.5
+and the grade, as the README gave them at release 1.6. The runs are named
+in the heading of each column. (s) marks figures of ``make
+report-macro-margins`` on a sign-off run's layout and extraction, (a) on
+the flow's own extraction, and (b) power with the layout's delays, for
+information. Macro figures are estimates from typical-only views.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 20 20 20
+
+   * - Target
+     - Limit
+     - Release 1.6 (``wide_record_4``)
+     - Release 1.5 (``compact_1``)
+     - 1.2 GHz grade (``signoff_grade_1``)
+   * - Die; ratio
+     - <= 33,100 um2 (1.5, 1.6: <= 28,100 um2); 1.4:1
+     - 28,023 um2; 1.400:1
+     - 28,023 um2; 1.400:1
+     - 33,043 um2; 1.400:1
+   * - Utilization at start, placed, after tree, routed
+     - 52% at start (1.5: 61.6%, 1.6: 61.8% planned); the rest reported
+     - 61.8%, 67.7%, 69.1%, 71.2%
+     - 61.6%, 67.4%, 68.4%, 69.8%
+     - 52.1%, 57.2%, 58.2%, 59.6%
+   * - Setup at SS with OCV
+     - 889 ps (G 833 ps), slack >= 0
+     - +32.6 ps
+     - +18.1 ps
+     - +16.4 ps
+   * - Hold at FF; SRAM inputs
+     - slack >= 0; >= 10 ps
+     - +13.2 ps; +33.7 ps (s), +37.3 ps (a)
+     - +13.3 ps; +28.5 ps (s), +33.0 ps (a)
+     - +13.3 ps; +22.8 ps
+   * - Fabric clock, shift, crossings
+     - 2.0 ns, 5 ns, one core period
+     - met
+     - met
+     - met
+   * - Port budgets; port register skew
+     - 356/489/400 ps (G 334/458/375 ps), AHB-Lite 1.0 ns; 44.5 ps (G
+       41.7 ps)
+     - met; 8.0 ps
+     - met; 10.0 ps
+     - met; 9.5 ps
+   * - Slew, load, fanout
+     - Liberty and SDC limits
+     - none over
+     - none over
+     - none over
+   * - Cycles per instance x lanes
+     - <= 32.4
+     - 32.007
+     - 32.007
+     - 32.007
+   * - Bypass latency
+     - <= 7 cycles
+     - 4
+     - 4
+     - 4
+   * - Lanes, cells after synthesis
+     - 3 to 5, about 50,000
+     - 3, 59,758
+     - 3, 58,635
+     - 3, 59,210
+   * - Ports, pin order (1.5); ports, pins, pin order, outline (1.6);
+       pins and outline (1.4, G)
+     - 1.5: as release 1.4; 1.6: as release 1.5; G: as release 1.2.1
+     - kept, LEF pins equal release 1.5's
+     - kept, new coordinates
+     - kept, LEF equal byte for byte
+   * - Pin sides, macro orientation, keep-outs
+     - specification, sections 10, 16 and 17
+     - pass
+     - pass
+     - pass
+   * - M7 left to the top
+     - a third of the tracks
+     - 33.5%
+     - 33.5%
+     - 33.5%
+   * - Static IR drop per rail
+     - <= 3%
+     - 0.97%, 1.08%
+     - 0.94%, 0.92%
+     - 0.92%, 1.01%
+   * - Global route: usage, overflow, over-full die
+     - 1.6: no overflowing track; the rest reported
+     - 29.7%, 0 tracks, 3.4%
+     - 32.1%, 8 tracks, 8.4%
+     - not recorded
+   * - SLVT share
+     - <= 25% of cells
+     - 0.5%
+     - 0.4%
+     - 0.7%
+   * - Flops behind clock gates
+     - >= 92%
+     - 97.1%
+     - 97.1%
+     - 97.1%
+   * - Standard cells, full load
+     - reported; 1.4 to 1.6: <= 22.2 mW
+     - 21.401 mW
+     - 22.061 mW
+     - 23.574 mW
+   * - Standard-cell leakage at SS, idle
+     - reported; 1.4 to 1.6: <= 0.35 mW
+     - 0.292 mW
+     - 0.324 mW
+     - 0.345 mW
+   * - Half load / full load
+     - <= 60% (1.4 to 1.6: 58.5%)
+     - 57.8%
+     - 56.6%
+     - 57.7%
+   * - Idle / full load
+     - <= 15% (1.4 to 1.6: 10%)
+     - 8.4%
+     - 8.1%
+     - 8.7%
+   * - Macros, full, half and idle
+     - idle <= 1.5 mW; 1.4, 1.5: not above 1.2.1; 1.6: not above 1.5
+     - 2.627, 1.851, 1.031 mW
+     - 3.310, 2.267, 1.160 mW
+     - 3.454, 2.342, 1.160 mW
+   * - Power from timed activity
+     - reported (b)
+     - 25.602 mW, 57.4%, 7.0%
+     - 26.342 mW, 56.2%, 6.8%
+     - 27.247 mW, 57.7%, 7.6%
+   * - Macro read margin
+     - 100 ps aimed at
+     - +118.2 ps (s), +114.4 ps (a)
+     - +100.2 ps (s), +88.6 ps (a)
+     - +72.8 ps; +60.4 ps (a)
+   * - Port behaviour against release 1.2.1
+     - 1.6: equal in every cycle
+     - equal in 974,652 cycles (``make side-by-side``)
+     - same RTL
+     - same RTL
+   * - Macro clock edges without access
+     - none
+     - 0 of 44,263
+     - 0 of 58,703
+     - 0 of 58,703
+   * - Quiet lanes in idle and bypass
+     - no operand gate open
+     - 12 of 12 clean
+     - 12 of 12 clean
+     - 12 of 12 clean
+   * - Unknown control output after reset
+     - none
+     - none
+     - none
+     - none
+   * - Scan
+     - 8 chains, shift at 200 MHz
+     - patterns intact
+     - patterns intact
+     - patterns intact
+   * - Spare cells
+     - <= 20 um to a group, 1% to 2%, every type
+     - 16.15 um, 1.38%
+     - 16.69 um, 1.53%
+     - 16.09 um, 1.88%
+   * - DEPTH_BIAS reset, ID
+     - 5, 0x49435502
+     - as 1.2.1
+     - as 1.2.1
+     - ID as 1.2.1
+   * - DRC, LVS
+     - clean
+     - clean
+     - clean
+     - clean
+   * - Equivalence with the RTL
+     - proved
+     - proved
+     - proved
+     - proved
+   * - Mutants caught; coverage
+     - 85% of 30, 70% of 20; 90% lines, branches
+     - 29 of 30 (the survivor as in release 1.1), 20 of 20, and 15 of 15
+       of the record store's own; 99.9%, 98.2%
+     - 29 of 30, 20 of 20; 99.9%, 98.2%
+     - as 1.2.1

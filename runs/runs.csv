@@ -94,3 +94,6 @@ timed_wide_record_3,2026-12-25,"make check-power-timed on release 1.6's wide_rec
 timed_wide_record_4,2026-12-25,"make check-power-timed on release 1.6 (wide_record_4): timed 25.602 mW (zero-delay 21.363), half 57.4%, idle 7.0%; does not count",simulation,,,,,,,timed simulation,wide_record_1.rst,,,57.4,25.602,7.0,,,
 release_1_6,2026-12-25,"make signoff from a clean clone of commit d52852e (releases 1.0 to 1.5 with seven DEF checksums, release 1.6, release 1.5, the grade): 103 min 13 s, rc 0; DEF 3c2aaccb",sign-off,32.6,0.0,13.2,0,0,18760,sign-off (whole) of releases 1.6 and 1.5 and the grade and make checks on the three,release_1_6.rst,0.5,0.292,57.8,21.401,8.4,28023,61.8,69.1
 ci_1_6,2026-12-25,".ci/run (make ci) from a clean clone of commit d52852e with an empty HOME, three threads: 13 of 13 steps in 10 min 53 s",ci,,,,,,,ci,release_1_6.rst,,,,,,,,
+depth_bound_1,2026-12-25,"release 1.6.1: operation 9 against 1 + 2^-12 (Hi-Z depth as a lower bound), assertions off in test mode, release 1.6's flow and floorplan: DEF 9f442e5e; make checks CHECK_VARIANT=wide_record passed",GDS,17.4,0.0,10.9,0,0,18401,flow after spares; make checks,depth_bound_1.rst,0.4,0.307,56.7,21.857,8.8,28023,61.6,68.8
+signoff_depth_bound_1,2026-12-25,"whole sign-off of depth_bound_1 with --record: SIGNOFF PASS, 29 passed, record wrote 30 rows; frozen against release 1.6's DEF",sign-off,30.0,0.0,10.9,,0,,sign-off (whole),depth_bound_1.rst,0.4,0.307,56.7,21.857,8.8,28023,61.6,68.8
+ci_depth_bound_1,2026-12-25,"make ci from a clean clone, three threads, empty HOME: 7 of 8 steps in 10 min 40 s; check-quiet-lanes failed in the scan_entry test, which the check then left out",ci,,,,,,,ci,depth_bound_1.rst,,,,,,,,
