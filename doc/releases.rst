@@ -83,7 +83,7 @@ place of a release run.
      - Clean-clone sign-off of release 1.6
    * - 1.6.1
      - Hi-Z depth as a lower bound, laid out anew
-     - RELEASE_COMMIT
+     - 2352463
      - ``release_1_6_1``
      - Clean-clone sign-off of release 1.6.1
 
@@ -126,7 +126,7 @@ table gives the recorded SHA-256 of each final DEF.
      - 3c2aaccb42ce5d90cba44185477b5cea03990b3761c1ed53f8e6f66e616f6e8b
      - ``wide_record_4``, ``release_1_6``
    * - 1.6.1
-     - RELEASE_DEF
+     - 9f442e5eecc135a6c17d2f130783d3fc9e9f39cc473e625a0c745b4860cd9dc0
      - ``depth_bound_1``, ``release_1_6_1``
 
 2. Release 1.0
@@ -1485,7 +1485,14 @@ written and the quiet-lane check left the shift test out.
 10.3 Release run
 ----------------
 
-RELEASE_RUN_TEXT
+Release 1.6.1 is commit 2352463. ``make signoff`` from a clean clone of
+it, with an empty build folder and an empty HOME (run ``release_1_6_1``,
+record "Clean-clone sign-off of release 1.6.1"), rebuilt release 1.6 from
+commit d52852e with its recorded DEF, built release 1.6.1 with the DEF of
+run ``depth_bound_1``, wrote its views (11 of 11) and pictures, and gave
+SIGNOFF PASS (30 checks, record 32 of 32) and checks PASS in 36 minutes 57
+seconds. ``make ci`` passed 8 of 8 steps from a clean clone in 9 minutes
+17 seconds.
 
 10.4 Open items and known weaknesses
 ------------------------------------

@@ -23,15 +23,16 @@ density. The other pictures in runs/ show earlier releases.
 
 ## Status
 
-**Release 1.6.1 is signed off in development.** Its layout (run
-`depth_bound_1`) gave SIGNOFF PASS in its whole sign-off
-(`signoff/arlberg_icu_wide_record.toml`, run `signoff_depth_bound_1`, 29
-checks passed, with `--record` writing the 30 figures of `runs/signoff.csv`),
-frozen on release 1.6's ports, pins, pin order and outline, and `make
-checks CHECK_VARIANT=wide_record` passed. The release run of this commit, a
-clean-clone `make signoff`, is recorded in the commit after it. Releases 1.0
-to 1.6 and the grade are signed off at their own commits (Releases table).
-[doc/releases.rst](doc/releases.rst) has every release's history.
+**Release 1.6.1 is commit 2352463 and is signed off.** `make signoff`
+from a clean clone of 2352463 with an empty build folder and an empty HOME
+(run `release_1_6_1`, record `runs/release_1_6_1.rst`, 36 minutes 57
+seconds) rebuilt release 1.6 from commit d52852e with its recorded DEF as
+the frozen start, built release 1.6.1 with the DEF of its development run
+`depth_bound_1`, and gave SIGNOFF PASS (`signoff/arlberg_icu_wide_record.toml`,
+30 checks, record 32 of 32) and `checks PASS`. `make ci` passed 8 of 8
+steps from a clean clone in 9 minutes 17 seconds on three threads. Releases
+1.0 to 1.6 and the grade are signed off at their own commits (Releases
+table). [doc/releases.rst](doc/releases.rst) has every release's history.
 
 ## Targets and results
 
@@ -88,7 +89,8 @@ Release 1.6.1 meets every target of the block at 889 ps in release 1.6's
 outline and pins, with the power targets of releases 1.4 to 1.6, and its
 Hi-Z test's depth is never above the exact depth for boxes whose depth
 terms are below 50 times their nearest depth. Figures in this README come
-from this commit's runs named above. `signoff/pending` holds nothing.
+from the runs named above on commit 2352463, and the commit after it
+records the release run. `signoff/pending` holds nothing.
 
 Open and known weaknesses:
 
@@ -132,7 +134,7 @@ The releases document lists every weakness (sections 5.5, 6.5, 7.4, 8.4,
 | 1.4 | b7b7779 | `release_1_4` |
 | 1.5 | 4344b9e | `release_1_5` |
 | 1.6 | d52852e | `release_1_6` |
-| 1.6.1 | recorded in the commit after the release commit | `release_1_6_1` |
+| 1.6.1 | 2352463 | `release_1_6_1` |
 
 ## Using the repository
 
