@@ -161,7 +161,8 @@ the patches `eco/macro_clock_gates.patch`, `eco/depth_bias_reset.patch` and
 testbench copy. Releases 1.0 to 1.6, the grade, their layouts, views and
 sign-offs, and the routed-database ECO scripts of releases 1.1, 1.2 and
 1.2.1 (`eco/*.tcl`) are built by `make signoff` and the targets of the
-releases document at commit d52852e.
+releases document at commit d52852e, which also runs their sign-off
+configurations in `signoff/`.
 
 The project needs these installed tools: the `signoff` command (the
 project's sign-off), OpenROAD-flow-scripts with the ASAP7 platform,
