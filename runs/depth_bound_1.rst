@@ -125,6 +125,11 @@ side-by-side`` passed 14 runs of 1,005,087 core cycles, and ``make
 record-mutants`` caught 15 of 15. Full-load power rose by 0.46 mW against
 release 1.6 in the new placement and tree.
 
+``make check-selftest`` (cores 8 to 11, 14 minutes), whose inputs are now
+the delivered RTL and the spare-cell layout, gave::
+
+   selftest PASS: 10 of 10 checks failed on their corrupted input
+
 ``make ci`` from a clean clone on three threads (cores 12 to 14, empty
 HOME) passed 7 of 8 steps in 10 minutes 40 seconds before the quiet-lane
 check left ``scan_entry`` out; check-quiet-lanes failed as above.

@@ -99,3 +99,4 @@ signoff_depth_bound_1,2026-12-25,"whole sign-off of depth_bound_1 with --record:
 ci_depth_bound_1,2026-12-25,"make ci from a clean clone, three threads, empty HOME: 7 of 8 steps in 10 min 40 s; check-quiet-lanes failed in the scan_entry test, which the check then left out",ci,,,,,,,ci,depth_bound_1.rst,,,,,,,,
 release_1_6_1,2026-12-25,"make signoff from a clean clone of commit 2352463 (release 1.6 rebuilt from d52852e, DEF 3c2aaccb PASS; release 1.6.1 DEF 9f442e5e): SIGNOFF PASS, 30 passed, record 32/32; checks PASS; 36 min 57 s, rc 0",sign-off,30.0,0.0,10.9,0,0,18401,sign-off (whole) and make checks,release_1_6_1.rst,0.4,0.307,56.7,21.857,8.8,28023,61.6,68.8
 ci_1_6_1,2026-12-25,".ci/run (make ci) from a clean clone of commit 2352463, HOME unset, three threads: 8 of 8 steps in 9 min 17 s",ci,,,,,,,ci,release_1_6_1.rst,,,,,,,,
+selftest_depth_bound_1,2026-12-25,"make check-selftest on depth_bound_1 (delivered RTL and spare-cell layout as inputs): 10 of 10 checks failed on their corrupted input",checks,,,,,,,check-selftest,depth_bound_1.rst,,,,,,,,
