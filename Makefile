@@ -417,10 +417,6 @@ PLACED_ODB    = $(GRADE_BASE)/3_place.odb
 FINAL_ODB     = $(GRADE_RESULTS)/6_final.odb
 ROUTED_ODB    = $(GRADE_RESULTS)/6_final.odb
 FINAL_DEF     = $(GRADE_RESULTS)/6_final.def
-M7_ABSTRACT   = $(GRADE_VIEWS)/$(TOP).lef
-GATING_NETLIST = $(CHECKS)/final/$(TOP).v
-GATING_DEF     = $(CHECKS)/final/$(TOP).def
-SCAN_NETLIST   = $(CHECKS)/final/$(TOP).v
 export ICU_GRADE = $(GRADE)
 SNAPSHOT      = $(CHECKS)/place
 MACRO_COUNT   = 8
@@ -431,7 +427,7 @@ BENCH         = $(CHECK_BENCH)
 TECH_LEF      = $(PLATFORM)/lef/asap7_tech_1x_201209.lef
 
 # Inputs of each check; check-selftest gives corrupted ones.
-SCAN_NETLIST        ?= $(SNAPSHOT)/$(TOP).v
+SCAN_NETLIST        ?= $(CHECKS)/final/$(TOP).v
 RESET_X_RTL         ?= $(CHECK_RTL)
 RESET_X_NETLIST     ?= $(SNAPSHOT)/$(TOP).v
 RESET_X_DIR         ?= $(CHECKS)/reset_x
@@ -445,10 +441,10 @@ POWER_STEPS         ?= simulate report
 # 1.2.1's figures
 POWER_TARGETS       ?= --full-max-mw 22.2 --half-max 0.585 --idle-max 0.10 --leakage-max-mw 0.35 \
                        --macro-max-mw 3.310 2.267 1.160
-GATING_NETLIST      ?= $(SNAPSHOT)/$(TOP).v
-GATING_DEF          ?= $(SNAPSHOT)/$(TOP).def
+GATING_NETLIST      ?= $(CHECKS)/final/$(TOP).v
+GATING_DEF          ?= $(CHECKS)/final/$(TOP).def
 M7_DEF              ?=
-M7_ABSTRACT         ?= $(VIEWS)/$(TOP).lef
+M7_ABSTRACT         ?= $(GRADE_VIEWS)/$(TOP).lef
 FLOORPLAN_DEF       ?= $(SNAPSHOT)/$(TOP).def
 EQUIVALENCE_NETLIST ?= $(SNAPSHOT)/$(TOP).v
 SPARES_DEF          ?= $(FINAL_DEF)
