@@ -575,20 +575,16 @@ def bounded_reciprocal(z):
     return m.run_program(record, terms, m.PROGRAM[:14])['words'][10]
 
 
-def f32(value):
-    return m.to_float(m.from_float(value))
-
-
 def random_camera(rng, ratio):
-    near = f32(math.exp(rng.uniform(math.log(0.05), math.log(20.0))))
-    scale = rng.choice((32.0, 32.0, 24.0, 60.0, f32(rng.uniform(16.0, 64.0))))
-    return scale, near, f32(near * ratio)
+    near = m._f32(math.exp(rng.uniform(math.log(0.05), math.log(20.0))))
+    scale = rng.choice((32.0, 32.0, 24.0, 60.0, m._f32(rng.uniform(16.0, 64.0))))
+    return scale, near, m._f32(near * ratio)
 
 
 def near_faces(rng, near, far, count):
     # from the near plane to 1.7 near, and short of a far plane closer than that
     top = min(1.7, 0.999 * far / near) - 1
-    return [f32(near * (1 + top * (k + rng.random()) / count)) for k in range(count)] + [near]
+    return [m._f32(near * (1 + top * (k + rng.random()) / count)) for k in range(count)] + [near]
 
 
 def axis_box(camera, face, half, depth):
@@ -603,9 +599,9 @@ def rotated_box(rng, camera, face):
     scale, near, _ = camera
     while True:
         linear = m._random_linear(rng)
-        extent = [f32(face * rng.uniform(0.002, 0.03) * 32 / scale) for _ in range(3)]
+        extent = [m._f32(face * rng.uniform(0.002, 0.03) * 32 / scale) for _ in range(3)]
         reach = rng.choice((0.1, 1.0, 40.0))
-        centre = [f32(face * reach * rng.uniform(-1.0, 1.0) / max(abs(linear[2][j]), 0.05))
+        centre = [m._f32(face * reach * rng.uniform(-1.0, 1.0) / max(abs(linear[2][j]), 0.05))
                   for j in range(3)]
 
         view_extent = sum(abs(linear[2][j]) * extent[j] for j in range(3))
@@ -682,8 +678,8 @@ def test_culled_instances_hold_to_the_exact_depth():
             camera = random_camera(rng, ratio)
             _, near, far = camera
             for face in near_faces(rng, near, far, 24):
-                half = f32(near * rng.choice((1 / 64, 1 / 32, 0.1)))
-                depth = rng.choice((half, half, f32(face * rng.uniform(1.0, 45.0))))
+                half = m._f32(near * rng.choice((1 / 64, 1 / 32, 0.1)))
+                depth = rng.choice((half, half, m._f32(face * rng.uniform(1.0, 45.0))))
                 check_nearest_depth(*axis_box(camera, face, half, depth), tally)
             for face in near_faces(rng, near, far, 24):
                 check_nearest_depth(*rotated_box(rng, camera, face), tally)
