@@ -89,8 +89,11 @@ Release 1.6.1 meets every target of the block at 889 ps in release 1.6's
 outline and pins, with the power targets of releases 1.4 to 1.6, and its
 Hi-Z test's depth is never above the exact depth for boxes whose depth
 terms are below 50 times their nearest depth. Figures in this README come
-from the runs named above on commit 2352463, and the commit after it
-records the release run. `signoff/pending` holds nothing.
+from the runs named above on commit 2352463. The commits after it record
+the release run and the selftest run, and change a README sentence, the
+Makefile's list of check inputs (the same commands, `make -n`) and a helper
+of the model's tests, none of which changes the layout. `signoff/pending`
+holds nothing.
 
 Open and known weaknesses:
 
