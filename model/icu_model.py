@@ -398,6 +398,39 @@ def run_program(record, terms, program=None):
 
 
 # ----------------------------------------------------------------------------
+# Draw table
+# ----------------------------------------------------------------------------
+
+EXTENT_STEP_SHIFT = 5
+EXTENT_STEP_RANGE = 18
+
+
+def widened_extent(extent, centre):
+    # Each half-extent grows by at least 2^-20 (|ck| + ek) as the header is
+    # taken, so that the box covers the rounding of the lanes' depth sums
+    # when it lies far from its object's origin. The step is 2^(E - 145) for
+    # the larger exponent field E, added to the magnitude bits as
+    # 2^(E - ek + 5) units.
+    extent, centre = flush(extent), flush(centre)
+    extent_exponent = exponent_field(extent)
+    top = max(extent_exponent, exponent_field(centre))
+    sign = extent & SIGN
+    if top == 0xFF:
+        return extent
+    if top - extent_exponent > EXTENT_STEP_RANGE:
+        return sign | ((top - EXTENT_STEP_RANGE + 1) << 23)
+    step = 1 << (top - extent_exponent + EXTENT_STEP_SHIFT)
+    return sign | min((extent & MAGNITUDE) + step, INFINITY)
+
+
+def table_terms(terms):
+    stored = list(terms)
+    for k in range(3):
+        stored[TERM_INDEX['ex'] + k] = widened_extent(terms[TERM_INDEX['ex'] + k], terms[k])
+    return stored
+
+
+# ----------------------------------------------------------------------------
 # Settings
 # ----------------------------------------------------------------------------
 
@@ -743,7 +776,8 @@ def _per_draw(value, draws):
 def draw_verdicts(draw, settings=None, pyramid=None):
     if draw.bypass:
         return [(True, 'bypass')] * draw.count
-    return [verdict(run_program(record, draw.terms), draw.terms, settings, pyramid)
+    terms = table_terms(draw.terms)
+    return [verdict(run_program(record, terms), draw.terms, settings, pyramid)
             for record in draw.records]
 
 
@@ -916,7 +950,7 @@ def random_instance(rng, category, terms, camera, pyramid=None):
 
     for _ in range(PLACEMENT_TRIES):
         record = _place(rng, category, _random_linear(rng), centre, extent, camera)
-        _, reason = verdict(run_program(record, terms), terms, Settings(), pyramid)
+        _, reason = verdict(run_program(record, table_terms(terms)), terms, Settings(), pyramid)
         if reason == expected:
             break
     return record

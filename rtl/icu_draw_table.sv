@@ -95,6 +95,25 @@ module icu_draw_table
   assign draw_marker = control[31] | (control[16:0] == 17'd0);
 
   // --------------------------------------------------------------------------
+  // Half-extents
+  // --------------------------------------------------------------------------
+
+  // Beat 0 carries cx with ex, and beat 1 takes cy and cz from the tail
+  // slot, which holds beat 0 until the header is accepted.
+  logic [DRAW_SLOTS-1:0][127:0] slot_beat0;
+  logic [127:0]                 tail_beat0;
+  logic [127:0]                 header_beat0;
+  logic [127:0]                 header_beat1;
+
+  assign tail_beat0 = slot_beat0[tail];
+
+  assign header_beat0 = {widened_extent(header_write_data[127:96], header_write_data[31:0]),
+                         header_write_data[95:0]};
+  assign header_beat1 = {header_write_data[127:64],
+                         widened_extent(header_write_data[63:32], tail_beat0[95:64]),
+                         widened_extent(header_write_data[31:0], tail_beat0[63:32])};
+
+  // --------------------------------------------------------------------------
   // Slot storage, one clock gate per slot and beat
   // --------------------------------------------------------------------------
 
@@ -126,11 +145,11 @@ module icu_draw_table
     end
 
     always_ff @(posedge beat_clk[0]) begin
-      beat0_words <= header_write_data;
+      beat0_words <= header_beat0;
     end
 
     always_ff @(posedge beat_clk[1]) begin
-      beat1_words <= header_write_data;
+      beat1_words <= header_beat1;
     end
 
     always_ff @(posedge beat_clk[2]) begin
@@ -142,6 +161,7 @@ module icu_draw_table
       draw_settings <= settings;
     end
 
+    assign slot_beat0[s]    = beat0_words;
     assign slot_terms[s]    = {beat2_words, beat1_words, beat0_words};
     assign slot_tag[s]      = tag;
     assign slot_count[s]    = count;

@@ -51,4 +51,34 @@ package icu_pkg;
   // Counters, in register order
   parameter int COUNTERS = 8;
 
+  // Half-extent widening
+  parameter int EXTENT_STEP_SHIFT = 5;
+  parameter int EXTENT_STEP_RANGE = 18;
+
+  // A half-extent grows by 2^(E - 145), E being the larger exponent field of
+  // the extent and its centre, so that a box far from its object's origin
+  // still covers the rounding of the lanes' depth sums. The step is added to
+  // the magnitude bits, where it is worth at least that much.
+  function automatic logic [31:0] widened_extent(logic [31:0] extent, logic [31:0] centre);
+    logic [7:0]  extent_exponent;
+    logic [7:0]  top;
+    logic [7:0]  gap;
+    logic [30:0] magnitude;
+    logic [31:0] sum;
+
+    extent_exponent = extent[30:23];
+    top             = (centre[30:23] > extent_exponent) ? centre[30:23] : extent_exponent;
+    gap             = top - extent_exponent;
+    magnitude       = (extent_exponent == 8'd0) ? 31'd0 : extent[30:0];
+    sum             = {1'b0, magnitude} + (32'd1 << (gap + 8'(EXTENT_STEP_SHIFT)));
+
+    if (top == 8'hFF) begin
+      return {extent[31], magnitude};
+    end
+    if (gap > 8'(EXTENT_STEP_RANGE)) begin
+      return {extent[31], top - 8'(EXTENT_STEP_RANGE - 1), 23'd0};
+    end
+    return {extent[31], (sum >= 32'h7F80_0000) ? 31'h7F80_0000 : sum[30:0]};
+  endfunction
+
 endpackage
