@@ -542,10 +542,27 @@ EXAMPLE_RECORD = (
 )
 EXAMPLE_TEXEL = 0x07E1
 
+# A box of half-size 1/64 on a mesh stored in world coordinates, 6,839 units
+# along z from its origin, seen by a view turned about y from 6,838 units along
+# z, with near 1.0, far 2.0 and s 32. Its exact nearest depth is 1,981.77 codes
+# and lies in front of texels at 1,982.
+WORLD_TERMS = (
+    0x3F546C44, 0x00000000, 0x45D5B893, 0x3C800000,
+    0x3C800000, 0x3C800000, 0x42000000, 0x40000000,
+    0xBD800000, 0x3F800000, 0x40000000,
+)
+WORLD_RECORD = (
+    0x3F19999A, 0x00000000, 0xBF4CCCCD, 0x45AAF614,
+    0x00000000, 0x3F800000, 0x00000000, 0x00000000,
+    0x3F4CCCCD, 0x00000000, 0x3F19999A, 0xC580388F,
+)
+WORLD_TEXEL = 0x07BE
+
 RECIPROCAL_LOW  = Fraction(17, 100000)
 RECIPROCAL_HIGH = Fraction(25, 100000)
 TERM_LIMIT      = 50
 FAR_RATIOS      = (1.25, 1.5, 2.0, 3.0, 4.0, 6.0, 10.0, 100.0, 1000.0)
+LARGER_BIASES   = (6, 16, 255, 4096, 65535)
 
 
 def exact_view_z(record, terms):
@@ -587,22 +604,43 @@ def near_faces(rng, near, far, count):
     return [m._f32(near * (1 + top * (k + rng.random()) / count)) for k in range(count)] + [near]
 
 
+def deep_faces(rng, near, far, count):
+    # spread over depths 0 to 0.99
+    return [m._f32(m._z_at_depth(0.99 * (k + rng.random()) / count, near, far))
+            for k in range(count)]
+
+
 def axis_box(camera, face, half, depth):
     terms = m.header_terms([0.0, 0.0, 0.0], [half, half, depth], camera)
     record = identity_record(z=face + depth)
     return record, terms
 
 
-def rotated_box(rng, camera, face):
+def origin_offset(rng, linear, reach):
+    # object-space centre in a random direction, its view-space image reach long
+    while True:
+        direction = [rng.gauss(0.0, 1.0) for _ in range(3)]
+        image = [sum(linear[k][j] * direction[j] for j in range(3)) for k in range(3)]
+        length = math.sqrt(sum(x * x for x in image))
+        if length > 1e-3:
+            return [m._f32(reach * x / length) for x in direction]
+
+
+def rotated_box(rng, camera, face, distance=None):
     # A scaled rotation with the box placed on screen, its centre words up to
     # 40 times zmin for cancellation. Draws outside the term limit are redrawn.
-    scale, near, _ = camera
+    # Given a distance, the object's origin lies that many near-face depths
+    # from the box instead, with no limit on the terms.
+    scale, near, far = camera
     while True:
         linear = m._random_linear(rng)
         extent = [m._f32(face * rng.uniform(0.002, 0.03) * 32 / scale) for _ in range(3)]
-        reach = rng.choice((0.1, 1.0, 40.0))
-        centre = [m._f32(face * reach * rng.uniform(-1.0, 1.0) / max(abs(linear[2][j]), 0.05))
-                  for j in range(3)]
+        if distance is None:
+            reach = rng.choice((0.1, 1.0, 40.0))
+            centre = [m._f32(face * reach * rng.uniform(-1.0, 1.0) / max(abs(linear[2][j]), 0.05))
+                      for j in range(3)]
+        else:
+            centre = origin_offset(rng, linear, face * distance)
 
         view_extent = sum(abs(linear[2][j]) * extent[j] for j in range(3))
         target = ((rng.uniform(6.0, 42.0) - 24.0) * face / scale,
@@ -615,7 +653,9 @@ def rotated_box(rng, camera, face):
         terms = m.header_terms(centre, extent, camera)
 
         zmin, parts = exact_view_z(record, terms)
-        if zmin >= near and all(abs(part) < TERM_LIMIT * zmin for part in parts):
+        if distance is not None and near <= zmin < far:
+            return record, terms
+        if distance is None and zmin >= near and all(abs(part) < TERM_LIMIT * zmin for part in parts):
             return record, terms
 
 
@@ -623,17 +663,24 @@ def words_text(words):
     return ' '.join(f'{x:08X}' for x in words)
 
 
-def check_nearest_depth(record, terms, tally):
-    results = m.run_program(record, terms)
+def check_nearest_depth(record, terms, tally, biases=range(6), through_table=False):
+    # The lanes read the header words as sent, or as the draw table stores them
+    # with widened extents, and then the verdict is taken on the whole block path.
+    draw = m.Draw(0, 1, False, terms, [record])
+    results = m.run_program(record, m.table_terms(terms) if through_table else terms)
     exact = exact_nearest_depth(record, terms)
     lane = m.depth_code(results['d'])
     case = f'D {lane}, exact {float(65536 * exact):.2f}, terms {words_text(terms)}, record {words_text(record)}'
     assert lane <= exact_code(exact), case
 
     pyramid = flat_pyramid(min(max(math.ceil(65536 * exact), 0), 0xFFFF))
-    for bias in range(6):
-        visible, reason = m.verdict(results, terms, m.Settings(depth_bias=bias), pyramid)
-        assert visible, f'culled at depth bias {bias}: {case}'
+    for bias in biases:
+        settings = m.Settings(depth_bias=bias)
+        if through_table:
+            [(visible, reason)] = m.draw_verdicts(draw, settings, pyramid)
+        else:
+            visible, reason = m.verdict(results, terms, settings, pyramid)
+        assert visible, f'{reason} at depth bias {bias}: {case}'
     tested = reason == 'visible' and m.hiz_footprint(m.widened_rectangle(results)) is not None
     tally[tested] = tally.get(tested, 0) + 1
 
@@ -701,6 +748,36 @@ def test_example_kept_at_the_reset_bias():
     pyramid = flat_pyramid(EXAMPLE_TEXEL)
     for bias in (0, 5):
         assert m.draw_verdicts(draw, m.Settings(depth_bias=bias), pyramid) == [(True, 'visible')]
+
+
+def test_boxes_far_from_their_origin_hold_to_the_exact_depth():
+    # origins 10 to 100,000 near-face depths from the box, log-uniform
+    rng = random.Random(43)
+    ratios = list(FAR_RATIOS) + [math.exp(rng.uniform(math.log(1.25), math.log(1000.0)))
+                                 for _ in range(27)]
+    tally = {}
+    for ratio in ratios:
+        for _ in range(3):
+            camera = random_camera(rng, ratio)
+            _, near, far = camera
+            for face in near_faces(rng, near, far, 24) + deep_faces(rng, near, far, 24):
+                distance = math.exp(rng.uniform(math.log(10.0), math.log(100000.0)))
+                biases = (5, rng.choice(LARGER_BIASES))
+                check_nearest_depth(*rotated_box(rng, camera, face, distance), tally, biases, True)
+    assert tally.get(True, 0) >= 0.75 * sum(tally.values()), tally
+
+
+def test_world_coordinate_example_kept_at_the_reset_bias():
+    terms, record = list(WORLD_TERMS), list(WORLD_RECORD)
+    exact = 65536 * exact_nearest_depth(record, terms)
+    assert abs(exact - Fraction(198177, 100)) < Fraction(1, 100)
+    assert m.depth_code(m.run_program(record, m.table_terms(terms))['d']) <= 1981
+
+    draw = m.Draw(0, 1, False, terms, [record])
+    settings = m.Settings(depth_bias=5)
+    pyramid = flat_pyramid(WORLD_TEXEL)
+    assert m.draw_verdicts(draw, settings, pyramid) == [(True, 'visible')]
+    assert m.survivor_stream([draw], settings, pyramid) == [m.id_beat(0, 0), m.end_beat(0, 1)]
 
 
 # ----------------------------------------------------------------------------
