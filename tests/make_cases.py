@@ -174,7 +174,7 @@ def order_word(key):
 
 
 def is_visible(record, terms, setting, pyramid):
-    return model.verdict(model.run_program(record, terms), terms, setting, pyramid)[0]
+    return model.verdict(model.run_program(record, model.table_terms(terms)), terms, setting, pyramid)[0]
 
 
 # Finds two adjacent binary32 values of one record word across which the
@@ -266,22 +266,25 @@ def overflow_draw(cases, axis, extent_sign):
         record[5 * axis] = f32((-1.0) ** copy * 1.0e10)
         records.append(record)
     draw = model.Draw(cases.next_tag(), len(records), False, terms, records)
-    results = model.run_program(records[0], terms)
+    results = model.run_program(records[0], model.table_terms(terms))
     assert model.is_infinite(results['words'][13 + axis]), 'extent did not overflow'
     return draw
 
 
 # |m20| * ex is an exact tie that rounds to even, and zmin = m23 - ze then
 # equals near, so one unit more in ze would make the box cross the near plane.
-# The box lies right of the viewport and is culled.
+# The header's ex lies one widening step below the 1.5 that the draw table
+# stores. The box lies right of the viewport and is culled.
 def tie_draw(cases):
     m20 = 0x3F800003
     ex = f32(1.5)
     ze = model.fma(m20, ex, 0)
     zmin = model.fma(ze, f32(-1.0), f32(2.0))
-    terms = camera_terms([1.5, 1.0, 1.0], near=model.to_float(zmin))
+    terms = camera_terms([1.0, 1.0, 1.0], near=model.to_float(zmin))
+    terms[model.TERM_INDEX['ex']] = ex - (1 << model.EXTENT_STEP_SHIFT)
+    assert model.table_terms(terms)[model.TERM_INDEX['ex']] == ex
     record = [f32(1.0), 0, 0, f32(40.0), 0, f32(1.0), 0, 0, m20, 0, 0, f32(2.0)]
-    assert model.run_program(record, terms)['zmin'] == zmin
+    assert model.run_program(record, model.table_terms(terms))['zmin'] == zmin
     assert not is_visible(record, terms, DEFAULT, None)
     crossing = list(terms)
     crossing[model.TERM_INDEX['near']] = zmin + 1
