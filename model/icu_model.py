@@ -401,16 +401,16 @@ def run_program(record, terms, program=None):
 # Draw table
 # ----------------------------------------------------------------------------
 
-EXTENT_STEP_SHIFT = 5
-EXTENT_STEP_RANGE = 18
+EXTENT_STEP_SHIFT = 4
+EXTENT_STEP_RANGE = 19
 
 
 def widened_extent(extent, centre):
-    # Each half-extent grows by at least 2^-20 (|ck| + ek) as the header is
+    # Each half-extent grows by at least 2^-21 (|ck| + ek) as the header is
     # taken, so that the box covers the rounding of the lanes' depth sums
-    # when it lies far from its object's origin. The step is 2^(E - 145) for
+    # when it lies far from its object's origin. The step is 2^(E - 146) for
     # the larger exponent field E, added to the magnitude bits as
-    # 2^(E - ek + 5) units.
+    # 2^(E - ek + 4) units.
     extent, centre = flush(extent), flush(centre)
     extent_exponent = exponent_field(extent)
     top = max(extent_exponent, exponent_field(centre))

@@ -99,19 +99,28 @@ module icu_draw_table
   // --------------------------------------------------------------------------
 
   // Beat 0 carries cx with ex, and beat 1 takes cy and cz from the tail
-  // slot, which holds beat 0 until the header is accepted.
+  // slot, which holds beat 0 until the header is accepted. Each widening
+  // sees its words only in its own header beat, so that record beats do not
+  // toggle it.
   logic [DRAW_SLOTS-1:0][127:0] slot_beat0;
   logic [127:0]                 tail_beat0;
+  logic                         beat0_seen;
+  logic                         beat1_seen;
+  logic [127:0]                 beat0_in;
+  logic [63:0]                  beat1_in;
   logic [127:0]                 header_beat0;
   logic [127:0]                 header_beat1;
 
   assign tail_beat0 = slot_beat0[tail];
+  assign beat0_seen = header_write_valid & (header_write_beat == 2'd0);
+  assign beat1_seen = header_write_valid & (header_write_beat == 2'd1);
+  assign beat0_in   = header_write_data & {128{beat0_seen}};
+  assign beat1_in   = header_write_data[63:0] & {64{beat1_seen}};
 
-  assign header_beat0 = {widened_extent(header_write_data[127:96], header_write_data[31:0]),
-                         header_write_data[95:0]};
+  assign header_beat0 = {widened_extent(beat0_in[127:96], beat0_in[31:0]), header_write_data[95:0]};
   assign header_beat1 = {header_write_data[127:64],
-                         widened_extent(header_write_data[63:32], tail_beat0[95:64]),
-                         widened_extent(header_write_data[31:0], tail_beat0[63:32])};
+                         widened_extent(beat1_in[63:32], tail_beat0[95:64]),
+                         widened_extent(beat1_in[31:0], tail_beat0[63:32])};
 
   // --------------------------------------------------------------------------
   // Slot storage, one clock gate per slot and beat

@@ -52,25 +52,34 @@ package icu_pkg;
   parameter int COUNTERS = 8;
 
   // Half-extent widening
-  parameter int EXTENT_STEP_SHIFT = 5;
-  parameter int EXTENT_STEP_RANGE = 18;
+  parameter int EXTENT_STEP_SHIFT = 4;
+  parameter int EXTENT_STEP_RANGE = 19;
 
-  // A half-extent grows by 2^(E - 145), E being the larger exponent field of
+  // A half-extent grows by 2^(E - 146), E being the larger exponent field of
   // the extent and its centre, so that a box far from its object's origin
-  // still covers the rounding of the lanes' depth sums. The step is added to
-  // the magnitude bits, where it is worth at least that much.
+  // still covers the rounding of the lanes' depth sums. The step is one unit
+  // at bit g + 4 of the magnitude, where it is worth at least that much, and
+  // is added as an increment of the bits above the ones it leaves alone.
   function automatic logic [31:0] widened_extent(logic [31:0] extent, logic [31:0] centre);
     logic [7:0]  extent_exponent;
     logic [7:0]  top;
     logic [7:0]  gap;
     logic [30:0] magnitude;
-    logic [31:0] sum;
+    logic [30:0] below;
+    logic [30:0] carry;
+    logic [30:0] sum;
 
     extent_exponent = extent[30:23];
     top             = (centre[30:23] > extent_exponent) ? centre[30:23] : extent_exponent;
     gap             = top - extent_exponent;
     magnitude       = (extent_exponent == 8'd0) ? 31'd0 : extent[30:0];
-    sum             = {1'b0, magnitude} + (32'd1 << (gap + 8'(EXTENT_STEP_SHIFT)));
+    below           = ~({31{1'b1}} << (gap[4:0] + 5'(EXTENT_STEP_SHIFT)));
+
+    carry[0] = 1'b1;
+    for (int i = 1; i < 31; i++) begin
+      carry[i] = carry[i-1] & (magnitude[i-1] | below[i-1]);
+    end
+    sum = magnitude ^ (carry & ~below);
 
     if (top == 8'hFF) begin
       return {extent[31], magnitude};
@@ -78,7 +87,7 @@ package icu_pkg;
     if (gap > 8'(EXTENT_STEP_RANGE)) begin
       return {extent[31], top - 8'(EXTENT_STEP_RANGE - 1), 23'd0};
     end
-    return {extent[31], (sum >= 32'h7F80_0000) ? 31'h7F80_0000 : sum[30:0]};
+    return {extent[31], (sum[30:23] == 8'hFF) ? 31'h7F80_0000 : sum};
   endfunction
 
 endpackage
