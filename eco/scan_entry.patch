@@ -64,7 +64,7 @@
      end
    end
  
-@@ -2286,6 +2305,81 @@
+@@ -2297,6 +2316,81 @@
    endtask
  
    // ==========================================================================
@@ -146,7 +146,7 @@
    // Main sequence
    // ==========================================================================
  
-@@ -2419,8 +2513,18 @@
+@@ -2430,8 +2524,18 @@
    initial begin
      forever begin
        @(test_start);
