@@ -23,11 +23,6 @@ GATE_TOP = "icu_lane_quiet_gates"
 CHECK = "quiet-lanes"
 NAMES_FILE = "icu_lane_quiet_names.svh"
 
-# Tests that enter scan shift, where scan_en opens every clock gate by
-# design. The quiet-lane targets hold in functional mode, and the checkers
-# have no test_mode input, so these tests are left out of the runs.
-SHIFT_TESTS = {"scan_entry"}
-
 
 def fail(message):
     print(f"{CHECK} FAIL: {message}")
@@ -43,12 +38,6 @@ def bench_runs(design):
         tests = [word.split("=", 1)[1] for word in plusargs if word.startswith("+test=")]
         if len(tests) != 1:
             raise ValueError(f"no single +test in the bench run '{line}'")
-        kept = ",".join(test for test in tests[0].split(",") if test not in SHIFT_TESTS)
-        if not kept:
-            continue
-        if kept != tests[0]:
-            plusargs = [f"+test={kept}" if word.startswith("+test=") else word for word in plusargs]
-            tests = [kept]
         seen[tests[0]] += 1
         label = tests[0] if seen[tests[0]] == 1 else f"{tests[0]}{seen[tests[0]]}"
         runs.append((label, plusargs))
@@ -288,8 +277,7 @@ def main():
     verdict = "PASS" if clean == len(results) and idle and held else "FAIL"
     design = "netlist " + args.netlist if gates else "RTL"
     print(f"{CHECK} {verdict}: {clean} of {len(results)} bench runs clean on the {design}, "
-          f"{idle} idle, {bypass} bypass-only and {held} held lane-cycles judged; "
-          f"left out, as they enter scan shift: {', '.join(sorted(SHIFT_TESTS))}")
+          f"{idle} idle, {bypass} bypass-only and {held} held lane-cycles judged")
     sys.exit(0 if verdict == "PASS" else 1)
 
 

@@ -4,12 +4,14 @@
 
 package arlberg_icu_tb_quiet;
   bit lane_draws = 1'b1;
+  bit test_mode  = 1'b0;
 endpackage
 
 // The lane is sampled between edges, when the enables for the next edge
 // have settled, and judged at that edge. A lane writes the last result of a
 // context four cycles after its busy flag clears, so it counts as quiet only
-// after that drain.
+// after that drain. Nothing is judged from a sample taken in test mode, where
+// scan_en opens every clock gate and the chains load every register.
 module icu_lane_quiet_check
   import icu_pkg::CONTEXTS;
 #(
@@ -17,6 +19,7 @@ module icu_lane_quiet_check
 ) (
   input logic                      clk,
   input logic                      rst_n,
+  input logic                      test_mode,
   input logic                      load_request,
   input logic [CONTEXTS-1:0]       busy,
   input logic                      lane_draws,
@@ -35,6 +38,7 @@ module icu_lane_quiet_check
   // Values sampled before the edge
   bit                        sampled = 1'b0;
   logic                      running;
+  logic                      testing;
   logic                      loading;
   logic [CONTEXTS-1:0]       busy_contexts;
   logic                      draws;
@@ -48,6 +52,7 @@ module icu_lane_quiet_check
 
   always @(negedge clk) begin
     running         <= rst_n;
+    testing         <= test_mode !== 1'b0;
     loading         <= load_request;
     busy_contexts   <= busy;
     draws           <= lane_draws;
@@ -75,12 +80,12 @@ module icu_lane_quiet_check
   int held_cycles        = 0;
 
   always @(posedge clk) begin
-    if (!sampled || running !== 1'b1 || busy_contexts !== '0 || loading !== 1'b0)
+    if (!sampled || running !== 1'b1 || testing || busy_contexts !== '0 || loading !== 1'b0)
       idle_cycles = 0;
     else if (idle_cycles <= DRAIN_CYCLES)
       idle_cycles = idle_cycles + 1;
     quiet       = idle_cycles > DRAIN_CYCLES;
-    bypass_only = sampled && running === 1'b1 && draws === 1'b0;
+    bypass_only = sampled && running === 1'b1 && !testing && draws === 1'b0;
     any_gate    = |{issue_held, index_held, arithmetic_held, counter_held, instance_held, word_held};
 
     quiet_lane_operand_gates: assert (!quiet || any_gate === 1'b0)
@@ -90,7 +95,7 @@ module icu_lane_quiet_check
       else $error("%m: bypass-only lane has busy %b load %b gates fetch,load,operand %b s5..s2 %b rounds,sums,add,multiply %b counter %b instance %b word %h",
                   busy_contexts, loading, issue_held, index_held, arithmetic_held, counter_held, instance_held,
                   word_held);
-    quiet_lane_operands_held: assert (!quiet_before || held === held_before)
+    quiet_lane_operands_held: assert (!quiet_before || testing || held === held_before)
       else $error("%m: quiet lane changed its operand registers and multiplier inputs from %h to %h", held_before,
                   held);
 
@@ -103,6 +108,16 @@ module icu_lane_quiet_check
 
   final
     $display("QUIET %m idle %0d bypass-only %0d held %0d", quiet_cycles, bypass_only_cycles, held_cycles);
+
+endmodule
+
+// Test mode at the block's port
+module icu_test_mode_quiet (
+  input logic test_mode
+);
+
+  always @(test_mode)
+    arlberg_icu_tb_quiet::test_mode = test_mode !== 1'b0;
 
 endmodule
 
@@ -152,6 +167,7 @@ module icu_lane_quiet
   ) u_check (
     .clk               (clk),
     .rst_n             (rst_n),
+    .test_mode         (arlberg_icu_tb_quiet::test_mode),
     .load_request      (load_request),
     .busy              (busy),
     .lane_draws        (arlberg_icu_tb_quiet::lane_draws),
@@ -168,6 +184,10 @@ module icu_lane_quiet
   );
 
 endmodule
+
+bind arlberg_icu icu_test_mode_quiet u_quiet_test_mode (
+  .test_mode (test_mode)
+);
 
 bind icu_draw_table icu_draw_table_quiet u_quiet (
   .rst_n       (rst_n),

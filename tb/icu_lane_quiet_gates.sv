@@ -46,6 +46,7 @@ module icu_lane_quiet_gates;
     ) u_check (
       .clk               (bench.core_clk),
       .rst_n             (core_rst_sync_n),
+      .test_mode         (bench.test_mode),
       .load_request      (load_request[l]),
       .busy              (busy[l]),
       .lane_draws        (lane_draws),
