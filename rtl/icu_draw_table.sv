@@ -98,29 +98,43 @@ module icu_draw_table
   // Half-extents
   // --------------------------------------------------------------------------
 
-  // Beat 0 carries cx with ex, and beat 1 takes cy and cz from the tail
-  // slot, which holds beat 0 until the header is accepted. Each widening
-  // sees its words only in its own header beat, so that record beats do not
-  // toggle it.
-  logic [DRAW_SLOTS-1:0][127:0] slot_beat0;
-  logic [127:0]                 tail_beat0;
-  logic                         beat0_seen;
-  logic                         beat1_seen;
-  logic [127:0]                 beat0_in;
-  logic [63:0]                  beat1_in;
-  logic [127:0]                 header_beat0;
-  logic [127:0]                 header_beat1;
+  // Beat 0 carries cx with ex. The exponents of cy and cz are held from
+  // beat 0 for beat 1's ey and ez. Each widening sees its words only in its
+  // own header beat, so that record beats do not toggle it.
+  logic         beat0_seen;
+  logic         beat1_seen;
+  logic         centre_clk;
+  logic [7:0]   centre_y_exponent;
+  logic [7:0]   centre_z_exponent;
+  logic [31:0]  extent_x_in;
+  logic [7:0]   centre_x_in;
+  logic [63:0]  extent_yz_in;
+  logic [127:0] header_beat0;
+  logic [127:0] header_beat1;
 
-  assign tail_beat0 = slot_beat0[tail];
   assign beat0_seen = header_write_valid & (header_write_beat == 2'd0);
   assign beat1_seen = header_write_valid & (header_write_beat == 2'd1);
-  assign beat0_in   = header_write_data & {128{beat0_seen}};
-  assign beat1_in   = header_write_data[63:0] & {64{beat1_seen}};
 
-  assign header_beat0 = {widened_extent(beat0_in[127:96], beat0_in[31:0]), header_write_data[95:0]};
+  icu_clock_gate u_centre_gate (
+    .clk_in      (clk),
+    .enable      (take & (header_write_beat == 2'd0)),
+    .test_enable (scan_en),
+    .clk_out     (centre_clk)
+  );
+
+  always_ff @(posedge centre_clk) begin
+    centre_y_exponent <= header_write_data[62:55];
+    centre_z_exponent <= header_write_data[94:87];
+  end
+
+  assign extent_x_in  = header_write_data[127:96] & {32{beat0_seen}};
+  assign centre_x_in  = header_write_data[30:23] & {8{beat0_seen}};
+  assign extent_yz_in = header_write_data[63:0] & {64{beat1_seen}};
+
+  assign header_beat0 = {widened_extent(extent_x_in, centre_x_in), header_write_data[95:0]};
   assign header_beat1 = {header_write_data[127:64],
-                         widened_extent(beat1_in[63:32], tail_beat0[95:64]),
-                         widened_extent(beat1_in[31:0], tail_beat0[63:32])};
+                         widened_extent(extent_yz_in[63:32], centre_z_exponent),
+                         widened_extent(extent_yz_in[31:0], centre_y_exponent)};
 
   // --------------------------------------------------------------------------
   // Slot storage, one clock gate per slot and beat
@@ -170,7 +184,6 @@ module icu_draw_table
       draw_settings <= settings;
     end
 
-    assign slot_beat0[s]    = beat0_words;
     assign slot_terms[s]    = {beat2_words, beat1_words, beat0_words};
     assign slot_tag[s]      = tag;
     assign slot_count[s]    = count;

@@ -58,10 +58,12 @@ package icu_pkg;
   // A half-extent grows by 2^(E - 146), E being the larger exponent field of
   // the extent and its centre, so that a box far from its object's origin
   // still covers the rounding of the lanes' depth sums. The step is one unit
-  // at bit g + 4 of the magnitude, where it is worth at least that much, and
-  // is added as an increment of the bits above the ones it leaves alone.
-  function automatic logic [31:0] widened_extent(logic [31:0] extent, logic [31:0] centre);
+  // at bit g + 4 of the magnitude, where it is worth at least that much. It
+  // is added as an increment of the bits above the ones it leaves alone, with
+  // the carries from a prefix AND to keep the header path short.
+  function automatic logic [31:0] widened_extent(logic [31:0] extent, logic [7:0] centre_exponent);
     logic [7:0]  extent_exponent;
+    logic [8:0]  difference;
     logic [7:0]  top;
     logic [7:0]  gap;
     logic [30:0] magnitude;
@@ -70,14 +72,18 @@ package icu_pkg;
     logic [30:0] sum;
 
     extent_exponent = extent[30:23];
-    top             = (centre[30:23] > extent_exponent) ? centre[30:23] : extent_exponent;
-    gap             = top - extent_exponent;
+    difference      = {1'b0, centre_exponent} - {1'b0, extent_exponent};
+    top             = difference[8] ? extent_exponent : centre_exponent;
+    gap             = difference[8] ? 8'd0 : difference[7:0];
     magnitude       = (extent_exponent == 8'd0) ? 31'd0 : extent[30:0];
-    below           = ~({31{1'b1}} << (gap[4:0] + 5'(EXTENT_STEP_SHIFT)));
 
-    carry[0] = 1'b1;
-    for (int i = 1; i < 31; i++) begin
-      carry[i] = carry[i-1] & (magnitude[i-1] | below[i-1]);
+    for (int i = 0; i < 31; i++) begin
+      below[i] = 8'(i) < gap + 8'(EXTENT_STEP_SHIFT);
+    end
+
+    carry = {magnitude[29:0] | below[29:0], 1'b1};
+    for (int span = 1; span < 31; span = span * 2) begin
+      carry = carry & ((carry << span) | ~({31{1'b1}} << span));
     end
     sum = magnitude ^ (carry & ~below);
 
