@@ -165,9 +165,12 @@ run that covers it. Testbench runs are named by their ``+test`` argument.
        with every reset, and ID reads 0x49435502, in the metal-only release
        1.2.1 (specification, section 13). A bias below 5 is not allowed
        (interface description, section 2).
-     - Model tests ``test_culled_instances_hold_to_the_exact_depth`` and
-       ``test_example_kept_at_the_reset_bias``; ``test=depth_bias_reset``
-       and ``test=reset_values`` of the release 1.2.1 testbench
+     - Model tests ``test_culled_instances_hold_to_the_exact_depth``,
+       ``test_example_kept_at_the_reset_bias``,
+       ``test_boxes_far_from_their_origin_hold_to_the_exact_depth`` and
+       ``test_world_coordinate_example_kept_at_the_reset_bias``;
+       ``test=depth_bias_reset`` (with the far-origin case) and
+       ``test=reset_values`` of the release 1.2.1 testbench
 
 2. Review of the first full pass
 ================================

@@ -1134,3 +1134,44 @@ change to its floorplan, pin routes, M7 buses, supply grid or memory lists.
 Its hold at the block's inputs must be checked with the new models, and
 scan patterns must come from release 1.6.1's netlist
 (``build/views_wide_record/arlberg_icu.v``).
+
+15. Release 1.6.2
+=================
+
+Release 1.6.2 is release 1.6 laid out anew from synthesis, with each
+header's half-extents widened as the draw table takes them, so that the
+Hi-Z test never culls a visible instance at any distance of its box from
+its object's origin (specification, sections 3.4 and 13.1). Its ports,
+pins, pin order and outline are release 1.6's, which sign-off's frozen
+check compares with release 1.6's final DEF, and its memories are those of
+section 13.2. The figures of this section are read from the views that
+``make wide_record-views`` writes from its routed database (run
+``widening_3``) into ``build/views_wide_record``.
+
+The table compares the worst figures of the ``func`` pin-timing tables with
+release 1.6.1's.
+
+======================================  ===============  ===============
+Worst figure, mode ``func``             Release 1.6.1    Release 1.6.2
+======================================  ===============  ===============
+Core input, left outside, slow          799 ps           817 ps
+Core output, left outside, slow         233 ps           166 ps
+Core input, hold, fast                  140 ps           144 ps
+Core output, earliest, fast             247 ps           258 ps
+AHB-Lite, left outside, slow            1,601 ps         1,574 ps
+Scan 7 input, setup slow, hold fast     50, 15 ps        557, -173 ps
+======================================  ===============  ===============
+
+``in_ready`` leaves the top 166 ps at SS in place of 233 ps, so a top level
+that spent more than 166 ps of the cycle on it must time it again with
+release 1.6.2's models. Core inputs need 4 ps more hold at FF than in
+release 1.6.1, and ``scan_in[7]`` needs its data 557 ps before the fabric
+clock at SS (release 1.6.1: 50 ps), within the 1.0 ns shift budget, since
+the chains are stitched anew on the new placement. The standard cells draw 21.646 mW at full load, 57.1% of it
+at half load and 9.0% at idle, and leak 0.336 mW at SS in the idle run, and
+the macros draw as in release 1.6. Sign-off reads a static drop of 0.88% on
+VDD and 1.18% on VSS. To take release 1.6.2 the chip needs no change to
+its floorplan, pin routes, M7 buses, supply grid or memory lists. Its
+timing at ``in_ready`` and its hold at the block's inputs must be checked
+with the new models, and scan patterns must come from release 1.6.2's
+netlist (``build/views_wide_record/arlberg_icu.v``).

@@ -117,14 +117,11 @@ the core is held in reset.
 DEPTH_BIAS may hold any value from 5 to 65,535 and may be written at any
 time. With every such value the Hi-Z test culls no instance whose exact
 nearest depth lies in front of the texels that it reads, for every
-0 < ``near`` < ``far`` and every box whose view-space depth terms are below
-50 times its nearest depth (specification, sections 3.2 and 13.1). The register takes any value written
-and does not check it. In releases 1.0 to 1.2 the reset value was 0, and
-DEPTH_BIAS had to be written after every reset before a draw met a loaded
-pyramid. In releases 1.0 to 1.6 the lanes' depth could lie above the exact
-depth, by up to 9 codes where ``far`` is twice ``near`` and 21 where it is
-1.25 times in the reference model's test, so a bias of 5 was conservative
-only where ``far`` is about ten times ``near`` or more.
+0 < ``near`` < ``far`` (specification, sections 3.4 and 13.1). The register
+takes any value written and does not check it. In releases 1.0 to 1.2 the
+reset value was 0, and DEPTH_BIAS had to be written after every reset
+before a draw met a loaded pyramid. Releases 1.0 to 1.6.1 can cull visible
+instances at a bias of 5 (release history, section 11).
 
 3. AHB-Lite timing
 ==================

@@ -21,10 +21,12 @@ with the same RTL, ports and pin order. Release 1.6 is release 1.5 with
 its records in one 256x256 and one 256x128 macro, eight macros in all, in
 the same outline and pins. Release 1.6.1 is release 1.6 laid out anew
 from synthesis with the Hi-Z depth made a lower bound and the design's
-assertions off in test mode. A release run is ``make signoff`` from a clean
+assertions off in test mode, and release 1.6.2 is laid out anew once more
+with each header's half-extents widened, so that the bound holds for a box
+at any distance from its object's origin. A release run is ``make signoff`` from a clean
 clone of the release commit with an empty build folder. Releases 1.0 to 1.6
 are rebuilt by ``make signoff`` and the make targets named in sections 2 to
-9 at commit d52852e, release 1.6.1 at its own commit.
+9 at commit d52852e, releases 1.6.1 and 1.6.2 at their own commits.
 
 The table lists the releases with their commits and release runs. Release
 1.2 has no release commit of its own, so its two whole sign-offs stand in
@@ -86,6 +88,11 @@ place of a release run.
      - 2352463
      - ``release_1_6_1``
      - Clean-clone sign-off of release 1.6.1
+   * - 1.6.2
+     - Widened half-extents, laid out anew
+     - RELEASE_COMMIT
+     - ``release_1_6_2``
+     - Clean-clone sign-off of release 1.6.2
 
 The layouts of releases 1.0 to 1.6 rebuild unchanged. At commit d52852e,
 ``make signoff`` stops if the rebuilt final DEF of a release from 1.0 to
@@ -128,6 +135,9 @@ table gives the recorded SHA-256 of each final DEF.
    * - 1.6.1
      - 9f442e5eecc135a6c17d2f130783d3fc9e9f39cc473e625a0c745b4860cd9dc0
      - ``depth_bound_1``, ``release_1_6_1``
+   * - 1.6.2
+     - 0476a87e79c28443f5c401c517847aa7533db7847930db2c301c23bc73fff507
+     - ``widening_3``, ``release_1_6_2``
 
 2. Release 1.0
 ==============
@@ -1706,3 +1716,66 @@ information. Macro figures are estimates from typical-only views.
        of the record store's own; 99.9%, 98.2%
      - 29 of 30, 20 of 20; 99.9%, 98.2%
      - as 1.2.1
+
+11. Release 1.6.2
+=================
+
+11.1 Change
+-----------
+
+Release 1.6.2 is release 1.6 laid out anew from synthesis with release
+1.6's flow, floorplan, outline and pins. The draw table widens each
+header's half-extents by at least 2^-21 (``|ck|`` + ek) as it takes them,
+which covers the rounding of lane operations 0 to 7, so that the Hi-Z
+test's depth D is a lower bound of the exact depth for a box at any
+distance from its object's origin (specification, sections 3.4 and 13.1).
+Release 1.6.1 held that bound only where the box's depth terms were below
+50 times its nearest depth, and culled a box 6,839 units from its origin
+at the reset bias. The lane program, the cycles per instance and the bypass
+latency are unchanged. The change is in ``rtl/``, the model and the bench's
+vectors, and the bench's ``depth_bias_reset`` test gains the far-origin
+case through ``eco/depth_bias_reset.patch``. The quiet-lane checkers take
+``test_mode``, and the quiet-lane check runs every bench run again,
+``scan_entry`` included. ``make wide_record`` builds the layout, its
+sign-off configuration stays ``signoff/arlberg_icu_wide_record.toml``,
+frozen on release 1.6's ports, pins, pin order and outline, and ``make
+signoff`` rebuilds release 1.6 from commit d52852e as the frozen start.
+ID reads 0x49435502, as in releases 1.2.1 to 1.6.1.
+
+The runs are recorded in "Release 1.6.2 with widened half-extents".
+
+11.2 Development runs
+---------------------
+
+Runs ``widening_1`` and ``widening_2`` laid out two earlier forms of the
+widening. The first failed the power check at half load and idle, and the
+second passed it with leakage 4 uW under the limit. Run ``widening_3``
+(final DEF 0476a87e...) is the release layout. Its whole sign-off
+``signoff_widening_3`` gave SIGNOFF PASS in 29 checks and wrote the
+configuration's rows in ``runs/signoff.csv`` with ``--record``, and ``make
+checks CHECK_VARIANT=wide_record`` passed.
+
+11.3 Release run
+----------------
+
+RELEASE_RUN_TEXT
+
+11.4 Open items and known weaknesses
+------------------------------------
+
+- Mutant 20 of the sign-off's draw survives. It is equivalent to the
+  design: bit 7 of the widening's gap reaches the step's mask only where
+  the mask is not used, which a SAT proof of the function confirmed.
+- The read margin of the macros is +106.5 ps on the sign-off's extraction
+  and +97.0 ps on the flow's own, 3 ps short of the 100 ps of
+  specification, section 9.7. Leakage is 0.336 mW against 0.35 mW, and
+  setup +17.6 ps against +30.0 ps in release 1.6.1.
+- ``in_ready`` leaves the top 166 ps at SS in place of 233 ps (integration
+  notes, section 15).
+- A box far from its origin loses part of its Hi-Z test: from 31,623 to
+  100,000 zmin, 266 of 633 of the model test's boxes reach it, against 626
+  without the widening. The bound assumes that no result of operations 0 to
+  7 is flushed to zero.
+- Power with the layout's delays was not run for this layout, the weaknesses
+  of release 1.6 (section 9.4) stand, and the ID does not tell release 1.6.2
+  from releases 1.2.1 to 1.6.1.

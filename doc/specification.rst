@@ -182,15 +182,54 @@ The paired form writes c + a * b to its first destination and c - a * b to
 its second, each by the rules above, with the second computed as if b were
 negated.
 
+3.4 Half-extent widening
+------------------------
+
+The draw table stores each half-extent ek (k = x, y, z) widened as the
+header is taken, from ek and the centre ck of the same axis. Both are
+flushed first. E is the larger of their exponent fields and g is E less the
+exponent field of ek. The table gives the stored value.
+
+==============  ================================================================
+Case            Stored half-extent
+==============  ================================================================
+E = 255         ek, flushed
+g > 19          sign of ek, exponent field E - 18, fraction 0
+otherwise       sign of ek, magnitude bits of ek plus 2^(g + 4), limited to
+                0x7F800000
+==============  ================================================================
+
+Adding 2^(g + 4) to the magnitude bits raises the value by at least 2^(g + 4)
+units in the last place of ek, that is by 2^(E - 146), and the second case
+gives 2^(E - 145), which is more than ek + 2^(E - 146). As ``|ck|`` and ek
+are both below 2^(E - 126), the growth dk is at least 2^-21 (``|ck|`` + ek).
+The lanes use the stored values in every operation that reads ex, ey or ez,
+so the rectangle only grows.
+
+The widening covers the rounding of operations 0 to 7. With
+S = sum ``|m2k ck|`` and ze the exact depth extent of the box as sent,
+operations 0 and 2 round partial sums of zc of at most ``|m23|`` + S, which
+is at most ``|zc|`` + 2 S, and operation 4 rounds zc. Operations 1, 3 and 5
+round three partial sums of at most ze', the depth extent of the widened
+box, and operation 7 rounds zmin. Each rounding is at most 2^-24 of the
+value rounded. For a box in front of the near plane, ``|zc|`` <= zmin + ze,
+so the lanes' zmin lies at most 2^-24 (4 zmin + 6 ze + 4 S + 3 (ze' - ze))
+above zc - ze', plus terms of order 2^-48. The widening lowers zc - ze'
+below the exact zmin by sum ``|m2k|`` dk >= 2^-21 (S + ze) = 2^-24 (8 S + 8 ze),
+so the lanes' zmin is never more than 2^-22 zmin above the exact zmin,
+however far the box lies from its object's origin. The bound holds while
+no result of operations 0 to 7 is flushed (section 3.3, rule 5).
+
 4. Lane program
 ===============
 
 Every instance runs the same 32 operations in one lane context. The context
 holds 16 words, w0 to w15. The record is loaded into w0 to w11 in row order
 (w0 = m00, w1 = m01, ..., w11 = m23) before operation 0, and w12 to w15 are
-undefined then. Header terms come from the instance's draw, and the
-constants are +0.0, 1.0, 1 + 2^-12 (0x3F800800), 24.0 and 16.0 (half the
-level-0 width and height).
+undefined then. Header terms come from the instance's draw, with the
+half-extents widened by the draw table (section 3.4), and the constants are
++0.0, 1.0, 1 + 2^-12 (0x3F800800), 24.0 and 16.0 (half the level-0 width
+and height).
 
 In the table, ``|x|`` is the absolute-value modifier, ``-x`` negation and
 ``seed(x)`` the seed modifier. ``sel(q : n, p)`` is an operand b that is word n
@@ -948,31 +987,24 @@ software writes another.
 
 With any such bias, with 0 < ``near`` < ``far`` and with Bs <= 0, the Hi-Z
 test culls no instance whose exact nearest depth lies in front of the
-largest texel of its footprint, for every box whose depth terms ``|m23|``,
-``|m2k ck|`` and ``|m2k| ek`` are each below 50 times its exact zmin.
-Section 3.2 puts d below the exact depth at the lanes' zmin by at least
-1.7e-4 (A - d), which is 11 (A - d) codes, against at most
-(A - d) / 256 + 1/512 code of rounding in operations 17 and 31. D is
-therefore less than one code above 65,536 times the exact depth at the
-lanes' zmin, and a culled instance's exact depth lies behind the texel.
-The lanes' zmin carries the rounding of operations 0 to 7, at most 2^-24 of
-each partial sum, and for such a box that error stays below 5e-5 of zmin,
-which the margin covers without a bias.
-
-A box that lies thousands of times its zmin from its object's origin, so
-that those terms cancel, can have a zmin that is too large by more than the
-margin. The bias then covers a relative error of zmin up to
-1.7e-4 + bias / (65,536 (A - d)), and beyond it the instance can be culled.
-With m23 at 3,236 times zmin, for example, the lanes' zmin was 2.7e-4 too
-large and D was 6.5 codes above the exact depth, so the instance was culled
-with a bias of 5 and kept with 16. Software that draws such meshes should
-move their origin close to them or raise DEPTH_BIAS.
+largest texel of its footprint. Section 3.4 keeps the lanes' zmin within
+2^-22 of zmin above the exact zmin, wherever the box lies from its object's
+origin, which moves the depth by at most (A - d) / 64 codes. Section 3.2
+puts d below the exact depth at the lanes' zmin by at least 1.7e-4 (A - d),
+which is 11 (A - d) codes, against at most (A - d) / 256 + 1/512 code of
+rounding in operations 17 and 31. D is therefore less than one code above
+65,536 times the exact depth, so a culled instance's exact depth lies behind
+the texel, with any bias and without one.
 
 The reference model's case has near 1.0, far 2.0 and s 32, with a cube of
 half-size 1/64 on the view axis whose near face lies at z = 1.01562727. Its
 exact depth is 2,016.78 codes, and the lanes give D = 1,994. Against a
 pyramid with every texel at 2,017 the instance is kept with a
-``depth_bias`` of 5, and also with 0.
+``depth_bias`` of 5, and also with 0. The testbench's far-origin case has a
+cube of half-size 1/64 whose centre lies 6,839 units along z from its
+object's origin, in a view turned about y, with the same near, far and s.
+Its exact depth is 1,981.77 codes and the lanes give D = 1,383, so it is kept
+against a pyramid with every texel at 1,982.
 
 13.2 Register values
 --------------------
