@@ -90,7 +90,7 @@ place of a release run.
      - Clean-clone sign-off of release 1.6.1
    * - 1.6.2
      - Widened half-extents, laid out anew
-     - RELEASE_COMMIT
+     - aa3e564
      - ``release_1_6_2``
      - Clean-clone sign-off of release 1.6.2
 
@@ -1758,7 +1758,14 @@ checks CHECK_VARIANT=wide_record`` passed.
 11.3 Release run
 ----------------
 
-RELEASE_RUN_TEXT
+Release 1.6.2 is commit aa3e564. ``make signoff`` from a clean clone of
+it, with an empty build folder and an empty HOME (run ``release_1_6_2``,
+record "Clean-clone sign-off of release 1.6.2"), rebuilt release 1.6 from
+commit d52852e with its recorded DEF, built release 1.6.2 with the DEF of
+run ``widening_3``, wrote its views (11 of 11) and pictures, and gave
+SIGNOFF PASS (30 checks, record 32 of 32) and checks PASS in 39 minutes 46
+seconds. ``make ci`` passed 8 of 8 steps from a clean clone in 11 minutes
+36 seconds.
 
 11.4 Open items and known weaknesses
 ------------------------------------

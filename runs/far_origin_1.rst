@@ -71,6 +71,11 @@ reset runs of the bench failed on the new case::
 
    ERROR 65117.897 ns, core cycle 73248: depth_bias draw 20 (tag 20, candidate 0) beat 0: received 80280000, expected 00140000
 
+With the earlier quiet-lane checkers, which judge samples taken in test
+mode, the check failed the three reset runs that carry ``scan_entry``
+(9 of 12 clean), and with the new ones it passed 12 of 12 on the RTL and
+on the routed netlist.
+
 ``icu_pkg::widened_extent`` matched the model's function on 200,400 words
 (special values and random words) in Icarus and Verilator. The comparison
 failed on 195,055 of them against a model with a step of 2^(E - 145).

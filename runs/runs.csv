@@ -103,3 +103,6 @@ selftest_depth_bound_1,2026-12-25,"make check-selftest on depth_bound_1 (deliver
 widening_1,2026-12-25,"half-extent widening as a 32-bit add of the step 2^(E - 145) on the header bus, release 1.6's flow and floorplan",sign-off (slack and electrical only),11.3,0.0,10.2,0,,18727,"signoff --only slack,electrical; make check-power-routed FAIL (half, idle)",far_origin_1.rst,,0.326,59.3,22.157,10.9,28023,,
 widening_2,2026-12-25,"step 2^(E - 146) as an increment of the magnitude bits, inputs gated to their header beat",sign-off (slack and electrical only),30.8,0.0,10.1,0,,18802,"signoff --only slack,electrical; make check-power-routed",far_origin_1.rst,,0.346,57.2,21.639,8.2,28023,,
 widening_3,2026-12-25,"centre exponents held from beat 0, carries from a prefix AND; release 1.6.2 layout (DEF 0476a87e)",sign-off,17.6,0.0,11.6,0,0,18755,"sign-off (whole, --record) and make checks",far_origin_1.rst,0.9,0.336,57.1,21.646,9.0,28023,62.3,69.3
+release_1_6_2,2026-12-25,"make signoff from a clean clone of commit aa3e564 (release 1.6 rebuilt from d52852e, DEF 3c2aaccb PASS; release 1.6.2 DEF 0476a87e): SIGNOFF PASS, 30 passed, record 32/32; checks PASS; 39 min 46 s, rc 0",sign-off,17.6,0.0,11.6,0,0,18755,sign-off (whole) and make checks,release_1_6_2.rst,0.9,0.336,57.1,21.646,9.0,28023,62.3,69.3
+ci_1_6_2,2026-12-25,".ci/run (make ci) from a clean clone of commit aa3e564, HOME unset, three threads: 8 of 8 steps in 11 min 36 s (a second clone after the release run: 12 min 18 s)",ci,,,,,,,ci,release_1_6_2.rst,,,,,,,,
+selftest_widening_3,2026-12-25,"make check-selftest on widening_3 (delivered RTL and spare-cell layout as inputs): 10 of 10 checks failed on their corrupted input",checks,,,,,,,check-selftest,release_1_6_2.rst,,,,,,,,

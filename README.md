@@ -24,15 +24,17 @@ density. The other pictures in runs/ show earlier releases.
 
 ## Status
 
-**Release 1.6.2 is signed off in development.** Its layout (run
-`widening_3`) gave SIGNOFF PASS in its whole sign-off
-(`signoff/arlberg_icu_wide_record.toml`, run `signoff_widening_3`, 29
-checks passed, with `--record` renewing the figures of `runs/signoff.csv`),
-frozen on release 1.6's ports, pins, pin order and outline, and `make
-checks CHECK_VARIANT=wide_record` passed. The release run of this commit, a
-clean-clone `make signoff`, is recorded in the commit after it. Releases 1.0
-to 1.6.1 and the grade are signed off at their own commits (Releases
-table). [doc/releases.rst](doc/releases.rst) has every release's history.
+**Release 1.6.2 is commit aa3e564 and is signed off.** `make signoff`
+from a clean clone of aa3e564 with an empty build folder and an empty HOME
+(run `release_1_6_2`, record `runs/release_1_6_2.rst`, 39 minutes 46
+seconds) rebuilt release 1.6 from commit d52852e with its recorded DEF as
+the frozen start, built release 1.6.2 with the DEF of its development run
+`widening_3`, and gave SIGNOFF PASS (`signoff/arlberg_icu_wide_record.toml`,
+30 checks, record 32 of 32) and `checks PASS`. `make ci` passed 8 of 8
+steps from a clean clone in 11 minutes 36 seconds on three threads.
+Releases 1.0 to 1.6.1 and the grade are signed off at their own commits
+(Releases table). [doc/releases.rst](doc/releases.rst) has every release's
+history.
 
 ## Targets and results
 
@@ -90,7 +92,8 @@ outline and pins, with the power targets of releases 1.4 to 1.6, and its
 Hi-Z test never culls an instance whose exact nearest depth lies in front
 of its texels, at any DEPTH_BIAS from 5 to 65,535 and any distance of the
 box from its object's origin. Figures in this README come from the runs
-named above on the layout of this commit. `signoff/pending` holds nothing.
+named above on commit aa3e564. The commit after it records the release run
+and changes no built file. `signoff/pending` holds nothing.
 
 Open and known weaknesses:
 
@@ -139,7 +142,7 @@ The releases document lists every weakness (sections 5.5, 6.5, 7.4, 8.4,
 | 1.5 | 4344b9e | `release_1_5` |
 | 1.6 | d52852e | `release_1_6` |
 | 1.6.1 | 2352463 | `release_1_6_1` |
-| 1.6.2 | RELEASE_COMMIT | `release_1_6_2` |
+| 1.6.2 | aa3e564 | `release_1_6_2` |
 
 ## Using the repository
 
