@@ -64,7 +64,7 @@
      end
    end
  
-@@ -2297,6 +2316,81 @@
+@@ -2310,6 +2329,81 @@
    endtask
  
    // ==========================================================================
@@ -146,7 +146,7 @@
    // Main sequence
    // ==========================================================================
  
-@@ -2430,8 +2524,18 @@
+@@ -2443,8 +2537,18 @@
    initial begin
      forever begin
        @(test_start);

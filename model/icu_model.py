@@ -403,6 +403,7 @@ def run_program(record, terms, program=None):
 
 EXTENT_STEP_SHIFT = 4
 EXTENT_STEP_RANGE = 19
+SMALLEST_NORMAL   = 0x00800000
 
 
 def widened_extent(extent, centre):
@@ -410,17 +411,17 @@ def widened_extent(extent, centre):
     # taken, so that the box covers the rounding of the lanes' depth sums
     # when it lies far from its object's origin. The step is 2^(E - 146) for
     # the larger exponent field E, added to the magnitude bits as
-    # 2^(E - ek + 4) units.
-    extent, centre = flush(extent), flush(centre)
+    # 2^(E - ek + 4) units. The stored value is positive and never below
+    # 2^-126, because the lanes flush a subnormal operand.
+    extent, centre = flush(extent) & MAGNITUDE, flush(centre)
     extent_exponent = exponent_field(extent)
     top = max(extent_exponent, exponent_field(centre))
-    sign = extent & SIGN
     if top == 0xFF:
         return extent
     if top - extent_exponent > EXTENT_STEP_RANGE:
-        return sign | ((top - EXTENT_STEP_RANGE + 1) << 23)
+        return (top - EXTENT_STEP_RANGE + 1) << 23
     step = 1 << (top - extent_exponent + EXTENT_STEP_SHIFT)
-    return sign | min((extent & MAGNITUDE) + step, INFINITY)
+    return max(min(extent + step, INFINITY), SMALLEST_NORMAL)
 
 
 def table_terms(terms):
@@ -451,6 +452,10 @@ VIEW_HEIGHT = 32
 LOAD_BEATS  = 512
 BANK_WORDS  = 256
 FAR_DEPTH   = 0xFFFF
+
+# A zmin below 2^-100 passes the test, because flushed sums of operations 0
+# to 7 can move it by more than operation 9's margin there.
+HIZ_ZMIN_EXPONENT = 27
 
 # level: texels wide, texels high, stored width, base word
 LEVELS = (
@@ -697,8 +702,8 @@ def verdict(results, terms, settings, pyramid):
             return False, 'outside_viewport'
 
     # rule 6
-    if settings.hiz_enable and hiz_culls(rectangle, depth_code(results['d']),
-                                         pyramid, settings.depth_bias):
+    tested = settings.hiz_enable and exponent_field(results['zmin']) >= HIZ_ZMIN_EXPONENT
+    if tested and hiz_culls(rectangle, depth_code(results['d']), pyramid, settings.depth_bias):
         return False, 'hiz'
     return True, 'visible'
 

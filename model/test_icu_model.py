@@ -558,6 +558,50 @@ WORLD_RECORD = (
 )
 WORLD_TEXEL = 0x07BE
 
+# Depths near 1e-35, with near 2^-116 and far 2^-115. The lanes flush the
+# depth extent |m22| ez, which lies just below 2^-126, so their zmin is the
+# centre's. The exact nearest depth is 1,937.02 codes.
+FLUSH_TERMS = (
+    0x00000000, 0x00000000, 0x00000000, 0x03800000,
+    0x03800000, 0x0A000000, 0x42000000, 0x40000000,
+    0x83800000, 0x05800000, 0x06000000,
+)
+FLUSH_RECORD = (
+    0x3F800000, 0x00000000, 0x00000000, 0x00000000,
+    0x00000000, 0x3F800000, 0x00000000, 0x00000000,
+    0x00000000, 0x00000000, 0x35800000, 0x0581FB85,
+)
+FLUSH_TEXEL = 0x0792
+
+# A box flat in x and z, its centre below 2^-108, under a view turned about y
+# whose x and z columns scale by about 2^125. Widened by their step alone,
+# ex and ez would be subnormal. The exact nearest depth is 72.95 codes.
+FLAT_TERMS = (
+    0x068A10EF, 0x00000000, 0x08A62228, 0x00000000,
+    0x3C800000, 0x00000000, 0x42000000, 0x40000000,
+    0xBD800000, 0x3F800000, 0x40000000,
+)
+FLAT_RECORD = (
+    0x7DFF6CCC, 0x00000000, 0xFC09308F, 0x44213828,
+    0x00000000, 0x3F800000, 0x00000000, 0x00000000,
+    0x7C09308F, 0x00000000, 0x7DFF6CCC, 0xC726559B,
+)
+FLAT_TEXEL = 0x0049
+
+# A box flat in z with ez = -0, 100 units along z from its origin, with near
+# 1.0, far 2.0 and s 32. The exact nearest depth is 1,981.58 codes.
+SIGNED_ZERO_TERMS = (
+    0x00000000, 0x00000000, 0x42C80000, 0x3C800000,
+    0x3C800000, 0x80000000, 0x42000000, 0x40000000,
+    0xBD800000, 0x3F800000, 0x40000000,
+)
+SIGNED_ZERO_RECORD = (
+    0x3F800000, 0x00000000, 0x00000000, 0x00000000,
+    0x00000000, 0x3F800000, 0x00000000, 0x00000000,
+    0x00000000, 0x00000000, 0x3F800000, 0xC2C5F824,
+)
+SIGNED_ZERO_TEXEL = 0x07BE
+
 RECIPROCAL_LOW  = Fraction(17, 100000)
 RECIPROCAL_HIGH = Fraction(25, 100000)
 TERM_LIMIT      = 50
@@ -659,6 +703,30 @@ def rotated_box(rng, camera, face, distance=None):
             return record, terms
 
 
+def flat_box(rng, camera, column):
+    # A box flat in x and z, its centre words below 2^-108, under a view
+    # turned about y whose x and z columns scale by the column factor
+    scale, near, far = camera
+    angle = rng.uniform(-math.pi, math.pi)
+    cos, sin = column * math.cos(angle), column * math.sin(angle)
+    linear = [[m._f32(cos), 0.0, m._f32(-sin)], [0.0, 1.0, 0.0], [m._f32(sin), 0.0, m._f32(cos)]]
+    while True:
+        face = m._f32(near * rng.uniform(1.0, min(1.7, 0.999 * far / near)))
+        centre = [m._f32(rng.uniform(-1.0, 1.0) * 2.0 ** -rng.uniform(108.0, 122.0)), 0.0,
+                  m._f32(rng.uniform(-1.0, 1.0) * 2.0 ** -rng.uniform(108.0, 122.0))]
+        extent = [0.0, m._f32(face * rng.uniform(0.002, 0.03) * 32 / scale), 0.0]
+        target = ((rng.uniform(6.0, 42.0) - 24.0) * face / scale,
+                  (rng.uniform(6.0, 26.0) - 16.0) * face / scale,
+                  face)
+        record = []
+        for k in range(3):
+            record += [m.from_float(x) for x in linear[k]]
+            record.append(m.from_float(target[k] - sum(linear[k][j] * centre[j] for j in range(3))))
+        terms = m.header_terms(centre, extent, camera)
+        if near <= exact_view_z(record, terms)[0] < far:
+            return record, terms
+
+
 def words_text(words):
     return ' '.join(f'{x:08X}' for x in words)
 
@@ -671,7 +739,11 @@ def check_nearest_depth(record, terms, tally, biases=range(6), through_table=Fal
     exact = exact_nearest_depth(record, terms)
     lane = m.depth_code(results['d'])
     case = f'D {lane}, exact {float(65536 * exact):.2f}, terms {words_text(terms)}, record {words_text(record)}'
-    assert lane <= exact_code(exact), case
+    # D is bounded where the Hi-Z test can read it, with the lanes' zmin at or
+    # beyond the near plane and not below 2^-100
+    near = m.to_float(terms[m.TERM_INDEX['near']])
+    if m.to_float(results['zmin']) >= near and m.exponent_field(results['zmin']) >= m.HIZ_ZMIN_EXPONENT:
+        assert lane <= exact_code(exact), case
 
     pyramid = flat_pyramid(min(max(math.ceil(65536 * exact), 0), 0xFFFF))
     for bias in biases:
@@ -778,6 +850,79 @@ def test_world_coordinate_example_kept_at_the_reset_bias():
     pyramid = flat_pyramid(WORLD_TEXEL)
     assert m.draw_verdicts(draw, settings, pyramid) == [(True, 'visible')]
     assert m.survivor_stream([draw], settings, pyramid) == [m.id_beat(0, 0), m.end_beat(0, 1)]
+
+
+def check_example_kept(terms, record, texel, code):
+    terms, record = list(terms), list(record)
+    exact = 65536 * exact_nearest_depth(record, terms)
+    assert abs(exact - code) < Fraction(1, 100)
+    assert exact < texel
+
+    draw = m.Draw(0, 1, False, terms, [record])
+    settings = m.Settings(depth_bias=5)
+    pyramid = flat_pyramid(texel)
+    assert m.draw_verdicts(draw, settings, pyramid)[0][0]
+    assert m.survivor_stream([draw], settings, pyramid) == [m.id_beat(0, 0), m.end_beat(0, 1)]
+
+
+def test_flushed_depth_extent_example_kept_at_the_reset_bias():
+    check_example_kept(FLUSH_TERMS, FLUSH_RECORD, FLUSH_TEXEL, Fraction(193702, 100))
+
+
+def test_flat_box_under_large_columns_kept_at_the_reset_bias():
+    check_example_kept(FLAT_TERMS, FLAT_RECORD, FLAT_TEXEL, Fraction(7295, 100))
+    stored = m.table_terms(list(FLAT_TERMS))
+    assert stored[3] == stored[5] == 0x00800000
+
+
+def test_negative_zero_extent_example_kept_at_the_reset_bias():
+    check_example_kept(SIGNED_ZERO_TERMS, SIGNED_ZERO_RECORD, SIGNED_ZERO_TEXEL, Fraction(198158, 100))
+    assert m.table_terms(list(SIGNED_ZERO_TERMS))[5] & m.SIGN == 0
+
+
+def test_boxes_near_the_smallest_normal_hold_to_the_exact_depth():
+    # near planes from 3e-37 to 3e-36, where sums of operations 0 to 7 flush
+    rng = random.Random(44)
+    tally = {}
+    for ratio in FAR_RATIOS:
+        for _ in range(4):
+            scale, _, _ = random_camera(rng, ratio)
+            near = m._f32(math.exp(rng.uniform(math.log(3e-37), math.log(3e-36))))
+            camera = (scale, near, m._f32(near * ratio))
+            for face in near_faces(rng, near, camera[2], 8):
+                check_nearest_depth(*rotated_box(rng, camera, face), tally, (5,), True)
+
+
+def test_flat_boxes_under_large_columns_hold_to_the_exact_depth():
+    # x and z columns scaled by 2^122 to 2^127
+    rng = random.Random(45)
+    tally = {}
+    for ratio in FAR_RATIOS:
+        for _ in range(12):
+            camera = random_camera(rng, ratio)
+            for _ in range(16):
+                column = 2.0 ** rng.uniform(122.0, 127.0)
+                check_nearest_depth(*flat_box(rng, camera, column), tally, (5,), True)
+
+
+def test_negative_zero_extents_hold_to_the_exact_depth():
+    # one to three half-extents of -0, origins 10 to 100,000 zmin away
+    rng = random.Random(46)
+    tally = {}
+    for ratio in FAR_RATIOS:
+        for _ in range(3):
+            camera = random_camera(rng, ratio)
+            _, near, far = camera
+            for face in near_faces(rng, near, far, 12):
+                while True:
+                    distance = math.exp(rng.uniform(math.log(10.0), math.log(100000.0)))
+                    record, terms = rotated_box(rng, camera, face, distance)
+                    for k in rng.sample(range(3), rng.randint(1, 3)):
+                        terms[3 + k] = NEGATIVE_ZERO
+                    if near <= exact_view_z(record, terms)[0] < far:
+                        break
+                check_nearest_depth(record, terms, tally, (5,), True)
+    assert tally.get(True, 0) >= 0.75 * sum(tally.values()), tally
 
 
 # ----------------------------------------------------------------------------

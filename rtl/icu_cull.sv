@@ -224,6 +224,7 @@ module icu_cull
   logic        zmin_below_near;
   logic        zmax_below_near;
   logic        zmin_beyond_far;
+  logic        zmin_tiny;
   logic        outside;
 
   assign s1_near = slot_near[s1_slot];
@@ -232,6 +233,10 @@ module icu_cull
   assign zmin_below_near = ordered_less(s1_zmin, s1_near);
   assign zmax_below_near = ordered_less(s1_zmax, s1_near);
   assign zmin_beyond_far = ordered_less(s1_far, s1_zmin);
+
+  // A zmin below 2^-100 skips the Hi-Z test, because the flushed sums of
+  // operations 0 to 7 can move it by more than operation 9's margin there.
+  assign zmin_tiny = s1_zmin[30:23] < 8'd27;
 
   // xh < 0, xl > 47, yh < 0 or yl > 31
   assign outside = (s1_uhi_floor == -8'sd2)
@@ -312,6 +317,7 @@ module icu_cull
   logic        s2_zmin_below_near;
   logic        s2_zmax_below_near;
   logic        s2_zmin_beyond_far;
+  logic        s2_zmin_tiny;
   logic        s2_outside;
   logic        s2_footprint_found;
   logic [1:0]  s2_level;
@@ -341,6 +347,7 @@ module icu_cull
     s2_zmin_below_near <= zmin_below_near;
     s2_zmax_below_near <= zmax_below_near;
     s2_zmin_beyond_far <= zmin_beyond_far;
+    s2_zmin_tiny       <= zmin_tiny;
     s2_outside         <= outside;
     s2_footprint_found <= ~rectangle_empty & (|level_fits);
     s2_level           <= level;
@@ -372,6 +379,7 @@ module icu_cull
                   & ~s2_nan
                   & ~depth_nan
                   & ~s2_zmin_below_near
+                  & ~s2_zmin_tiny
                   & ~frustum_decides
                   & s2_settings.hiz_enable
                   & s2_footprint_found;

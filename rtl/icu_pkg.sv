@@ -60,7 +60,8 @@ package icu_pkg;
   // still covers the rounding of the lanes' depth sums. The step is one unit
   // at bit g + 4 of the magnitude, where it is worth at least that much. It
   // is added as an increment of the bits above the ones it leaves alone, with
-  // the carries from a prefix AND to keep the header path short.
+  // the carries from a prefix AND to keep the header path short. The result
+  // is positive and at least 2^-126, since the lanes flush subnormal operands.
   function automatic logic [31:0] widened_extent(logic [31:0] extent, logic [7:0] centre_exponent);
     logic [7:0]  extent_exponent;
     logic [8:0]  difference;
@@ -88,12 +89,15 @@ package icu_pkg;
     sum = magnitude ^ (carry & ~below);
 
     if (top == 8'hFF) begin
-      return {extent[31], magnitude};
+      return {1'b0, magnitude};
     end
     if (gap > 8'(EXTENT_STEP_RANGE)) begin
-      return {extent[31], top - 8'(EXTENT_STEP_RANGE - 1), 23'd0};
+      return {1'b0, top - 8'(EXTENT_STEP_RANGE - 1), 23'd0};
     end
-    return {extent[31], (sum[30:23] == 8'hFF) ? 31'h7F80_0000 : sum};
+    if (extent_exponent == 8'd0) begin
+      return 32'h0080_0000;
+    end
+    return {1'b0, (sum[30:23] == 8'hFF) ? 31'h7F80_0000 : sum};
   endfunction
 
 endpackage

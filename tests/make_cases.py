@@ -254,8 +254,8 @@ def cancellation_draw(cases, rng, instances, pyramid):
 
 # The extent along x or y overflows to infinity in its first step, so the
 # paired operation that forms the rectangle edges has an infinite product.
-# A positive extent gives a rectangle across the viewport, which is visible,
-# and a negative one an inverted rectangle, which is culled.
+# The draw table stores a half-extent of -1e30 as its magnitude, so either
+# sign gives a rectangle across the viewport, which is visible.
 def overflow_draw(cases, axis, extent_sign):
     extent = [1.0, 1.0, 1.0]
     extent[axis] = extent_sign * 1.0e30
