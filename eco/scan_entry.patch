@@ -64,7 +64,7 @@
      end
    end
  
-@@ -2310,6 +2329,81 @@
+@@ -2315,6 +2334,81 @@
    endtask
  
    // ==========================================================================
@@ -146,7 +146,7 @@
    // Main sequence
    // ==========================================================================
  
-@@ -2443,8 +2537,18 @@
+@@ -2448,8 +2542,18 @@
    initial begin
      forever begin
        @(test_start);

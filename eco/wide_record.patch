@@ -1,7 +1,7 @@
 diff -ru a/rtl/arlberg_icu.sv b/rtl/arlberg_icu.sv
 --- a/rtl/arlberg_icu.sv
 +++ b/rtl/arlberg_icu.sv
-@@ -182,6 +182,7 @@
+@@ -184,6 +184,7 @@
    icu_record_buffer u_record_buffer (
      .clk             (core_clk),
      .rst_n           (core_rst_sync_n),

@@ -215,6 +215,9 @@ RESULT_WORDS = {
     'd':    15,
 }
 
+# qn, s / zmin, read beside the results for the Hi-Z test
+QN_WORD = 10
+
 RECORD_WORDS  = 12
 CONTEXT_WORDS = 16
 
@@ -393,6 +396,7 @@ def run_program(record, terms, program=None):
             words[operation.dest[0]] = fma(a, b, c)
 
     results = {name: words[index] for name, index in RESULT_WORDS.items()}
+    results['qn'] = words[QN_WORD]
     results['words'] = words
     return results
 
@@ -454,7 +458,8 @@ BANK_WORDS  = 256
 FAR_DEPTH   = 0xFFFF
 
 # A zmin below 2^-100 passes the test, because flushed sums of operations 0
-# to 7 can move it by more than operation 9's margin there.
+# to 7 can move it by more than operation 9's margin there, and so does a
+# zero qn, which leaves d at A.
 HIZ_ZMIN_EXPONENT = 27
 
 # level: texels wide, texels high, stored width, base word
@@ -662,6 +667,11 @@ def hiz_footprint(rectangle):
     return None
 
 
+def depth_bounded(results):
+    return (exponent_field(results['zmin']) >= HIZ_ZMIN_EXPONENT
+            and exponent_field(results['qn']) != 0)
+
+
 def hiz_culls(rectangle, depth, pyramid, depth_bias=0):
     footprint = hiz_footprint(rectangle)
     if pyramid is None or footprint is None:
@@ -702,8 +712,8 @@ def verdict(results, terms, settings, pyramid):
             return False, 'outside_viewport'
 
     # rule 6
-    tested = settings.hiz_enable and exponent_field(results['zmin']) >= HIZ_ZMIN_EXPONENT
-    if tested and hiz_culls(rectangle, depth_code(results['d']), pyramid, settings.depth_bias):
+    if settings.hiz_enable and depth_bounded(results) and hiz_culls(rectangle, depth_code(results['d']),
+                                                                    pyramid, settings.depth_bias):
         return False, 'hiz'
     return True, 'visible'
 

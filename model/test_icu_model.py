@@ -105,8 +105,8 @@ def random_word(rng):
     return (rng.randrange(2) << 31) | (exponent << 23) | rng.randrange(1 << 23)
 
 
-def results_from(zmax=10.0, zmin=9.0, ulo=20.0, uhi=22.0, vlo=10.0, vhi=12.0, d=0.5):
-    values = dict(zmax=zmax, zmin=zmin, ulo=ulo, uhi=uhi, vlo=vlo, vhi=vhi, d=d)
+def results_from(zmax=10.0, zmin=9.0, ulo=20.0, uhi=22.0, vlo=10.0, vhi=12.0, d=0.5, qn=2.5):
+    values = dict(zmax=zmax, zmin=zmin, ulo=ulo, uhi=uhi, vlo=vlo, vhi=vhi, d=d, qn=qn)
     return {name: (value if isinstance(value, int) else m.from_float(value))
             for name, value in values.items()}
 
@@ -602,6 +602,32 @@ SIGNED_ZERO_RECORD = (
 )
 SIGNED_ZERO_TEXEL = 0x07BE
 
+# Two boxes on the view axis with near 2^126 and far 2^127 at s 32, and with
+# near 1.5 x 2^106 and far 3 x 2^106 at s 2^-20. The seed of the first zmin
+# is zero, and the second's s / zmin lies below 2^-126, so qn is zero in
+# both. The exact nearest depth is 1,981.51 and 1,981.50 codes.
+RECIPROCAL_TERMS = (
+    0x00000000, 0x00000000, 0x00000000, 0x7B800000,
+    0x7B800000, 0x7B800000, 0x42000000, 0x40000000,
+    0xFC800000, 0x7E800000, 0x7F000000,
+)
+RECIPROCAL_RECORD = (
+    0x3F800000, 0x00000000, 0x00000000, 0x00000000,
+    0x00000000, 0x3F800000, 0x00000000, 0x00000000,
+    0x00000000, 0x00000000, 0x3F800000, 0x7E83F6FB,
+)
+FACTOR_TERMS = (
+    0x00000000, 0x00000000, 0x00000000, 0x71C00000,
+    0x71C00000, 0x71C00000, 0x35800000, 0x40000000,
+    0xFF400000, 0x74C00000, 0x75400000,
+)
+FACTOR_RECORD = (
+    0x3F800000, 0x00000000, 0x00000000, 0x00000000,
+    0x00000000, 0x3F800000, 0x00000000, 0x00000000,
+    0x00000000, 0x00000000, 0x3F800000, 0x74C5F278,
+)
+LARGE_TEXEL = 0x07BE
+
 RECIPROCAL_LOW  = Fraction(17, 100000)
 RECIPROCAL_HIGH = Fraction(25, 100000)
 TERM_LIMIT      = 50
@@ -739,10 +765,9 @@ def check_nearest_depth(record, terms, tally, biases=range(6), through_table=Fal
     exact = exact_nearest_depth(record, terms)
     lane = m.depth_code(results['d'])
     case = f'D {lane}, exact {float(65536 * exact):.2f}, terms {words_text(terms)}, record {words_text(record)}'
-    # D is bounded where the Hi-Z test can read it, with the lanes' zmin at or
-    # beyond the near plane and not below 2^-100
+    # D is bounded where the Hi-Z test can read it
     near = m.to_float(terms[m.TERM_INDEX['near']])
-    if m.to_float(results['zmin']) >= near and m.exponent_field(results['zmin']) >= m.HIZ_ZMIN_EXPONENT:
+    if m.to_float(results['zmin']) >= near and m.depth_bounded(results):
         assert lane <= exact_code(exact), case
 
     pyramid = flat_pyramid(min(max(math.ceil(65536 * exact), 0), 0xFFFF))
@@ -878,6 +903,33 @@ def test_flat_box_under_large_columns_kept_at_the_reset_bias():
 def test_negative_zero_extent_example_kept_at_the_reset_bias():
     check_example_kept(SIGNED_ZERO_TERMS, SIGNED_ZERO_RECORD, SIGNED_ZERO_TEXEL, Fraction(198158, 100))
     assert m.table_terms(list(SIGNED_ZERO_TERMS))[5] & m.SIGN == 0
+
+
+def test_zero_reciprocal_example_kept_at_the_reset_bias():
+    check_example_kept(RECIPROCAL_TERMS, RECIPROCAL_RECORD, LARGE_TEXEL, Fraction(198151, 100))
+    assert m.run_program(list(RECIPROCAL_RECORD), m.table_terms(list(RECIPROCAL_TERMS)))['qn'] == 0
+
+
+def test_flushed_near_factor_example_kept_at_the_reset_bias():
+    check_example_kept(FACTOR_TERMS, FACTOR_RECORD, LARGE_TEXEL, Fraction(198150, 100))
+    assert m.run_program(list(FACTOR_RECORD), m.table_terms(list(FACTOR_TERMS)))['qn'] == 0
+
+
+def test_boxes_near_the_largest_normal_hold_to_the_exact_depth():
+    # axis boxes with near planes from 2^110 to 2^126.5, and s down to where
+    # Bs reaches 2^127.5, so that qn can be zero
+    rng = random.Random(47)
+    tally = {}
+    for ratio in (1.25, 1.5, 2.0, 3.0, 4.0, 10.0):
+        for _ in range(8):
+            near = m._f32(2.0 ** rng.uniform(110.0, min(126.5, 127.9 - math.log2(ratio))))
+            far = m._f32(near * ratio)
+            lowest = math.log2(ratio / (ratio - 1) * near) - 127.5
+            camera = (m._f32(2.0 ** rng.uniform(lowest, 6.0)), near, far)
+            for face in near_faces(rng, near, far, 12):
+                half = m._f32(near * rng.choice((1 / 64, 1 / 32, 0.1)))
+                depth = rng.choice((half, m._f32(face * rng.uniform(0.01, 0.3))))
+                check_nearest_depth(*axis_box(camera, face, half, depth), tally, (5,), True)
 
 
 def test_boxes_near_the_smallest_normal_hold_to_the_exact_depth():

@@ -125,6 +125,7 @@ module arlberg_icu
   // Lane results, one row per lane
   logic [LANES-1:0]                      lane_result_valid;
   logic [LANES-1:0][191:0]               lane_result_values;
+  logic [LANES-1:0][7:0]                 lane_result_qn_exponent;
   logic [LANES-1:0][1:0]                 lane_result_slot;
   logic [LANES-1:0][15:0]                lane_result_id;
   logic [LANES-1:0]                      lane_result_last;
@@ -134,6 +135,7 @@ module arlberg_icu
   // Merged result stream
   logic                                  result_valid;
   logic [191:0]                          result_values;
+  logic [7:0]                            result_qn_exponent;
   logic [1:0]                            result_slot;
   logic [15:0]                           result_id;
   logic                                  result_last;
@@ -252,46 +254,49 @@ module arlberg_icu
 
   for (genvar l = 0; l < LANES; l++) begin : g_lane
     icu_lane u_lane (
-      .clk           (core_clk),
-      .rst_n         (core_rst_sync_n),
-      .scan_en       (scan_en),
-      .phase         (phase),
-      .load_request  (load_request[l]),
-      .load_slot     (load_slot),
-      .load_id       (load_id),
-      .load_last     (load_last),
-      .record_bus    (record_bus),
-      .context_busy  (context_busy[l]),
-      .term_slot     (lane_slot[l]),
-      .terms         (lane_terms[l]),
-      .result_valid  (lane_result_valid[l]),
-      .result_values (lane_result_values[l]),
-      .result_slot   (lane_result_slot[l]),
-      .result_id     (lane_result_id[l]),
-      .result_last   (lane_result_last[l]),
-      .depth_valid   (lane_depth_valid[l]),
-      .depth         (lane_depth[l])
+      .clk                (core_clk),
+      .rst_n              (core_rst_sync_n),
+      .scan_en            (scan_en),
+      .phase              (phase),
+      .load_request       (load_request[l]),
+      .load_slot          (load_slot),
+      .load_id            (load_id),
+      .load_last          (load_last),
+      .record_bus         (record_bus),
+      .context_busy       (context_busy[l]),
+      .term_slot          (lane_slot[l]),
+      .terms              (lane_terms[l]),
+      .result_valid       (lane_result_valid[l]),
+      .result_values      (lane_result_values[l]),
+      .result_qn_exponent (lane_result_qn_exponent[l]),
+      .result_slot        (lane_result_slot[l]),
+      .result_id          (lane_result_id[l]),
+      .result_last        (lane_result_last[l]),
+      .depth_valid        (lane_depth_valid[l]),
+      .depth              (lane_depth[l])
     );
   end
 
   // Lane outputs are zero while their valid is low, and at most one lane
   // presents a result on each port in a cycle.
   always_comb begin
-    result_valid  = 1'b0;
-    result_values = '0;
-    result_slot   = '0;
-    result_id     = '0;
-    result_last   = 1'b0;
-    depth_valid   = 1'b0;
-    depth         = '0;
+    result_valid       = 1'b0;
+    result_values      = '0;
+    result_qn_exponent = '0;
+    result_slot        = '0;
+    result_id          = '0;
+    result_last        = 1'b0;
+    depth_valid        = 1'b0;
+    depth              = '0;
     for (int l = 0; l < LANES; l++) begin
-      result_valid  = result_valid  | lane_result_valid[l];
-      result_values = result_values | lane_result_values[l];
-      result_slot   = result_slot   | lane_result_slot[l];
-      result_id     = result_id     | lane_result_id[l];
-      result_last   = result_last   | lane_result_last[l];
-      depth_valid   = depth_valid   | lane_depth_valid[l];
-      depth         = depth         | lane_depth[l];
+      result_valid       = result_valid       | lane_result_valid[l];
+      result_values      = result_values      | lane_result_values[l];
+      result_qn_exponent = result_qn_exponent | lane_result_qn_exponent[l];
+      result_slot        = result_slot        | lane_result_slot[l];
+      result_id          = result_id          | lane_result_id[l];
+      result_last        = result_last        | lane_result_last[l];
+      depth_valid        = depth_valid        | lane_depth_valid[l];
+      depth              = depth              | lane_depth[l];
     end
   end
 
@@ -305,6 +310,7 @@ module arlberg_icu
     .scan_en              (scan_en),
     .result_valid         (result_valid),
     .result_values        (result_values),
+    .result_qn_exponent   (result_qn_exponent),
     .result_slot          (result_slot),
     .result_id            (result_id),
     .result_last          (result_last),

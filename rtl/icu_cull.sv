@@ -12,6 +12,7 @@ module icu_cull
   // Lane results
   input  logic                        result_valid,
   input  logic [191:0]                result_values,
+  input  logic [7:0]                  result_qn_exponent,
   input  logic [1:0]                  result_slot,
   input  logic [15:0]                 result_id,
   input  logic                        result_last,
@@ -119,6 +120,7 @@ module icu_cull
   // cycle, so the results are registered before any rule logic.
   logic         entry_valid;
   logic [191:0] entry_values;
+  logic [7:0]   entry_qn_exponent;
   logic [1:0]   entry_slot;
   logic [15:0]  entry_id;
   logic         entry_last;
@@ -145,10 +147,11 @@ module icu_cull
   );
 
   always_ff @(posedge entry_clock) begin
-    entry_values <= result_values;
-    entry_slot   <= result_slot;
-    entry_id     <= result_id;
-    entry_last   <= result_last;
+    entry_values      <= result_values;
+    entry_qn_exponent <= result_qn_exponent;
+    entry_slot        <= result_slot;
+    entry_id          <= result_id;
+    entry_last        <= result_last;
   end
 
   icu_clock_gate u_entry_depth_gate (
@@ -173,6 +176,7 @@ module icu_cull
   logic [31:0]             s1_zmax;
   logic [31:0]             s1_zmin;
   logic                    s1_nan;
+  logic                    s1_depth_unbounded;
   logic signed [7:0]       s1_ulo_floor;
   logic signed [7:0]       s1_uhi_floor;
   logic signed [7:0]       s1_vlo_floor;
@@ -180,6 +184,7 @@ module icu_cull
   logic                    s1_clock;
 
   logic                    result_nan;
+  logic                    depth_unbounded;
 
   always_comb begin
     result_nan = 1'b0;
@@ -187,6 +192,12 @@ module icu_cull
       result_nan = result_nan | is_nan(entry_values[32*word +: 31]);
     end
   end
+
+  // D is no lower bound of the exact depth where zmin lies below 2^-100,
+  // since flushed sums of operations 0 to 7 can move it by more than
+  // operation 9's margin, or where qn is zero and d is A. Such an instance
+  // skips the Hi-Z test.
+  assign depth_unbounded = (entry_values[62:55] < 8'd27) | (entry_qn_exponent == 8'd0);
 
   always_ff @(posedge clk) begin
     if (!rst_n)
@@ -203,16 +214,17 @@ module icu_cull
   );
 
   always_ff @(posedge s1_clock) begin
-    s1_slot      <= entry_slot;
-    s1_id        <= entry_id;
-    s1_last      <= entry_last;
-    s1_zmax      <= entry_values[31:0];
-    s1_zmin      <= entry_values[63:32];
-    s1_nan       <= result_nan;
-    s1_ulo_floor <= texel_floor(entry_values[95:64]);
-    s1_uhi_floor <= texel_floor(entry_values[127:96]);
-    s1_vlo_floor <= texel_floor(entry_values[159:128]);
-    s1_vhi_floor <= texel_floor(entry_values[191:160]);
+    s1_slot            <= entry_slot;
+    s1_id              <= entry_id;
+    s1_last            <= entry_last;
+    s1_zmax            <= entry_values[31:0];
+    s1_zmin            <= entry_values[63:32];
+    s1_nan             <= result_nan;
+    s1_depth_unbounded <= depth_unbounded;
+    s1_ulo_floor       <= texel_floor(entry_values[95:64]);
+    s1_uhi_floor       <= texel_floor(entry_values[127:96]);
+    s1_vlo_floor       <= texel_floor(entry_values[159:128]);
+    s1_vhi_floor       <= texel_floor(entry_values[191:160]);
   end
 
   // --------------------------------------------------------------------------
@@ -224,7 +236,6 @@ module icu_cull
   logic        zmin_below_near;
   logic        zmax_below_near;
   logic        zmin_beyond_far;
-  logic        zmin_tiny;
   logic        outside;
 
   assign s1_near = slot_near[s1_slot];
@@ -233,10 +244,6 @@ module icu_cull
   assign zmin_below_near = ordered_less(s1_zmin, s1_near);
   assign zmax_below_near = ordered_less(s1_zmax, s1_near);
   assign zmin_beyond_far = ordered_less(s1_far, s1_zmin);
-
-  // A zmin below 2^-100 skips the Hi-Z test, because the flushed sums of
-  // operations 0 to 7 can move it by more than operation 9's margin there.
-  assign zmin_tiny = s1_zmin[30:23] < 8'd27;
 
   // xh < 0, xl > 47, yh < 0 or yl > 31
   assign outside = (s1_uhi_floor == -8'sd2)
@@ -317,7 +324,7 @@ module icu_cull
   logic        s2_zmin_below_near;
   logic        s2_zmax_below_near;
   logic        s2_zmin_beyond_far;
-  logic        s2_zmin_tiny;
+  logic        s2_depth_unbounded;
   logic        s2_outside;
   logic        s2_footprint_found;
   logic [1:0]  s2_level;
@@ -347,7 +354,7 @@ module icu_cull
     s2_zmin_below_near <= zmin_below_near;
     s2_zmax_below_near <= zmax_below_near;
     s2_zmin_beyond_far <= zmin_beyond_far;
-    s2_zmin_tiny       <= zmin_tiny;
+    s2_depth_unbounded <= s1_depth_unbounded;
     s2_outside         <= outside;
     s2_footprint_found <= ~rectangle_empty & (|level_fits);
     s2_level           <= level;
@@ -379,7 +386,7 @@ module icu_cull
                   & ~s2_nan
                   & ~depth_nan
                   & ~s2_zmin_below_near
-                  & ~s2_zmin_tiny
+                  & ~s2_depth_unbounded
                   & ~frustum_decides
                   & s2_settings.hiz_enable
                   & s2_footprint_found;

@@ -19,6 +19,7 @@ module icu_lane
   input  logic [HEADER_TERMS*32-1:0] terms,
   output logic                       result_valid,
   output logic [191:0]               result_values,
+  output logic [7:0]                 result_qn_exponent,
   output logic [1:0]                 result_slot,
   output logic [15:0]                result_id,
   output logic                       result_last,
@@ -664,9 +665,11 @@ module icu_lane
   // ==========================================================================
 
   // Port A is read while the last operation is in S4, port B once it has
-  // written w15; both are zero when no result is due.
-  assign result_valid  = |result_select;
-  assign result_values = {192{result_valid}} & {read_words[12], read_words[6], read_words[3], read_words[2], read_words[9], read_words[8]};
+  // written w15; both are zero when no result is due. Port A also carries
+  // the exponent of qn (w10) for the Hi-Z test.
+  assign result_valid       = |result_select;
+  assign result_values      = {192{result_valid}} & {read_words[12], read_words[6], read_words[3], read_words[2], read_words[9], read_words[8]};
+  assign result_qn_exponent = {8{result_valid}} & read_words[10][30:23];
   assign depth_valid   = |depth_select;
 
   always_comb begin
