@@ -2,6 +2,10 @@
 # floorplan.tcl  Macro placement, keep-outs, M7 reservation and pins
 # ----------------------------------------------------------------------------
 
+# The stock floorplan step repairs timing after this script, with VT swaps,
+# and sets no dont-use list of its own, so SLVT would enter there.
+set_dont_use $::env(DONT_USE_CELLS)
+
 set block [ord::get_db_block]
 set tech  [ord::get_db_tech]
 

@@ -894,7 +894,7 @@ def test_flushed_depth_extent_example_kept_at_the_reset_bias():
     check_example_kept(FLUSH_TERMS, FLUSH_RECORD, FLUSH_TEXEL, Fraction(193702, 100))
 
 
-def test_flat_box_under_large_columns_kept_at_the_reset_bias():
+def test_flat_box_example_kept_at_the_reset_bias():
     check_example_kept(FLAT_TERMS, FLAT_RECORD, FLAT_TEXEL, Fraction(7295, 100))
     stored = m.table_terms(list(FLAT_TERMS))
     assert stored[3] == stored[5] == 0x00800000
