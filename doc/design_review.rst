@@ -167,10 +167,20 @@ run that covers it. Testbench runs are named by their ``+test`` argument.
        (interface description, section 2).
      - Model tests ``test_culled_instances_hold_to_the_exact_depth``,
        ``test_example_kept_at_the_reset_bias``,
-       ``test_boxes_far_from_their_origin_hold_to_the_exact_depth`` and
-       ``test_world_coordinate_example_kept_at_the_reset_bias``;
-       ``test=depth_bias_reset`` (with the far-origin case) and
-       ``test=reset_values`` of the release 1.2.1 testbench
+       ``test_boxes_far_from_their_origin_hold_to_the_exact_depth``,
+       ``test_world_coordinate_example_kept_at_the_reset_bias``,
+       ``test_flushed_depth_extent_example_kept_at_the_reset_bias``,
+       ``test_flat_box_example_kept_at_the_reset_bias``,
+       ``test_negative_zero_extent_example_kept_at_the_reset_bias``,
+       ``test_zero_reciprocal_example_kept_at_the_reset_bias``,
+       ``test_flushed_near_factor_example_kept_at_the_reset_bias``,
+       ``test_boxes_near_the_smallest_normal_hold_to_the_exact_depth``,
+       ``test_boxes_near_the_largest_normal_hold_to_the_exact_depth``,
+       ``test_flat_boxes_under_large_columns_hold_to_the_exact_depth`` and
+       ``test_negative_zero_extents_hold_to_the_exact_depth``;
+       ``test=depth_bias_reset`` (with the far-origin,
+       flushed, flat-box, signed-zero, zero-reciprocal and flushed-factor
+       cases) and ``test=reset_values`` of the release 1.2.1 testbench
 
 2. Review of the first full pass
 ================================

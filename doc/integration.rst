@@ -1175,3 +1175,40 @@ its floorplan, pin routes, M7 buses, supply grid or memory lists. Its
 timing at ``in_ready`` and its hold at the block's inputs must be checked
 with the new models, and scan patterns must come from release 1.6.2's
 netlist (``build/views_wide_record/arlberg_icu.v``).
+
+16. Release 1.6.3
+=================
+
+Release 1.6.3 is release 1.6 laid out anew from synthesis once more, with
+the Hi-Z test's depth bound kept where the lanes flush a value to zero
+(specification, sections 3.2, 3.4, 6.4 and 13.1). Its ports, pins, pin
+order and outline are release 1.6's, which sign-off's frozen check compares
+with release 1.6's final DEF, and its memories are those of section 13.2.
+The figures of this section are read from the views that ``make
+wide_record-views`` writes from its routed database (run ``flush_3``) into
+``build/views_wide_record``.
+
+The table compares the worst figures of the ``func`` pin-timing tables with
+release 1.6.2's.
+
+======================================  ===============  ===============
+Worst figure, mode ``func``             Release 1.6.2    Release 1.6.3
+======================================  ===============  ===============
+Core input, left outside, slow          817 ps           815 ps
+Core output, left outside, slow         166 ps           208 ps
+Core input, hold, fast                  144 ps           139 ps
+Core output, earliest, fast             258 ps           255 ps
+AHB-Lite, left outside, slow            1,574 ps         1,580 ps
+Scan 7 input, setup slow, hold fast     557, -173 ps     465, -138 ps
+======================================  ===============  ===============
+
+``in_ready`` leaves the top 208 ps at SS in place of 166 ps, and the core
+inputs need up to 139 ps of hold at FF, 5 ps less than in release 1.6.2.
+The standard cells draw 21.859 mW at full load, 56.2% of it at half load
+and 8.7% at idle, and leak 0.322 mW at SS in the idle run, and the macros
+draw as in release 1.6. Sign-off reads a static drop of 1.01% on VDD and
+0.88% on VSS. To take release 1.6.3 the chip needs no change to its
+floorplan, pin routes, M7 buses, supply grid or memory lists. Its timing
+and hold at the block's pins must be checked with the new models, and scan
+patterns must come from release 1.6.3's netlist
+(``build/views_wide_record/arlberg_icu.v``).

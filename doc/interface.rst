@@ -117,11 +117,13 @@ the core is held in reset.
 DEPTH_BIAS may hold any value from 5 to 65,535 and may be written at any
 time. With every such value the Hi-Z test culls no instance whose exact
 nearest depth lies in front of the texels that it reads, for every
-0 < ``near`` < ``far`` (specification, sections 3.4 and 13.1). The register
-takes any value written and does not check it. In releases 1.0 to 1.2 the
-reset value was 0, and DEPTH_BIAS had to be written after every reset
-before a draw met a loaded pyramid. Releases 1.0 to 1.6.1 can cull visible
-instances at a bias of 5 (release history, section 11).
+0 < ``near`` < ``far`` with s > 0 and Bs <= 0 (a depth that grows with z), a
+subnormal word counting as zero (specification, sections 3.2, 3.4 and
+13.1). The register takes any value written and does not
+check it. In releases 1.0 to 1.2 the reset value was 0, and DEPTH_BIAS had
+to be written after every reset before a draw met a loaded pyramid.
+Releases 1.0 to 1.6.2 can cull visible instances at a bias of 5 (release
+history, sections 11 and 12).
 
 3. AHB-Lite timing
 ==================

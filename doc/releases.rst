@@ -23,10 +23,12 @@ the same outline and pins. Release 1.6.1 is release 1.6 laid out anew
 from synthesis with the Hi-Z depth made a lower bound and the design's
 assertions off in test mode, and release 1.6.2 is laid out anew once more
 with each header's half-extents widened, so that the bound holds for a box
-at any distance from its object's origin. A release run is ``make signoff`` from a clean
-clone of the release commit with an empty build folder. Releases 1.0 to 1.6
-are rebuilt by ``make signoff`` and the make targets named in sections 2 to
-9 at commit d52852e, releases 1.6.1 and 1.6.2 at their own commits.
+at any distance from its object's origin. Release 1.6.3 is laid out anew
+with the bound kept where the lanes flush a value to zero. A release run is
+``make signoff`` from a clean clone of the release commit with an empty
+build folder. Releases 1.0 to 1.6 are rebuilt by ``make signoff`` and the
+make targets named in sections 2 to 9 at commit d52852e, releases 1.6.1 to
+1.6.3 at their own commits.
 
 The table lists the releases with their commits and release runs. Release
 1.2 has no release commit of its own, so its two whole sign-offs stand in
@@ -93,6 +95,11 @@ place of a release run.
      - aa3e564
      - ``release_1_6_2``
      - Clean-clone sign-off of release 1.6.2
+   * - 1.6.3
+     - Depth bound kept through flushes, laid out anew
+     - RELEASE_COMMIT
+     - ``release_1_6_3``
+     - Clean-clone sign-off of release 1.6.3
 
 The layouts of releases 1.0 to 1.6 rebuild unchanged. At commit d52852e,
 ``make signoff`` stops if the rebuilt final DEF of a release from 1.0 to
@@ -138,6 +145,9 @@ table gives the recorded SHA-256 of each final DEF.
    * - 1.6.2
      - 0476a87e79c28443f5c401c517847aa7533db7847930db2c301c23bc73fff507
      - ``widening_3``, ``release_1_6_2``
+   * - 1.6.3
+     - d9d5ad1b6b7fe9054e59fa518d4bc6e63b36d4d10853bfb2d299612263b37ea5
+     - ``flush_3``, ``release_1_6_3``
 
 2. Release 1.0
 ==============
@@ -1781,8 +1791,205 @@ seconds. ``make ci`` passed 8 of 8 steps from a clean clone in 11 minutes
   notes, section 15).
 - A box far from its origin loses part of its Hi-Z test: from 31,623 to
   100,000 zmin, 266 of 633 of the model test's boxes reach it, against 626
-  without the widening. The bound assumes that no result of operations 0 to
-  7 is flushed to zero.
+  without the widening.
+- Release 1.6.2 culls visible instances where the lanes flush a sum of
+  operations 0 to 5 or a stored half-extent, where a half-extent is -0 or
+  negative, and where qn is zero (section 12.1).
 - Power with the layout's delays was not run for this layout, the weaknesses
   of release 1.6 (section 9.4) stand, and the ID does not tell release 1.6.2
   from releases 1.2.1 to 1.6.1.
+
+12. Release 1.6.3
+=================
+
+12.1 Change
+-----------
+
+Release 1.6.3 is release 1.6 laid out anew from synthesis with release
+1.6's flow, floorplan, outline and pins. The Hi-Z test's depth D stays a
+lower bound of the exact depth where the lanes flush a value to zero. The
+draw table stores each half-extent positive and never below 2^-126, and
+the Hi-Z test passes an instance whose zmin lies below 2^-100 or whose qn
+is zero (specification, sections 3.2, 3.4, 6.4 and 13.1). Release 1.6.2
+culled visible instances in five such cases: a sum of operations 0 to 5
+flushed near 1e-35, a stored half-extent left subnormal under transform
+columns near 2^125, a half-extent of -0, which its widening made more
+negative, and a zero qn beyond 2^126 or at a small s. The lanes pass qn's
+exponent beside their results, and the cull unit registers it. The lane
+program, the cycles per instance and the bypass latency are unchanged. The
+change is in ``rtl/``, the model and the bench's vectors, and the bench's
+``depth_bias_reset`` test gains the five cases through
+``eco/depth_bias_reset.patch``. The project's floorplan hook sets the
+flow's dont-use list before the stock floorplan repair, which had put SLVT
+cells in. ``make wide_record`` builds the layout, its sign-off
+configuration stays ``signoff/arlberg_icu_wide_record.toml``, frozen on
+release 1.6's ports, pins, pin order and outline, and ``make signoff``
+rebuilds release 1.6 from commit d52852e as the frozen start. ID reads
+0x49435502, as in releases 1.2.1 to 1.6.2.
+
+The runs are recorded in "Release 1.6.3 with the depth bound kept through
+flushes".
+
+12.2 Development runs
+---------------------
+
+Run ``flush_1`` laid out the first mend, without the check of qn, and
+failed the power check on leakage (0.404 mW) and the spare-cell check (one
+flop 21.01 um from its group). Run ``flush_2`` took the delivered RTL and
+failed on leakage by 2 uW. Run ``flush_3`` (final DEF d9d5ad1b...), with
+the dont-use list set before the floorplan repair, is the release layout.
+Its whole sign-off ``signoff_flush_3`` gave SIGNOFF PASS and wrote the
+configuration's rows in ``runs/signoff.csv`` with ``--record``, and ``make
+checks CHECK_VARIANT=wide_record`` passed.
+
+12.3 Release run
+----------------
+
+Release 1.6.3 is commit RELEASE_COMMIT. ``make signoff`` from a clean
+clone of it, with an empty build folder and an empty HOME (run
+``release_1_6_3``, record "Clean-clone sign-off of release 1.6.3"), is
+recorded in the commit after it.
+
+12.4 Open items and known weaknesses
+------------------------------------
+
+- The exact box of the depth rule is the one that the lanes read, with a
+  subnormal word as zero and each half-extent by its magnitude, so a
+  subnormal centre or transform word under a word near the top of the
+  range is not covered. The rule is stated for s > 0 and Bs <= 0, and a
+  random probe found visible instances culled with s < 0.
+- An instance whose zmin lies below 2^-100 or whose qn is zero never takes
+  the Hi-Z test, and a stored half-extent of 2^-126 under columns above
+  about 2^90 makes most such boxes cross the near plane.
+- The frustum rules act on the lanes' zmin and zmax, so a box within
+  rounding of a plane can be culled by them although its exact box touches
+  the frustum (532 of 5.1 million probe boxes).
+- Mutant 24 of the sign-off's draw survives. It is release 1.6.2's
+  equivalent mutant (bit 7 of the widening's gap), which sign-off's own
+  proof does not decide. The read margin of the macros is +103.3 ps on the
+  sign-off's extraction and +93.7 ps on the flow's own, 6 ps short of the
+  100 ps of specification, section 9.7.
+- Power with the layout's delays was not run for this layout, the weaknesses
+  of release 1.6 (section 9.4) stand, and the ID does not tell release 1.6.3
+  from releases 1.2.1 to 1.6.2.
+
+12.5 Figures of release 1.6.1
+-----------------------------
+
+The table gives every target with the figures of release 1.6.1 (run
+``depth_bound_1``, its sign-off and checks), as the README gave them at
+release 1.6.2. (s) marks figures of ``make report-macro-margins`` on a
+sign-off run's layout and extraction and (a) on the flow's own extraction.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 33 33
+
+   * - Target
+     - Limit
+     - Release 1.6.1 (``depth_bound_1``)
+   * - Die; ratio
+     - <= 28,100 um2; 1.4:1
+     - 28,023 um2; 1.400:1
+   * - Utilization at start, placed, after tree, routed
+     - 61.8% planned at start; the rest reported
+     - 61.6%, 67.5%, 68.8%, 70.3%
+   * - Setup at SS with OCV
+     - 889 ps, slack >= 0
+     - +30.0 ps
+   * - Hold at FF; SRAM inputs
+     - slack >= 0; >= 10 ps
+     - +10.9 ps; +21.0 ps (s), +25.5 ps (a)
+   * - Fabric clock, shift, crossings
+     - 2.0 ns, 5 ns, one core period
+     - met
+   * - Port budgets; port register skew
+     - 356/489/400 ps, AHB-Lite 1.0 ns; 44.5 ps
+     - met; 14.9 ps
+   * - Slew, load, fanout
+     - Liberty and SDC limits
+     - none over
+   * - Cycles per instance x lanes
+     - <= 32.4
+     - 32.007
+   * - Bypass latency
+     - <= 7 cycles
+     - 4
+   * - Lanes, cells after synthesis
+     - 3 to 5, about 50,000
+     - 3, 58,854
+   * - Ports, pins, pin order, outline
+     - as release 1.6
+     - kept (frozen, 0 changes)
+   * - Pin sides, macro orientation, keep-outs
+     - specification, sections 10, 16 and 17
+     - pass
+   * - M7 left to the top
+     - a third of the tracks
+     - 33.5%
+   * - Static IR drop per rail
+     - <= 3%
+     - 0.93%, 1.14%
+   * - Global route: usage, overflow, over-full die
+     - no overflowing track; the rest reported
+     - 29.2%, 0 tracks, 4.1%
+   * - SLVT share
+     - <= 25% of cells
+     - 0.4%
+   * - Flops behind clock gates
+     - >= 92%
+     - 97.1%
+   * - Standard cells, full load
+     - <= 22.2 mW
+     - 21.857 mW
+   * - Standard-cell leakage at SS, idle
+     - <= 0.35 mW
+     - 0.307 mW
+   * - Half load / full load
+     - <= 58.5%
+     - 56.7%
+   * - Idle / full load
+     - <= 10%
+     - 8.8%
+   * - Macros, full, half and idle
+     - idle <= 1.5 mW; not above release 1.5
+     - 2.627, 1.851, 1.031 mW
+   * - Macro read margin
+     - 100 ps aimed at
+     - +124.1 ps (s), +117.6 ps (a)
+   * - Hi-Z depth against the exact depth
+     - never culls a visible instance at DEPTH_BIAS 5 to 65,535
+     - culled a box 6,839 units from its origin (D 1988, texels 1982)
+   * - Port behaviour against release 1.2.1's record store
+     - equal in every cycle
+     - equal in 1,005,087 cycles
+   * - Macro clock edges without access
+     - none
+     - 0 of 44,263
+   * - Quiet lanes in idle and bypass
+     - no operand gate open
+     - 12 of 12 clean (shift test left out)
+   * - Unknown control output after reset
+     - none
+     - none
+   * - Scan
+     - 8 chains, shift at 200 MHz
+     - patterns intact
+   * - Assertions in scan shift with draws in flight
+     - none fires
+     - none
+   * - Spare cells
+     - <= 20 um to a group, 1% to 2%, every type
+     - 15.79 um, 1.50%
+   * - DEPTH_BIAS reset, ID
+     - 5, 0x49435502
+     - as 1.2.1
+   * - DRC, LVS
+     - clean
+     - clean
+   * - Equivalence with the RTL
+     - proved
+     - proved
+   * - Mutants caught; coverage
+     - 85% of 30, 70% of 20; 90% lines, branches
+     - 29 of 30, 20 of 20, 15 of 15; 99.9%, 99.8%

@@ -151,10 +151,15 @@ For 1 / zmin, operation 9 forms the Newton error against 1 + 2^-12 instead
 of 1, which adds 2^-12 s0 to r. After the roundings of operations 9 and 13,
 r then lies between 1.7e-4 and 2.5e-4 above 1 / zmin, so s / zmin (qn) is
 an upper bound. The rectangle uses qn only on the edges where a larger
-factor widens it, and with Bs <= 0 (a depth that grows with z) operation 31
-gives a d that lies below the exact depth at the lanes' zmin by 1.7e-4 to
-2.5e-4 of A - d. The depth code D is then never above the exact code
-(section 13.1 gives the bound and the depth bias).
+factor widens it, and with s > 0 and Bs <= 0 (a depth that grows with z)
+operation 31 gives a d that lies below the exact depth at the lanes' zmin
+by 1.7e-4 to 2.5e-4 of A - d. The depth code D is then never above the
+exact code (section 13.1 gives the bound and the depth bias).
+
+The seed of a zmin of 2^126 or more is zero, and so is r, and operation 17
+flushes an s / zmin below 2^-126 (section 3.3, rule 5). In both cases qn is
+zero and d is A, which lies above the exact depth, so the Hi-Z test passes
+an instance whose qn is zero (section 6.4).
 
 3.3 Fused multiply-add
 ----------------------
@@ -187,24 +192,29 @@ negated.
 
 The draw table stores each half-extent ek (k = x, y, z) widened as the
 header is taken, from ek and the centre ck of the same axis. Both are
-flushed first. E is the larger of their exponent fields and g is E less the
-exponent field of ek. The table gives the stored value.
+flushed first, and ek is then taken by its magnitude, so that a half-extent
+of -0 or below widens the box as +0 or ``|ek|`` would. E is the larger of
+their exponent fields and g is E less the exponent field of ek. The table
+gives the stored value, whose sign bit is always 0.
 
-==============  ================================================================
-Case            Stored half-extent
-==============  ================================================================
-E = 255         ek, flushed
-g > 19          sign of ek, exponent field E - 18, fraction 0
-otherwise       sign of ek, magnitude bits of ek plus 2^(g + 4), limited to
-                0x7F800000
-==============  ================================================================
+===================  ===========================================================
+Case                 Stored half-extent
+===================  ===========================================================
+E = 255              ``|ek|``
+g > 19               Exponent field E - 18, fraction 0
+ek = 0, g <= 19      0x00800000 (2^-126)
+otherwise            Magnitude bits of ek plus 2^(g + 4), limited to 0x7F800000
+===================  ===========================================================
 
 Adding 2^(g + 4) to the magnitude bits raises the value by at least 2^(g + 4)
 units in the last place of ek, that is by 2^(E - 146), and the second case
-gives 2^(E - 145), which is more than ek + 2^(E - 146). As ``|ck|`` and ek
-are both below 2^(E - 126), the growth dk is at least 2^-21 (``|ck|`` + ek).
-The lanes use the stored values in every operation that reads ex, ey or ez,
-so the rectangle only grows.
+gives 2^(E - 145), which is more than ek + 2^(E - 146). For a zero ek the
+step alone would give a subnormal value of at most 2^-126, which the lanes
+would flush as an operand (section 3.1), so the third case stores 2^-126.
+No stored value is subnormal. As ``|ck|`` and ek are both below
+2^(E - 126), the growth dk is at least 2^-21 (``|ck|`` + ek). The lanes use
+the stored values in every operation that reads ex, ey or ez, so the
+rectangle only grows.
 
 The widening covers the rounding of operations 0 to 7. With
 S = sum ``|m2k ck|`` and ze the exact depth extent of the box as sent,
@@ -216,9 +226,20 @@ value rounded. For a box in front of the near plane, ``|zc|`` <= zmin + ze,
 so the lanes' zmin lies at most 2^-24 (4 zmin + 6 ze + 4 S + 3 (ze' - ze))
 above zc - ze', plus terms of order 2^-48. The widening lowers zc - ze'
 below the exact zmin by sum ``|m2k|`` dk >= 2^-21 (S + ze) = 2^-24 (8 S + 8 ze),
-so the lanes' zmin is never more than 2^-22 zmin above the exact zmin,
-however far the box lies from its object's origin. The bound holds while
-no result of operations 0 to 7 is flushed (section 3.3, rule 5).
+so the roundings leave the lanes' zmin at most 2^-22 zmin above the exact
+zmin, however far the box lies from its object's origin.
+
+A result whose exact value lies below 2^-126 is flushed to zero instead of
+rounded (section 3.3, rule 5), which moves it by less than 2^-126 whatever
+its size against zmin. Operations 0 to 5 can each lose that much, six
+results in all, and the lanes' zmin of operation 7 is not flushed where the
+Hi-Z test reads D. The Hi-Z test passes every instance whose zmin has an
+exponent field below 27, that is below 2^-100 (section 6.4). Where it reads
+D, the flushes raise zmin by less than 6 x 2^-126, less than 2^-23 of it,
+and the lanes' zmin lies at most 2^-21 zmin above the exact zmin. The other
+operands of operations 0 to 7 are record and header words, whose flush is
+part of the exact box (section 13.1), and the stored half-extents, which
+are never subnormal.
 
 4. Lane program
 ===============
@@ -373,8 +394,10 @@ clears the flag and keeps the pyramid contents.
 
 The test uses the widened rectangle, limited to the viewport:
 x0 = max(xl, 0), x1 = min(xh, 47), y0 = max(yl, 0) and y1 = min(yh, 31). The
-instance passes as visible when x0 > x1 or y0 > y1, when no level fits, or
-when the pyramid-valid flag is clear in the cycle of the test's read.
+instance passes as visible when x0 > x1 or y0 > y1, when no level fits,
+when the exponent field of zmin is below 27 (zmin below 2^-100, section
+3.4), when qn is zero (section 3.2), or when the pyramid-valid flag is
+clear in the cycle of the test's read.
 
 The level is the smallest L from 0 to 3 for which
 (x1 >> L) - (x0 >> L) <= 1 and (y1 >> L) - (y0 >> L) <= 1. The footprint is
@@ -985,16 +1008,20 @@ time. The register does not check the value written. CONTROL resets with
 ``hiz_enable`` set, so the reset value of 5 is the bias of every draw until
 software writes another.
 
-With any such bias, with 0 < ``near`` < ``far`` and with Bs <= 0, the Hi-Z
+With any such bias, with 0 < ``near`` < ``far``, s > 0 and Bs <= 0, the Hi-Z
 test culls no instance whose exact nearest depth lies in front of the
-largest texel of its footprint. Section 3.4 keeps the lanes' zmin within
-2^-22 of zmin above the exact zmin, wherever the box lies from its object's
-origin, which moves the depth by at most (A - d) / 64 codes. Section 3.2
-puts d below the exact depth at the lanes' zmin by at least 1.7e-4 (A - d),
-which is 11 (A - d) codes, against at most (A - d) / 256 + 1/512 code of
-rounding in operations 17 and 31. D is therefore less than one code above
-65,536 times the exact depth, so a culled instance's exact depth lies behind
-the texel, with any bias and without one.
+largest texel of its footprint. The exact nearest depth is that of the box
+as the lanes read its words, with a subnormal word as zero (section 3.1)
+and each half-extent by its magnitude. Where the Hi-Z test reads D, section
+3.4 keeps the lanes' zmin within 2^-21 of zmin above the exact zmin,
+wherever the box lies from its object's origin and whatever its scale,
+which moves the depth by at most (A - d) / 32 codes, and qn is not zero.
+Section 3.2 then puts d below the exact depth at the lanes' zmin by at
+least 1.7e-4 (A - d), which is 11 (A - d) codes, against at most
+(A - d) / 256 + 1/512 code of rounding in operations 17 and 31. D is
+therefore less than one code above 65,536 times the exact depth, so a
+culled instance's exact depth lies behind the texel, with any bias and
+without one.
 
 The reference model's case has near 1.0, far 2.0 and s 32, with a cube of
 half-size 1/64 on the view axis whose near face lies at z = 1.01562727. Its
@@ -1005,6 +1032,18 @@ cube of half-size 1/64 whose centre lies 6,839 units along z from its
 object's origin, in a view turned about y, with the same near, far and s.
 Its exact depth is 1,981.77 codes and the lanes give D = 1,383, so it is kept
 against a pyramid with every texel at 1,982.
+
+Five further cases of the testbench are kept at a bias of 5, each against a
+pyramid with every texel one code behind its exact depth. The first lies
+near 1e-35, with near 2^-116 and far 2^-115, and its depth extent
+``|m22|`` ez lies just below 2^-126 (exact depth 1,937.02 codes). The second
+is flat in x and z, with its centre below 2^-108 under x and z columns near
+2^125, so that ex and ez are stored as 2^-126 (72.95 codes). The third has
+ez = -0 and lies 100 units along z from its object's origin (1,981.58
+codes). The fourth has near 2^126 and far 2^127, so that the seed of its
+zmin is zero, and the fifth near 1.5 x 2^106 and far 3 x 2^106 with s
+2^-20, so that operation 17 flushes qn (1,981.51 and 1,981.50 codes). The
+reference model's tests hold the words of all five.
 
 13.2 Register values
 --------------------

@@ -106,3 +106,10 @@ widening_3,2026-12-25,"centre exponents held from beat 0, carries from a prefix 
 release_1_6_2,2026-12-25,"make signoff from a clean clone of commit aa3e564 (release 1.6 rebuilt from d52852e, DEF 3c2aaccb PASS; release 1.6.2 DEF 0476a87e): SIGNOFF PASS, 30 passed, record 32/32; checks PASS; 39 min 46 s, rc 0",sign-off,17.6,0.0,11.6,0,0,18755,sign-off (whole) and make checks,release_1_6_2.rst,0.9,0.336,57.1,21.646,9.0,28023,62.3,69.3
 ci_1_6_2,2026-12-25,".ci/run (make ci) from a clean clone of commit aa3e564, HOME unset, three threads: 8 of 8 steps in 11 min 36 s (a second clone after the release run: 12 min 18 s)",ci,,,,,,,ci,release_1_6_2.rst,,,,,,,,
 selftest_widening_3,2026-12-25,"make check-selftest on widening_3 (delivered RTL and spare-cell layout as inputs): 10 of 10 checks failed on their corrupted input",checks,,,,,,,check-selftest,release_1_6_2.rst,,,,,,,,
+flush_1,2026-12-26,"half-extents stored positive and at least 2^-126, Hi-Z test skipped for zmin below 2^-100 (commit 25062b8); release 1.6's flow and floorplan",sign-off (slack and electrical only),22.9,0.0,10.2,,,,"signoff --only slack,electrical; make checks FAIL (power on leakage, spares at 21.01 um)",flush_1.rst,1.8,0.404,56.9,22.037,9.1,28023,,
+flush_2,2026-12-26,"Hi-Z test also skipped for a zero qn (commit e173bd9)",sign-off (slack and electrical only),30.2,0.0,10.5,,,,"signoff --only slack,electrical; make checks FAIL (power on leakage)",flush_1.rst,1.3,0.352,57.3,21.376,8.9,28023,62.3,
+flush_3,2026-12-26,"dont-use list set before the stock floorplan repair; release 1.6.3 layout (DEF d9d5ad1b)",sign-off,32.9,0.0,11.4,0,0,18773,"sign-off (whole, --record) and make checks",flush_1.rst,0.5,0.322,56.2,21.859,8.7,28023,62.3,69.4
+probe_flush_1,2026-12-26,"random probe of the model after commit 25062b8: 5.6 million boxes, 1e-38 to 3e38; 5,521 culled in front of their texels, all with a zero qn",model,,,,,,,probe scripts outside the repository,flush_1.rst,,,,,,,,
+probe_flush_2,2026-12-26,"random probe of the model at commit e173bd9, seeds 6001 to 6122: 5.1 million boxes, 1.41 million tested; none culled in front with s > 0 and Bs <= 0",model,,,,,,,probe scripts outside the repository,flush_1.rst,,,,,,,,
+side_by_side_flush_3,2026-12-26,"make side-by-side of releases 1.2.1 and 1.6.3: 14 runs, 1,020,633 core cycles, no mismatch; make record-mutants 15 of 15",checks,,,,,,,make side-by-side,flush_1.rst,,,,,,,,
+selftest_flush_3,2026-12-26,"make check-selftest on flush_3 (delivered RTL and spare-cell layout as inputs): 10 of 10 checks failed on their corrupted input",checks,,,,,,,check-selftest,flush_1.rst,,,,,,,,

@@ -225,17 +225,17 @@ arlberg_icu_wide_record,bench_idle_start_ns,592.519
 arlberg_icu_wide_record,bench_lanes,3
 arlberg_icu_wide_record,bench_workload_end_ns,44687.8
 arlberg_icu_wide_record,bench_workload_start_ns,5089.06
-arlberg_icu_wide_record,cell_area_um2,11634.7
+arlberg_icu_wide_record,cell_area_um2,11652.1
 arlberg_icu_wide_record,core_area_um2,26338
 arlberg_icu_wide_record,die_area_um2,28023.2
 arlberg_icu_wide_record,excepted_endpoints,254
 arlberg_icu_wide_record,exceptions,16
-arlberg_icu_wide_record,hold_slack_ns,0.011631
+arlberg_icu_wide_record,hold_slack_ns,0.011392
 arlberg_icu_wide_record,lane_cycles_per_instance,32.007
 arlberg_icu_wide_record,max_delays_ns,0.889
 arlberg_icu_wide_record,period_ns,0.889
-arlberg_icu_wide_record,power_mw,38.5783
-arlberg_icu_wide_record,setup_slack_ns,0.017567
-arlberg_icu_wide_record,synth_cells,60551
-arlberg_icu_wide_record,timed_endpoints,57523
-arlberg_icu_wide_record,wire_length_um,665121
+arlberg_icu_wide_record,power_mw,38.6545
+arlberg_icu_wide_record,setup_slack_ns,0.032913
+arlberg_icu_wide_record,synth_cells,59941
+arlberg_icu_wide_record,timed_endpoints,57539
+arlberg_icu_wide_record,wire_length_um,682826

@@ -1,5 +1,5 @@
 # ----------------------------------------------------------------------------
-# arlberg_icu_wide_record.toml  Sign-off configuration of release 1.6.2
+# arlberg_icu_wide_record.toml  Sign-off configuration of release 1.6.3
 # ----------------------------------------------------------------------------
 
 include = ["signoff/arlberg_icu_wide_record.limits.toml", "signoff/arlberg_icu.ports.toml",
@@ -29,4 +29,4 @@ gds   = "build/flow/results/asap7/arlberg_icu/wide_record/6_final.gds"
 [frozen]
 start  = "build/release_1_6/build/flow/results/asap7/arlberg_icu/wide_record/6_final.def"
 keep   = ["ports", "pins", "pin_order", "outline"]
-reason = "release 1.6.2 replaces release 1.6 on the chip with the same outline, ports, pin shapes and pin order, so the chip's routes to it do not change"
+reason = "release 1.6.3 replaces release 1.6 on the chip with the same outline, ports, pin shapes and pin order, so the chip's routes to it do not change"
