@@ -97,7 +97,7 @@ place of a release run.
      - Clean-clone sign-off of release 1.6.2
    * - 1.6.3
      - Depth bound kept through flushes, laid out anew
-     - RELEASE_COMMIT
+     - dc96f4e
      - ``release_1_6_3``
      - Clean-clone sign-off of release 1.6.3
 
@@ -1845,10 +1845,14 @@ checks CHECK_VARIANT=wide_record`` passed.
 12.3 Release run
 ----------------
 
-Release 1.6.3 is commit RELEASE_COMMIT. ``make signoff`` from a clean
-clone of it, with an empty build folder and an empty HOME (run
-``release_1_6_3``, record "Clean-clone sign-off of release 1.6.3"), is
-recorded in the commit after it.
+Release 1.6.3 is commit dc96f4e. ``make signoff`` from a clean clone of
+it, with an empty build folder and an empty HOME (run ``release_1_6_3``,
+record "Clean-clone sign-off of release 1.6.3"), rebuilt release 1.6 from
+commit d52852e with its recorded DEF, built release 1.6.3 with the DEF of
+run ``flush_3``, wrote its views (11 of 11) and pictures, and gave SIGNOFF
+PASS (30 checks, record 32 of 32) and checks PASS in 44 minutes 32
+seconds. ``make ci`` passed 8 of 8 steps from a clean clone in 12 minutes
+53 seconds.
 
 12.4 Open items and known weaknesses
 ------------------------------------

@@ -113,3 +113,5 @@ probe_flush_1,2026-12-26,"random probe of the model after commit 25062b8: 5.6 mi
 probe_flush_2,2026-12-26,"random probe of the model at commit e173bd9, seeds 6001 to 6122: 5.1 million boxes, 1.41 million tested; none culled in front with s > 0 and Bs <= 0",model,,,,,,,probe scripts outside the repository,flush_1.rst,,,,,,,,
 side_by_side_flush_3,2026-12-26,"make side-by-side of releases 1.2.1 and 1.6.3: 14 runs, 1,020,633 core cycles, no mismatch; make record-mutants 15 of 15",checks,,,,,,,make side-by-side,flush_1.rst,,,,,,,,
 selftest_flush_3,2026-12-26,"make check-selftest on flush_3 (delivered RTL and spare-cell layout as inputs): 10 of 10 checks failed on their corrupted input",checks,,,,,,,check-selftest,flush_1.rst,,,,,,,,
+release_1_6_3,2026-12-26,"make signoff from a clean clone of commit dc96f4e (release 1.6 rebuilt from d52852e, DEF 3c2aaccb PASS; release 1.6.3 DEF d9d5ad1b): SIGNOFF PASS, 30 passed, record 32/32; checks PASS; 44 min 32 s, rc 0",sign-off,32.9,0.0,11.4,0,0,18773,sign-off (whole) and make checks,release_1_6_3.rst,0.5,0.322,56.2,21.859,8.7,28023,62.3,69.4
+ci_1_6_3,2026-12-26,".ci/run (make ci) from a clean clone of commit dc96f4e, HOME unset, three threads: 8 of 8 steps in 12 min 53 s",ci,,,,,,,ci,release_1_6_3.rst,,,,,,,,

@@ -25,12 +25,14 @@ density. The other pictures in runs/ show earlier releases.
 
 ## Status
 
-**Release 1.6.3 is commit RELEASE_COMMIT and is signed off by its
-development run.** The whole sign-off `signoff_flush_3` of run `flush_3`
-gave SIGNOFF PASS (`signoff/arlberg_icu_wide_record.toml`, 29 checks) and
-`make checks` passed, and `make signoff` from a clean clone of the release
-commit is recorded in the commit after it (run `release_1_6_3`, record
-`runs/release_1_6_3.rst`).
+**Release 1.6.3 is commit dc96f4e and is signed off.** `make signoff`
+from a clean clone of dc96f4e with an empty build folder and an empty HOME
+(run `release_1_6_3`, record `runs/release_1_6_3.rst`, 44 minutes 32
+seconds) rebuilt release 1.6 from commit d52852e with its recorded DEF as
+the frozen start, built release 1.6.3 with the DEF of its development run
+`flush_3`, and gave SIGNOFF PASS (`signoff/arlberg_icu_wide_record.toml`,
+30 checks, record 32 of 32) and `checks PASS`. `make ci` passed 8 of 8
+steps from a clean clone in 12 minutes 53 seconds on three threads.
 Releases 1.0 to 1.6.2 and the grade are signed off at their own commits
 (Releases table). [doc/releases.rst](doc/releases.rst) has every release's
 history.
@@ -92,7 +94,7 @@ Hi-Z test never culls an instance whose exact nearest depth lies in front
 of its texels, at any DEPTH_BIAS from 5 to 65,535, any distance of the box
 from its object's origin and any scale, with 0 < near < far, s > 0 and
 Bs <= 0. Figures in this README come from the runs named above on commit
-RELEASE_COMMIT. The commit after it records the release run and changes no
+dc96f4e. The commit after it records the release run and changes no
 built file. `signoff/pending` holds nothing.
 
 Open and known weaknesses:
@@ -155,7 +157,7 @@ The releases document lists every weakness (sections 5.5, 6.5, 7.4, 8.4,
 | 1.6 | d52852e | `release_1_6` |
 | 1.6.1 | 2352463 | `release_1_6_1` |
 | 1.6.2 | aa3e564 | `release_1_6_2` |
-| 1.6.3 | RELEASE_COMMIT | `release_1_6_3` |
+| 1.6.3 | dc96f4e | `release_1_6_3` |
 
 ## Using the repository
 
