@@ -498,11 +498,12 @@ of cycle t + 4k + 4. The context is free again for an instance whose
 operation 0 issues in cycle t + 128.
 
 The results leave through two ports. Port A presents zmax, zmin, ulo, uhi,
-vlo and vhi in cycle t + 127, before a following instance's record load
-overwrites w0 to w11 at the end of that cycle. Port B presents d in cycle
-t + 129, after operation 31 has written w15. Every instance has the same
-latency and at most one instance starts per cycle, so at most one result
-reaches the cull unit per cycle, in issue order.
+vlo, vhi and the exponent field of qn (w10) in cycle t + 127, before a
+following instance's record load overwrites w0 to w11 at the end of that
+cycle. Port B presents d in cycle t + 129, after operation 31 has written
+w15. Every instance has the same latency and at most one instance starts
+per cycle, so at most one result reaches the cull unit per cycle, in issue
+order.
 
 9.3 Rate against draw size
 --------------------------
