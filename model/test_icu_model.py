@@ -696,6 +696,15 @@ def origin_offset(rng, linear, reach):
             return [m._f32(reach * x / length) for x in direction]
 
 
+def placed_record(linear, centre, target):
+    # the transform rows, with m03 to m23 putting the centre at the target
+    record = []
+    for k in range(3):
+        record += [m.from_float(x) for x in linear[k]]
+        record.append(m.from_float(target[k] - sum(linear[k][j] * centre[j] for j in range(3))))
+    return record
+
+
 def rotated_box(rng, camera, face, distance=None):
     # A scaled rotation with the box placed on screen, its centre words up to
     # 40 times zmin for cancellation. Draws outside the term limit are redrawn.
@@ -716,10 +725,7 @@ def rotated_box(rng, camera, face, distance=None):
         target = ((rng.uniform(6.0, 42.0) - 24.0) * face / scale,
                   (rng.uniform(6.0, 26.0) - 16.0) * face / scale,
                   face + view_extent)
-        record = []
-        for k in range(3):
-            record += [m.from_float(x) for x in linear[k]]
-            record.append(m.from_float(target[k] - sum(linear[k][j] * centre[j] for j in range(3))))
+        record = placed_record(linear, centre, target)
         terms = m.header_terms(centre, extent, camera)
 
         zmin, parts = exact_view_z(record, terms)
@@ -744,10 +750,7 @@ def flat_box(rng, camera, column):
         target = ((rng.uniform(6.0, 42.0) - 24.0) * face / scale,
                   (rng.uniform(6.0, 26.0) - 16.0) * face / scale,
                   face)
-        record = []
-        for k in range(3):
-            record += [m.from_float(x) for x in linear[k]]
-            record.append(m.from_float(target[k] - sum(linear[k][j] * centre[j] for j in range(3))))
+        record = placed_record(linear, centre, target)
         terms = m.header_terms(centre, extent, camera)
         if near <= exact_view_z(record, terms)[0] < far:
             return record, terms
@@ -864,20 +867,8 @@ def test_boxes_far_from_their_origin_hold_to_the_exact_depth():
     assert tally.get(True, 0) >= 0.75 * sum(tally.values()), tally
 
 
-def test_world_coordinate_example_kept_at_the_reset_bias():
-    terms, record = list(WORLD_TERMS), list(WORLD_RECORD)
-    exact = 65536 * exact_nearest_depth(record, terms)
-    assert abs(exact - Fraction(198177, 100)) < Fraction(1, 100)
-    assert m.depth_code(m.run_program(record, m.table_terms(terms))['d']) <= 1981
-
-    draw = m.Draw(0, 1, False, terms, [record])
-    settings = m.Settings(depth_bias=5)
-    pyramid = flat_pyramid(WORLD_TEXEL)
-    assert m.draw_verdicts(draw, settings, pyramid) == [(True, 'visible')]
-    assert m.survivor_stream([draw], settings, pyramid) == [m.id_beat(0, 0), m.end_beat(0, 1)]
-
-
 def check_example_kept(terms, record, texel, code):
+    # kept at the reset bias against texels one code behind the exact depth
     terms, record = list(terms), list(record)
     exact = 65536 * exact_nearest_depth(record, terms)
     assert abs(exact - code) < Fraction(1, 100)
@@ -886,8 +877,16 @@ def check_example_kept(terms, record, texel, code):
     draw = m.Draw(0, 1, False, terms, [record])
     settings = m.Settings(depth_bias=5)
     pyramid = flat_pyramid(texel)
-    assert m.draw_verdicts(draw, settings, pyramid)[0][0]
+    verdicts = m.draw_verdicts(draw, settings, pyramid)
+    assert verdicts[0][0]
     assert m.survivor_stream([draw], settings, pyramid) == [m.id_beat(0, 0), m.end_beat(0, 1)]
+    return verdicts
+
+
+def test_world_coordinate_example_kept_at_the_reset_bias():
+    verdicts = check_example_kept(WORLD_TERMS, WORLD_RECORD, WORLD_TEXEL, Fraction(198177, 100))
+    assert verdicts == [(True, 'visible')]
+    assert m.depth_code(m.run_program(list(WORLD_RECORD), m.table_terms(list(WORLD_TERMS)))['d']) <= 1981
 
 
 def test_flushed_depth_extent_example_kept_at_the_reset_bias():
