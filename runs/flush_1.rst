@@ -72,7 +72,7 @@ Model, the five cases of section 1                      culled              kept
 Model, 324 rotated boxes, near 3e-37 to 3e-36           94 culled           0
 Model, 1,728 flat boxes under columns 2^122 to 2^127    94 culled           0
 Model, 351 boxes with half-extents of -0                129 culled          0
-Model, 576 axis boxes, near 2^110 to 2^126.5            76 culled           0
+Model, 624 axis boxes, near 2^110 to 2^126.5            76 culled           0
 Bench ``depth_bias_reset``, draws 21 to 25              count 0             pass
 Bench ``corner``, draws 30 and 32 (ex or ey of -1e30)   count 0             pass
 ======================================================  ==================  ========
