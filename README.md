@@ -94,9 +94,11 @@ Hi-Z test never culls an instance whose exact nearest depth lies in front
 of its texels, at any DEPTH_BIAS from 5 to 65,535, any distance of the box
 from its object's origin and any scale, with 0 < near < far, s > 0 and
 Bs <= 0. Figures in this README come from the runs named above on commit
-dc96f4e. The commits after it record the release run and name qn's
-exponent among the lanes' outputs in specification section 9.2, and
-change no built file. `signoff/pending` holds nothing.
+dc96f4e. The commits after it record the release run, name qn's exponent
+among the lanes' outputs in specification section 9.2, join two twin
+pieces of the model's tests (the same boxes, the same asserts) and correct
+a count in a run record. None of them changes the RTL, the flow or a built
+file. `signoff/pending` holds nothing.
 
 Open and known weaknesses:
 
